@@ -364,9 +364,15 @@ when the source is empty or when no destination is left. At the end, each of
 its slabs that is neither empty nor full goes back to the tail of its group.
 
 For each object the engine reserves the destination slot, reads the object
-(AR), checks its CRC, writes it (AW and W), waits for the write response, sends
-MOVE, and then clears the source slot. A source slab whose occupancy reaches zero
-is released.
+(AR), checks its CRC, writes it (AW and W), waits for the write response and
+sends MOVE. The source slot is cleared, and the source's occupancy lowered, only
+when the MOVE is accepted on the commit link, because until then the front end
+still points at the old slot. A job ends only after every MOVE that it issued
+has been accepted. A source slab whose occupancy reaches zero is released.
+
+A FREE is matched with the PMT before the slab that it names is looked at, so a
+stale FREE of a moved object finds its entry even when the old source has been
+released.
 
 Errors
 ~~~~~~
@@ -378,6 +384,12 @@ error is recorded in ``ERR_CAUSE`` and ``ERR_WHERE``. A response error on a map
 or back-pointer read ends the job and leaves both slabs as they were. A
 response error on a map or back-pointer write sets ``ERR_CAUSE.METADATA`` and
 nothing is undone.
+
+Each map that the engine loads is counted. A source or destination map whose
+count of live slots differs from the slab's occupancy ends the job before any
+move, sets ``ERR_CAUSE.MAP``, puts the slab in ``ERR_WHERE`` with slot 0, and
+leaves both slabs as they were. The count of the source map is also the number
+of objects that the job has to move.
 
 Window and frees outside it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,7 +503,7 @@ nothing.
      - ERR_CAUSE
      - RW1C
      - 0
-     - 0 CRC, 1 READ, 2 WRITE, 3 METADATA, 4 RESERVED
+     - 0 CRC, 1 READ, 2 WRITE, 3 METADATA, 4 RESERVED, 5 MAP
    * - 0x054
      - ERR_WHERE
      - RO
@@ -576,9 +588,10 @@ synchronizer and handshake in both domains.
 
 After ``rst_n`` rises the engine clears its group table, which takes 130
 cycles, and then sets STATUS.READY and raises ``free_ready``. Until then it
-accepts no FREE or CLOSE. A register request held across a reset of either
-domain is served once both resets have been released. A write that was in flight
-when a reset began takes effect once or not at all. ``reg_ack`` never rises
+accepts no FREE or CLOSE. The requester shares ``reg_rst_n``, so ``reg_req``
+is low while ``reg_rst_n`` is low. A request held across a core reset is served
+once both resets have been released. A write that was in flight when
+``reg_rst_n`` fell takes effect once or not at all. ``reg_ack`` never rises
 without a request.
 
 Scan

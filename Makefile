@@ -1,0 +1,18 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+THREADS ?= 8
+
+.PHONY: all ci signoff-ci early clean
+
+all: place
+
+include $(sort $(wildcard mk/*.mk))
+
+# CONTINUOUS INTEGRATION
+ci:
+	signoff run signoff/slc.toml --only lock,design,bench
+	$(MAKE) flow-ci
+	signoff run signoff/slc.toml --early build/slc/3_place.odb
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,354 @@
+Navanax-SLC specification
+=========================
+
+Navanax-SLC is the slab consolidator of one memory channel of the CXL memory
+expander. The expander stores compressed 4 KB pages as objects in 1 MB slabs,
+each slab in one of eight size classes from 1 KB to 4 KB. Frees leave slabs
+partly empty. The engine runs in the background, moves the live objects of the
+emptiest slab of a class into the fullest, tells the front end where each moved
+object now lives, and returns emptied slabs to the free pool. The chip has four
+instances, one per DDR5-8000 channel, each managing 8 GB (8,192 slabs).
+
+The block is ``slc``, implemented flat in ASAP7 at 1.0 GHz with about 50,000
+cells and 17 SRAM macros. Everything seen at its ports (ports, messages,
+registers, memory layout, outcomes and resets) is specified in *Interface of
+slc*, and this note does not repeat it. The units, their pipelines and internal
+interfaces are described in *Microarchitecture of slc*.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - loads
+   * - core
+     - ``clk``
+     - 1.0 ns in function, 10.0 ns in scan shift
+     - every flop and macro but the register-port front
+   * - register
+     - ``reg_clk``
+     - 10.0 ns
+     - register-port handshake, asynchronous to ``clk``
+
+Each domain has its own active-low reset (``rst_n``, ``reg_rst_n``), asserted
+asynchronously and released through a synchronizer in its own domain. Core flops
+take the synchronized reset as a synchronous reset, because no ASAP7 scan flop
+has an asynchronous reset. Only synchronizer flops keep an asynchronous reset,
+and they stay out of the scan chains.
+
+There are two modes. In ``func`` the inputs ``scan_mode`` and ``scan_en`` are
+0. In ``shift`` both are 1, both clocks run at 100 MHz, clock gates are forced
+open and both synchronized resets are held released. We plan 16 chains of at
+most 1,000 flops, which never mix clocks and never end on the first stage of a
+synchronizer. The ``reg_clk`` flops form a chain of their own.
+
+The register port crosses into the core by a toggle handshake. Its address,
+write data and read data are held while the toggle crosses, and each side reads
+them only after its own synchronizer has seen the toggle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memories
+   * - register front
+     - ``slc_reg_port``
+     -
+   * - sequencer
+     - ``slc_seq``
+     -
+   * - slab-record manager
+     - ``slc_records``
+     - 4 x 2048x39 (slab ``s`` in bank ``s[1:0]``), 1 x 128x64 group table
+   * - candidate selector
+     - ``slc_select``
+     -
+   * - bitmap window
+     - ``slc_bitmap``
+     - 1 x 64x256, 16 slabs of four rows
+   * - object mover
+     - ``slc_mover``
+     - 8 x 256x128 staging (four 8 KB banks of two), 2 x 256x128 back-pointers
+   * - handle rewriter
+     - ``slc_rewriter``
+     - 1 x 256x64 free queue
+
+Every SRAM sits behind a wrapper (``slc_sram_*``), as do the clock gate
+(``slc_clock_gate``, ICGx1) and the synchronizer (``slc_sync``). The two
+macros whose installed models are empty stubs (128x64 and 64x256) have models
+of our own.
+
+A slab record is 39 bits: next and prev (13 bits each), occupancy minus one (10
+bits) and class (3 bits). A slab whose count reaches zero is released, so zero
+never needs to be stored. The group table holds head, tail and length for 16
+fullness groups of each of the eight classes.
+
+The pending-move table holds ``PMT_ENTRIES`` entries, 24 planned and 16 to 32
+allowed. It is the sizing parameter, and it is set after the first synthesis to
+bring the cell count nearest 50,000.
+
+Data flow
+---------
+
+Moves
+~~~~~
+
+The sequencer starts a job for a class. The selector unlinks the head of the
+lowest occupied group as the source, and then the head of the highest occupied
+group as the destination, so the two are never the same slab and neither is
+moved between groups while it is active. The mover loads both maps into the
+window and both back-pointer arrays into the two back-pointer macros. For each
+live source slot it allocates a PMT entry, reserves the lowest free destination
+slot (setting its bit and counting it in the destination's occupancy), checks
+every bound, and only then issues the AR bursts. Nothing after the AR can fail
+in a way that needs a MOVE undone.
+
+R beats pass the CRC check and go into staging. Each object's beats are striped
+over the four banks, beat ``b`` in bank ``(b + start) mod 4``. A drain read that
+meets a fill write in one bank waits one cycle, after which both streams step one
+bank per cycle, so a gap in R costs at most one cycle of W. When the CRC matches,
+the object is written out on AW and W. After its last write response the MOVE is
+sent and the destination back-pointer is written. The source slot is cleared
+only when the MOVE is accepted, and a job ends only after all its MOVEs have been
+accepted, because a source slot cleared earlier can be taken by the next job as
+a destination slot while the front end still points there (*Protocol models*).
+Every move into a destination completes before that destination's map and
+back-pointer array are written back and the next destination is loaded.
+
+Frees
+~~~~~
+
+A FREE is registered at the port and written to the free queue, with a flop
+bypass when the queue is empty. The queue macro is single-ported, so a sustained
+stream of frees runs at one per two cycles, which matches one record update per
+two cycles. At the queue head the 22-bit handle is registered and compared with
+every PMT entry in one cycle. The pipeline, counted from acceptance, is:
+
+#. cycle 0: ``free_valid`` and ``free_ready`` high
+#. cycle 1: message registered
+#. cycle 2: handle registered at the queue head
+#. cycle 3: match vector registered
+#. cycle 4: decision, PMT update and record update issued
+#. cycle 5: ``commit_valid`` high with the FREE_ACK
+
+A freed slot of a slab in the window is cleared there. A freed slot of any other
+slab is cleared by a one-byte write to its map in memory, so a free outside the
+window needs no read.
+
+One serialization point
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The free decision, the MOVE issue and the PMT insert of every entry happen in
+cycle 4 of the rewriter, so a free and a commit of one handle never pass each
+other. The match vector taken in cycle 3 is corrected for every insert, retire
+and abort of cycle 4, and an entry that a free has matched is neither retired nor
+refilled until the free's decision. A move is inserted only if its source slot is
+not among the slots freed since the source scan read its bit, and only if no
+entry holds its handle.
+
+Records
+~~~~~~~
+
+Each FREE, reservation, commit, cancel and CLOSE becomes an occupancy update.
+An update that moves a slab across a group boundary unlinks it and links it at
+the tail of its new group. The banks are interleaved by the low two slab bits,
+and back-to-back updates to one record are forwarded, not stalled. A crossing
+needs two reads and two writes of the single-port group table and updates of up
+to three neighbour records, so its group-table work overlaps the plain updates
+that follow it. One update per two cycles holds when crossings come at their
+natural rate (about one update in ``SLOTS / 16``). A burst in which every update
+crosses runs at about one update per four cycles.
+
+Throughput
+~~~~~~~~~~
+
+At one 256-bit beat per cycle each way, a 4 KB object (128 beats) takes 128
+cycles, and eight objects in flight cover a read latency of up to about 900
+cycles. The bench measures both figures of the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - limit
+   * - ``object_cycles``
+     - cycles per 4 KB object over at least 32 consecutive objects, with both
+       maps and back-pointers resident
+     - 128
+   * - ``record_cycles``
+     - cycles per record update in a sustained burst of frees
+     - 2
+
+Timing budgets
+--------------
+
+The sign-off corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also
+checked at FF. Setup uncertainty is 30 ps and hold uncertainty 10 ps. The
+fakeram views have a typical corner only, so sign-off derates them by 10%: a
+macro read then takes 240 ps from its clock pin and its setup is 50 ps.
+
+Port paths, with the port delays of the specification counted from the mean
+clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - port delay
+     - left for wire and cells
+   * - AXI input to boundary flop
+     - 400 ps
+     - 1000 - 400 - 30 - 25 (setup) = 545 ps
+   * - AXI ready input to the channel's output-register enables
+     - 400 ps
+     - about 540 ps, for a buffer tree of three to four levels
+   * - boundary flop to AXI output
+     - 400 ps
+     - 1000 - 400 - 30 - 50 (clock to output) = 520 ps
+   * - ``free_data`` to boundary flop
+     - 550 ps
+     - about 395 ps
+   * - ``commit_ready`` to the commit output-register enable
+     - 500 ps
+     - about 440 ps
+   * - register port (``reg_clk``)
+     - 4 ns
+     - about 5.9 ns
+
+The ready-to-enable paths are the tightest port paths, so the output registers
+of each channel are placed within about 100 um of their pins. Inside the core,
+each macro read is registered right at the macro pins with at most a 2:1 mux in
+front of that flop, which leaves about 700 ps for the mux and the wire from the
+pin. Each macro input is driven from a flop in the macro's pin channel. The CRC
+is split into a data term over two pipeline stages and a one-cycle state update.
+The 256-bit population count and find-first-free take two stages each. The PMT
+handle match is one stage, with the handle register duplicated so that no copy
+drives more than eight comparators.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.5:1, long east-west, sized from the first
+synthesis so that cells and macros fill 53% of the core. The macros cover
+30,212 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - fakeram7_2048x39
+     - 4
+     - 20.33 x 166.6
+     - 13,548
+   * - fakeram_256x128
+     - 10
+     - 16.72 x 84.0
+     - 14,045
+   * - fakeram7_64x256
+     - 1
+     - 33.25 x 46.8
+     - 1,556
+   * - fakeram_256x64
+     - 1
+     - 16.72 x 42.0
+     - 702
+   * - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6
+     - 361
+
+With the cell area ``A`` of the first synthesis, the core is
+``sqrt((30212 + A) / 0.53 / 1.5)`` um high and 1.5 times as wide. For an
+estimated 6,000 um2 this is about 320 x 213 um. The core is then only about
+46 um taller than a record bank, so the banks and a staging row along the south
+edge cannot share an x range, and the staging macros stand in columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+   * - staging ``stage0`` to ``stage3``
+     - four columns flush with the south edge, the two macros of a bank stacked
+       (168 um), pins west into a channel of at least 14 um
+   * - back-pointer pair
+     - one facing pair (MY, R0) around a 14 um channel, east of the staging
+       columns
+   * - bitmap window
+     - north of the back-pointer pair
+   * - free queue
+     - flush with the north edge, beside the demand-link pins
+   * - record banks ``rec0`` to ``rec3``
+     - flush with the north and east edges, as two facing pairs (MY, R0) around
+       channels of 14 to 20 um
+   * - group table
+     - in the south-east pocket below the record banks, beside the selector
+
+Every macro keeps R0 or MY, so its M4 pins stay on a side edge. A channel in
+which cells are placed is at least 14 um wide, because shorter row segments
+beside a macro get no tap cells. Any narrower gap is zero (backs together) or a
+hard blockage, and halos and soft blockages keep the placer from packing channel
+mouths. The mover's control and the CRC sit north of the staging columns and
+along the south edge beside the AXI pins. The handle rewriter sits under the
+north edge between the free queue and the record banks. The register front and
+the sequencer use the west strip. Pins: AXI on the south edge, free and commit
+links on the north edge, register, scan, reset and clock pins on the west edge
+with ``clk`` at its south end.
+
+The floorplan script places every macro by master name and instance pattern and
+checks each gap and overlap. The figures of each run are in *Physical design
+notes*.
+
+Clock
+-----
+
+``clk`` enters on the west edge at its south end, beside the controller's clock
+source, while most flops and macros lie toward the north and east. A trunk of
+placed clock buffers on M5 and M6 runs north-east toward the macro groups, and
+the tree builder balances below it. SRAM clock pins are left off the tree
+builder's macro tree and joined to the register tree after it is built, because
+a separate macro tree clocks the SRAMs far earlier than the flops beside them.
+
+Budget: the farthest sink, the north-east corner of the record banks, lies about
+530 um of Manhattan distance from the root. On M5 (about 19 ohm/um) with BUFx12
+stages every 80 to 100 um, the trunk takes about 150 ps and the local tree of
+four levels about 120 ps, which leaves some 80 ps of the 350 ps insertion limit.
+The 80 ps skew limit is met by balancing the local trees below the trunk taps.
+Hold is repaired with delay cells, kept under 10% of the cell area. The fakeram
+inputs need about 50 ps of hold at every corner, so each pin channel keeps room
+for about five buffers an input. Flops and clock buffers use the first Vt named
+(LVT), and SLVT stays under 28% of the cells.
+
+Power
+-----
+
+Standard-cell rails are on M1 and M2. M5 and M6 straps join the rails and the
+macros' M4 supply pins, and a mesh on M8 and M9 carries the block's supply pins.
+Signals use M1 to M7 only.
+
+The macro power of the specification is 4 x 4.0 + 10 x 2.5 + 2.5 + 1.5 + 1.5 =
+46.5 mW. With about 50 mW of logic at 1 GHz the block draws about 100 mW, or
+about 140 mA at 0.7 V. The static drop limit is 3% per rail. The chip's grid above
+the block's pins takes part of that, so we aim for 1.5% inside the block and
+leave the rest to the grid above it.
+
+Verification
+------------
+
+The self-checking testbench is written from *Interface of slc* by an engineer
+who did not write the RTL. Its runs and what each covers are listed in
+*Verification of slc*. Two Murphi models check the link protocol and the
+rewriter pipeline (*Protocol models*), and a Python transaction model gives the
+expected outcome of the directed scenarios.
