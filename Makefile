@@ -12,7 +12,7 @@ include $(sort $(wildcard mk/*.mk))
 ci:
 	signoff run signoff/slc.toml --only lock,design,bench
 	$(MAKE) flow-ci
-	signoff run signoff/slc.toml --early build/slc/3_place.odb
+	signoff run signoff/slc.toml --early build/slc/global_place.odb
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,332 @@
+Physical design notes
+=====================
+
+``slc`` is placed flat in one core with its 17 SRAM macros. The flow is our own
+Tcl on Yosys and OpenROAD, driven by ``mk/flow.mk``, and each stage starts from
+the database of the one before it. The floorplan follows the data flow of
+*Navanax-SLC specification*, section Floorplan: the staging banks and the AXI
+pins share the south side, the record banks the north-east corner, and the
+handle rewriter the north edge beside the demand and commit links. Every macro,
+pin and blockage is found by query, and every gap is checked in script.
+
+Figures below come from the first complete placement of the RTL, named
+*trial 1* here. That RTL did not yet elaborate as written, because
+``slc_mover.sv`` uses three signals before declaring them, so trial 1 was
+synthesized with the front end's ``--allow-use-before-declare`` option outside
+the flow. Every figure must be renewed by ``make place`` once the RTL
+elaborates. SRAM timing rests on the typical-only fakeram views, so all slack
+figures are estimates.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - database
+     - what it does
+   * - synthesis
+     - ``flow/synth.tcl``
+     - ``synth.v``
+     - maps at SS to LVT, RVT and SLVT, flops in LVT, keeps flop names
+   * - floorplan
+     - ``flow/slc/floorplan.tcl``
+     - ``floorplan.odb``
+     - scan flop swap, outline, macros, blockages, taps, pins
+   * - power grid
+     - ``flow/slc/pdn.tcl``
+     - ``pdn.odb``
+     - rails, straps, mesh and macro grids, grid check
+   * - global placement
+     - ``flow/slc/global_place.tcl``
+     - ``global_place.odb``
+     - port buffers, pin placement, timing-driven placement, scan stitching
+   * - placement
+     - ``flow/slc/place.tcl``
+     - ``place.odb``
+     - electrical repair, legal placement, setup repair
+   * - clock tree
+     - ``flow/slc/clock.tcl``
+     - ``clock.odb``
+     - first version, not yet run on the RTL
+
+Every stage reads the constraints again and stops on any warning while they are
+read, which catches a name that matches nothing. The floorplan and global
+placement stages also stop when ``check_setup`` is not clean or when an output
+has no setup requirement. The floorplan stage stops on an illegal macro, and
+the power-grid stage stops when ``check_power_grid`` finds an unconnected
+shape. ``make check-flow-faults`` plants each of these four faults in a copy
+under the build folder and expects the stage to stop.
+
+Outline
+-------
+
+The core is sized from the cell area after the scan flop swap, measured on the
+LEF footprints, plus the macro area:
+
+``core area = (cell area + 30,212 um2) / 0.53``, with height
+``sqrt(core area / 1.5)`` rounded to the 0.27 um row and width rounded to the
+0.054 um site. The die adds a margin of 2.16 um (eight rows) on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial 1
+   * - synthesized cells (all, and without buffers and ties)
+     - 73,677 and 67,720
+   * - flops swapped to scan flops
+     - 13,578
+   * - cell area at set-up
+     - 10,869 um2
+   * - macro area
+     - 30,212 um2
+   * - core
+     - 341.0 x 227.3 um
+   * - utilization at set-up
+     - 53.0%
+
+The plan's first estimate of 6,000 um2 of cells gave 320 x 213 um. The cell
+count is well above the planned 50,000, so the core grew by about 7% each way.
+
+Macro placement
+---------------
+
+Coordinates count from the core's south-west corner. R0 puts the M4 pins of a
+macro on its west edge and MY on its east edge. The bottom edge of each macro is
+rounded to the 0.048 um M4 pitch so that its pins sit on tracks: up for macros
+on the south side and in the middle, down for macros under the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - x (um)
+     - y (um)
+     - orientation
+     - reason
+   * - staging ``stage0`` to ``stage3``, lo under hi
+     - 24.0, 54.7, 85.4, 116.2
+     - 0 and 84
+     - R0
+     - fill from R and drain to W right above the AXI pins, each bank with its
+       own pin channel to the west
+   * - back-pointer pair (src, dst)
+     - 132.9 and 163.6
+     - 0
+     - MY, R0
+     - written after each B response, read per source slot, beside the staging
+       banks
+   * - bitmap window
+     - 132.9
+     - 98.0
+     - MY
+     - pins east, toward the selector and the rewriter
+   * - free queue
+     - 132.9
+     - 185.3
+     - MY
+     - under the demand-link pins, pins east toward the rewriter
+   * - record banks ``rec0`` to ``rec3``
+     - 227.6, 264.0, 284.3, 320.6
+     - 60.7
+     - MY, R0, MY, R0
+     - two facing pairs under the north edge, flush east
+   * - group table
+     - 324.2
+     - 0
+     - R0
+     - south-east pocket under the banks, beside the selector
+
+The west strip (10 um) and the strip north of the staging columns hold the
+register front, the sequencer, the mover's control and the CRC. The handle
+rewriter is placed between the free queue and ``rec0``.
+
+Channels and keep-outs
+----------------------
+
+* Every pin edge faces a channel of at least 14 um. The staging and back-pointer
+  channels are 14 um and the two record channels 16 um.
+* Backs are together (gap 0) where macros meet without pins between them: each
+  staging column against the next channel, ``stage3`` against the back-pointer
+  pair and the window, and ``rec1`` against ``rec2``.
+* Rows are cut 2 um around every macro, so a 14 um channel keeps 10 um of rows.
+  Trial 1 passed the tap rule of ``signoff run --early``, channels included.
+* A soft placement blockage 6 um deep covers both ends of every pin channel, so
+  that global placement keeps the channel mouths open for routing.
+* Rounding to the M4 pitch leaves slivers of at most 0.048 um under the north
+  edge and between the back-pointer pair and the window. Each is closed by a
+  hard placement blockage, because the rule allows only gaps of zero, gaps of
+  14 um and more, or hard blockages.
+
+``scripts/check_floorplan.tcl`` holds a placed database to these rules, to the
+outline, to the pin edges, to the routing layers and to the scan chains.
+``make check-floorplan-fault`` moves ``stage1_lo`` 6 um into its own channel in
+a copy of the database and expects the check to fail.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - south
+     - ``m_axi_*``
+     - M5
+   * - north
+     - ``free_*``, ``commit_*``
+     - M5
+   * - west
+     - ``reg_*``, ``scan_*``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - M4
+   * - west, 4 um above the core's south edge
+     - ``clk``
+     - M4
+
+Pins are placed once at the floorplan, then again after a first global
+placement that ignores them, so that each pin sits near its cells within its
+edge.
+
+Path budgets
+------------
+
+Port budgets are set in the SDC against the mean clock arrival, through
+``at_mean_arrival`` of the sign-off library, so the same files serve before and
+after the clock tree. After the 30 ps setup uncertainty, the AXI ports leave
+570 ps inside the block, the demand link 420 ps and the commit link 470 ps. The
+ready inputs (``m_axi_awready``, ``m_axi_wready``, ``m_axi_arready``,
+``commit_ready``) must reach their channel's output-register enables within
+that, so those registers have to be placed near their pins.
+
+A fakeram read takes 240 ps from its clock pin with the 10% derate, so a read
+registered at the pins leaves about 700 ps for a 2:1 mux and the wire. The
+flops that drive the macro inputs sit in the pin channels.
+
+At placement the flow repairs setup only, at the slow corner with the 5% derate
+and the 30 ps uncertainty, with clocks ideal.
+
+Clock
+-----
+
+The targets are at most 350 ps of insertion delay to every flop and SRAM clock
+pin and at most 80 ps of skew. The farthest SRAM clock pin (``rec3``) lies
+about 540 um of Manhattan distance from the ``clk`` pin in trial 1's outline.
+Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), not at the
+platform's average.
+
+``flow/slc/clock.tcl`` takes the SRAM clock pins off the net while the tree is
+built and hangs each on the nearest leaf buffer of the register tree afterwards,
+then reads the constraints again with ``clock_tree_built`` set. It has not been
+run on the RTL. A bring-up trial of it stopped in hold repair (RSZ-0060), with
+166 ps of hold missing at a staging macro's address pins, so the SRAM clock
+hook-up needs work before the clock stage can be judged. The placed trunk of
+the plan is not in the script yet.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, and over every macro to pick up its M4 supply stripes
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 21.6
+   * - M8, M9
+     - mesh, supply pins on M9
+     - 1.6
+     - 32.4
+
+The M6 to M7 and M8 to M9 vias use a cut pitch of 0.078 and 0.114 um, because
+pdngen's default arrays break the deck's via spacing there. ``check_power_grid``
+passes on both nets in trial 1.
+
+Static drop, estimated by hand for a block at about 100 mW (46.5 mW of macros
+from the specification and about 50 mW of logic), or 140 mA at 0.7 V over
+77,500 um2 of core (1.8 uA/um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - drop (mV)
+   * - M8 between M9 straps (1.9 mA over 8 ohm)
+     - 1.9
+   * - M7 between M8 straps (1.3 mA over 24 ohm)
+     - 3.8
+   * - M6 between M7 straps
+     - 0.7
+   * - via stacks M5 to M9
+     - about 2
+   * - M5, rails
+     - under 0.2
+   * - total per rail
+     - about 9, or 1.3% of 0.7 V
+
+This stays under the 1.5% that the specification keeps for the block's own
+share of the 3% limit. It assumes 0.4 ohm a square on M8, the platform's
+per-length resistances scaled to strap width on M6 and M7, and uniform current,
+and it is not a run. No drop analysis has been run yet, because the logic power
+needs the workload's activity.
+
+Scan
+----
+
+Every plain flop (DFFHQN, DFFLQN) becomes its scan twin (SDFH, SDFL) of the
+same drive and Vt at the floorplan, before the outline is sized. Flops with an
+asynchronous reset have no twin, and these are exactly the synchronizer flops,
+so they stay out of the chains and no chain can end on a synchronizer's first
+stage. After global placement, ``reg_clk`` registers get one chain and the
+``clk`` registers share the other 15. Each chain is a horizontal band of the
+core, walked east along its southern half and back west along its northern
+half, so that both of its ends lie near the scan pins on the west edge. The
+chains invert at every flop, because SDFH has only a QN output.
+
+In trial 1 the chains held 74 flops on ``reg_clk`` and 890 or 901 on ``clk``,
+against the limit of 1,000. Trial 1 still walked each chain as a vertical stripe
+from south to north, which left the end of the north-east chain about 300 um
+from its ``scan_out`` pin and 75.6 ps over the functional-mode bound at global
+placement. The band order replaced it and has not yet run on the RTL.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial 1
+   * - worst setup slack at placement (SS, 5% derate, ideal clocks)
+     - -36.8 ps
+   * - total negative slack
+     - -25.5 ns over 1,638 endpoints
+   * - utilization after placement (cells, taps, macros)
+     - 54.1%
+   * - instances after placement
+     - 89,338, taps and endcaps included
+   * - run time, floorplan to placement, 8 threads
+     - 22 min 40 s, with other runs sharing the machine
+
+Not run yet: the clock tree on the RTL, hold repair, routing, drop analysis and
+every sign-off check beyond ``--early``.

@@ -1,0 +1,34 @@
+source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
+open_stage clock
+unset_dont_use $hold_cells
+set ::env(MIN_ROUTING_LAYER) $min_routing_layer
+set ::env(MAX_ROUTING_LAYER) $max_routing_layer
+set ::env(MIN_CLK_ROUTING_LAYER) $clock_min_layer
+source $platform_dir/fastroute.tcl
+source $setrc_tcl
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# M8 and M9 carry the supply mesh only, so signals and clocks end at M7.
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route_first
+
+# REPAIR ON ROUTED PARASITICS
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_crit_vt_swap -repair_tns $repair_tns_percent
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 32 "hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+
+# ANTENNAS
+check_antennas -report_file $build_dir/antenna_global.rpt
+
+estimate_parasitics -global_routing
+write_guides $build_dir/route.guide
+save_stage global_route
+report_stage global_route

@@ -1,0 +1,19 @@
+source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
+open_stage global_route
+
+# GUIDES
+read_guides $build_dir/route.guide
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $build_dir/route_drc.rpt -save_guide_updates -verbose 1
+
+# ANTENNAS
+check_antennas -report_file $build_dir/antenna.rpt
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_stage route

@@ -1,0 +1,59 @@
+set design_name slc
+set thread_count 8
+
+# SYNTHESIS
+set vt_tags {L R SL}
+set synth_corner SS
+set synth_period 1000
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set min_buffer {BUFx2_ASAP7_75t_L A Y}
+set macro_masters {fakeram7_2048x39 fakeram7_128x64 fakeram7_64x256 fakeram_256x128 fakeram_256x64}
+
+# CORNERS
+set slow_corner SS
+set fast_corner FF
+
+# FLOORPLAN
+set core_utilization 0.53
+set aspect_ratio 1.5
+set core_margin 2.16
+set channel_width 14.0
+set record_channel 16.0
+set west_strip 10.0
+set mouth_depth 6.0
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# SCAN
+set scan_chains 16
+set scan_chain_limit 1000
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.0
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_min_layer M4
+
+# CLOCK TREE
+# The tree's buffers are SLVT, the second Vt that the plan allows for them, because each of its ten or so levels is
+# about 20% faster than in LVT and they are under 1% of the cells.
+set clock_port_buffer BUFx24_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_cluster_size 40
+set clock_cluster_diameter 60
+set clock_cluster_levels 2
+set sram_clock_level 0                 ;# 1 hangs SRAM clock pins one buffer above the leaves
+set hold_cells {HB*xp67_ASAP7_75t_R}
+set hold_margin 15
+set hold_buffer_percent 10
+set repair_tns_percent 25              ;# share of failing endpoints that repair_timing works on
+
+# ROUTING AND FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

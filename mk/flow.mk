@@ -1,0 +1,77 @@
+FLOW_HOME ?= /opt/orfs/flow
+SLC_DESIGN ?= design.json
+SLC_BUILD ?= build/slc
+SLC_SDC ?= constraints/slc_func.sdc
+FLOW_THREADS ?= 8
+DESIGN_TOP := slc
+
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(SLC_BUILD) DESIGN_JSON=$(SLC_DESIGN) SDC_FILE=$(SLC_SDC)
+OPENROAD_RUN = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+FLOW_LIB = flow/lib/platform.tcl flow/lib/stage.tcl flow/slc/setup.tcl
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLC_DESIGN)"))["files"]))' 2>/dev/null)
+
+.PHONY: synth floorplan pdn global-place place clock global-route route final gds flow-ci check-floorplan check-floorplan-fault check-flow-faults
+
+# STAGES
+$(SLC_BUILD)/synth.v: $(SLC_DESIGN) $(RTL_FILES) flow/synth.tcl flow/lib/platform.tcl flow/slc/setup.tcl
+	mkdir -p $(SLC_BUILD)
+	$(FLOW_ENV) yosys -q -c flow/synth.tcl -l $(SLC_BUILD)/synth.log
+	cat $(SLC_BUILD)/synth_cells.txt
+
+$(SLC_BUILD)/floorplan.odb: $(SLC_BUILD)/synth.v $(SLC_SDC) $(FLOW_LIB) flow/lib/macro_rules.tcl flow/slc/floorplan.tcl flow/slc/scan.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/floorplan.log flow/slc/floorplan.tcl
+
+$(SLC_BUILD)/pdn.odb: $(SLC_BUILD)/floorplan.odb flow/slc/pdn.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/pdn.log flow/slc/pdn.tcl
+
+$(SLC_BUILD)/global_place.odb: $(SLC_BUILD)/pdn.odb flow/slc/global_place.tcl flow/slc/scan.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/global_place.log flow/slc/global_place.tcl
+
+$(SLC_BUILD)/place.odb: $(SLC_BUILD)/global_place.odb flow/slc/place.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/place.log flow/slc/place.tcl
+
+$(SLC_BUILD)/clock.odb: $(SLC_BUILD)/place.odb flow/slc/clock.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/clock.log flow/slc/clock.tcl
+
+$(SLC_BUILD)/global_route.odb: $(SLC_BUILD)/clock.odb flow/slc/global_route.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/global_route.log flow/slc/global_route.tcl
+
+$(SLC_BUILD)/route.odb: $(SLC_BUILD)/global_route.odb flow/slc/route.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/route.log flow/slc/route.tcl
+
+$(SLC_BUILD)/final.odb: $(SLC_BUILD)/route.odb flow/slc/final.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl
+
+$(SLC_BUILD)/final.gds: $(SLC_BUILD)/final.odb flow/lib/stream.py
+	$(FLOW_ENV) $${PYTHON_EXE:-python3} flow/lib/stream.py $(SLC_BUILD)/final.def $@ $(DESIGN_TOP) > $(SLC_BUILD)/stream.log 2>&1 || (tail -n 20 $(SLC_BUILD)/stream.log; exit 1)
+
+$(SLC_BUILD)/final.png: $(SLC_BUILD)/final.gds flow/lib/layout_image.py
+	$(FLOW_ENV) $${PYTHON_EXE:-python3} flow/lib/layout_image.py $< $@ $(DESIGN_TOP)
+
+$(SLC_BUILD)/place.png: $(SLC_BUILD)/place.odb flow/lib/image.tcl flow/lib/image.py
+	$(FLOW_ENV) IMAGE_STAGE=place openroad -no_init -no_splash -exit -log $(SLC_BUILD)/image.log flow/lib/image.tcl
+	$${PYTHON_EXE:-python3} flow/lib/image.py $(SLC_BUILD)/place.boxes $@
+
+synth: $(SLC_BUILD)/synth.v
+floorplan: $(SLC_BUILD)/floorplan.odb
+pdn: $(SLC_BUILD)/pdn.odb
+global-place: $(SLC_BUILD)/global_place.odb
+place: $(SLC_BUILD)/place.odb $(SLC_BUILD)/place.png
+clock: $(SLC_BUILD)/clock.odb
+global-route: $(SLC_BUILD)/global_route.odb
+route: $(SLC_BUILD)/route.odb
+final: $(SLC_BUILD)/final.odb
+gds: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png
+
+# CHECKS
+flow-ci: global-place
+	CHECK_DB=$(SLC_BUILD)/global_place.odb $(OPENROAD_RUN) -log $(SLC_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan: $(SLC_BUILD)/place.odb
+	CHECK_DB=$(SLC_BUILD)/place.odb $(OPENROAD_RUN) -log $(SLC_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan-fault: $(SLC_BUILD)/global_place.odb scripts/check_floorplan.tcl
+	$(FLOW_ENV) sh tests/cases/floorplan_faults.sh
+
+check-flow-faults: $(SLC_BUILD)/pdn.odb
+	$(FLOW_ENV) sh tests/cases/flow_faults.sh
