@@ -578,7 +578,8 @@ synchronizer and handshake in both domains.
      - effect
    * - ``rst_n``
      - clears all engine state, registers and counters. ``free_ready``, every AXI
-       valid and ready output, and ``commit_valid`` are low during it. The
+       valid and ready output, and ``commit_valid`` are low from the first
+       rising edge of ``clk`` after ``rst_n`` falls. The
        register handshake is cleared on both sides and ``reg_ack`` stays low.
    * - ``reg_rst_n``
      - clears the register handshake on both sides and holds ``reg_ack`` low.

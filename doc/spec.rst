@@ -93,7 +93,30 @@ fullness groups of each of the eight classes.
 
 The pending-move table holds ``PMT_ENTRIES`` entries, 24 planned and 16 to 32
 allowed. It is the sizing parameter, and it is set after the first synthesis to
-bring the cell count nearest 50,000.
+bring the cell count nearest 50,000. The trial syntheses counted the cells as
+sign-off does (logic cells, buffers and ties aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PMT_ENTRIES``
+     - logic cells
+     - all cells
+   * - 16
+     - 63,022
+     - 68,477
+   * - 24
+     - 67,691
+     - 73,962
+   * - 32
+     - 72,298
+     - 78,794
+
+Every setting lies above the planned 50,000, so ``PMT_ENTRIES`` is 16. The
+count is that of the RTL as it stood on the day of these runs (``make synth``
+with ``-G PMT_ENTRIES=N``). About a fifth of the cells are flops, most of them
+in the 256-bit beat registers of the mover and the window, the eight CRC states
+and the PMT. The 1.5 times ceiling of the specification (100,050 cells) is kept.
 
 Data flow
 ---------

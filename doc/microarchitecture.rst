@@ -1,0 +1,371 @@
+Microarchitecture of slc
+========================
+
+The block is one clock domain of seven units and the register-port crossing.
+Everything that decides the fate of a handle happens in one stage of the handle
+rewriter. Everything that changes a slab's occupancy bits passes through the
+bitmap window in the order of those decisions, and every change of a slab's
+count then passes through the record pipeline in the same order. These notes
+describe how the units do that. What is seen at the ports is specified in the
+interface note and is not repeated here.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - memories
+     - job
+   * - ``u_reg_port``
+     - ``slc_reg_port``
+     -
+     - register handshake from ``reg_clk`` into the core
+   * - ``u_seq``
+     - ``slc_seq``
+     -
+     - registers, counters, error status, job control per class
+   * - ``u_select``
+     - ``slc_select``
+     -
+     - eligible classes, lowest and highest occupied group of each
+   * - ``u_records``
+     - ``slc_records``
+     - ``u_bank0`` to ``u_bank3``, ``u_groups``
+     - slab records, fullness-group lists, releases
+   * - ``u_bitmap``
+     - ``slc_bitmap``
+     - ``u_window``
+     - occupancy bits of the active slabs, scan and reservation searches
+   * - ``u_mover``
+     - ``slc_mover``
+     - ``u_stage0_lo`` to ``u_stage3_hi``, ``u_bptr_src``, ``u_bptr_dst``
+     - AXI masters, staging, CRC, back-pointers, job data path
+   * - ``u_rewriter``
+     - ``slc_rewriter``
+     - ``u_queue``
+     - demand and commit links, free queue, pending-move table
+
+Every macro input is driven from a flop and every macro output is captured in
+the cycle after the read, with at most a 2:1 select in front of the capture
+flop. A read therefore costs two cycles from the decision to usable data, and
+the units are built around that.
+
+Internal interfaces
+-------------------
+
+Requests between units are levels that the requester holds until a registered
+one-cycle grant or done pulse comes back. A unit that grants with a registered
+pulse masks the same request in the grant cycle, so nothing is taken twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - request
+   * - rewriter
+     - bitmap
+     - operation stream (four-entry FIFO): CLEAR (slab, slot), SCAN (line,
+       first slot), CLOSE (slab, class, occupancy)
+   * - bitmap
+     - records
+     - count stream: INC, DEC, CLOSE, one output register
+   * - bitmap
+     - mover
+     - one-byte map writes of slabs outside the window
+   * - mover
+     - bitmap
+     - RESERVE, line allocation, row reads and writes, line state changes
+   * - mover
+     - rewriter
+     - SCAN, candidate insert, MOVE issue, return of a destination slot
+   * - mover
+     - records
+     - PUTBACK, DROP and count QUERY of its own slabs
+   * - sequencer
+     - records
+     - TAKE of a group head as source or destination
+   * - records
+     - rewriter
+     - RELEASE of an empty slab
+
+Demand path and the serialization stage
+---------------------------------------
+
+A message is registered at the port (cycle 1) and goes to the head register
+(cycle 2), directly when the queue is empty and through the 256x64 queue
+otherwise. The handle is then copied into one register per eight table entries,
+and the comparison against every entry is registered as the match vector
+(cycle 3). The decision is made in cycle 4, and the FREE_ACK register is loaded
+at the end of it, so ``commit_valid`` rises in cycle 5.
+
+The queue is single-ported. Writes of arriving messages have priority, and
+``free_ready`` drops for one cycle after every acceptance so that a read fits
+between two writes. A read is issued only while the two places after the macro
+(landing register and head) can hold every read in flight. A head that moves on
+in the same cycle does not count.
+
+Cycle 4 is the serialization point. In each cycle it performs exactly one of the
+following, in this priority:
+
+#. the decision of the message in the decide stage,
+#. a MOVE issue requested by the mover,
+#. the return of a destination slot of a cancelled or failed move,
+#. a RELEASE,
+#. a candidate insert,
+#. a SCAN,
+#. the retirement of a drained entry.
+
+While the decide stage holds a message that cannot go on (a full commit or
+operation FIFO), nothing else is done, so the table does not change under a
+waiting decision. The match vector taken in cycle 3 misses the operation of
+cycle 3, so the decide stage clears the bits of entries inserted, freed or
+retired at the last edge and sets the bit of an entry inserted at that edge
+whose handle equals the message's handle (R2). Entry fields are compared with
+the message's slab and slot in the same cycle as the handles, which keeps the
+retarget test to one AND-OR in cycle 4.
+
+Pending-move table
+------------------
+
+Each of the ``PMT_ENTRIES`` entries holds handle, source slab and slot,
+destination slab and slot and the staging slot of its move. These fields change
+only at insertion, so each entry runs on its own clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - matched by a FREE
+   * - FREE
+     - unused
+     - no
+   * - MOVING
+     - inserted, MOVE not yet issued
+     - yes, cancels
+   * - SENT
+     - MOVE issued, not yet accepted on the commit link
+     - yes, retargets or retires
+   * - DRAINING
+     - MOVE accepted, drain count running
+     - yes, retargets or retires
+   * - ZOMBIE
+     - retired by a FREE while its MOVE still waits in the commit FIFO
+     - no
+
+A ZOMBIE entry is freed when its MOVE is accepted, so the acceptance can never
+start the drain count of a refilled entry. A DRAINING entry records a deadline on
+a counter that advances in cycles with ``free_ready`` high (R3). When the counter
+reaches the deadline the entry latches the number of messages accepted so far,
+and it retires once the decided count has reached that number. A cancel frees
+the entry at once, sends the abort to the mover and leaves the destination slot
+to the mover (R5).
+
+An insert first compares the candidate handle with every matching entry (a second
+set of comparators fed by their own handle copies). While one holds the handle
+the insert waits, and so does the scan.
+A move is inserted only if its source slot is not in the source free log (R1).
+The log is cleared by the SCAN operation that found the candidate and collects the
+source slots of every FREE decided after it, four deep. An overflow, or a hit,
+kills the candidate. The kill returns the reserved destination slot and the mover
+scans again from the same slot. Because SCAN travels in the operation stream, the
+bitmap reads the source row after every earlier CLEAR has been applied, so the
+log only needs the decisions after the SCAN.
+
+Bitmap window
+-------------
+
+The window holds 16 lines of four 256-bit rows. A line has a tag (slab) and a
+state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - set by
+     - CLEARs of the slab
+   * - EMPTY
+     - reset, release of the line
+     - one-byte DRAM write
+   * - LOADING
+     - allocation
+     - held
+   * - RESIDENT
+     - end of load
+     - bit cleared in the row
+   * - WRITEBACK
+     - start of write-back
+     - held
+
+A line is freed only after the last write response of its write-back, so a FREE
+to the slab waits until then and a reload of the slab cannot allocate a second
+line for it. A load waits until every metadata write counted before its
+allocation has its response.
+
+The sequencer of the window serves one operation at a time. A CLEAR of a slab
+outside the window takes one cycle, loads the byte-write and count registers and
+pops the operation, so a stream of such frees runs at one per two cycles. A CLEAR
+of a resident slab reads, clears and writes the row. SCAN and RESERVE read a row,
+mask it below SLOTS (and below the first slot for SCAN), run the two-stage
+find-first and go to the next row when nothing is found. RESERVE sets the bit it
+found and sends INC. Because INC and DEC of one slab leave through the same
+register in the order of the window's operations, a slab's count always equals
+its live and reserved slots.
+
+Record pipeline
+---------------
+
+Every count change and every list edit is a micro-operation that reads a record,
+modifies it and writes it back. Micro-operations are issued at most every second
+cycle and never three cycles after another, so a read and a write never meet in
+one bank. The read of an operation issued two cycles after the previous one
+happens before that operation's write, and the modify stage then takes the
+previous operation's result instead of the macro data (forwarding). Operations
+farther apart read the written value. Plain updates thus run at one per two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - issue
+     - arbiter (list engine first), bank address flops loaded
+   * - read
+     - bank macro reads
+   * - capture
+     - data captured at the bank
+   * - modify
+     - forwarding, new count, zero marker, write flops loaded
+   * - group 1 to 4
+     - four restoring division steps for ``floor(16 n / SLOTS)`` of the old and
+       the new count, off the forwarding loop
+
+The record holds the count minus one, so zero cannot be stored. A slab that
+reaches zero while it is not active is unlinked and released at once. An active
+slab sits in no list, so its prev field is free, and its bit 0 marks a count of
+zero until the mover drops the slab.
+
+A change of group, a zero count, a CLOSE and a put-back become work items of the
+list engine (eight-entry queue). The engine is sequential and edits the lists
+with its own micro-operations in the same record pipeline, so every list edit
+reads pointers that include all earlier edits. An unlink reads the slab and the
+group row, then writes the neighbours' next and prev fields and the row. A link
+reads the row, writes the old tail's next field, the slab's prev field and the
+row. Work items of slabs that became active after they were queued are skipped.
+The group work of a crossing overlaps the plain updates behind it, since those
+only wait for the issue slots that the engine uses (R9). The group table keeps a
+nonempty and a more-than-one flag per row in flops for the selector.
+
+A TAKE reads the head of the requested row and unlinks it. The source is taken
+first, so the destination taken from the highest row afterwards can never be the
+same slab (R7). The selector starts no job unless the class has at least two
+slabs in groups.
+
+Releases wait in a four-entry queue until the head slab holds no window line and
+every metadata write counted when it reached the head has its response. Metadata
+writes all use ID 8, whose responses return in order, so one pair of counters
+(issued, done) covers them.
+
+Mover
+-----
+
+A job loads the source, then the destination: line allocation, map read (32
+beats, packed eight beats a row), back-pointer read (128 beats, two macro rows a
+beat) and a count query. The population count of each row, masked below SLOTS,
+is summed and compared with the record. A mismatch ends the job with
+``ERR_CAUSE.MAP``. The source count is the number of objects to move, lowered by
+every insert and by every FREE of a source slot that the scan has not passed.
+
+The candidate path then repeats: SCAN, read the handle from ``u_bptr_src``,
+RESERVE a destination slot, multiply SIZE by both slots (eight shift-add steps),
+write the handle into ``u_bptr_dst`` and insert. Only then is the AR issued
+(R5). Eight staging slots hold eight objects in flight.
+
+Beat ``b`` of staging slot ``j`` lives in bank ``(b + j) mod 4`` at row
+``{j, b[6:2]}`` (R6). R beats are written to staging unconditionally. A drain
+read that meets a fill write in one bank waits one cycle, after which both streams
+step one bank per cycle. Drain reads are captured at the banks (two capture
+registers, each with a 2:1 bank select) and go to a four-entry W FIFO. The W
+order queue lists AW bursts in issue order, and the W producer moves to the next
+burst in the same cycle as the last drain read of the current one, so a steady
+stream of objects leaves no gap on W.
+
+A slot goes IDLE, READ, CHECK, WRITE, MOVE and back to IDLE. A CRC mismatch or a
+response error sends it to RETURN. A cancel marks it aborted: no further AW is
+issued, responses of issued bursts are awaited, and then the destination slot is
+returned through the rewriter. All R beats of a slot are received before the slot
+is reused.
+
+A full destination (no free slot under SLOTS) or an empty one stops the
+candidate path. The job waits until every slot is idle, which includes every
+cancelled move's responses, then writes the destination's map and back-pointers
+back, puts it back and asks for the next destination (R13). At the end the source
+map is written back unless the source was emptied.
+
+The ready inputs of AW, W and AR load their output registers in the same cycle
+(R11). ``m_axi_rready`` comes from a flop with a two-entry buffer behind the
+boundary register, and drops only while a metadata load waits for the window or a
+back-pointer beat is being written as two rows. ``m_axi_bready`` stays high.
+
+Reset and initialisation
+------------------------
+
+``rst_n`` goes through a two-stage synchronizer to ``core_rst``, the synchronous
+reset of every other core flop, and scan mode holds both released. Only control
+state is reset. The group table is cleared by 128 writes after reset, and
+``init_done`` then raises STATUS.READY and lets ``free_ready`` rise.
+
+Review rows
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - mechanism
+   * - R1
+     - SCAN in the operation stream and the source free log checked at insert
+   * - R2
+     - match vector corrected for the operation of the match cycle, one
+       operation per cycle at the serialization point
+   * - R3
+     - drain deadline on a counter that advances only with ``free_ready`` high
+   * - R4
+     - any hit after the MOVE retires the entry, retarget only on the source
+       location
+   * - R5
+     - reservation counted at RESERVE, every bound checked before the AR,
+       returns through the operation stream
+   * - R6
+     - staging striping with a one-cycle wait for a bank conflict
+   * - R7
+     - source taken before the destination, two-slab eligibility
+   * - R8
+     - one-byte map writes outside the window, loads wait for them
+   * - R9
+     - list engine overlapping plain updates in the record pipeline
+   * - R10
+     - register-port crossing with both handshake sides reset
+   * - R11
+     - ready inputs load the output registers in the same cycle
+   * - R13
+     - destination switch only after every slot is idle
+
+Known weaknesses
+----------------
+
+These follow from reasoning and were not all exercised in simulation.
+
+* CLASS_CFG may be rewritten while slabs of the class are in lists. Their groups
+  were computed with the old SLOTS, so a later unlink would edit the wrong row.
+  The RTL does not guard against this.
+* SIZE above 128 beats does not fit a staging slot and is not checked.
+* A crossing costs about 16 cycles of the list engine. A burst in which every
+  update crosses is therefore limited by the engine to well below the one update
+  per four cycles that the interface states.
+* A source object that fails its move is skipped for the rest of the job only.
+  The next job of the class tries it again.
