@@ -18,6 +18,7 @@ sdc = ["constraints/slc_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -29,9 +30,11 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
 
 # SCAN
 [[inserted]]
