@@ -1,0 +1,266 @@
+Verification of slc
+====================
+
+The block is checked by a self-checking top-level testbench, written from the
+interface specification alone, and by a Python transaction model that gives the
+expected moves of the directed cases. The bench drives ``slc`` only through its
+ports, never looks inside the design, and judges every message and every memory
+access against what the front end and the channel controller know.
+
+Transaction model
+-----------------
+
+``model/slc_model.py`` models the engine at the level of messages. It keeps the
+slab records in 16 fullness groups per class, picks a job's source from the head
+of the lowest occupied group and its destination from the head of the highest
+occupied group after the source is removed, moves objects in ascending source
+slot order to the lowest free destination slot, switches destination when one is
+full and releases a slab when its count reaches zero. Its pending-move table
+gives the outcome of a FREE in each entry state, keeps a cancelled entry's
+destination slot reserved until its writes are answered, and retires a committed
+entry only after the drain count and the decision of every FREE accepted before
+the count ran out. Its self-test asserts these rules on small cases.
+
+``scripts/gen_cases.py`` runs the model on two fixed scenarios and writes the
+setup and the expected MOVE and RELEASE messages as hex words to
+``tests/cases/``. The bench reads them with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - scenario
+     - expected
+   * - ``workload_job``
+     - class 7 (4 KB), a source of 48 objects and a destination of 120
+     - 48 MOVEs, RELEASE of the source
+   * - ``one_group``
+     - class 3 with 64 slots, three slabs of 36, 38 and 37 objects, all in group 9
+     - 26 MOVEs into the second slab, 10 into the third, RELEASE of the first
+
+``make model-check`` runs the self-test and then checks that the committed case
+files are what the generator writes now.
+
+Testbench
+---------
+
+The bench is ``tb/slc_tb.sv`` with its scenarios in ``tb/slc_tb_tests.svh``, a
+channel controller model in ``tb/slc_tb_axi.sv``, a front end model in
+``tb/slc_tb_front.sv`` and the message formats in ``tb/slc_tb_pkg.sv``. It
+drives ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 10 ns
+with an unrelated phase. ``make bench`` builds it with Verilator and runs every
+entry of the bench's plusargs in ``design.json``. That build takes the
+clock-gating cell from ``tb/models/``, a behavioural stand-in, because the kit's
+model is written with primitives that Verilator does not take. The sign-off
+command supplies its own cell models.
+
+The channel controller model is an AXI4 slave over a sparse memory of 256-bit
+beats. It has a read and write latency, a ready or valid probability and a hold
+on every channel, answers writes of different IDs out of order, interleaves read
+beats of different IDs, and returns SLVERR or DECERR on chosen bursts. A write
+reaches the memory only with its write response, so a read issued before that
+response sees the old data.
+
+The front end model owns the handles. It writes each object with random data and
+its CRC-32, writes the map bytes and back-pointer words of a slab before CLOSE,
+frees objects with the location it knows when the FREE enters the link, and
+reuses a handle only after its FREE_ACK. Messages on the link are never held
+back, and the link holds at most ``DRAIN_CYCLES`` messages, so a stale FREE is
+always presented within the drain window.
+
+Checks
+~~~~~~
+
+Every run applies these checks throughout:
+
+* Every FREE gets one FREE_ACK, in the order of acceptance. The FREE_ACK names
+  the location of the FREE, or the destination with bit 48 when a MOVE of the
+  handle was accepted after the FREE was sent. Bit 49 is allowed only without
+  such a MOVE, and no MOVE of the handle may follow it.
+* A MOVE names a slot of an owned slab of the same class that holds no live or
+  freeing object, and the memory there holds exactly the handle's object. No
+  MOVE follows a FREE_ACK of the same life, and a handle is not moved twice
+  before its FREE is decided. A handle whose object fails its CRC is never
+  moved.
+* RELEASE names an owned slab with no live object, is offered only after the
+  write responses of every write to that slab, and is sent once.
+* Every AXI access falls in the data, map or back-pointer area of a slab that
+  the engine owns, uses ID 0 to 7 for objects and ID 8 otherwise, keeps
+  ``AxADDR`` aligned for reads, stays within 4 KB and within one slot, and keeps
+  valid and payload steady until the transfer.
+* A read never touches a beat whose write has no response yet, and a write never
+  overlaps an unanswered write of another ID.
+* An object write never lands on a live object. Map bytes written are 0 or 1,
+  back-pointer words have bits 31:22 clear and name the live handle of their
+  slot.
+* A map that the engine reads or writes never shows a live object's slot as
+  free. A slot that it shows as live with no known object must receive a MOVE
+  before the end of the run.
+* ``reg_ack`` rises only after a request, within 13 ``reg_clk`` edges of
+  ``reg_req``, and falls after it.
+* Valid and ready outputs and ``commit_valid`` are low from the first clock edge
+  into ``rst_n``, ``free_ready`` stays low for 130 cycles after it and is high
+  200 cycles after it, and ``reg_ack`` stays low during either reset.
+* At the end of a run the links are quiet, every owned slab holds a live object,
+  every live object is intact in memory and the counters read what the bench
+  counted.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - scenarios
+     - review rows and model cases
+   * - ``+test=workload``
+     - FREE_ACK latency of isolated frees (at most 5 cycles), the ``workload_job``
+       case with ``object_cycles``, a burst of 1,024 frees to slabs outside the
+       window with ``record_cycles``, then classes 2 and 4 with random frees
+       and 90% ready channels for 15,000 cycles
+     - R6, R8, R9, R11
+   * - ``+test=races``
+     - FREE of the next source object swept over every cycle of a 48-cycle and
+       a 12-cycle AR period, FREE after MOVE with ``DRAIN_CYCLES`` at 2, handle
+       reuse inside the drain window, a stale FREE behind 300 frees with
+       ``commit_ready`` low for 1,000 cycles
+     - R1, R2, R3, R4, model cases 8 and 9
+   * - ``+test=active``
+     - every object of an active source freed, every object of an active
+       destination freed with writes held 300 cycles, a destination switch with
+       writes in flight, FREEs during map loads
+     - R5, R8, R13
+   * - ``+test=groups``
+     - the ``one_group`` case, an all-crossing burst with
+       ``record_cycles_crossing``, CLOSE of an empty slab, CLOSE over SLOTS, a
+       reserved opcode, ``SRC_MAX_GROUP``, a slab with one unreadable object
+       going to the tail of its group
+     - R7, R9, review case 5
+   * - ``+test=errors``
+     - CRC mismatch, SLVERR on an object read, DECERR on an object write, DECERR
+       on a map read, a CLOSE whose occupancy disagrees with the map, DECERR on
+       a map byte write, ``ERR_CAUSE`` clear
+     - error rules
+   * - ``+test=backpressure``
+     - AW and W held while four 4 KB objects are read, then the rate, then a hold
+       of each channel in turn for 1,200 cycles under random traffic
+     - R6
+   * - ``+test=resets``
+     - random start state, both resets at 30 ns with an access at once, reset
+       values and write rules of the registers, ``rst_n`` alone 40 beats into an
+       object write, ``reg_rst_n`` alone during an access in traffic, both
+       together in traffic, each reset in each of 20 ``reg_clk`` cycles of a
+       register write followed by an access
+     - R10, review case 6
+   * - ``+test=review``
+     - a FREE that empties a destination while its map loads, RELEASE after a
+       held map byte write, FREEs during a write-back and a reload of that
+       slab, a stale FREE of a handle whose new slab becomes the next source, a
+       cancel while the object's write waits 400 cycles for its response
+     - review cases 1 to 4, model cases 5, 6 and 7
+   * - ``+test=models``
+     - a stale FREE put behind a full free queue, the last MOVE of a job held
+       3,000 cycles on the commit link, a job whose source has map write
+       responses held
+     - model cases 1 to 4
+
+We checked that the checks can fail. With one expected MOVE of ``one_group``
+changed, ``+test=groups`` printed BENCH FAIL and ``gen_cases.py --check``
+reported the file out of date. With the retarget outcome of the model changed,
+its self-test failed.
+
+Results
+-------
+
+The figures below come from ``make bench`` on the present RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - measured
+     - target
+   * - ``object_cycles``
+     - ``+test=workload``
+     - 130.0
+     - at most 128
+   * - ``record_cycles``
+     - ``+test=workload``
+     - 2.1
+     - at most 2
+   * - ``record_cycles_crossing``
+     - ``+test=groups``
+     - 17.3
+     - about 4 (not a bar of the run)
+   * - ``object_cycles_after_hold``
+     - ``+test=backpressure``
+     - 128.0
+     - at most 128 (checked in the run)
+
+The runs end as follows on the present RTL. A failing run stays in the list
+with the first check that failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - first failed check
+   * - ``+test=workload``
+     - pass
+     -
+   * - ``+test=races``
+     - pass
+     -
+   * - ``+test=active``
+     - pass
+     -
+   * - ``+test=groups``
+     - pass
+     -
+   * - ``+test=errors``
+     - fail
+     - a DECERR on a map byte write leaves ``ERR_CAUSE.METADATA`` clear, and
+       writing ones to ``ERR_CAUSE`` leaves bit 5 (MAP) set
+   * - ``+test=backpressure``
+     - pass
+     -
+   * - ``+test=resets``
+     - fail
+     - ``free_ready``, ``m_axi_bready`` and ``m_axi_rready`` are still high after
+       the first clock edge into ``rst_n``
+   * - ``+test=review``
+     - fail
+     - review case 3: no MOVE is offered within 20,000 cycles of enabling the
+       class, then an AR reaches a slab after its RELEASE
+   * - ``+test=models``
+     - pass
+     -
+
+The ``object_cycles`` and ``record_cycles`` figures miss their targets, and the
+all-crossing rate is about four times the one that the specification states.
+
+Not checked
+-----------
+
+* Verilator is a two-state simulator, so the check for unknown outputs after
+  reset cannot fail here. The random start state of the ``resets`` run stands in
+  for it in part.
+* The scan-to-insert window and the match cycle are not visible at the ports.
+  The races run sweeps the FREE over whole AR periods, but it cannot show that a
+  given cycle of the window was hit.
+* Model case 1 needs the stale FREE accepted after RELEASE of its source. The
+  bench puts the FREE behind a full free queue, but it does not check that the
+  order was reached.
+* ``ERRORS`` and ``ERR_WHERE`` are checked exactly only where one error can
+  happen. A slot that fails its CRC is tried again by later jobs, so after a CRC
+  error the bench checks ``ERRORS`` as a lower bound.
+* The cause bit of a map read error is not checked, because the specification
+  does not name one. ``CLOSES`` is accepted with or without the CLOSE that was
+  dropped for its occupancy, which the specification leaves open.
+* The all-crossing rate has no bar in the run, because the specification gives
+  it only as about one update per four cycles.
+* A write that ``reg_rst_n`` cut off is accepted as done or not done. The bench
+  cannot tell the two apart at the port.
