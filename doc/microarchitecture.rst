@@ -203,7 +203,13 @@ state.
 
 A line is freed only after the last write response of its write-back, so a FREE
 to the slab waits until then and a reload of the slab cannot allocate a second
-line for it. A load waits until every metadata write counted before its
+line for it.
+
+A load must read a map that already holds every FREE decided before it. A line
+is therefore allocated only while no FREE of that slab sits in the match or
+decide stage or in the operation FIFO. From the allocation until the end of the
+load, the decide stage holds a FREE of that slab (a registered lookup of the
+LOADING tags), and the load waits until every metadata write counted at its
 allocation has its response.
 
 The sequencer of the window serves one operation at a time. A CLEAR of a slab
@@ -294,11 +300,21 @@ order queue lists AW bursts in issue order, and the W producer moves to the next
 burst in the same cycle as the last drain read of the current one, so a steady
 stream of objects leaves no gap on W.
 
+The mover keeps its slots in insertion order. Object AWs start in that order, and
+MOVE and return requests leave in that order, so MOVE messages follow the source
+scan even when write responses return out of order.
+
 A slot goes IDLE, READ, CHECK, WRITE, MOVE and back to IDLE. A CRC mismatch or a
 response error sends it to RETURN. A cancel marks it aborted: no further AW is
 issued, responses of issued bursts are awaited, and then the destination slot is
 returned through the rewriter. All R beats of a slot are received before the slot
 is reused.
+
+The list engine reports a count of zero on an active slab as an emptied event.
+The mover accepts it for the destination only when it holds no reservation there
+and is not in the middle of one, because a reservation in flight makes the count
+nonzero again. Once it has accepted the event it takes no further reservation in
+that slab, drops the line and sends DROP.
 
 A full destination (no free slot under SLOTS) or an empty one stops the
 candidate path. The job waits until every slot is idle, which includes every

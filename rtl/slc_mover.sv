@@ -444,7 +444,7 @@ module slc_mover (
   logic         wpop;
   logic         wdirect;
 
-  // Drain reads in flight: flops loaded, macro access, capture at the macro pins.
+  // Drain reads in flight, one stage each for the address flops, the macro access and the capture.
   logic [2:0]   drain_valid_q;
   logic [1:0]   drain_bank_q [3];
   logic [2:0]   drain_last_q;
@@ -1209,9 +1209,13 @@ module slc_mover (
         end
         CAND_HANDLE_WAIT: begin
           cand_wait <= cand_wait + 3'd1;
+          // An emptied destination takes no more reservations, so its count stays at zero.
           if (cand_wait == 3'd2) begin
             cand_handle_q <= src_bp_q[32 * cand_slot[1:0] +: 22];
-            cand <= CAND_RESERVE;
+            if (dst_emptied || src_emptied || (emptied_valid && (emptied_slab == dst_slab || emptied_slab == src_slab)))
+              cand <= CAND_IDLE;
+            else
+              cand <= CAND_RESERVE;
           end
         end
         CAND_RESERVE: begin
@@ -1288,6 +1292,7 @@ module slc_mover (
   // JOB SEQUENCE
   logic        meta_outstanding;
   logic        map_error_event;
+  logic [12:0] map_error_slab;
   logic        wb_marked;
   logic [1:0]  line_held;
   logic        close_drop;
@@ -1348,12 +1353,12 @@ module slc_mover (
       map_error_event <= 1'b0;
       line_held <= '0;
       job_done <= 1'b0;
-      map_error_event <= 1'b0;
       line_loaded <= 1'b0;
       line_writeback <= 1'b0;
       line_release <= 1'b0;
     end else begin
       job_done <= 1'b0;
+      map_error_event <= 1'b0;
       line_loaded <= 1'b0;
       line_writeback <= 1'b0;
       line_release <= 1'b0;
@@ -1452,6 +1457,7 @@ module slc_mover (
           if (count_valid) begin
             if (count_value != map_count) begin
               map_error_event <= 1'b1;
+              map_error_slab <= role_slab;
               line_release <= 1'b1;
               line_held[role] <= 1'b0;
               if (role)
@@ -1588,15 +1594,9 @@ module slc_mover (
       ev_object_error <= slot_error_event;
     end
     err_where <= slot_error_event | map_error_event;
-    if (slot_error_event)
-      err_cause <= slot_error_cause;
-    else if (map_error_event)
-      err_cause <= 6'b100000;
-    else if (job == JOB_LOADED && meta_read_error)
-      err_cause <= 6'b000010;
-    else
-      err_cause <= 6'b001000;
-    err_slab <= slot_error_event ? src_slab : role_slab;
+    err_cause <= (slot_error_event ? slot_error_cause : 6'd0)
+                 | {map_error_event, 1'b0, bin_valid_q & (bin_id_q == META_ID) & bin_error_q, 1'b0, (job == JOB_LOADED) & meta_read_error, 1'b0};
+    err_slab <= slot_error_event ? src_slab : map_error_slab;
     err_slot <= slot_error_event ? slot_error_slot : 10'd0;
   end
 

@@ -91,9 +91,27 @@ proc stitch_scan_chains {} {
           [$inst findITerm QN] connect $previous
         }
       }
+      # buffer_ports has already put a buffer on the tied-low port. The chain end drives that buffer's input, because
+      # moving the port off the buffer leaves two drivers on the port net in the written netlist.
       set output [$block findBTerm scan_out\[$chain\]]
-      $output disconnect
-      $output connect $previous
+      set port_buffer_input NULL
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal]} {
+              set port_buffer_input $pin
+            }
+          }
+        }
+      }
+      if {$port_buffer_input eq "NULL"} {
+        $output disconnect
+        $output connect $previous
+      } else {
+        $port_buffer_input disconnect
+        $port_buffer_input connect $previous
+      }
       puts $handle "chain $chain clock $clock flops [llength $ordered] first [[lindex $ordered 0 0] getName] last [[lindex $ordered end 0] getName]"
       incr chain
     }
