@@ -1,0 +1,32 @@
+#!/bin/sh
+set -u
+fault_dir=$FAULT_DIR
+netlist=$fault_dir/unreset_sync.v
+mkdir -p "$fault_dir"
+
+# PLANT
+# Both stages of u_rst_sync have their reset pins tied high. Resetting the last stage alone would not do, because
+# it loads the reset first stage on the next clock edge.
+awk -v tie="1'b1" '
+  /\.RESETN\(\\u_rst_sync\.arst_n \)/ { sub(/\.RESETN\([^)]*\)/, ".RESETN(" tie ")"); planted++ }
+  { print }
+  END { exit planted == 2 ? 0 : 1 }
+' "$NETLIST" > "$netlist"
+if [ $? -ne 0 ]; then
+  echo "the two u_rst_sync stages were not found in $NETLIST"
+  exit 1
+fi
+
+# CHECK
+scripts/four_state.sh "$fault_dir" "$netlist" > "$fault_dir/check.log" 2>&1
+status=$?
+if [ $status -eq 0 ]; then
+  echo "the four-state check passed a netlist whose core reset synchronizer ignores rst_n"
+  exit 1
+fi
+if ! grep -q '^FOUR-STATE FAIL [a-z_]* has [0-9]* of' "$fault_dir/check.log"; then
+  echo "the four-state check failed for another reason, see $fault_dir/check.log"
+  exit 1
+fi
+echo "the four-state check caught the unreset synchronizer:"
+grep '^FOUR-STATE FAIL' "$fault_dir/check.log"
