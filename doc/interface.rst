@@ -164,6 +164,10 @@ both high. A sender never drops valid, nor changes data, before the transfer.
 This holds for the block on every output channel, and the block relies on it for
 ``free_*`` and on every AXI input channel. A ready input may change in any cycle.
 
+``free_ready`` falls for one cycle after every accepted message, which gives
+the single-port free queue its read cycle. The demand link therefore carries at
+most one message every two cycles, the rate of the record updates behind it.
+
 Each ready input (``m_axi_awready``, ``m_axi_wready``, ``m_axi_arready`` and
 ``commit_ready``) acts on the same cycle. With ready held high the block can
 send one beat or message every cycle on each of those channels.
@@ -587,7 +591,7 @@ synchronizer and handshake in both domains.
    * - both
      - as ``rst_n``
 
-After ``rst_n`` rises the engine clears its group table, which takes 130
+After ``rst_n`` rises the engine clears its group table, which takes 131
 cycles, and then sets STATUS.READY and raises ``free_ready``. Until then it
 accepts no FREE or CLOSE. The requester shares ``reg_rst_n``, so ``reg_req``
 is low while ``reg_rst_n`` is low. A request held across a core reset is served

@@ -43,7 +43,7 @@
       @(posedge clk);
       waited++;
     end
-    if (!(commit_valid && commit_data[63:60] == opcode)) fail($sformatf("no commit message of opcode %0d after %0d cycles", opcode, limit));
+    if (!(commit_valid && commit_data[63:60] == opcode)) fail($sformatf("no commit message of opcode %0d after %0d cycles (commit_valid %0d, head %h)", opcode, limit, commit_valid, commit_data));
   endtask
 
   task automatic wait_error(int cause, int limit);
@@ -960,6 +960,10 @@
       front.commit_hold = 0;
       wait_acked(handle, 20000);
       if (front.retargets == retargets_before) fail("review 3: the stale FREE was not retargeted");
+
+      // The source's RELEASE follows the response of its last map write, so it can trail the FREE_ACK. The next
+      // round holds the commit link and must not find this RELEASE at its head.
+      wait_released(source, 20000, "review 3 source");
       cycles(3000);
       disable_jobs();
       wait_idle(30000);
