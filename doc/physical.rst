@@ -214,18 +214,49 @@ Clock
 -----
 
 The targets are at most 350 ps of insertion delay to every flop and SRAM clock
-pin and at most 80 ps of skew. The farthest SRAM clock pin (``rec3``) lies
-about 540 um of Manhattan distance from the ``clk`` pin in trial 1's outline.
-Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), not at the
-platform's average.
+pin at the slow corner and at most 80 ps of skew. The farthest SRAM clock pin
+(``rec3``) lies about 540 um of Manhattan distance from the ``clk`` pin in trial
+1's outline. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``),
+not at the platform's average, and routed on M4 to M7.
 
-``flow/slc/clock.tcl`` takes the SRAM clock pins off the net while the tree is
-built and hangs each on the nearest leaf buffer of the register tree afterwards,
-then reads the constraints again with ``clock_tree_built`` set. It has not been
-run on the RTL. A bring-up trial of it stopped in hold repair (RSZ-0060), with
-166 ps of hold missing at a staging macro's address pins, so the SRAM clock
-hook-up needs work before the clock stage can be judged. The placed trunk of
-the plan is not in the script yet.
+We use the stock tree builder, not the placed trunk of the plan. A trunk needs
+its own buffer placement, tap nets and balancing of the gated branches, which
+did not fit the time we had, while the stock builder could be measured in a
+few minutes a trial. ``flow/slc/clock.tcl`` builds the tree in four steps:
+
+* The SRAM clock pins come off the net, because the builder would give the
+  SRAMs a macro tree of their own, clocked far earlier than the flops beside
+  them.
+* A BUFx24 is placed 3 um from the ``clk`` pin. Without it the port's driver
+  carried the clock about 285 um to the tree's root in the middle of the core.
+* ``clock_tree_synthesis`` builds the tree with SLVT buffers (BUFx16f, BUFx12f
+  and BUFx8), clusters of 40 flops within 60 um and two clustering levels.
+* Each SRAM clock pin joins the nearest net of the register tree that drives
+  flops directly, found by walking the tree through buffers only, so that no
+  SRAM hangs behind a clock gate. ``sram_clocks.txt`` lists each choice.
+
+The constraints are then read again with ``clock_tree_built`` set, so that the
+port budgets count from the built tree. Hold is repaired at both corners with
+the HB delay cells, which synthesis does not use, and the hold buffers are
+capped at 10% of the cells. Setup is repaired after global routing only. On the
+built tree, ``repair_timing -setup`` spent over 25 minutes in its first pass
+with no result, held by the clock-gate enable paths below.
+
+The tree settings came from eight trials on trial 1's placement, recorded in
+*Clock tree trials on trial 1* under ``runs/``. The pin buffer and SLVT buffers
+gave most of the gain, from 549 to 483 ps. The chosen settings gave 463 ps of
+insertion and 70 ps of skew over the flops at the slow corner, 75 ps at the
+fast one, before the SRAMs were hung on the tree. The builder branches two
+ways at every level, so below its root in the middle of the core the latest
+flop sits behind seven branching levels of 25 to 35 ps each. The 350 ps limit
+is therefore missed by about 110 ps, and a placed trunk with a shallow tree
+under each tap is the next attempt.
+
+Every clock gate of the pending-move table (``u_rewriter.g_entry[*].u_gate``)
+is clocked about 200 ps before the flops that drive its enable, as every gate
+in a balanced tree is. Its enable logic from ``u_mover.slot_state`` takes about
+920 ps at the slow corner, so this path fails setup by 150 to 190 ps whatever
+the tree, until the RTL registers the enable earlier.
 
 Power grid
 ----------

@@ -405,6 +405,7 @@ module slc_mover (
   logic [6:0]  fill_beat;
   logic [1:0]  fill_bank;
   logic        fill_last;
+  logic        fill_blocked;
   logic        meta_beat;
   logic        meta_take;
 
@@ -413,7 +414,7 @@ module slc_mover (
   assign fill_bank = fill_beat[1:0] + fill_stage[1:0];
   assign fill_last = ({1'b0, fill_beat} == job_size - 8'd1);
   assign meta_beat = r_valid & r_id[3];
-  assign fill = r_valid & ~r_id[3];
+  assign fill = r_valid & ~r_id[3] & ~fill_blocked;
   assign r_take = fill | (meta_beat & meta_take);
 
   logic        crc_valid;
@@ -513,6 +514,7 @@ module slc_mover (
 
   // W PRODUCER
   logic [7:0]   produced;
+  logic         drain_request;
   logic         drain_issue;
   logic [1:0]   drain_bank;
   logic [6:0]   drain_beat;
@@ -539,6 +541,11 @@ module slc_mover (
 
   assign drain_beat = work_start + produced[6:0];
   assign drain_bank = drain_beat[1:0] + work_stage[1:0];
+  assign drain_request = (order_fill != 3'd0) & (work_kind == WORK_OBJECT) & (wfifo_fill + inflight < 3'd4);
+
+  // A fill write that meets a drain read in one bank waits a cycle in the R buffer. W paces the
+  // moves, while a late R beat only delays an object that still waits for its turn on W.
+  assign fill_blocked = drain_request & (drain_bank == fill_bank);
   assign byte_work_slot = byte_queue_slot[work_stage[1:0]][4:0];
 
   function automatic logic [255:0] expand(input logic [31:0] bits);
@@ -562,7 +569,7 @@ module slc_mover (
     if (order_fill != 3'd0) begin
       case (work_kind)
         WORK_OBJECT: begin
-          drain_issue = (wfifo_fill + inflight < 3'd4) & ~(fill & (fill_bank == drain_bank));
+          drain_issue = drain_request;
           order_pop = drain_issue & (produced + 8'd1 == work_count);
         end
         WORK_BYTE: begin

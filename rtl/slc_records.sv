@@ -720,7 +720,7 @@ module slc_records (
             case (l_kind)
               LIST_MOVE: begin
                 eng_row <= l_from_valid ? l_from_row : l_to_row;
-                eng_link_after <= l_from_valid & l_to_valid;
+                eng_link_after <= l_from_valid & l_to_valid & ~target_active;
                 if (target_active)
                   eng <= ENG_DONE;
                 else if (l_from_valid)

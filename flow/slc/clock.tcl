@@ -27,6 +27,50 @@ set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / (2.0 * $dbu)}]
 insert_buffer -net clk -buffer_cell $clock_port_buffer -location [list $root_x $root_y] \
   -buffer_name clk_port_buffer -net_name clk_root
 
+# SCAN ENABLE TREE
+# scan_en drives every scan flop. Case analysis holds it at 0 in the functional constraints, so repair_design passed
+# over its 13,579 loads at placement. The loads are split into bins of about scan_enable_bin um, each bin gets a
+# buffer, and the bin buffers are grouped again under a few drivers. A design-wide fanout limit was tried instead,
+# and its repair put chains of BUFx2 on the critical nets.
+proc bin_loads {pins bin_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bins {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    dict lappend bins [expr {int($x / ($bin_um * $dbu))}],[expr {int($y / ($bin_um * $dbu))}] $pin
+  }
+  return $bins
+}
+
+proc buffer_bins {bins cell} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inputs {}
+  dict for {key pins} $bins {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+    insert_buffer -buffer_cell $cell -location $location \
+      -load_pins [lmap pin $pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
+    foreach iterm [[[lindex $pins 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend inputs [[$iterm getInst] findITerm A]
+      }
+    }
+  }
+  return $inputs
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_loads [lsearch -all -inline -not [$enable_net getITerms] NULL]
+set leaf_inputs [buffer_bins [bin_loads $enable_loads $scan_enable_bin] $scan_enable_leaf]
+set trunk_inputs [buffer_bins [bin_loads $leaf_inputs [expr {4 * $scan_enable_bin}]] $scan_enable_trunk]
+buffer_bins [bin_loads $trunk_inputs [expr {16 * $scan_enable_bin}]] $scan_enable_trunk
+
 # TREE
 set_parasitics_model
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
@@ -34,8 +78,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -sink_clustering_levels $clock_cluster_levels -balance_levels
 
 # SRAM HOOK-UP
-# Each SRAM clock pin joins the nearest net of its own clock's tree that drives flops directly, or the net one
-# buffer above it when sram_clock_level is 1. The walk follows buffers only, so gated branches are never used.
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven by the nearest net one level above the leaves
+# of its clock's tree. Hung on a leaf net directly, the record banks and staging macros sat 50 to 75 um from the
+# nearest leaf buffer and were clocked up to 85 ps after the flops. The walk follows buffers only, so no SRAM hangs
+# behind a clock gate.
 proc tree_nets {root_net} {
   set found {}
   set frontier [list [list $root_net ""]]
@@ -87,7 +133,7 @@ foreach entry $sram_clocks {
   set candidates {}
   foreach leaf [tree_nets $net] {
     lassign $leaf leaf_net parent_net
-    lappend candidates [expr {$sram_clock_level && $parent_net ne "" ? $parent_net : $leaf_net}]
+    lappend candidates [expr {$parent_net ne "" ? $parent_net : $leaf_net}]
   }
   lassign [pin_center $pin] x y
   set best ""
@@ -104,7 +150,16 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     utl::error FLW 30 "no net of the [$net getName] tree for [[$pin getInst] getName]"
   }
-  $pin connect $best
+  set index [llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$index]
+  set buffered [odb::dbNet_create $block clknet_sram_$index]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffered
+  $pin connect $buffered
+  set side [expr {[[$pin getInst] getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {$x + round(3.0 * $side * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
   puts $hook_log "[[$pin getInst] getName] [$best getName] distance_um [format %.1f [expr {$best_distance / double($dbu)}]]"
 }
 close $hook_log
@@ -116,12 +171,13 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
-# TIMING REPAIR
+# HOLD REPAIR
+# Setup is left to the global-route stage. On the built tree, repair_timing -setup spent over 25 minutes in its
+# first pass without a result, held by clock-gate enable paths that sizing cannot mend.
 # Hold delay cells (HB*) are barred by the *xp* pattern at synthesis and freed here, where they are the cheapest
 # way to add 50 ps in front of an SRAM input.
 unset_dont_use $hold_cells
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_crit_vt_swap -repair_tns $repair_tns_percent
 # Hold repair stops with RSZ-0060 at the buffer cap. The stage goes on, and the cell-share check reports the cap.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   utl::warn FLW 31 "hold repair stopped: $message"

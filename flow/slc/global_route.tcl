@@ -17,7 +17,10 @@ report_stage global_route_first
 # REPAIR ON ROUTED PARASITICS
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_crit_vt_swap -repair_tns $repair_tns_percent
+# Sizing and pin swaps only, in a bounded number of moves. The full move set spent over 25 minutes in its first pass
+# on the built tree, held by clock-gate enable paths that only the RTL can shorten.
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_last_gasp -skip_gate_cloning \
+  -repair_tns $repair_tns_percent -max_iterations $setup_repair_moves
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   utl::warn FLW 32 "hold repair stopped: $message"
 }

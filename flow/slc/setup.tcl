@@ -32,6 +32,9 @@ set pin_layer_vertical M5
 # SCAN
 set scan_chains 16
 set scan_chain_limit 1000
+set scan_enable_bin 15.0               ;# um, about 40 scan flops a bin
+set scan_enable_leaf BUFx4_ASAP7_75t_R
+set scan_enable_trunk BUFx12f_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.60
@@ -49,11 +52,12 @@ set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_cluster_size 40
 set clock_cluster_diameter 60
 set clock_cluster_levels 2
-set sram_clock_level 0                 ;# 1 hangs SRAM clock pins one buffer above the leaves
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set hold_cells {HB*xp67_ASAP7_75t_R}
 set hold_margin 15
 set hold_buffer_percent 10
 set repair_tns_percent 25              ;# share of failing endpoints that repair_timing works on
+set setup_repair_moves 400
 
 # ROUTING AND FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
