@@ -56,26 +56,26 @@ First review
      - Reserved slots are counted at reservation and returned on cancel or
        error, a slab is released when its count reaches zero, and every bound
        is checked before the AR.
-     - bench ``active_frees``
+     - bench ``active``
    * - R6
      - With AW held off, object ``k+4`` fills the bank that object ``k`` drains,
        so the single-port bank is needed twice a cycle.
      - high
      - Each object is striped over the four banks, and a drain read that meets a
        fill write waits one cycle.
-     - bench ``aw_hold``; ``FIGURE object_cycles`` of ``workload``
+     - bench ``backpressure`` (``FIGURE object_cycles_after_hold``); ``FIGURE object_cycles`` of ``workload``
    * - R7
      - Both group heads are one slab, which becomes source and destination.
      - high
      - The source is unlinked before the destination is taken, and no job
        starts with fewer than two slabs in groups.
-     - bench ``groups``; Python model
+     - bench ``groups`` (case ``one_group``); Python model
    * - R8
      - Frees to slabs outside the window each cost a write-back and a load.
      - medium
      - The map in memory holds one byte a slot, so such a free is one write beat
        with one strobe bit. Loads wait for those writes.
-     - bench ``groups``; ``FIGURE record_cycles`` of ``workload``
+     - bench ``active``; ``FIGURE record_cycles`` of ``workload``
    * - R9
      - Every update of a burst crosses a group boundary, at four table accesses
        each.
@@ -110,7 +110,7 @@ First review
      - medium
      - Every move into a destination completes before its write-back and the
        next load.
-     - bench ``workload`` (destination switch)
+     - bench ``active``
 
 Second review
 -------------
@@ -131,7 +131,7 @@ Second review
      - high
      - At count zero the slab stops being source or destination, its window
        line is dropped, and RELEASE waits for every engine write to the slab.
-     - bench ``active_frees``; link model
+     - bench ``review`` (case 1); link model
    * - S2
      - A FREE clears a window bit after that part of the map has been written
        back, and the line is then dropped, so memory still shows the dead
@@ -139,14 +139,14 @@ Second review
      - high
      - From the first beat of a write-back to its last write response, frees to
        that slab and reloads of it wait.
-     - bench ``groups`` (eviction); link model
+     - bench ``review`` (case 2); link model
    * - S3
      - A handle moved twice has two PMT entries, and one stale FREE matches
        both and frees one slot twice.
      - high
      - The handle is compared with every entry at insertion, and the scan waits
        while an entry holds it.
-     - link model; bench ``races``
+     - link model; bench ``review`` (case 3, failing, listed open)
    * - S4
      - A cancel returns the destination slot while the cancelled object's write
        is still outstanding, and the next object's write to that slot can land
@@ -154,14 +154,16 @@ Second review
      - high
      - A cancelled move keeps its destination slot until every write issued for
        it has its response.
-     - bench ``races``
+     - bench ``review`` (case 4)
    * - S5
      - A source with one unreadable object stays at its group head, so every
        later job picks it again and the class never consolidates.
      - medium
-     - Open. The specification records the error and skips the slot for the
-       job, but a later job can pick the same source again.
-     - bench ``errors`` shows the repeated pick
+     - Partly fixed. A source left with failed objects goes back to the tail
+       of its group, so the next job takes another slab of that group. A slab
+       that is alone in the lowest occupied group is still picked by every job.
+       Open.
+     - bench ``groups`` (two slabs in one group); the lone case has no test
    * - S6
      - A core reset in mid-burst leaves the controller waiting for the rest of a
        write burst and the front end holding stale state.
