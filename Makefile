@@ -10,7 +10,8 @@ include $(sort $(wildcard mk/*.mk))
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/slc.toml --only lock,design,bench
+	signoff run signoff/slc.toml --only lock,design,bench,mutants
+	$(MAKE) model-check
 	$(MAKE) flow-ci
 	signoff run signoff/slc.toml --early build/slc/global_place.odb
 

@@ -61,8 +61,9 @@ First review
      - With AW held off, object ``k+4`` fills the bank that object ``k`` drains,
        so the single-port bank is needed twice a cycle.
      - high
-     - Each object is striped over the four banks, and a drain read that meets a
-       fill write waits one cycle.
+     - Each object is striped over the four banks, and when a fill and a drain
+       meet in one bank one of them waits a cycle (the fill while one object is
+       read, the drain otherwise).
      - bench ``backpressure`` (``FIGURE object_cycles_after_hold``); ``FIGURE object_cycles`` of ``workload``
    * - R7
      - Both group heads are one slab, which becomes source and destination.

@@ -203,7 +203,11 @@ state.
 
 A line is freed only after the last write response of its write-back, so a FREE
 to the slab waits until then and a reload of the slab cannot allocate a second
-line for it.
+line for it. The FREE waits at the decide stage, from the cycle the mover asks
+for the write-back, so its FREE_ACK never precedes a written map that still
+shows the slot live. The mover asks for a write-back only while no FREE of the
+slab sits in the match or decide stage or in the operation FIFO, the same test
+as for a line allocation, so every FREE decided earlier is in the rows written.
 
 A load must read a map that already holds every FREE decided before it. A line
 is therefore allocated only while no FREE of that slab sits in the match or
@@ -261,7 +265,9 @@ with its own micro-operations in the same record pipeline, so every list edit
 reads pointers that include all earlier edits. An unlink reads the slab and the
 group row, then writes the neighbours' next and prev fields and the row. A link
 reads the row, writes the old tail's next field, the slab's prev field and the
-row. Work items of slabs that became active after they were queued are skipped.
+row. Work items of slabs that became active after they were queued are skipped, and
+a skipped group change links the slab nowhere, since the TAKE has already
+unlinked it.
 The group work of a crossing overlaps the plain updates behind it, since those
 only wait for the issue slots that the engine uses (R9). The group table keeps a
 nonempty and a more-than-one flag per row in flops for the selector.
@@ -292,9 +298,12 @@ write the handle into ``u_bptr_dst`` and insert. Only then is the AR issued
 (R5). Eight staging slots hold eight objects in flight.
 
 Beat ``b`` of staging slot ``j`` lives in bank ``(b + j) mod 4`` at row
-``{j, b[6:2]}`` (R6). R beats are written to staging unconditionally. A drain
-read that meets a fill write in one bank waits one cycle, after which both streams
-step one bank per cycle. Drain reads are captured at the banks (two capture
+``{j, b[6:2]}`` (R6). When a fill write and a drain read meet in one bank, one of
+them waits one cycle, after which both streams step one bank per cycle. While at
+most one slot is reading, the fill waits in the R buffer: W paces the moves, and
+R then has idle cycles between objects. With two or more slots reading the drain
+waits, since R bursts of several objects may interleave and a waiting fill would
+meet the drain again and again. Drain reads are captured at the banks (two capture
 registers, each with a 2:1 bank select) and go to a four-entry W FIFO. The W
 order queue lists AW bursts in issue order, and the W producer moves to the next
 burst in the same cycle as the last drain read of the current one, so a steady
@@ -324,8 +333,9 @@ map is written back unless the source was emptied.
 
 The ready inputs of AW, W and AR load their output registers in the same cycle
 (R11). ``m_axi_rready`` comes from a flop with a two-entry buffer behind the
-boundary register, and drops only while a metadata load waits for the window or a
-back-pointer beat is being written as two rows. ``m_axi_bready`` stays high.
+boundary register, and drops only while a metadata load waits for the window, a
+back-pointer beat is being written as two rows, or an object beat waits for a
+drain read in its bank. ``m_axi_bready`` stays high.
 
 Reset and initialisation
 ------------------------
@@ -357,7 +367,8 @@ Review rows
      - reservation counted at RESERVE, every bound checked before the AR,
        returns through the operation stream
    * - R6
-     - staging striping with a one-cycle wait for a bank conflict
+     - staging striping with a one-cycle wait for a bank conflict, by the fill
+       while one slot reads and by the drain otherwise
    * - R7
      - source taken before the destination, two-slab eligibility
    * - R8
@@ -385,3 +396,9 @@ These follow from reasoning and were not all exercised in simulation.
   per four cycles that the interface states.
 * A source object that fails its move is skipped for the rest of the job only.
   The next job of the class tries it again.
+* A FREE of a slab whose line loads or is written back holds the decide stage,
+  and every FREE behind it, until the load ends or the last write response of
+  the write-back returns. With W or B held off by the controller this stalls
+  the demand link for as long.
+* While two or more slots read, a bank conflict still costs W one cycle, so
+  the rate of 128 cycles per object needs R to run ahead of W.

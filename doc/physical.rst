@@ -50,7 +50,19 @@ Flow
    * - clock tree
      - ``flow/slc/clock.tcl``
      - ``clock.odb``
-     - first version, not yet run on the RTL
+     - scan-enable buffers, clock tree, SRAM clock hook-up, hold repair
+   * - global route
+     - ``flow/slc/global_route.tcl``
+     - ``global_route.odb``
+     - global route, repair on routed parasitics, antenna check, guides
+   * - detailed route
+     - ``flow/slc/route.tcl``
+     - ``route.odb``
+     - detailed route, antenna check, filler cells
+   * - views
+     - ``flow/slc/final.tcl``, ``flow/lib/stream.py``
+     - ``final.odb``
+     - DEF, netlists, extracted SPEF, GDS streamed with KLayout
 
 Every stage reads the constraints again and stops on any warning while they are
 read, which catches a name that matches nothing. The floorplan and global

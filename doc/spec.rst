@@ -135,9 +135,13 @@ every bound, and only then issues the AR bursts. Nothing after the AR can fail
 in a way that needs a MOVE undone.
 
 R beats pass the CRC check and go into staging. Each object's beats are striped
-over the four banks, beat ``b`` in bank ``(b + start) mod 4``. A drain read that
-meets a fill write in one bank waits one cycle, after which both streams step one
-bank per cycle, so a gap in R costs at most one cycle of W. When the CRC matches,
+over the four banks, beat ``b`` in bank ``(b + start) mod 4``, so a fill and a
+drain that meet in one bank step apart after a single wait, and a gap in R costs
+at most one cycle of W. When only one object is being read, the fill gives way:
+the beat waits one cycle in the two-entry R buffer and ``m_axi_rready`` drops for
+that cycle, which keeps W at one beat per cycle. With two or more objects being
+read, the drain gives way instead, because interleaved R bursts would otherwise
+meet the drain again and again. When the CRC matches,
 the object is written out on AW and W. After its last write response the MOVE is
 sent and the destination back-pointer is written. The source slot is cleared
 only when the MOVE is accepted, and a job ends only after all its MOVEs have been

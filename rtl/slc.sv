@@ -215,7 +215,7 @@ module slc #(
   logic [3:0]  line_select;
   logic [12:0] check_slab;
   logic [12:0] query_slab;
-  logic        query_loading;
+  logic        query_held;
   logic        alloc_block;
   logic        check_resident;
   logic        byte_valid;
@@ -385,7 +385,7 @@ module slc #(
     .line_release    (line_release),
     .line_select     (line_select),
     .query_slab      (query_slab),
-    .query_loading   (query_loading),
+    .query_held      (query_held),
     .alloc_block     (alloc_block),
     .check_slab      (check_slab),
     .check_resident  (check_resident),
@@ -479,6 +479,7 @@ module slc #(
     .abort_stage     (abort_stage),
     .alloc_req       (alloc_req),
     .alloc_slab      (alloc_slab),
+    .alloc_block     (alloc_block),
     .alloc_done      (alloc_done),
     .alloc_line      (alloc_line),
     .row_write_req   (row_write_req),
@@ -564,7 +565,7 @@ module slc #(
     .release_slab   (release_slab),
     .release_grant  (release_grant),
     .query_slab     (query_slab),
-    .query_loading  (query_loading),
+    .query_held     (query_held),
     .alloc_slab     (alloc_slab),
     .alloc_block    (alloc_block),
     .op_valid       (op_valid),

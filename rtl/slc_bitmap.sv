@@ -47,7 +47,7 @@ module slc_bitmap (
   input  logic [3:0]   line_select,
 
   input  logic [12:0]  query_slab,
-  output logic         query_loading,
+  output logic         query_held,
   input  logic         alloc_block,
   input  logic [12:0]  check_slab,
   output logic         check_resident,
@@ -91,11 +91,16 @@ module slc_bitmap (
 
   assign alloc_grant = alloc_req & ~alloc_done & empty_found & ~alloc_block;
 
+  // A FREE waits at the decide stage while its slab's line loads or is written back, counted from
+  // the cycle the write-back is requested, so its FREE_ACK never precedes a map that shows the slot live.
   always_comb begin
-    query_loading = 1'b0;
-    for (int l = 0; l < 16; l++)
-      if (line_state[l] == LINE_LOADING && line_slab[l] == query_slab)
-        query_loading = 1'b1;
+    query_held = 1'b0;
+    for (int l = 0; l < 16; l++) begin
+      logic line_busy;
+      line_busy = (line_state[l] == LINE_LOADING) | (line_state[l] == LINE_WRITEBACK) | (line_writeback & (line_select == 4'(l)));
+      if (line_busy && line_slab[l] == query_slab)
+        query_held = 1'b1;
+    end
   end
 
   always_comb begin

@@ -86,6 +86,7 @@ module slc_mover (
 
   output logic         alloc_req,
   output logic [12:0]  alloc_slab,
+  input  logic         alloc_block,
   input  logic         alloc_done,
   input  logic [3:0]   alloc_line,
   output logic         row_write_req,
@@ -405,7 +406,9 @@ module slc_mover (
   logic [6:0]  fill_beat;
   logic [1:0]  fill_bank;
   logic        fill_last;
-  logic        fill_blocked;
+  logic        fill_request;
+  logic        bank_meet;
+  logic        read_backlog_q;
   logic        meta_beat;
   logic        meta_take;
 
@@ -414,7 +417,8 @@ module slc_mover (
   assign fill_bank = fill_beat[1:0] + fill_stage[1:0];
   assign fill_last = ({1'b0, fill_beat} == job_size - 8'd1);
   assign meta_beat = r_valid & r_id[3];
-  assign fill = r_valid & ~r_id[3] & ~fill_blocked;
+  assign fill_request = r_valid & ~r_id[3];
+  assign fill = fill_request & ~(bank_meet & ~read_backlog_q);
   assign r_take = fill | (meta_beat & meta_take);
 
   logic        crc_valid;
@@ -541,12 +545,35 @@ module slc_mover (
 
   assign drain_beat = work_start + produced[6:0];
   assign drain_bank = drain_beat[1:0] + work_stage[1:0];
+  assign byte_work_slot = byte_queue_slot[work_stage[1:0]][4:0];
   assign drain_request = (order_fill != 3'd0) & (work_kind == WORK_OBJECT) & (wfifo_fill + inflight < 3'd4);
 
-  // A fill write that meets a drain read in one bank waits a cycle in the R buffer. W paces the
-  // moves, while a late R beat only delays an object that still waits for its turn on W.
-  assign fill_blocked = drain_request & (drain_bank == fill_bank);
-  assign byte_work_slot = byte_queue_slot[work_stage[1:0]][4:0];
+  // Read backlog
+  logic reads_one;
+  logic reads_two;
+
+  always_comb begin
+    reads_one = 1'b0;
+    reads_two = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      if (slot_state[j] == SLOT_READ) begin
+        reads_two = reads_two | reads_one;
+        reads_one = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_backlog_q <= 1'b0;
+    else
+      read_backlog_q <= reads_two;
+  end
+
+  // In a bank conflict the fill write waits a cycle in the R buffer while a single object is being
+  // read, because W paces the moves and R then has idle cycles. With more reads outstanding the
+  // drain waits instead, since R beats of several objects may interleave and would collide often.
+  assign bank_meet = fill_request & drain_request & (drain_bank == fill_bank);
 
   function automatic logic [255:0] expand(input logic [31:0] bits);
     logic [255:0] bytes;
@@ -569,7 +596,7 @@ module slc_mover (
     if (order_fill != 3'd0) begin
       case (work_kind)
         WORK_OBJECT: begin
-          drain_issue = drain_request;
+          drain_issue = drain_request & ~(bank_meet & read_backlog_q);
           order_pop = drain_issue & (produced + 8'd1 == work_count);
         end
         WORK_BYTE: begin
@@ -1516,7 +1543,7 @@ module slc_mover (
               line_release <= 1'b1;
             line_held[role] <= 1'b0;
             job <= JOB_CLOSE_OP;
-          end else begin
+          end else if (!alloc_block) begin
             line_writeback <= 1'b1;
             map_wb_line <= role_line;
             job <= JOB_WB_MAP;

@@ -56,7 +56,7 @@ module slc_rewriter #(
   output logic                         release_grant,
 
   output logic [12:0]                  query_slab,
-  input  logic                         query_loading,
+  input  logic                         query_held,
   input  logic [12:0]                  alloc_slab,
   output logic                         alloc_block,
 
@@ -589,7 +589,7 @@ module slc_rewriter #(
       if (decide_go)
         decided_count <= decided_count + 10'd1;
     end
-    decide_hold_q <= query_loading;
+    decide_hold_q <= query_held;
     if (decide_free) begin
       decide_q <= {match_q[63:60], match_q[58:0]};
       decide_match_q <= hit_raw;
@@ -804,8 +804,9 @@ module slc_rewriter #(
   end
 
   // LOAD ORDER
-  // A line is allocated for a slab only when no decided or deciding FREE of that slab is still
-  // on its way to the window, so the map read of the load already contains every earlier free.
+  // A line is allocated for a slab, or written back, only when no decided or deciding FREE of that
+  // slab is still on its way to the window, so the map read of the load and the map written back
+  // already contain every earlier free.
   always_comb begin
     alloc_block = (match_valid_q & (match_q[63:60] == MSG_FREE) & (match_q[44:32] == alloc_slab))
                   | (decide_valid_q & (decide_opcode == MSG_FREE) & (decide_slab == alloc_slab));

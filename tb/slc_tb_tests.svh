@@ -972,6 +972,10 @@
         if (front.slab_class[slab] == 0) free_all(slab);
       end
       wait_quiet(20000);
+
+      // A RELEASE may trail the last FREE_ACK while group changes drain, and the next round holds the commit link.
+      wait_released(destination, 20000, "review 3 destination");
+      wait_released(full, 20000, "review 3 full");
     end
 
     // 4: a cancel while the write of the object waits for its response

@@ -27,11 +27,11 @@ set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / (2.0 * $dbu)}]
 insert_buffer -net clk -buffer_cell $clock_port_buffer -location [list $root_x $root_y] \
   -buffer_name clk_port_buffer -net_name clk_root
 
-# SCAN ENABLE TREE
-# scan_en drives every scan flop. Case analysis holds it at 0 in the functional constraints, so repair_design passed
-# over its 13,579 loads at placement. The loads are split into bins of about scan_enable_bin um, each bin gets a
-# buffer, and the bin buffers are grouped again under a few drivers. A design-wide fanout limit was tried instead,
-# and its repair put chains of BUFx2 on the critical nets.
+# SCAN ENABLE TREES
+# scan_en drives every scan flop. Case analysis holds it and scan_mode at 0 in the functional constraints, so
+# repair_design passed over their loads (13,579 on scan_en) at placement. The loads are split into square bins,
+# each bin gets a buffer, and the bin buffers are grouped again under a few drivers. A design-wide fanout limit was
+# tried instead, and its repair put chains of BUFx2 on the critical nets.
 proc bin_loads {pins bin_um} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set bins {}
@@ -42,9 +42,11 @@ proc bin_loads {pins bin_um} {
   return $bins
 }
 
-proc buffer_bins {bins cell} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc buffer_bins {bins cell prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
   set inputs {}
+  set index 0
   dict for {key pins} $bins {
     set sum_x 0
     set sum_y 0
@@ -53,23 +55,29 @@ proc buffer_bins {bins cell} {
       incr sum_x $x
       incr sum_y $y
     }
-    set location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
-    insert_buffer -buffer_cell $cell -location $location \
-      -load_pins [lmap pin $pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
-    foreach iterm [[[lindex $pins 0] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend inputs [[$iterm getInst] findITerm A]
-      }
+    set source [[lindex $pins 0] getNet]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
     }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+    incr index
   }
   return $inputs
 }
 
-set enable_net [[$block findBTerm scan_en] getNet]
-set enable_loads [lsearch -all -inline -not [$enable_net getITerms] NULL]
-set leaf_inputs [buffer_bins [bin_loads $enable_loads $scan_enable_bin] $scan_enable_leaf]
-set trunk_inputs [buffer_bins [bin_loads $leaf_inputs [expr {4 * $scan_enable_bin}]] $scan_enable_trunk]
-buffer_bins [bin_loads $trunk_inputs [expr {16 * $scan_enable_bin}]] $scan_enable_trunk
+foreach port {scan_en scan_mode} {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  set leaf_inputs [buffer_bins [bin_loads $loads $scan_enable_bin] $scan_enable_leaf ${port}_leaf]
+  set trunk_inputs [buffer_bins [bin_loads $leaf_inputs [expr {4 * $scan_enable_bin}]] $scan_enable_trunk ${port}_trunk]
+  buffer_bins [bin_loads $trunk_inputs [expr {16 * $scan_enable_bin}]] $scan_enable_trunk ${port}_root
+}
 
 # TREE
 set_parasitics_model

@@ -2,11 +2,11 @@ source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tc
 open_stage global_route
 
 # GUIDES
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 read_guides $build_dir/route.guide
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS
 check_antennas -report_file $build_dir/antenna.rpt

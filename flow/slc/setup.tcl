@@ -32,7 +32,7 @@ set pin_layer_vertical M5
 # SCAN
 set scan_chains 16
 set scan_chain_limit 1000
-set scan_enable_bin 15.0               ;# um, about 40 scan flops a bin
+set scan_enable_bin 12.0               ;# um, about 25 scan flops a bin
 set scan_enable_leaf BUFx4_ASAP7_75t_R
 set scan_enable_trunk BUFx12f_ASAP7_75t_R
 
@@ -60,4 +60,5 @@ set repair_tns_percent 25              ;# share of failing endpoints that repair
 set setup_repair_moves 400
 
 # ROUTING AND FILL
+set m6_adjustment 0.05
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
