@@ -173,7 +173,8 @@ its self-test failed.
 Results
 -------
 
-The figures below come from ``make bench`` on the present RTL.
+The figures below come from ``make bench`` at commit ``8c6511a``, where all
+nine runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,7 @@ The figures below come from ``make bench`` on the present RTL.
      - target
    * - ``object_cycles``
      - ``+test=workload``
-     - 130.0
+     - 128.0
      - at most 128
    * - ``record_cycles``
      - ``+test=workload``
@@ -199,48 +200,20 @@ The figures below come from ``make bench`` on the present RTL.
      - 128.0
      - at most 128 (checked in the run)
 
-The runs end as follows on the present RTL. A failing run stays in the list
-with the first check that failed.
+The ``record_cycles`` figure misses its target, and the all-crossing rate is
+about four times the one that the specification states. Both stay open.
 
-.. list-table::
-   :header-rows: 1
+Three runs failed on earlier RTL and were mended as follows:
 
-   * - run
-     - result
-     - first failed check
-   * - ``+test=workload``
-     - pass
-     -
-   * - ``+test=races``
-     - pass
-     -
-   * - ``+test=active``
-     - pass
-     -
-   * - ``+test=groups``
-     - pass
-     -
-   * - ``+test=errors``
-     - fail
-     - a DECERR on a map byte write leaves ``ERR_CAUSE.METADATA`` clear, and
-       writing ones to ``ERR_CAUSE`` leaves bit 5 (MAP) set
-   * - ``+test=backpressure``
-     - pass
-     -
-   * - ``+test=resets``
-     - fail
-     - ``free_ready``, ``m_axi_bready`` and ``m_axi_rready`` are still high after
-       the first clock edge into ``rst_n``
-   * - ``+test=review``
-     - fail
-     - review case 3: no MOVE is offered within 20,000 cycles of enabling the
-       class, then an AR reaches a slab after its RELEASE
-   * - ``+test=models``
-     - pass
-     -
-
-The ``object_cycles`` and ``record_cycles`` figures miss their targets, and the
-all-crossing rate is about four times the one that the specification states.
+* ``errors``: the metadata cause was lost when a MAP error ended the job in the
+  same cycle, and causes are now combined.
+* ``resets``: the monitor judged the outputs at the edge at which ``rst_n``
+  fell, which need not see it. It now judges them from the next edge, as the
+  specification states.
+* ``review``: case 3 held the commit link while a late RELEASE of the previous
+  round was still due, and now waits for it. The RTL linked a slab that had
+  become active into a group, and let a FREE be acknowledged during the
+  write-back of its map. Both were fixed in the RTL.
 
 Not checked
 -----------

@@ -25,7 +25,7 @@ from `make bench` at the commit that this README was last changed in.
 | size | about 50,000 cells, at most 100,050 | 63,841 logic cells (69,433 in all) at `PMT_ENTRIES` 16 | place-2 | estimate above plan, see *Navanax-SLC specification*, Units |
 | outline | rectangle 1.5:1, east-west, 53% | 341.0 x 227.3 um core, 53.0% at set-up, 54.1% placed | place-2 | met at placement |
 | pin edges | AXI south, links north, register and scan west | placed so by the floorplan | place-2 | met, checked by `scripts/check_floorplan.tcl` |
-| object throughput | 128 cycles per 4 KB object | 130.0 (128.0 on ordered reads) | bench `workload` | open |
+| object throughput | 128 cycles per 4 KB object | 128.0 (also 128.0 after AW and W were held) | bench `workload`, `backpressure` | met |
 | record throughput | 2 cycles per update | 2.1 | bench `workload` | open |
 | all-crossing burst | about 4 cycles per update (specification) | 17.3 | bench `groups` | open |
 | FREE_ACK latency | 6 cycles without contention | at most 5 | bench `workload` | met |
@@ -44,16 +44,19 @@ Closed:
 - The specification (`doc/spec.rst`, `doc/interface.rst`) and the review table
   (`doc/design_review.rst`).
 - The two protocol models (`make model`), which pass.
-- The RTL at full size and the self-checking testbench. Eight of the nine bench
-  runs pass.
+- The RTL at full size and the self-checking testbench. All nine bench runs
+  pass.
 - Constraints for both modes, and the flow through placement, with the CI
   checks of the floorplan and the constraints.
 
-Open (listed in `tb/pending` and `signoff/pending` where the sign-off tool
-judges them):
+Open (listed in `signoff/pending` where the sign-off tool judges them):
 
-- Bench run `review` fails (see `tb/pending`).
-- The throughput figures above, and the all-crossing rate of the record manager.
+- The record throughput (2.1 cycles against 2) and the all-crossing rate of the
+  record manager (17.3 cycles against about 4).
+- The mutant check of the sign-off command cannot run yet: the bench fails on
+  the RTL as the check reads it (flattened by Yosys), while it passes on the RTL.
+  The gated clocks of the pending-move entries are the suspected cause.
+- Coverage is not run yet (from RTL freeze on).
 - Placed timing is 38 ps short of the period.
 - Clock tree, routing, GDS, sign-off, hand-off views and the clock latency at
   the AXI ports.
