@@ -787,8 +787,12 @@ module slc_mover (
       if (m_axi_arvalid && m_axi_arready && m_axi_arid == META_ID)
         meta_beats_left <= m_axi_arlen + 8'd1;
     end
+    // Word writes use constant selects. Yosys lowers a variable part-select to a read at a negative base, and
+    // the simulator of the mutant bench truncates that base to 0, so every beat would land in word 0.
     if (meta_beat && meta_take && job == JOB_MAP_DATA)
-      map_accumulate_q[32 * map_beat_q +: 32] <= map_bits;
+      for (int w = 0; w < 8; w++)
+        if (map_beat_q == 3'(w))
+          map_accumulate_q[32 * w +: 32] <= map_bits;
     if (meta_beat && meta_take && job == JOB_BPTR_DATA)
       bptr_high_hold <= r_data[255:128];
   end
@@ -872,7 +876,9 @@ module slc_mover (
         dst_bp_addr_q <= cand_dst[9:2];
       if (cand_dst_write) begin
         dst_bp_wdata_q <= dst_bp_q;
-        dst_bp_wdata_q[32 * cand_dst[1:0] +: 32] <= {10'd0, cand_handle_q};
+        for (int w = 0; w < 4; w++)
+          if (cand_dst[1:0] == 2'(w))
+            dst_bp_wdata_q[32 * w +: 32] <= {10'd0, cand_handle_q};
       end
       if (bptr_issue)
         dst_bp_addr_q <= {bptr_row_pair[6:0], 1'b0};

@@ -200,7 +200,9 @@ module slc_tb;
   // blocking, so a phantom needs reg_req low at the edge before as well.
   logic reg_ack_before = 1'b0;
   logic reg_req_before = 1'b0;
+  bit   reg_reset_acted = 1'b0;  // no output is judged before the first reset has acted
   always @(posedge reg_clk) begin
+    if (!reg_rst_n && reg_reset_edges >= 2) reg_reset_acted <= 1'b1;
     reg_ack_before <= reg_ack;
     reg_req_before <= reg_req;
     if (!reg_rst_n) begin
@@ -208,7 +210,7 @@ module slc_tb;
     end else begin
       reg_reset_edges <= 0;
     end
-    if (reg_ack && !reg_ack_before && !reg_req && !reg_req_before) fail("reg_ack rose with no request");
+    if (reg_reset_acted && reg_ack && !reg_ack_before && !reg_req && !reg_req_before) fail("reg_ack rose with no request");
     if (reg_ack && ((!reg_rst_n && reg_reset_edges >= 2) || (!rst_n && core_reset_edges >= 40))) fail("reg_ack high during a reset");
   end
 
