@@ -29,6 +29,7 @@ from `make bench` at the commit that this README was last changed in.
 | record throughput | 2 cycles per update | 2.1 | bench `workload` | open |
 | all-crossing burst | about 4 cycles per update (specification) | 17.3 | bench `groups` | open |
 | FREE_ACK latency | 6 cycles without contention | at most 5 | bench `workload` | met |
+| mutants | 85% of 30, 70% of 20 | 63% (19 of 30), 65% (13 of 20) | `signoff --only mutants` at 23b6a2c | open |
 | clock insertion | at most 350 ps | not measured on the RTL (clock trials on the first netlist: 463 ps) | clock trials | open |
 | clock skew | at most 80 ps | not measured on the RTL (clock trials: 70 ps) | clock trials | open |
 | hold buffers | under 10% of cell area | not measured | | open |
@@ -53,9 +54,8 @@ Open (listed in `signoff/pending` where the sign-off tool judges them):
 
 - The record throughput (2.1 cycles against 2) and the all-crossing rate of the
   record manager (17.3 cycles against about 4).
-- The mutant check of the sign-off command cannot run yet: the bench fails on
-  the RTL as the check reads it (flattened by Yosys), while it passes on the RTL.
-  The gated clocks of the pending-move entries are the suspected cause.
+- Mutants: the bench catches 19 of 30 drawn over all modules (85% needed) and
+  13 of 20 in control logic (70% needed). The survivors need better tests.
 - Coverage is not run yet (from RTL freeze on).
 - Placed timing is 38 ps short of the period.
 - Clock tree, routing, GDS, sign-off, hand-off views and the clock latency at
