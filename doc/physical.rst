@@ -9,12 +9,14 @@ pins share the south side, the record banks the north-east corner, and the
 handle rewriter the north edge beside the demand and commit links. Every macro,
 pin and blockage is found by query, and every gap is checked in script.
 
-Figures below come from the first complete placement of the RTL, named
+Most figures below come from the first complete placement of the RTL, named
 *trial 1* here. That RTL did not yet elaborate as written, because
-``slc_mover.sv`` uses three signals before declaring them, so trial 1 was
+``slc_mover.sv`` used three signals before declaring them, so trial 1 was
 synthesized with the front end's ``--allow-use-before-declare`` option outside
-the flow. Every figure must be renewed by ``make place`` once the RTL
-elaborates. SRAM timing rests on the typical-only fakeram views, so all slack
+the flow, at 24 PMT entries. The first placement of committed RTL through the
+flow itself is run *place-2* (commit ``24880c0``, 16 PMT entries): WNS -38.3 ps
+and TNS -9.43 ns at SS after placement repair, 54.1% utilization (*runs*,
+place-2). SRAM timing rests on the typical-only fakeram views, so all slack
 figures are estimates.
 
 Flow
@@ -261,14 +263,113 @@ insertion and 70 ps of skew over the flops at the slow corner, 75 ps at the
 fast one, before the SRAMs were hung on the tree. The builder branches two
 ways at every level, so below its root in the middle of the core the latest
 flop sits behind seven branching levels of 25 to 35 ps each. The 350 ps limit
-is therefore missed by about 110 ps, and a placed trunk with a shallow tree
+is therefore missed by well over 100 ps, and a placed trunk with a shallow tree
 under each tap is the next attempt.
+
+Hung straight on the nearest leaf net, the record banks came out 85 ps after
+the flops, because no flops sit near them and their leaf wire was 50 to 75 um
+long (*Clock stage on trial 1*). Each SRAM now has a BUFx12f of its own beside
+its clock pin, driven from one level above the leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (estimated parasitics)
+     - trial 1, run E
+     - sign-off run
+   * - insertion at SS, latest sink
+     - 490.7 ps (``rec2``)
+     - 509.3 ps (``u_rewriter.queue_wdata_q[60]``)
+   * - skew at SS and FF (spread of late arrivals)
+     - 92.8 and 92.2 ps
+     - 121.6 and 124.8 ps
+   * - SRAM clock pins at SS
+     - 400.3 to 490.7 ps
+     - 397.2 to 449.8 ps
+   * - hold buffers, share of cell area
+     - 6,978, 5.77%
+     - 4,888, 6.47%
+   * - SLVT share of cells
+     - 6.46%
+     - 6.30%
+
+In the sign-off run the earliest sinks are the flops behind the pending-move
+clock gates (334 ps early at SS), so the builder's balancing of gated against
+free branches sets the skew there.
 
 Every clock gate of the pending-move table (``u_rewriter.g_entry[*].u_gate``)
 is clocked about 200 ps before the flops that drive its enable, as every gate
 in a balanced tree is. Its enable logic from ``u_mover.slot_state`` takes about
 920 ps at the slow corner, so this path fails setup by 150 to 190 ps whatever
 the tree, until the RTL registers the enable earlier.
+
+Routing and views
+-----------------
+
+Signals use M2 to M7 and clock nets M4 to M7, with M8 and M9 left to the supply
+mesh. The global route keeps the platform's 25% derating on every layer but
+M6, which is derated by 5%. Over the staging columns the macros block M1 to
+M4, so M6 is the only horizontal layer for the east-west traffic between the
+AXI pins, the staging banks and the mover's control. At 25% it overflowed by
+one or two tracks in 2,530 cells, all over the staging columns (*Global route
+on trial 1*). After the global route the flow repairs slew, setup (sizing and
+pin swaps only, bounded) and hold on the routed parasitics, routes the changes
+incrementally and writes the guides that the detailed router reads.
+
+The technology LEF has no antenna rules, so ``check_antennas`` runs after both
+routes and has nothing to repair. Filler cells (FILLER and FILLERxp5) go in
+after detailed routing, and taps are placed at the floorplan.
+
+``flow/slc/final.tcl`` writes ``final.odb``, the DEF and the netlists before
+extraction, because extraction drops the router's patches, then extracts with
+the platform's rules and writes ``final.spef``. ``flow/lib/stream.py`` streams
+the DEF with KLayout, using the platform's layer map (pins on datatype 251) and
+absolute LEF paths, and merges the cell layouts of all three Vt libraries. The
+SRAMs have no layout in the kit and stay empty cells, which sign-off treats as
+black boxes. The script stops on any other cell without layout and on any
+orphan cell.
+
+``flow/slc/eco.tcl`` (``make eco``) is a hold repair on the routed database
+with extracted parasitics, which reroutes only the nets of new or moved cells
+and writes ``eco.odb``. It has not been run, and ``final.odb`` is built from
+``route.odb``. The setup misses that remain come from RTL path depth and the
+clock tree, which no repair on the routed database can mend.
+
+Layout checks
+-------------
+
+``make signoff`` runs the sign-off command and three checks of our own on
+``final.odb`` and ``final.spef``. The clock and port checks time one corner a
+session (SS, TT and FF), so that no arrival mixes two corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - measures
+     - fails when
+   * - ``scripts/clock_report.tcl``
+     - latest clock arrival at every flop and SRAM clock pin of ``clk``, and
+       the spread of late arrivals over them
+     - insertion over 350 ps at SS, spread over 80 ps at any corner, a sink
+       without a clock, or not 17 SRAM pins
+   * - ``scripts/cell_shares.tcl``
+     - hold-buffer area over cell area, SLVT cells over all cells, and
+       utilization of the core
+     - hold buffers at 10% or more, SLVT over 28%
+   * - ``scripts/port_latency.tcl``
+     - clock latency (mean of early and late arrival) at the registers behind
+       each AXI port, as a table for the channel controller
+     - a port with a register behind it that no clock reaches, or an AXI port
+       that reaches no register and is neither unread nor tied
+
+The spread of late arrivals bounds the skew of every launch and capture pair,
+so it can fail where sign-off's pairwise skew passes. Hold buffers are the cells
+that ``repair_timing -hold`` names ``hold*``. ``make check-layout-faults``
+plants one fault for each script in a copy of ``final.odb``
+(``tests/cases/plant_layout_fault.tcl``) and expects that script to fail: four
+delay cells in front of one flop's clock pin, a third of the cells swapped to
+SLVT, and the register behind ``m_axi_rvalid`` cut from its clock.
 
 Power grid
 ----------

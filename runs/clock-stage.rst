@@ -55,7 +55,7 @@ BUFx4 each, and those buffers binned again at 60 um and 240 um under BUFx12f.
      - -326.9
      - -145.2
    * - hold WNS before repair, after (ps)
-     - -106.7, +15.0
+     - -106.7, +14.9
      - -86.2, not measured
      - -72.4, +14.2
    * - hold buffers, share of cell area

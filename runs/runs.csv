@@ -1,3 +1,19 @@
-run,commit,stage reached,WNS ps,TNS ns,hold WNS ps,overflow,DRC,area um2,note
-trial-1,uncommitted RTL of the first landing day,place,-36.8,-25.5,not timed,not routed,not routed,41081,PMT_ENTRIES 24; RTL elaborated with --allow-use-before-declare outside the flow
-place-2,24880c0,place,-38.3,-9.43,not timed,not routed,not routed,41267,PMT_ENTRIES 16; ideal clocks at SS with 5% OCV and 30 ps uncertainty
+run,state,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2
+trial-1,uncommitted RTL at 24 PMT entries (elaborated with --allow-use-before-declare),place,-36.8,-25.5,,,,10869
+place-2,commit 24880c0 at 16 PMT entries,place,-38.3,-9.43,,,,11055
+clock-first,trial 1 netlist,clock (stopped in setup repair),-239.4,-273.8,,,,
+clock-trial-D,trial 1 netlist,clock (tree only),-200.7,-197.5,-77.3,,,
+clock-trial-A,trial 1 netlist,clock (tree only),-222.5,-164.5,-96.2,,,
+clock-trial-B,trial 1 netlist,clock (tree only),-186.3,-137.2,-92.7,,,
+clock-trial-C,trial 1 netlist,clock (tree only),-219.2,-186.5,-104.6,,,
+clock-trial-E,trial 1 netlist,clock (tree only),-186.2,-144.3,-90.5,,,
+clock-trial-F,trial 1 netlist,clock (tree only),-181.2,-133.4,-74.6,,,
+clock-trial-G,trial 1 netlist,clock (tree only),-241.1,-293.3,-80.4,,,
+clock-trial-H,trial 1 netlist,clock (tree only),-197.2,-144.4,-113.7,,,
+clock-C,trial 1 netlist,clock,-184.9,-143.9,14.9,,,12382.0
+clock-D,trial 1 netlist,clock,-407.0,-326.9,,,,
+clock-E,trial 1 netlist,clock,-184.9,-145.2,14.2,,,12347.5
+global-route-C,trial 1 netlist,global route (stopped),,,,2674,,
+global-route-E,trial 1 netlist,global route,-174.3,-126.9,15.1,0,,
+signoff-flow-clock,working tree (69731 synthesized cells),clock,-243.7,-277.0,2.0,,,11672.6
+signoff-flow-global-route,working tree (69731 synthesized cells),global route,-108.0,-143.2,15.1,0,,

@@ -7,7 +7,7 @@ import klayout.lay as lay
 gds_path, image_path, design_name = sys.argv[1:4]
 platform_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
-# Routing layers only, M2 to M7 as drawn by the router, with the M8 and M9 mesh on top
+# Routing layers M2 to M7, with the M8 and M9 mesh on top
 shown = {20: 0x4a7fd0, 30: 0x3aa35a, 40: 0xd0a020, 50: 0xc04080, 60: 0x20a0b0, 70: 0x8060c0, 80: 0x909090, 90: 0x606060}
 
 layout = db.Layout()
@@ -18,6 +18,7 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 index = view.show_layout(layout, False)
 view.active_cellview().cell = top
 for number, colour in shown.items():
@@ -33,6 +34,7 @@ outline.source = f"100/0@{index + 1}"
 outline.frame_color = 0x000000
 outline.dither_pattern = 1
 view.insert_layer(view.end_layers(), outline)
-view.max_hier()
+# Wires and vias of the top cell only, so that the cells' own metal does not cover the routing
+view.max_hier_levels = 1
 view.zoom_fit()
 view.save_image(image_path, 1200, 800)

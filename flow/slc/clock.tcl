@@ -73,7 +73,9 @@ proc buffer_bins {bins cell prefix} {
 }
 
 foreach port {scan_en scan_mode} {
-  set loads [[[$block findBTerm $port] getNet] getITerms]
+  set net [[$block findBTerm $port] getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
   set leaf_inputs [buffer_bins [bin_loads $loads $scan_enable_bin] $scan_enable_leaf ${port}_leaf]
   set trunk_inputs [buffer_bins [bin_loads $leaf_inputs [expr {4 * $scan_enable_bin}]] $scan_enable_trunk ${port}_trunk]
   buffer_bins [bin_loads $trunk_inputs [expr {16 * $scan_enable_bin}]] $scan_enable_trunk ${port}_root
@@ -83,7 +85,7 @@ foreach port {scan_en scan_mode} {
 set_parasitics_model
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -sink_clustering_levels $clock_cluster_levels -balance_levels
+  -sink_clustering_levels $clock_cluster_levels
 
 # SRAM HOOK-UP
 # Each SRAM clock pin gets a buffer of its own beside the pin, driven by the nearest net one level above the leaves

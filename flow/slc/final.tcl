@@ -1,6 +1,5 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
-set final_source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
-open_stage $final_source
+open_stage route
 
 # VIEWS
 # The DEF and netlist are written before extraction, because extraction drops the router's patches.

@@ -6,12 +6,12 @@ set ::env(MAX_ROUTING_LAYER) $max_routing_layer
 set ::env(MIN_CLK_ROUTING_LAYER) $clock_min_layer
 source $platform_dir/fastroute.tcl
 source $setrc_tcl
+set_wire_rc -clock -layer M5
 
 # LAYER ADJUSTMENTS
 # Over the staging columns M6 is the only horizontal layer left, so east-west traffic from the AXI pins overflowed
 # it by one or two tracks a cell at the platform's 25% derating. It is derated less than the other layers.
 set_global_routing_layer_adjustment M6 $m6_adjustment
-set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
 # M8 and M9 carry the supply mesh only, so signals and clocks end at M7.

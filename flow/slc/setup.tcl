@@ -62,3 +62,4 @@ set setup_repair_moves 400
 # ROUTING AND FILL
 set m6_adjustment 0.05
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set eco_hold_margin 10

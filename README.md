@@ -30,8 +30,8 @@ from `make bench` at the commit that this README was last changed in.
 | all-crossing burst | about 4 cycles per update (specification) | 17.3 | bench `groups` | open |
 | FREE_ACK latency | 6 cycles without contention | at most 5 | bench `workload` | met |
 | mutants | 85% of 30, 70% of 20 | 63% (19 of 30), 65% (13 of 20) | `signoff --only mutants` at 23b6a2c | open |
-| clock insertion | at most 350 ps | not measured on the RTL (clock trials on the first netlist: 463 ps) | clock trials | open |
-| clock skew | at most 80 ps | not measured on the RTL (clock trials: 70 ps) | clock trials | open |
+| clock insertion | at most 350 ps | 463 ps on the first netlist, not yet on the present RTL | clock trial F | open |
+| clock skew | at most 80 ps | 70 ps on the first netlist, not yet on the present RTL | clock trial F | open |
 | hold buffers | under 10% of cell area | not measured | | open |
 | SLVT cells | at most 28% | not measured | | open |
 | signal layers | M1 to M7, M8 and M9 power | set in the flow, not routed | | open |
@@ -59,7 +59,10 @@ Open (listed in `signoff/pending` where the sign-off tool judges them):
 - Coverage is not run yet (from RTL freeze on).
 - Placed timing is 38 ps short of the period.
 - Clock tree, routing, GDS, sign-off, hand-off views and the clock latency at
-  the AXI ports.
+  the AXI ports. The clock stage and global routing run, but not yet to the
+  targets: on the first netlist global route converged with no overflow at
+  -174.3 ps (run global-route-E), and the tree reached 463 ps of insertion
+  against 350 ps (*runs*, clock trials). Detailed routing has not finished.
 - Review case S5 (a source with an unreadable object is picked again by every
   job).
 
