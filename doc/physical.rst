@@ -236,25 +236,29 @@ not at the platform's average, and routed on M4 to M7.
 We use the stock tree builder, not the placed trunk of the plan. A trunk needs
 its own buffer placement, tap nets and balancing of the gated branches, which
 did not fit the time we had, while the stock builder could be measured in a
-few minutes a trial. ``flow/slc/clock.tcl`` builds the tree in four steps:
+few minutes a trial. ``flow/slc/clock.tcl`` builds the tree in five steps:
 
 * The SRAM clock pins come off the net, because the builder would give the
   SRAMs a macro tree of their own, clocked far earlier than the flops beside
   them.
 * A BUFx24 is placed 3 um from the ``clk`` pin. Without it the port's driver
   carried the clock about 285 um to the tree's root in the middle of the core.
+* ``scan_en`` and ``scan_mode`` get buffer trees of their own (BUFx4 over
+  12 um bins, then BUFx12f over 48 and 192 um bins). Case analysis holds both
+  at 0, so ``repair_design`` at placement left ``scan_en`` as one net of
+  13,579 loads, which the global route could not carry.
 * ``clock_tree_synthesis`` builds the tree with SLVT buffers (BUFx16f, BUFx12f
   and BUFx8), clusters of 40 flops within 60 um and two clustering levels.
-* Each SRAM clock pin joins the nearest net of the register tree that drives
-  flops directly, found by walking the tree through buffers only, so that no
-  SRAM hangs behind a clock gate. ``sram_clocks.txt`` lists each choice.
+* Each SRAM clock pin gets a BUFx12f beside it, driven by the nearest tree net
+  one level above the leaves. The walk follows buffers only, so that no SRAM
+  hangs behind a clock gate. ``sram_clocks.txt`` lists each choice.
 
 The constraints are then read again with ``clock_tree_built`` set, so that the
 port budgets count from the built tree. Hold is repaired at both corners with
-the HB delay cells, which synthesis does not use, and the hold buffers are
-capped at 10% of the cells. Setup is repaired after global routing only. On the
-built tree, ``repair_timing -setup`` spent over 25 minutes in its first pass
-with no result, held by the clock-gate enable paths below.
+the HB delay cells, which synthesis does not use, and the number of hold
+buffers is capped at 10% of the instances. Setup is repaired after global
+routing only. On the built tree, ``repair_timing -setup`` spent over 25 minutes
+in its first pass with no result, held by the clock-gate enable paths below.
 
 The tree settings came from eight trials on trial 1's placement, recorded in
 *Clock tree trials on trial 1* under ``runs/``. The pin buffer and SLVT buffers
@@ -268,8 +272,9 @@ under each tap is the next attempt.
 
 Hung straight on the nearest leaf net, the record banks came out 85 ps after
 the flops, because no flops sit near them and their leaf wire was 50 to 75 um
-long (*Clock stage on trial 1*). Each SRAM now has a BUFx12f of its own beside
-its clock pin, driven from one level above the leaves.
+long (*Clock stage on trial 1*). The buffer beside each SRAM brought the latest
+bank from 548 to 491 ps on trial 1, and in the sign-off run every SRAM clock
+pin lies within the flops' spread.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +322,17 @@ pin swaps only, bounded) and hold on the routed parasitics, routes the changes
 incrementally and writes the guides that the detailed router reads.
 
 The technology LEF has no antenna rules, so ``check_antennas`` runs after both
-routes and has nothing to repair. Filler cells (FILLER and FILLERxp5) go in
-after detailed routing, and taps are placed at the floorplan.
+routes and has nothing to repair. The routed database is written as
+``route_unfilled.odb`` before anything else, because a failure in filler
+placement once cost a 77 minute route (*Detailed route of the first sign-off
+run*). Filler cells (FILLER and FILLERxp5 of all three Vts, since each Vt has
+its own implant) go in after detailed routing, and taps are placed at the
+floorplan.
+
+The stacked staging macros leave four spacing markers on M4 that the router
+cannot clear, one per bank, where ``rd_out[0]`` of the upper macro sits on its
+bottom edge against the lower macro. The floorplan has to open a small gap,
+closed by a hard blockage, between the two macros of each bank.
 
 ``flow/slc/final.tcl`` writes ``final.odb``, the DEF and the netlists before
 extraction, because extraction drops the router's patches, then extracts with
@@ -472,5 +486,37 @@ Results
    * - run time, floorplan to placement, 8 threads
      - 22 min 40 s, with other runs sharing the machine
 
-Not run yet: the clock tree on the RTL, hold repair, routing, drop analysis and
-every sign-off check beyond ``--early``.
+The first ``make signoff`` on the working tree's RTL (69,731 synthesized
+cells) reached detailed routing. Its figures on estimated parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock stage
+     - global route
+     - detailed route
+   * - worst setup slack (SS)
+     - -243.7 ps
+     - -108.0 ps
+     - not timed
+   * - total negative slack
+     - -277.0 ns
+     - -143.2 ns
+     - not timed
+   * - worst hold slack
+     - +2.0 ps
+     - +15.1 ps
+     - not timed
+   * - overflow, router markers
+     - not routed
+     - 0
+     - 4
+   * - run time, 8 threads
+     - about 8 min
+     - about 7 min
+     - 77 min, 34 GB peak
+
+The route was lost at filler placement, so no GDS, drop analysis, sign-off
+run or layout check has run on a routed database yet. The second
+``make signoff`` runs with the filler fix on the RTL as changed since.

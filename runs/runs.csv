@@ -17,3 +17,4 @@ global-route-C,trial 1 netlist,global route (stopped),,,,2674,,
 global-route-E,trial 1 netlist,global route,-174.3,-126.9,15.1,0,,
 signoff-flow-clock,working tree (69731 synthesized cells),clock,-243.7,-277.0,2.0,,,11672.6
 signoff-flow-global-route,working tree (69731 synthesized cells),global route,-108.0,-143.2,15.1,0,,
+signoff-flow-detailed-route,working tree (69731 synthesized cells),detailed route (lost at filler placement),,,,,4,

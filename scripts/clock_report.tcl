@@ -41,7 +41,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
   if {[string match ICG* $master] || [string match fakeram* $master]} continue
-  set edge [expr {[regexp {^S?DFFL} $master] ? "fall" : "rise"}]
+  set edge [expr {[regexp {^(DFFL|SDFL)} $master] ? "fall" : "rise"}]
   lappend sinks [list [get_full_name $pin] $edge flop]
 }
 set flop_count [llength $sinks]

@@ -6,7 +6,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 read_guides $build_dir/route.guide
 
 # DETAILED ROUTE
+# The routed database is written at once, so that a failure in the steps below does not cost the route.
 detailed_route -output_drc $build_dir/route_drc.rpt -save_guide_updates -verbose 1
+save_stage route_unfilled
 
 # ANTENNAS
 check_antennas -report_file $build_dir/antenna.rpt

@@ -32,7 +32,7 @@ set pin_layer_vertical M5
 # SCAN
 set scan_chains 16
 set scan_chain_limit 1000
-set scan_enable_bin 12.0               ;# um, about 25 scan flops a bin
+set scan_enable_bin 12.0               ;# um, side of a leaf bin of the scan-enable trees
 set scan_enable_leaf BUFx4_ASAP7_75t_R
 set scan_enable_trunk BUFx12f_ASAP7_75t_R
 
@@ -61,5 +61,8 @@ set setup_repair_moves 400
 
 # ROUTING AND FILL
 set m6_adjustment 0.05
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {}                    ;# each Vt has its own implant, so gaps between its cells need its fillers
+foreach vt $vt_tags {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 set eco_hold_margin 10

@@ -62,7 +62,10 @@ Open (listed in `signoff/pending` where the sign-off tool judges them):
   the AXI ports. The clock stage and global routing run, but not yet to the
   targets: on the first netlist global route converged with no overflow at
   -174.3 ps (run global-route-E), and the tree reached 463 ps of insertion
-  against 350 ps (*runs*, clock trials). Detailed routing has not finished.
+  against 350 ps (*runs*, clock trials). The first detailed route of the
+  present RTL converged to four M4 spacing markers, one at each stacked
+  staging pair, which need a gap and a hard blockage between the two macros of
+  a bank (*runs*, detailed route). No GDS has been written yet.
 - Review case S5 (a source with an unreadable object is picked again by every
   job).
 
