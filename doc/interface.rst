@@ -381,8 +381,10 @@ released.
 Errors
 ~~~~~~
 
-A CRC mismatch or a read or write response of SLVERR or DECERR on an object
-stops that move only. The reserved destination slot is returned, the source
+A CRC mismatch or a response error on an object stops that move only. A
+response error is any response other than OKAY (EXOKAY too, since no access is
+exclusive), or a read burst whose ``m_axi_rlast`` is not set on exactly its
+last beat. The reserved destination slot is returned, the source
 object stays where it was, no MOVE is sent, and the job skips the slot. The
 error is recorded in ``ERR_CAUSE`` and ``ERR_WHERE``. A response error on a map
 or back-pointer read ends the job and leaves both slabs as they were. A

@@ -39,7 +39,9 @@ setattr -unset init
 hierarchy -check -top $design_name
 
 # GENERIC SYNTHESIS
-synth -top $design_name -flatten -noabc
+# Adders and comparators are mapped to Kogge-Stone carry trees. Yosys's default ripple carry left chains of 16 MAJ
+# cells on the drain deadline, the slot products and the list-engine counts, about 700 ps at the slow corner.
+synth -top $design_name -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 splitnets
 yosys rename -wire t:*DFF*

@@ -9,7 +9,7 @@ CHECK_ENV = $(FLOW_ENV) CHECK_DB=$(SLC_BUILD)/final.odb CHECK_SPEF=$(SLC_BUILD)/
 # The sign-off command and the project's own layout checks both run, and either one failing fails the target.
 signoff: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png
 	status=0; \
-	signoff run signoff/slc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/slc.toml -D build=$(SLC_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	exit $$status
 

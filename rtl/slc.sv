@@ -214,8 +214,10 @@ module slc #(
   logic        line_release;
   logic [3:0]  line_select;
   logic [12:0] check_slab;
-  logic [12:0] query_slab;
-  logic        query_held;
+  logic [12:0] query_match_slab;
+  logic [12:0] query_decide_slab;
+  logic        query_match_held;
+  logic        query_decide_held;
   logic        alloc_block;
   logic        check_resident;
   logic        byte_valid;
@@ -384,8 +386,10 @@ module slc #(
     .line_writeback  (line_writeback),
     .line_release    (line_release),
     .line_select     (line_select),
-    .query_slab      (query_slab),
-    .query_held      (query_held),
+    .query_match_slab  (query_match_slab),
+    .query_decide_slab (query_decide_slab),
+    .query_match_held  (query_match_held),
+    .query_decide_held (query_decide_held),
     .alloc_block     (alloc_block),
     .check_slab      (check_slab),
     .check_resident  (check_resident),
@@ -564,8 +568,10 @@ module slc #(
     .release_valid  (release_valid),
     .release_slab   (release_slab),
     .release_grant  (release_grant),
-    .query_slab     (query_slab),
-    .query_held     (query_held),
+    .query_match_slab  (query_match_slab),
+    .query_decide_slab (query_decide_slab),
+    .query_match_held  (query_match_held),
+    .query_decide_held (query_decide_held),
     .alloc_slab     (alloc_slab),
     .alloc_block    (alloc_block),
     .op_valid       (op_valid),

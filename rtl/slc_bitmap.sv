@@ -46,8 +46,10 @@ module slc_bitmap (
   input  logic         line_release,
   input  logic [3:0]   line_select,
 
-  input  logic [12:0]  query_slab,
-  output logic         query_held,
+  input  logic [12:0]  query_match_slab,
+  input  logic [12:0]  query_decide_slab,
+  output logic         query_match_held,
+  output logic         query_decide_held,
   input  logic         alloc_block,
   input  logic [12:0]  check_slab,
   output logic         check_resident,
@@ -93,13 +95,17 @@ module slc_bitmap (
 
   // A FREE waits at the decide stage while its slab's line loads or is written back, counted from
   // the cycle the write-back is requested, so its FREE_ACK never precedes a map that shows the slot live.
+  // Both slabs that can be at the decide stage next cycle are looked up, and the rewriter picks one.
   always_comb begin
-    query_held = 1'b0;
+    query_match_held = 1'b0;
+    query_decide_held = 1'b0;
     for (int l = 0; l < 16; l++) begin
       logic line_busy;
       line_busy = (line_state[l] == LINE_LOADING) | (line_state[l] == LINE_WRITEBACK) | (line_writeback & (line_select == 4'(l)));
-      if (line_busy && line_slab[l] == query_slab)
-        query_held = 1'b1;
+      if (line_busy && line_slab[l] == query_match_slab)
+        query_match_held = 1'b1;
+      if (line_busy && line_slab[l] == query_decide_slab)
+        query_decide_held = 1'b1;
     end
   end
 

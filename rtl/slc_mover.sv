@@ -205,6 +205,7 @@ module slc_mover (
   logic [14:0] slot_dst_offset [8];
   logic [6:0]  slot_beats [8];
   logic [1:0]  slot_reads [8];
+  logic [6:0]  slot_burst_end [8];           // last beat of the first read burst
   logic [1:0]  slot_writes [8];
   logic [1:0]  slot_responses [8];
   logic        slot_error [8];
@@ -314,7 +315,7 @@ module slc_mover (
   // READ CHANNEL INPUT
   logic         rin_valid_q;
   logic         rin_last_q;
-  logic         unused_rbit;
+  logic         r_last;
   logic [3:0]   rin_id_q;
   logic [255:0] rin_data_q;
   logic [1:0]   rin_resp_q;
@@ -330,13 +331,11 @@ module slc_mover (
   logic         r_take;
   logic         r_from_buffer;
   logic [1:0]   rbuf_next;
-  logic         unused_rlast;
 
   assign m_axi_rready = rready_q;
-  assign unused_rlast = rin_last_q;
   assign r_from_buffer = (rbuf_fill != 2'd0);
   assign r_valid = r_from_buffer | rin_valid_q;
-  assign {r_id, r_data, r_resp, unused_rbit} = r_from_buffer ? rbuf[rbuf_head] : {rin_id_q, rin_data_q, rin_resp_q, 1'b0};
+  assign {r_id, r_data, r_resp, r_last} = r_from_buffer ? rbuf[rbuf_head] : {rin_id_q, rin_data_q, rin_resp_q, rin_last_q};
   assign rbuf_next = rbuf_fill + {1'b0, rin_valid_q & ~(r_take & ~r_from_buffer)} - {1'b0, r_take & r_from_buffer};
 
   always_ff @(posedge clk) begin
@@ -362,7 +361,7 @@ module slc_mover (
       rin_last_q <= m_axi_rlast;
     end
     if (rin_valid_q && !(r_take && !r_from_buffer))
-      rbuf[rbuf_tail] <= {rin_id_q, rin_data_q, rin_resp_q, 1'b0};
+      rbuf[rbuf_tail] <= {rin_id_q, rin_data_q, rin_resp_q, rin_last_q};
   end
 
   // WRITE RESPONSE INPUT
@@ -379,7 +378,7 @@ module slc_mover (
       m_axi_bready <= 1'b1;
     end
     bin_id_q <= m_axi_bid;
-    bin_error_q <= (m_axi_bresp >= 2'd2);
+    bin_error_q <= (m_axi_bresp != 2'd0);
   end
 
   // STAGING BANKS
@@ -406,6 +405,7 @@ module slc_mover (
   logic [6:0]  fill_beat;
   logic [1:0]  fill_bank;
   logic        fill_last;
+  logic        fill_burst_end;
   logic        fill_request;
   logic        bank_meet;
   logic        read_backlog_q;
@@ -416,6 +416,7 @@ module slc_mover (
   assign fill_beat = slot_beats[fill_stage];
   assign fill_bank = fill_beat[1:0] + fill_stage[1:0];
   assign fill_last = ({1'b0, fill_beat} == job_size - 8'd1);
+  assign fill_burst_end = fill_last | (fill_beat == slot_burst_end[fill_stage]);
   assign meta_beat = r_valid & r_id[3];
   assign fill_request = r_valid & ~r_id[3];
   assign fill = fill_request & ~(bank_meet & ~read_backlog_q);
@@ -765,7 +766,7 @@ module slc_mover (
         map_row_q_index <= map_row_q_index + 2'd1;
       if (meta_beat && meta_take) begin
         meta_beats_left <= meta_beats_left - 8'd1;
-        if (r_resp >= 2'd2)
+        if (r_resp != 2'd0 || r_last != (meta_beats_left == 8'd1))
           meta_read_error <= 1'b1;
         if (job == JOB_MAP_DATA) begin
           map_beat_q <= map_beat_q + 3'd1;
@@ -1124,6 +1125,7 @@ module slc_mover (
               slot_dst_offset[j] <= dst_product;
               slot_beats[j] <= '0;
               slot_reads[j] <= (first_beats(src_product[6:0], job_size) == job_size) ? 2'd1 : 2'd2;
+              slot_burst_end[j] <= 7'(first_beats(src_product[6:0], job_size) - 8'd1);
               slot_aborted[j] <= 1'b0;
               slot_error[j] <= 1'b0;
             end
@@ -1133,7 +1135,7 @@ module slc_mover (
               slot_reads[j] <= slot_reads[j] - 2'd1;
             if (fill && fill_stage == 3'(j)) begin
               slot_beats[j] <= slot_beats[j] + 7'd1;
-              if (r_resp >= 2'd2)
+              if (r_resp != 2'd0 || r_last != fill_burst_end)
                 slot_error[j] <= 1'b1;
               if (fill_last)
                 slot_state[j] <= SLOT_CHECK;

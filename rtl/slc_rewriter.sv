@@ -55,8 +55,10 @@ module slc_rewriter #(
   input  logic [12:0]                  release_slab,
   output logic                         release_grant,
 
-  output logic [12:0]                  query_slab,
-  input  logic                         query_held,
+  output logic [12:0]                  query_match_slab,
+  output logic [12:0]                  query_decide_slab,
+  input  logic                         query_match_held,
+  input  logic                         query_decide_held,
   input  logic [12:0]                  alloc_slab,
   output logic                         alloc_block,
 
@@ -394,7 +396,8 @@ module slc_rewriter #(
 
   assign decide_go = decide_valid_q & (commit_room | ~decide_needs_commit) & (op_room | ~decide_needs_op)
                      & ~((decide_opcode == MSG_FREE) & decide_hold_q);
-  assign query_slab = decide_free ? match_q[44:32] : decide_slab;
+  assign query_match_slab = match_q[44:32];
+  assign query_decide_slab = decide_slab;
   assign decide_free = ~decide_valid_q | decide_go;
 
   assign move_entry = stage_entry[move_stage];
@@ -589,7 +592,7 @@ module slc_rewriter #(
       if (decide_go)
         decided_count <= decided_count + 10'd1;
     end
-    decide_hold_q <= query_held;
+    decide_hold_q <= decide_free ? query_match_held : query_decide_held;
     if (decide_free) begin
       decide_q <= {match_q[63:60], match_q[58:0]};
       decide_match_q <= hit_raw;
@@ -651,13 +654,19 @@ module slc_rewriter #(
     end
   end
 
-  // Entry fields change only at insertion, so each entry runs on its own gated clock.
+  // Entry fields run on a gated clock that is open while the entry is free and a candidate waits, so a free entry
+  // always holds the waiting candidate and insertion needs no load enable. The fields of a free entry are read by
+  // nothing, because every match, conflict check and MOVE qualifies them with the entry's state. Gated by set_insert
+  // itself, the enable came through the whole serial arbitration and missed the gate's early clock by over 200 ps.
   for (genvar e = 0; e < PMT_ENTRIES; e++) begin : g_entry
     logic entry_clk;
+    logic entry_load;
+
+    assign entry_load = entry_free[e] & cand_valid;
 
     slc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (set_insert[e]),
+      .enable      (entry_load),
       .test_enable (scan_mode),
       .gated_clk   (entry_clk)
     );
@@ -669,13 +678,11 @@ module slc_rewriter #(
     logic [9:0]  dst_slot_q;
 
     always_ff @(posedge entry_clk) begin
-      if (set_insert[e]) begin
-        handle_q <= cand_handle;
-        src_slab_q <= src_slab;
-        src_slot_q <= cand_src_slot;
-        dst_slab_q <= cand_dst_slab;
-        dst_slot_q <= cand_dst_slot;
-      end
+      handle_q <= cand_handle;
+      src_slab_q <= src_slab;
+      src_slot_q <= cand_src_slot;
+      dst_slab_q <= cand_dst_slab;
+      dst_slot_q <= cand_dst_slot;
     end
 
     assign entry_handle[e] = handle_q;
@@ -815,6 +822,29 @@ module slc_rewriter #(
         alloc_block = 1'b1;
   end
 
+  // FREES IN THE SOURCE
+  // Each entry's slabs are compared with the source beside the match, because comparing the slab that the decide
+  // stage selects came after the whole serial arbitration. A handle sits in one matching entry at most.
+  logic [PMT_ENTRIES-1:0] entry_src_in_source;
+  logic [PMT_ENTRIES-1:0] entry_dst_in_source;
+  logic                   free_in_source;
+
+  always_comb begin
+    for (int e = 0; e < PMT_ENTRIES; e++) begin
+      entry_src_in_source[e] = (entry_src_slab[e] == src_slab);
+      entry_dst_in_source[e] = (entry_dst_slab[e] == src_slab);
+    end
+  end
+
+  always_comb begin
+    if (hit_cancel)
+      free_in_source = |(match_now & entry_src_in_source);
+    else if (hit_retarget)
+      free_in_source = |(match_now & entry_dst_in_source);
+    else
+      free_in_source = (decide_slab == src_slab);
+  end
+
   // UNIT RESPONSES
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -839,7 +869,7 @@ module slc_rewriter #(
       ret_grant <= (serial == SERIAL_RETURN);
       release_grant <= (serial == SERIAL_RELEASE);
       abort_valid <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE) & hit_cancel;
-      source_free <= new_op_valid & new_op_from_free & src_valid & (new_op_slab == src_slab);
+      source_free <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE) & src_valid & free_in_source;
       ev_move <= (serial == SERIAL_MOVE);
       ev_free_ack <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE);
       ev_cancel <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE) & hit_cancel;

@@ -1,10 +1,13 @@
 include = "signoff/slc.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/slc"                 # the flow's build folder; make passes its own
+
 [files]
-synth = "build/slc/synth.v"
-odb = "build/slc/final.odb"
-gds = "build/slc/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]

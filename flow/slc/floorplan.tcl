@@ -82,14 +82,16 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Staging banks stand in four columns on the south edge, each with its pin channel to the west.
+# Staging banks stand in four columns on the south edge, each with its pin channel to the west. The two macros of a
+# bank stand a small gap apart, because the upper one has read-data pins on its bottom edge, and abutted, the router
+# left an M4 spacing fault at each pair. The gap takes a hard blockage below.
 foreach inst [find_macros fakeram_256x128 *u_stage*_*] {
   if {![regexp {u_stage(\d)_(lo|hi)} [$inst getName] -> bank half]} {
     utl::error FLW 11 "cannot read the bank of [$inst getName]"
   }
   lassign [macro_size $inst] width height
   set x [expr {$west_strip + $channel_width + $bank * ($channel_width + $width)}]
-  set y [expr {$half eq "lo" ? 0 : $height}]
+  set y [expr {$half eq "lo" ? 0 : $height + $stack_gap}]
   place_at $inst $x $y R0
   set middle_x [expr {max([info exists middle_x] ? $middle_x : 0, $x + $width)}]
 }

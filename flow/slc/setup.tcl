@@ -20,6 +20,7 @@ set core_utilization 0.53
 set aspect_ratio 1.5
 set core_margin 2.16
 set channel_width 14.0
+set stack_gap 1.08                      ;# um, between the two macros of a staging bank
 set record_channel 16.0
 set west_strip 10.0
 set mouth_depth 6.0
