@@ -10,7 +10,7 @@ OPENROAD_RUN = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_TH
 FLOW_LIB = flow/lib/platform.tcl flow/lib/stage.tcl flow/slc/setup.tcl
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLC_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan pdn global-place place clock global-route route eco final gds flow-ci check-floorplan check-floorplan-fault check-flow-faults
+.PHONY: synth floorplan pdn global-place place clock global-route route eco final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
 
 # STAGES
 $(SLC_BUILD)/synth.v: $(SLC_DESIGN) $(RTL_FILES) flow/synth.tcl flow/lib/platform.tcl flow/slc/setup.tcl
@@ -18,13 +18,13 @@ $(SLC_BUILD)/synth.v: $(SLC_DESIGN) $(RTL_FILES) flow/synth.tcl flow/lib/platfor
 	$(FLOW_ENV) yosys -q -c flow/synth.tcl -l $(SLC_BUILD)/synth.log
 	cat $(SLC_BUILD)/synth_cells.txt
 
-$(SLC_BUILD)/floorplan.odb: $(SLC_BUILD)/synth.v $(SLC_SDC) $(FLOW_LIB) flow/lib/macro_rules.tcl flow/slc/floorplan.tcl flow/slc/scan.tcl
+$(SLC_BUILD)/floorplan.odb: $(SLC_BUILD)/synth.v $(SLC_SDC) $(FLOW_LIB) flow/lib/macro_rules.tcl flow/slc/floorplan.tcl flow/slc/pins.tcl flow/slc/scan.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/floorplan.log flow/slc/floorplan.tcl
 
 $(SLC_BUILD)/pdn.odb: $(SLC_BUILD)/floorplan.odb flow/slc/pdn.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/pdn.log flow/slc/pdn.tcl
 
-$(SLC_BUILD)/global_place.odb: $(SLC_BUILD)/pdn.odb flow/slc/global_place.tcl flow/slc/scan.tcl
+$(SLC_BUILD)/global_place.odb: $(SLC_BUILD)/pdn.odb flow/slc/global_place.tcl flow/slc/pins.tcl flow/slc/scan.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/global_place.log flow/slc/global_place.tcl
 
 $(SLC_BUILD)/place.odb: $(SLC_BUILD)/global_place.odb flow/slc/place.tcl
@@ -42,7 +42,7 @@ $(SLC_BUILD)/route.odb: $(SLC_BUILD)/global_route.odb flow/slc/route.tcl
 $(SLC_BUILD)/eco.odb: $(SLC_BUILD)/route.odb flow/slc/eco.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/eco.log flow/slc/eco.tcl
 
-$(SLC_BUILD)/final.odb: $(SLC_BUILD)/route.odb flow/slc/final.tcl
+$(SLC_BUILD)/final.odb: $(SLC_BUILD)/eco.odb flow/slc/final.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl
 
 $(SLC_BUILD)/final.gds: $(SLC_BUILD)/final.odb flow/lib/stream.py
@@ -55,6 +55,19 @@ $(SLC_BUILD)/place.png: $(SLC_BUILD)/place.odb flow/lib/image.tcl flow/lib/image
 	$(FLOW_ENV) IMAGE_STAGE=place openroad -no_init -no_splash -exit -log $(SLC_BUILD)/image.log flow/lib/image.tcl
 	$${PYTHON_EXE:-python3} flow/lib/image.py $(SLC_BUILD)/place.boxes $@
 
+# HAND-OFF VIEWS
+# LEF, netlist, SPEF and constraints come with the slow corner's session, and one Liberty view with each corner.
+HANDOFF_DIR ?= $(SLC_BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(SLC_BUILD)/final.odb $(SLC_BUILD)/final.gds flow/slc/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD_RUN) -log $(HANDOFF_DIR)/handoff_$$corner.log \
+	    flow/slc/handoff.tcl > /dev/null || exit 1; \
+	done
+	cp $(SLC_BUILD)/final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+
 synth: $(SLC_BUILD)/synth.v
 floorplan: $(SLC_BUILD)/floorplan.odb
 pdn: $(SLC_BUILD)/pdn.odb
@@ -66,6 +79,7 @@ route: $(SLC_BUILD)/route.odb
 eco: $(SLC_BUILD)/eco.odb
 final: $(SLC_BUILD)/final.odb
 gds: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png
+handoff: $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 
 # CHECKS
 flow-ci: global-place

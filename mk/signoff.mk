@@ -7,13 +7,13 @@ CHECK_ENV = $(FLOW_ENV) CHECK_DB=$(SLC_BUILD)/final.odb CHECK_SPEF=$(SLC_BUILD)/
 .PHONY: signoff layout-checks clock-report cell-shares port-latency check-layout-faults
 
 # The sign-off command and the project's own layout checks both run, and either one failing fails the target.
-signoff: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png
+signoff: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png handoff
 	status=0; \
 	signoff run signoff/slc.toml -D build=$(SLC_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	exit $$status
 
-layout-checks: clock-report cell-shares port-latency
+layout-checks: clock-report cell-shares port-latency four-state scan-shift
 
 clock-report: $(SLC_BUILD)/final.odb scripts/clock_report.tcl
 	status=0; for corner in $(CHECK_CORNERS); do \

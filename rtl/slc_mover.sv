@@ -354,13 +354,14 @@ module slc_mover (
         rbuf_head <= ~rbuf_head;
       rready_q <= ({1'b0, rbuf_next} + {2'b0, m_axi_rvalid & rready_q}) < 3'd2;
     end
-    if (m_axi_rvalid & rready_q) begin
-      rin_id_q <= m_axi_rid;
-      rin_data_q <= m_axi_rdata;
-      rin_resp_q <= m_axi_rresp;
-      rin_last_q <= m_axi_rlast;
-    end
-    if (rin_valid_q && !(r_take && !r_from_buffer))
+    // The beat registers load every cycle and rin_valid_q qualifies them, so m_axi_rvalid drives no wide enable.
+    rin_id_q <= m_axi_rid;
+    rin_data_q <= m_axi_rdata;
+    rin_resp_q <= m_axi_rresp;
+    rin_last_q <= m_axi_rlast;
+    // A beat that arrives is always written to the tail entry, which is free because rready_q leaves room for
+    // it. It counts as buffered only when it is not taken in the same cycle.
+    if (rin_valid_q)
       rbuf[rbuf_tail] <= {rin_id_q, rin_data_q, rin_resp_q, rin_last_q};
   end
 
@@ -482,7 +483,9 @@ module slc_mover (
       else
         {m_axi_wlast, m_axi_wstrb, m_axi_wdata} <= wpush_beat;
     end
-    if (wpush && !wdirect)
+    // Every pushed beat is written to the tail entry, which the producers' room checks keep free, so the wide
+    // write enable does not wait for m_axi_wready. The entry counts only when the beat does not go out at once.
+    if (wpush)
       wfifo[wfifo_tail] <= wpush_beat;
   end
 
@@ -723,8 +726,8 @@ module slc_mover (
       else if (drain_issue && drain_bank == 2'(b))
         stage_addr_q[b] <= {work_stage, drain_beat[6:2]};
     end
-    if (fill)
-      stage_wdata_q <= r_data;
+    // Write data loads every cycle, because the macros take it only with the write enable set beside it.
+    stage_wdata_q <= r_data;
   end
 
   // METADATA READ DATA

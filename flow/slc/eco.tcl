@@ -6,24 +6,44 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 41 "routed: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+
+# A routed database that meets both checks is passed on unchanged, because every detailed route costs about
+# twenty minutes even when no net changed.
+if {$setup_before >= 0 && $hold_before >= 0} {
+  save_stage eco
+  return
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# HOLD REPAIR
+# REPAIR
+# Setup is mended by sizing and pin swaps only, so that no new net is made on the critical paths, and hold by
+# delay cells.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_last_gasp -skip_gate_cloning \
+    -max_iterations $setup_repair_moves
+}
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 42 "hold repair stopped: $message"
+}
 detailed_placement
 
 # REROUTE CHANGED NETS
-# Every net of a new or moved cell loses its wires, so that the router connects it again.
+# Every net of a new, moved or resized cell loses its wires, so that the router connects it again.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

@@ -157,11 +157,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # PINS
 set clock_y [expr {$core_margin + 4.0}]
 place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $clock_y] -force_to_die_boundary
-set_io_pin_constraint -region bottom:* -pin_names [get_ports m_axi_*]
-set_io_pin_constraint -region top:* -pin_names [get_ports {free_* commit_*}]
-set_io_pin_constraint -region left:* -pin_names [get_ports {reg_* scan_* rst_n}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 6 \
-  -min_distance 2 -min_distance_in_tracks
+source $flow_dir/slc/pins.tcl
 
 save_stage floorplan
 report_stage floorplan
