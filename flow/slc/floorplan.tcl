@@ -157,6 +157,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # PINS
 set clock_y [expr {$core_margin + 4.0}]
 place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $clock_y] -force_to_die_boundary
+# The pins of each AXI channel and each link stay together, so that the output registers that a ready input
+# enables can sit near that input. Spread along the whole south edge, the W channel's 289 output registers were
+# about 430 ps of buffers away from m_axi_wready.
+foreach pattern {m_axi_aw* m_axi_w* m_axi_b* m_axi_ar* m_axi_r* free_* commit_*} {
+  set_io_pin_constraint -group -pin_names [get_ports $pattern]
+}
 source $flow_dir/slc/pins.tcl
 
 save_stage floorplan
