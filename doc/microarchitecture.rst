@@ -133,7 +133,11 @@ Pending-move table
 
 Each of the ``PMT_ENTRIES`` entries holds handle, source slab and slot,
 destination slab and slot and the staging slot of its move. These fields change
-only at insertion, so each entry runs on its own clock gate.
+only at insertion, so each entry runs on its own clock gate. The gate is open
+while the entry is free and a candidate waits, so a free entry always holds the
+waiting candidate and the insert needs no load enable. Nothing reads the fields
+of a free entry. Enabled by the insert itself, the gate's enable came through the
+whole serial arbitration and missed the gate's early clock by about 200 ps.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +308,13 @@ most one slot is reading, the fill waits in the R buffer: W paces the moves, and
 R then has idle cycles between objects. With two or more slots reading the drain
 waits, since R bursts of several objects may interleave and a waiting fill would
 meet the drain again and again. Drain reads are captured at the banks (two capture
-registers, each with a 2:1 bank select) and go to a four-entry W FIFO. The W
+registers, each with a 2:1 bank select) and go to a four-entry W FIFO. Every
+beat that arrives on R is written to the R buffer's tail entry, and every pushed
+W beat to the W FIFO's tail entry, whether or not it is taken in the same cycle.
+The tail entry is always free then (``rready`` and the producers' room checks
+see to it), and the tail pointer moves only for a beat that stays. The wide
+write enables therefore depend on neither ``m_axi_wready`` nor the fill
+arbitration. The W
 order queue lists AW bursts in issue order, and the W producer moves to the next
 burst in the same cycle as the last drain read of the current one, so a steady
 stream of objects leaves no gap on W.

@@ -436,8 +436,12 @@ module slc_rewriter #(
   always_comb begin
     serial = SERIAL_NONE;
     if (decide_valid_q) begin
+      // A RELEASE may pass a decision that waits, because the record manager can hold the operation queue until
+      // its release queue drains, and that queue drains only here. No release touches the pending-move table.
       if (decide_go)
         serial = SERIAL_DECIDE;
+      else if (release_valid && !release_grant && commit_room)
+        serial = SERIAL_RELEASE;
     end else if (move_ok && commit_room && op_room)
       serial = SERIAL_MOVE;
     else if (ret_valid && !ret_grant && op_room)
