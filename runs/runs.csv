@@ -18,3 +18,9 @@ global-route-E,trial 1 netlist,global route,-174.3,-126.9,15.1,0,,
 signoff-flow-clock,working tree (69731 synthesized cells),clock,-243.7,-277.0,2.0,,,11672.6
 signoff-flow-global-route,working tree (69731 synthesized cells),global route,-108.0,-143.2,15.1,0,,
 signoff-flow-detailed-route,working tree (69731 synthesized cells),detailed route (lost at filler placement),,,,,4,
+place-a,RTL of 36e6fd5 with the staging gap of d8c5199,place,-62.7,-43.60,-17.0,,,11025
+clock-a,RTL of 36e6fd5 with the staging gap of d8c5199,clock,-221.8,-206.34,12.1,,,12076
+global-route-a,RTL of 36e6fd5 with the staging gap of d8c5199,global route,-62.0,-73.71,15.0,0,,12112
+place-b,commit d8c5199,place,-138.8,-241.23,-17.0,,,11021
+clock-b,commit d8c5199,clock,-191.2,-363.57,9.1,,,11988
+global-route-b,commit d8c5199,global route,-153.7,-234.93,15.0,0,,12041

@@ -74,3 +74,39 @@ reason = "scan_mode holds both synchronized resets released while the chains shi
 what = "constant_output"
 names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
 reason = "reads are beat aligned, so the low five address bits are always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["commit_data[63]", "commit_data[62]", "commit_data[59]", "commit_data[58]", "commit_data[57]", "commit_data[56]", "commit_data[55]", "commit_data[54]", "commit_data[53]", "commit_data[52]", "commit_data[51]", "commit_data[50]", "commit_data[47]", "commit_data[46]", "commit_data[45]"]
+reason = "opcodes of the commit link are 1 to 3, and bits 59 to 50 and 47 to 45 are reserved and 0 in every message (interface, message formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, and the interface ignores address bits 1 and 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit above bit 26 (CLASS_CFG's SLOTS ends there), and writes to higher bits are dropped"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "slc_bitmap"
+text = ["default: begin"]
+reason = "the step register is reset and only takes the eight named codes, each with its own case item"
+
+[[coverage.exclude]]
+module = "slc_bitmap"
+text = ["if (ff_valid) begin"]
+reason = "the search answers exactly two cycles after STEP_USE, which is when the sequencer is in STEP_FOUND, so ff_valid is never low there"
+
+[[coverage.exclude]]
+module = "slc_mover"
+text = ["default: begin"]
+reason = "the job, candidate and staging-slot registers are reset and only take named codes with case items of their own (JOB_NEXT_DEST is never assigned)"
+
+[[coverage.exclude]]
+module = "slc_seq"
+text = ["default: begin"]
+reason = "the job control register is reset and only takes the eight named codes, each with its own case item"

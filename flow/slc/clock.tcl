@@ -7,8 +7,8 @@ set ::env(MIN_CLK_ROUTING_LAYER) $clock_min_layer
 source $platform_dir/fastroute.tcl
 
 # SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the flops. Their clock pins
-# come off the net for the build and go onto the register tree afterwards.
+# The tree is built over the flops, whose regions and clusters an SRAM clock pin would stretch. The pins come off
+# the net for the build and get a buffer of their own on the tree afterwards.
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [macro_insts] {
@@ -18,7 +18,8 @@ foreach inst [macro_insts] {
 }
 
 # ROOT AT THE PIN
-# The port's own driver would otherwise carry the clock across the core to the tree's root.
+# The lines start at a buffer beside the pin. The port's driver, a BUFx4 in the constraints, took 34 ps with seven
+# line drivers on it and takes 6.5 ps with this buffer alone.
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -81,57 +82,151 @@ foreach port {scan_en scan_mode} {
   buffer_bins [bin_loads $trunk_inputs [expr {16 * $scan_enable_bin}]] $scan_enable_trunk ${port}_root
 }
 
-# TREE
+# CLOCK SINKS
+source $flow_dir/lib/clock_tree.tcl
+set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set root_net [[$port_buffer findITerm Y] getNet]
+set registers {}
+set gates {}
+foreach sink [clock_loads $root_net] {
+  if {[string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+    lappend gates $sink
+  } else {
+    lappend registers $sink
+  }
+}
+set x_list [lsort -integer [lmap sink $registers {lindex $sink 1}]]
+set y_list [lsort -integer [lmap sink $registers {lindex $sink 2}]]
+set tree_box [list [lindex $x_list 0] [lindex $y_list 0] [lindex $x_list end] [lindex $y_list end]]
+
+# TAP LINES
+# The flops' box is halved down to the tap depth, and each region gets a line of its own from the pin buffer to its
+# centre, where the line's last repeater drives a short H-tree. Every line is laid out as long as the longest, so
+# that all have the same wire and repeaters at every corner. A single trunk into the middle of the core, under a
+# full H-tree, put five branching levels on the path of the farthest flops and missed the insertion limit by 80 ps.
+set ::clock_tree_nets {}
+set ::clock_leaf_count 0
+set buffer_box [$port_buffer getBBox]
+set line_x [$buffer_box xMax]
+set line_y [$buffer_box yMin]
+set leaf [list $clock_leaf_buffer $clock_leaf_size $clock_leaf_depth]
+set regions {}
+set line_ends {}
+set taps {}
+foreach region [split_regions $registers $tree_box $clock_tap_depth] {
+  lassign $region box sinks
+  lassign $box x1 y1 x2 y2
+  lappend taps [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $sinks $box]
+}
+foreach group [split_sinks $gates [leaf_depth [llength $gates] $clock_gates_per_tap]] {
+  lassign [sink_center $group] x y
+  lappend taps [list $x $y $group {}]  ;# a gate group has no box
+}
+set line_length 0
+foreach tap $taps {
+  lassign $tap x y
+  set line_length [expr {max($line_length, abs($x - $line_x) + abs($y - $line_y))}]
+}
+foreach tap $taps {
+  lassign $tap x y sinks box
+  set index [llength $line_ends]
+  set path [matched_path $line_x $line_y $x $y $line_length $tree_box]
+  set line_end [add_line $clock_line_driver $clock_line_cell $clock_line_spacing $path $root_net clock_line_$index]
+  lappend line_ends $line_end
+  if {$box ne ""} {
+    grow_h_tree $sinks $box $clock_tap_depth $clock_levels $leaf $line_end clock_region_$index
+    lappend regions $sinks
+    continue
+  }
+
+  # The last repeater of a clock gate group's line drives the gates, and each gate drives leaf buffers of its own,
+  # so that its flops sit behind as many stages as the free ones. The gates are upsized, because the synthesized
+  # ICGx1 gave a 360 ps slew into its leaf buffers.
+  set gated_flops {}
+  foreach gate $sinks {
+    set gate_inst [[lindex $gate 0] getInst]
+    $gate_inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    set gated_net [[$gate_inst findITerm GCLK] getNet]
+    set gated [clock_loads $gated_net]
+    lappend gated_flops {*}$gated
+    move_sinks [list $gate] $line_end
+    add_leaf_buffers $gated $gated_net $clock_gated_leaf $clock_leaf_size $clock_leaf_depth clock_gated
+  }
+  lappend regions $gated_flops
+}
+set tree_nets $::clock_tree_nets
+
+# LINE ROUTING
+# The lines, with the H-tree at the end of each, and the nets out of the regions' BUFx24 get twice the width and
+# spacing, which the database keeps for both routers and for the parasitic estimates. This halves the resistance
+# of the longest clock wires and brought the latest sink 54 ps earlier. OpenROAD keeps one layer range for all
+# clock nets, set at global routing, and none for a single net.
+create_ndr -name clock_line -width *2 -spacing *2
+set line_rule [$block findNonDefaultRule clock_line]
+foreach net [$block getNets] {
+  if {[string match clock_line_* [$net getName]] || [regexp {^clock_region_\d+_\d+_\d+_net$} [$net getName]]} {
+    $net setNonDefaultRule $line_rule
+  }
+}
+
+# TAP TIMING
+# The regions are timed on the tree as it stands, so the clocks are propagated here. The constraints are read
+# again once the tree is done.
 set_parasitics_model
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -sink_clustering_levels $clock_cluster_levels
+set_propagated_clock [all_clocks]
+
+# TAP PADDING
+# The regions' latest flops are brought within one pad buffer's delay of the latest before padding, by buffers in
+# front of the last repeater of each line. Each pass measures the delay that the buffers of the pass before added,
+# and takes a buffer out where a region has come out later than the target by more than half of it.
+set latest [latest_arrivals $regions]
+set target [tcl::mathfunc::max {*}$latest]
+set pad_delay $clock_pad_delay
+for {set pass 0} {$pass < $clock_pad_passes} {incr pass} {
+  set changed 0
+  set counts {}
+  foreach line_end $line_ends region_latest $latest {
+    set index [lsearch $line_ends $line_end]
+    set last_input [[net_driver $line_end] findITerm A]
+    set count [expr {int(($target - $region_latest) / $pad_delay)}]
+    if {$count > 0} {
+      add_padding $last_input $clock_pad_cell $count clock_pad_${index}_$pass
+      incr changed
+    } elseif {$region_latest > $target + $pad_delay / 2.0
+              && [[[net_driver [$last_input getNet]] getMaster] getName] eq $clock_pad_cell} {
+      remove_padding $last_input
+      set count -1
+      incr changed
+    }
+    lappend counts $count
+  }
+  if {$changed == 0} break
+  set before $latest
+  set latest [latest_arrivals $regions]
+  set added 0.0
+  set pads 0
+  foreach count $counts old $before new $latest {
+    if {$count > 0} {
+      set added [expr {$added + $new - $old}]
+      incr pads $count
+    }
+  }
+  if {$pads > 0} {
+    set pad_delay [expr {max(5.0, $added / $pads)}]
+  }
+  utl::info FLW 33 "tap padding pass $pass: regions' latest flops [format %.1f [tcl::mathfunc::min {*}$latest]]\
+    to [format %.1f [tcl::mathfunc::max {*}$latest]] ps, target [format %.1f $target] ps, pad delay\
+    [format %.1f $pad_delay] ps"
+}
+
+# REGISTER CLOCK
+set_parasitics_model
+clock_tree_synthesis -clk_nets reg_clk -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # SRAM HOOK-UP
-# Each SRAM clock pin gets a buffer of its own beside the pin, driven by the nearest net one level above the leaves
-# of its clock's tree. Hung on a leaf net directly, the record banks and staging macros sat 50 to 75 um from the
-# nearest leaf buffer and were clocked up to 85 ps after the flops. The walk follows buffers only, so no SRAM hangs
-# behind a clock gate.
-proc tree_nets {root_net} {
-  set found {}
-  set frontier [list [list $root_net ""]]
-  while {[llength $frontier]} {
-    set next {}
-    foreach entry $frontier {
-      lassign $entry net parent
-      set drives_flops 0
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set master [[$load getInst] getMaster]
-        if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
-          set drives_flops 1
-          continue
-        }
-        if {![string match BUF* [$master getName]]} continue
-        foreach output [[$load getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [list [$output getNet] $net]
-          }
-        }
-      }
-      if {$drives_flops} {
-        lappend found [list $net $parent]
-      }
-    }
-    set frontier $next
-  }
-  return $found
-}
-
-proc net_driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  return ""
-}
-
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven by the nearest tree net one level above the
+# leaves, so that the pin sits behind as many stages as the flops. The record banks and staging macros lie far from
+# the nearest leaf buffer, and hung on a leaf net directly they were clocked up to 85 ps after the flops.
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -140,36 +235,12 @@ proc pin_center {iterm} {
 set hook_log [open $build_dir/sram_clocks.txt w]
 foreach entry $sram_clocks {
   lassign $entry pin net
-  set candidates {}
-  foreach leaf [tree_nets $net] {
-    lassign $leaf leaf_net parent_net
-    lappend candidates [expr {$parent_net ne "" ? $parent_net : $leaf_net}]
-  }
   lassign [pin_center $pin] x y
-  set best ""
-  foreach candidate [lsort -unique $candidates] {
-    set location [net_driver_location $candidate]
-    if {$location eq ""} continue
-    lassign $location bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 30 "no net of the [$net getName] tree for [[$pin getInst] getName]"
-  }
-  set index [llength [$block getInsts]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$index]
-  set buffered [odb::dbNet_create $block clknet_sram_$index]
-  $buffered setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $buffered
-  $pin connect $buffered
+  lassign [nearest_tree_net $tree_nets $clock_sram_depth $x $y] best best_distance
   set side [expr {[[$pin getInst] getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$x + round(3.0 * $side * $dbu)}] $y
-  $buffer setPlacementStatus PLACED
+  set name clock_sram_[lsearch $sram_clocks $entry]
+  set buffered [add_clock_buffer $sram_clock_buffer $name [expr {$x + round(3.0 * $side * $dbu)}] $y $best]
+  $pin connect $buffered
   puts $hook_log "[[$pin getInst] getName] [$best getName] distance_um [format %.1f [expr {$best_distance / double($dbu)}]]"
 }
 close $hook_log

@@ -45,15 +45,27 @@ set max_routing_layer M7
 set clock_min_layer M4
 
 # CLOCK TREE
-# The tree's buffers are SLVT, the second Vt that the plan allows for them, because each of its ten or so levels is
-# about 20% faster than in LVT and they are under 1% of the cells.
+# The tree's buffers are SLVT, the second Vt that the plan allows for them, because each level is about 20% faster
+# than in LVT and they are under 1% of the cells.
 set clock_port_buffer BUFx24_ASAP7_75t_SL
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-set clock_cluster_size 40
-set clock_cluster_diameter 60
-set clock_cluster_levels 2
+set clock_tap_depth 4                  ;# halvings of the flops' box down to the tap regions
+set clock_line_driver BUFx12f_ASAP7_75t_SL
+set clock_line_cell INVx11_ASAP7_75t_SL
+set clock_line_spacing 95              ;# um between line repeaters
+set clock_levels {{} {} {} {} {} {} BUFx24_ASAP7_75t_SL} ;# cell at each halving depth, empty for a plain branch
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+set clock_leaf_size 24                 ;# flops under one leaf buffer, unless the cap below binds
+set clock_leaf_depth 4                 ;# at most 2^4 leaf buffers under one net of the last level
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_gated_leaf BUFx12f_ASAP7_75t_SL
+set clock_gates_per_tap 8              ;# clock gates on one line
+set clock_sram_depth 6                 ;# depth of the tree nets that the SRAM buffers hang on
+set clock_pad_cell BUFx2_ASAP7_75t_SL
+set clock_pad_delay 20                 ;# ps, first guess of one pad buffer before a line repeater
+set clock_pad_passes 5
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL       ;# reg_clk tree, built by the stock builder
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set hold_cells {HB*xp67_ASAP7_75t_R}
 set hold_margin 15
 set hold_buffer_percent 10
