@@ -55,12 +55,17 @@ set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # SCAN
-# Scan data has no use in functional mode. The ports are anchored to the core clock with no outside delay, and one
-# core period bounds them in place of a budget.
+# Scan data has no use in functional mode. The ports are anchored to the clock of their chain with no outside delay,
+# and one core period bounds them in place of a budget. Chain 0 holds the registers of reg_clk and the others those
+# of clk, as the flow stitches them.
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_clock 0 $scan_inputs
-set_output_delay {*}$core_clock 0 $scan_outputs
+set_input_delay {*}$core_clock 0 $core_scan_inputs
+set_output_delay {*}$core_clock 0 $core_scan_outputs
+set_input_delay {*}$register_clock 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$register_clock 0 [get_ports {scan_out[0]}]
 set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
 set_max_delay 1000 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -from $scan_inputs

@@ -55,11 +55,19 @@ set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # SCAN
-set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
+# Chain 0 holds the registers of reg_clk and shifts on that clock, and the other chains shift on clk.
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set scan_inputs [concat $core_scan_inputs [get_ports {scan_en scan_mode}]]
+set scan_outputs $core_scan_outputs
 set_input_delay {*}$core_clock -max 4000 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 4000 $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
+set_input_delay {*}$register_clock -max 4000 [get_ports {scan_in[0]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$register_clock -max 4000 [get_ports {scan_out[0]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[0]}]
 
 # RESETS
 # Both resets are asserted asynchronously and released through two-flop reset synchronizers. The input delay only

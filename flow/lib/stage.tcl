@@ -63,10 +63,23 @@ proc set_parasitics_model {} {
   estimate_parasitics -placement
 }
 
+# The functional constraints hold scan_en and scan_mode at 0 and drop hold checks from the scan inputs, so a repair
+# under them leaves the shift paths and the slew of the scan-enable trees alone. This opens both for a repair, and
+# read_constraints closes them again.
+proc open_scan_paths {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+}
+
+# Once the tree is built, the constraints propagate the clocks and count the port budgets from the tree's mean
+# arrival. The stages after the clock stage read them so, or their repairs would work on ideal clocks.
 proc open_stage {previous} {
   global build_dir
   read_views
   read_db $build_dir/$previous.odb
+  if {$previous in {clock global_route route eco final}} {
+    set ::clock_tree_built 1
+  }
   read_constraints
   set_dont_use_cells
 }

@@ -10,24 +10,17 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 41 "routed: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 
-# A routed database that meets both checks is passed on unchanged, because every detailed route costs about
-# twenty minutes even when no net changed.
-if {$setup_before >= 0 && $hold_before >= 0} {
-  save_stage eco
-  return
-}
-
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-
-# REPAIR
-# Setup is mended by sizing and pin swaps only, so that no new net is made on the critical paths, and hold by
-# delay cells.
 remove_fillers
 global_route -start_incremental
+
+# FUNCTIONAL REPAIR
+# Setup is mended by sizing and pin swaps only, so that no new net is made on the critical paths, and hold by
+# delay cells.
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_last_gasp -skip_gate_cloning \
     -max_iterations $setup_repair_moves
@@ -35,6 +28,15 @@ if {$setup_before < 0} {
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   utl::warn FLW 42 "hold repair stopped: $message"
 }
+
+# SCAN PATHS
+# Slew on the scan-enable trees, and hold on the scan inputs and the shift paths between flops.
+open_scan_paths
+repair_design
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 43 "scan hold repair stopped: $message"
+}
+read_constraints
 detailed_placement
 
 # REROUTE CHANGED NETS

@@ -1,4 +1,5 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
+source $flow_dir/slc/scan.tcl
 open_stage clock
 unset_dont_use $hold_cells
 set ::env(MIN_ROUTING_LAYER) $min_routing_layer
@@ -21,6 +22,7 @@ report_stage global_route_first
 
 # REPAIR ON ROUTED PARASITICS
 global_route -start_incremental
+buffer_scan_inputs $scan_input_buffer
 repair_design
 # Sizing and pin swaps only, in a bounded number of moves. The full move set spent over 25 minutes in its first pass
 # on the built tree, held by clock-gate enable paths that only the RTL can shorten.
@@ -29,6 +31,15 @@ repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_l
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   utl::warn FLW 32 "hold repair stopped: $message"
 }
+
+# SCAN PATHS
+# Slew on the scan-enable trees, and hold on the scan inputs and the shift paths between flops.
+open_scan_paths
+repair_design
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 33 "scan hold repair stopped: $message"
+}
+read_constraints
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt

@@ -121,3 +121,26 @@ proc stitch_scan_chains {} {
     utl::error FLW 25 "stitched $chain chains, more than the $scan_chains scan ports"
   }
 }
+
+# SCAN INPUT BUFFERS
+# The chains are stitched after buffer_ports, so a scan input that had no load then drives its first flop directly.
+# Each such input gets a buffer beside its pin.
+proc buffer_scan_inputs {cell} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set direct 1
+      }
+    }
+    if {!$direct} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {[$pin_box xMax] / double($dbu) + 2.0}] [expr {[$pin_box yMin] / double($dbu)}]]
+    insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
+      -buffer_name scan_in_buffer_$index -net_name scan_in_net_$index
+  }
+}

@@ -45,8 +45,7 @@ set max_routing_layer M7
 set clock_min_layer M4
 
 # CLOCK TREE
-# The tree's buffers are SLVT, the second Vt that the plan allows for them, because each level is about 20% faster
-# than in LVT and they are under 1% of the cells.
+# Clock cells are SLVT, because each stage is about 20% faster than in LVT and they are under 1% of the cells.
 set clock_port_buffer BUFx24_ASAP7_75t_SL
 set clock_tap_depth 4                  ;# halvings of the flops' box down to the tap regions
 set clock_line_driver BUFx12f_ASAP7_75t_SL
@@ -79,3 +78,4 @@ foreach vt $vt_tags {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set eco_hold_margin 10
+set scan_input_buffer BUFx4_ASAP7_75t_R
