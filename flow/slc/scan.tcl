@@ -124,23 +124,38 @@ proc stitch_scan_chains {} {
 
 # SCAN INPUT BUFFERS
 # The chains are stitched after buffer_ports, so a scan input that had no load then drives its first flop directly.
-# Each such input gets a buffer beside its pin.
+# Each such input gets a buffer inside the core beside its pin, legalized by the next detailed placement.
+# insert_buffer stopped with a floating-point exception in its own legalization here.
 proc buffer_scan_inputs {cell} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set core [$block getCoreArea]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
     set net [$bterm getNet]
-    set direct 0
+    set loads {}
     foreach iterm [$net getITerms] {
+      lappend loads $iterm
+    }
+    set direct 0
+    foreach iterm $loads {
       if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
         set direct 1
       }
     }
     if {!$direct} continue
+    set buffer [odb::dbInst_create $block $master scan_in_buffer_$index]
+    set buffered [odb::dbNet_create $block scan_in_net_$index]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set location [list [expr {[$pin_box xMax] / double($dbu) + 2.0}] [expr {[$pin_box yMin] / double($dbu)}]]
-    insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
-      -buffer_name scan_in_buffer_$index -net_name scan_in_net_$index
+    set y [expr {max([$core yMin], min([$core yMax] - 2 * $dbu, [$pin_box yMin]))}]
+    $buffer setLocation [expr {[$core xMin] + 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
   }
 }
