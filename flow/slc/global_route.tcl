@@ -14,6 +14,10 @@ set_wire_rc -clock -layer M5
 # it by one or two tracks a cell at the platform's 25% derating. It is derated less than the other layers.
 set_global_routing_layer_adjustment M6 $m6_adjustment
 
+# SCAN INPUT BUFFERS
+buffer_scan_inputs $scan_input_buffer
+detailed_placement
+
 # GLOBAL ROUTE
 # M8 and M9 carry the supply mesh only, so signals and clocks end at M7.
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
@@ -22,7 +26,6 @@ report_stage global_route_first
 
 # REPAIR ON ROUTED PARASITICS
 global_route -start_incremental
-buffer_scan_inputs $scan_input_buffer
 repair_design
 # Sizing and pin swaps only, in a bounded number of moves. The full move set spent over 25 minutes in its first pass
 # on the built tree, held by clock-gate enable paths that only the RTL can shorten.
