@@ -70,7 +70,10 @@
       "+test=backpressure",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=review",
-      "+test=models"
+      "+test=models",
+      "+test=edges",
+      "+test=select +watchdog_us=800",
+      "+test=drain"
     ]
   },
   "spec": "doc/spec.rst",

@@ -68,6 +68,12 @@ reuses a handle only after its FREE_ACK. Messages on the link are never held
 back, and the link holds at most ``DRAIN_CYCLES`` messages, so a stale FREE is
 always presented within the drain window.
 
+New handles are a running count times an odd constant, plus an offset, in 22
+bits. They never repeat, and every handle bit takes both values early in a run. Handles that the model cases place
+are kept out of that sequence. A test can also make the front end hold each MOVE
+at the head of the commit link until it lets it pass, which puts a FREE of the
+handle on the link before the MOVE is accepted.
+
 Checks
 ~~~~~~
 
@@ -140,7 +146,8 @@ Runs
    * - ``+test=errors``
      - CRC mismatch, SLVERR on an object read, DECERR on an object write, DECERR
        on a map read, a CLOSE whose occupancy disagrees with the map, DECERR on
-       a map byte write, ``ERR_CAUSE`` clear
+       a map byte write, ``ERR_CAUSE`` clear, DECERR on the destination's map
+       read, a destination whose occupancy disagrees with its map
      - error rules
    * - ``+test=backpressure``
      - AW and W held while four 4 KB objects are read, then the rate, then a hold
@@ -164,17 +171,44 @@ Runs
        3,000 cycles on the commit link, a job whose source has map write
        responses held
      - model cases 1 to 4
+   * - ``+test=edges``
+     - slabs 0x0000 and 0x1FFF outside the window (FREE_ACK within 5 cycles),
+       as source and destination of a job and released; jobs on eight slabs
+       of 16 slots right after a burst of 60 FREEs that each cross a group; a
+       source with one object and a destination of 1,024 slots with one free
+       slot, at slots 145 and 145, 1023 and 0, 0 and 1023, 401 and 658, with
+       the MOVE into that slot
+     - window search, group lists, address ends
+   * - ``+test=select +watchdog_us=800``
+     - every class with 32 slots, one round for each destination group 1 to 15
+       of each class, the MOVE into the round's destination; the destinations
+       freed one at a time, then the same rounds with all eight freed in one
+       burst
+     - group selection, R9
+   * - ``+test=drain``
+     - ``DRAIN_CYCLES`` at 20,000, seven MOVEs left to drain so that the later
+       ones take the high entries of the table, then for each later MOVE a
+       stale FREE behind 40 others or more, presented at least 80 cycles after
+       the MOVE and retargeted
+     - R3, drain window
 
 We checked that the checks can fail. With one expected MOVE of ``one_group``
 changed, ``+test=groups`` printed BENCH FAIL and ``gen_cases.py --check``
 reported the file out of date. With the retarget outcome of the model changed,
-its self-test failed.
+its self-test failed. The three newer runs were seen to fail on design faults
+in the mutant check of ``build/signoff-v-mut5``: ``edges`` on the window search
+at bit 145, on the RELEASE hold for a resident slab and on two faults of the
+group lists, ``drain`` on 22 mutants that it met first, and ``select`` on the
+highest-group select of class 3. ``select`` also failed on the RTL before commit
+``3a58bf9`` (see Results).
 
 Results
 -------
 
-The figures below come from ``make bench`` at commit ``8c6511a``, where all
-nine runs pass.
+The figures below come from the sign-off bench check of 2026-12-23 on commit
+``3a58bf9`` with the working copy of ``slc_records.sv`` of 04:43 (``signoff
+run`` with ``--only design,bench,coverage`` and ``--out
+build/signoff-v-final``), where all twelve runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -189,21 +223,24 @@ nine runs pass.
      - at most 128
    * - ``record_cycles``
      - ``+test=workload``
-     - 2.1
+     - 2.0
      - at most 2
    * - ``record_cycles_crossing``
      - ``+test=groups``
-     - 17.3
+     - 4.8
      - about 4 (not a bar of the run)
    * - ``object_cycles_after_hold``
      - ``+test=backpressure``
      - 128.0
      - at most 128 (checked in the run)
 
-The ``record_cycles`` figure misses its target, and the all-crossing rate is
-about four times the one that the specification states. Both stay open.
+Four runs failed on earlier RTL and were mended as follows:
 
-Three runs failed on earlier RTL and were mended as follows:
+* ``select``: in its second pass, round 6, the FREE_ACKs stopped for good. A
+  FREE decision that waited for room in the operation queue held up the
+  RELEASE that drains the record manager's release queue, while the record
+  manager held the operation queue until that queue drained. A RELEASE may now
+  pass a waiting decision (commit ``3a58bf9``).
 
 * ``errors``: the metadata cause was lost when a MAP error ended the job in the
   same cycle, and causes are now combined.
@@ -214,6 +251,131 @@ Three runs failed on earlier RTL and were mended as follows:
   round was still due, and now waits for it. The RTL linked a slab that had
   become active into a group, and let a FREE be acknowledged during the
   write-back of its map. Both were fixed in the RTL.
+
+Coverage
+~~~~~~~~
+
+Line and branch coverage over all twelve runs, from the same run (``--out
+build/signoff-v-final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - covered
+     - bar
+   * - lines
+     - 99.4 % (2,268 of 2,282)
+     - 90 %
+   * - branches
+     - 98.3 % (1,048 of 1,066)
+     - 90 %
+
+The exclusions in ``signoff/slc.toml`` cover code that no input reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - code
+     - reason
+   * - ``slc_bitmap``, ``slc_mover``, ``slc_seq``
+     - the ``default`` arm of the state machines
+     - each state register is reset and only takes named codes, each with its
+       own case item (``JOB_NEXT_DEST`` is never assigned)
+   * - ``slc_bitmap``
+     - the hold arm of ``if (ff_valid)`` in ``STEP_FOUND``
+     - the search answers exactly two cycles after ``STEP_USE``, which is when
+       the sequencer is in ``STEP_FOUND``
+
+The 18 remaining misses are listed in ``coverage/uncovered.txt`` of the run.
+They sit in the mover's metadata steps when AR or AW is not granted at once, in
+a staging slot aborted while its MOVE waits, in the bitmap's record step, in
+the list engine of ``slc_records``, in two arms of the pending-move entry state
+and in the sequencer's take of a source. We have not shown which of them can be
+reached, so none is excluded, and no run aims at them yet.
+
+Mutants
+~~~~~~~
+
+The mutant check (``signoff run`` with ``--only mutants`` and ``--out
+build/signoff-v-mut5``, on the same tree) gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+   * - all modules
+     - 23 of 30
+     - 26 of 30
+   * - control logic
+     - 15 of 20
+     - 14 of 20
+
+The control bar is met and the bar over all modules is not. Six of the seven
+survivors over all modules change nothing that the ports can show, as argued
+below, and the bar leaves room for four, so better tests alone cannot meet it
+with this draw. Edits of the RTL change the draw, so the numbers below belong to
+that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run sees it
+   * - 11 (all)
+     - clock inverted at the gate of pending-move entry 11
+     - the fields load half a cycle early with the same data, and nothing reads
+       the fields of an entry while it is free
+   * - 13 (all)
+     - clock inverted at the window RAM
+     - every access moves half a cycle earlier with the same address and data,
+       and no access follows a read in the next cycle, so every captured row is
+       the same
+   * - 14 (all)
+     - first stage of the register-side reset synchronizer stuck at 1
+     - the register side leaves reset one ``reg_clk`` edge sooner, and no rule
+       at the ports fixes that time
+   * - 18 (all)
+     - ``op_hit`` of window line 15 with bit 1 of its slab stuck at 1
+     - line 15 is never valid: a job holds at most three lines at once and
+       allocation takes the lowest empty line
+   * - 19 (all)
+     - ``slc_records``: bit 12 of the next pointer stuck at 1 on the path that
+       bypasses the modify stage
+     - not analysed, because ``slc_records.sv`` is being rewritten
+   * - 23 (all)
+     - hold arm of ``work_bit`` in ``STEP_FOUND`` with bit 2 stuck at 0
+     - that arm is never taken (see the coverage exclusion)
+   * - 26 (all)
+     - ``entry_dst_in_source`` of entry 12 with bit 5 of the slab stuck at 1
+     - it needs entry 12 in use when a retargeted FREE lands in a destination
+       that has become the source, and then only the source's count of objects
+       left stays one too high, so the job ends at the end of its scan with the
+       same messages
+   * - 92 (control)
+     - the core copy of the write data loaded in every cycle but the start
+     - the held data is steady from the request's capture to the start of the
+       access, so the copy is the same when the access uses it
+   * - 93 (control)
+     - reset value of ``src_failed`` inverted
+     - the flag is cleared at every job start, and nothing reads it outside a
+       job
+   * - 94 (control)
+     - lost reset of the source back-pointer RAM enable
+     - at most one extra read of that RAM in the first reset cycle, whose data
+       nothing uses
+   * - 97 (control)
+     - ``slot_src`` of an idle staging slot loaded in every cycle
+     - only the value loaded at insertion is used, and the slot leaves idle in
+       that cycle
+   * - 103 (control)
+     - ``slc_records``: the class of a returned slab taken while a return is
+       pending
+     - not analysed, because ``slc_records.sv`` is being rewritten
 
 Not checked
 -----------

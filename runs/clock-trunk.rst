@@ -17,8 +17,8 @@ its tap, away from the pin, and turns back. All lines therefore have the same wi
 their delays scale alike between corners. Repeaters that land on a macro are moved to the nearest free spot, so
 the built lines measure 395 to 468 um from repeater to repeater. After the build the stage times the regions and
 puts BUFx2 pad buffers in front of the last repeater of each early line, until the latest flop of every region
-is within one pad's delay of the latest region. The lines, and the nets out of the regions' BUFx24, carry a non-default rule
-of twice the width and spacing.
+is within one pad's delay of the latest region. The lines, and the nets out of the regions' BUFx24, carry a
+non-default rule of twice the width and spacing.
 
 Every figure below is on estimated parasitics, with clock wires at the M5 values, measured by
 ``scripts/clock_report.tcl`` one corner a session as the ``clock-report`` target runs it. Insertion is the latest
@@ -176,8 +176,8 @@ buffers), not the ``reg_clk`` tree and not the upsizing of the gates. T20 is the
 Causes and fixes
 ----------------
 
-T1 followed the plan's first idea, a trunk into the middle of the core with the tree below it. Its gated flops came
-out last, behind the synthesized ICGx1:
+T1 was a trunk into the middle of the core with the tree below it. Its gated flops came out last, behind the
+synthesized ICGx1:
 
 .. code-block:: text
 
@@ -218,11 +218,11 @@ width and spacing on the line nets. The parasitic estimate takes the rule's widt
 tree read 377.2 ps at SS with the rule taken off the nets (T19's database) against 322.8 ps with it.
 
 T14 also moved the drivers of the latest lines onto the port, and T15 made every line turn away from the pin
-(lines to the eastern regions had turned back towards it and stayed up to 250 um short). With lines of equal length, the
-number of lines on the port only traded the port's own delay against the pin buffer's (T15 to T19): the port's
-driver, a BUFx4 in the constraints, took 34 ps with seven loads against 6.5 ps with one. T19, with no line on the
-port, had the least insertion, and T20 kept it and took the rule to the regions' BUFx24 nets as well. The pad
-delay is now measured in each pass, and one pass settles:
+(lines to the eastern regions had turned back towards it and stayed up to 250 um short). With lines of equal
+length, the number of lines on the port only traded the port's own delay against the pin buffer's (T15 to T19):
+the port's driver, a BUFx4 in the constraints, took 34 ps with seven loads against 6.5 ps with one. T19, with no
+line on the port, had the least insertion, and T20 kept it and took the rule to the regions' BUFx24 nets as
+well. The pad delay is now measured in each pass, and one pass settles:
 
 .. code-block:: text
 
@@ -279,9 +279,10 @@ trials on trial 1*, and the right column is T20's structure.
      - 6 min 48 s, 2.2 GB
      - 9 min 6 s, 2.2 GB
 
-Before hold repair the same structure had a setup WNS of -124.7 ps and a hold WNS of -54.7 ps (T20). The setup
-misses that remain start at the pending-move clock gates: ``report_clock_skew`` gives their clock pins 177.5 ps
-against 318.5 ps at the flops that launch into their enables.
+Before hold repair the same structure had a setup WNS of -124.7 ps and a hold WNS of -54.7 ps (T20). The worst
+setup path ends at the enable of a pending-move clock gate (``u_rewriter.g_entry[6].u_gate.u_icg``), and
+``report_clock_skew`` gives the gates' clock pins 177.5 ps against 318.5 ps at the flops that launch into their
+enables.
 
 Not run
 -------

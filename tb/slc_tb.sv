@@ -530,6 +530,15 @@ module slc_tb;
   logic [63:0] case_words [4096];
   longint case_move_cycles [$];
 
+  // The cases name their own handles, which the bench must not hand out before it places them.
+  task automatic reserve_case_handles(string name);
+    for (int index = 0; index < 4096; index++) case_words[index] = {4'hF, 60'h0};
+    $readmemh({"tests/cases/", name, ".hex"}, case_words);
+    for (int index = 0; index < 4096 && case_words[index][63:60] != 4'hF; index++) begin
+      if (case_words[index][63:60] == 4'hA) front.reserved_handle[int'(case_words[index][21:0])] = 1'b1;
+    end
+  endtask
+
   task automatic run_case(string name, int limit);
     int closes [$];
     int move_base;
@@ -659,6 +668,8 @@ module slc_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($urandom(seed));
+    reserve_case_handles("workload_job");
+    reserve_case_handles("one_group");
     fork
       begin
         #(real'(watchdog_us) * 1000.0);

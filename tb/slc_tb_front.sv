@@ -25,6 +25,8 @@ module slc_tb_front
   int link_depth = 4;               // messages on the link at once, at most DRAIN_CYCLES
   int commit_percent = 100;
   bit commit_hold = 0;
+  bit hold_moves = 0;               // each MOVE waits at the head of the commit link for move_go
+  bit move_go = 0;
   int free_gap_percent = 0;         // chance of not starting a message while the link is empty
   int class_size [8];
   int class_slots [8];
@@ -40,7 +42,8 @@ module slc_tb_front
   bit handle_corrupt [int];
   bit handle_data [int];
   int idle_handles [$];
-  int next_handle = 32'h100000;
+  int handle_count = 0;
+  bit reserved_handle [int];        // handles of the model's cases, which run_case places
 
   // SLABS
   int slot_owner [int];             // slab * 1024 + slot, LIVE or FREEING handle
@@ -95,13 +98,16 @@ module slc_tb_front
   endfunction
 
   // OBJECTS
+  // New handles are a count times an odd constant, so they never repeat and every handle bit takes both values.
   function automatic int allocate_handle();
     int handle;
     if (idle_handles.size() > 0 && $urandom_range(1, 0) == 1) begin
       handle = idle_handles.pop_front();
     end else begin
-      handle = next_handle;
-      next_handle++;
+      do begin
+        handle = int'((32'(handle_count) * 32'h001B5A3D + 32'h0002C6E1) & 32'h003FFFFF);
+        handle_count++;
+      end while (handle_state.exists(handle) || reserved_handle.exists(handle));
     end
     return handle;
   endfunction
@@ -566,7 +572,11 @@ module slc_tb_front
         free_valid <= link_queue.size() > 0;
         free_data <= link_queue.size() > 0 ? link_queue[0].word : 64'h0;
       end
-      commit_ready <= !commit_hold && (commit_percent >= 100 || int'($urandom_range(99, 0)) < commit_percent);
+      // Holding MOVEs keeps ready low on an empty link and for a cycle after every transfer, so that each
+      // new head is seen before it can pass.
+      if (commit_valid && commit_ready && commit_data[63:60] == OP_MOVE) move_go = 0;
+      commit_ready <= !commit_hold && (commit_percent >= 100 || int'($urandom_range(99, 0)) < commit_percent)
+                      && !(hold_moves && (!commit_valid || commit_ready || (commit_data[63:60] == OP_MOVE && !move_go)));
     end
   end
 

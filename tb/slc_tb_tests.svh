@@ -586,6 +586,44 @@
     reg_write(REG_ERR_CAUSE, 32'h3F);
     reg_expect(REG_ERR_CAUSE, 32'h0);
     check_counters();
+
+    // DECERR on the destination's map read ends the job, and the next one completes it
+    set_class(1, 40, 64);
+    source = new_slab();
+    destination = new_slab();
+    close_new(source, 1, 3, 1);
+    close_new(destination, 1, 20, 1);
+    axi.meta_read_error_countdown = 2;
+    enable(2);
+    wait_released(source, 40000, "destination map read error source");
+    disable_jobs();
+    wait_idle(20000);
+    if (axi.injected_meta_errors != 3) fail("the destination map read error was not injected");
+    if (front.slab_live[destination] != 23) fail($sformatf("destination holds %0d objects after the map read error, expected 23", front.slab_live[destination]));
+
+    // a destination whose occupancy disagrees with its map stops the job before any move
+    set_class(6, 112, 64);
+    source = new_slab();
+    destination = new_slab();
+    front.create_slab(source, 6, 4, 1);
+    front.create_slab(destination, 6, 30, 1);
+    front.request_close(source);
+    front.request_close_as(destination, 31);
+    wait_quiet(3000);
+    begin
+      int moves_before;
+      moves_before = front.moves;
+      enable(32'h40);
+      wait_error(5, 20000);
+      expect_where(destination, 0);
+      disable_jobs();
+      wait_idle(20000);
+      if (front.moves != moves_before) fail("a job moved objects into a destination whose map count disagrees with its occupancy");
+    end
+    resync_errors(0);
+    reg_write(REG_ERR_CAUSE, 32'h3F);
+    reg_expect(REG_ERR_CAUSE, 32'h0);
+    check_counters();
   endtask
 
   // BACK-PRESSURE
@@ -1093,6 +1131,231 @@
     check_counters();
   endtask
 
+  // WINDOW EDGES
+  // A slab whose live slots are exactly the given ones, closed with its map and back-pointers
+  task automatic close_slots(int slab, int cls, int slots [$], bit with_data);
+    foreach (slots[index]) front.add_object(slab, cls, slots[index], front.allocate_handle(), with_data);
+    front.write_metadata(slab);
+    front.request_close(slab);
+    wait_sent(4000);
+  endtask
+
+  task automatic test_edges();
+    int source;
+    int destination;
+    int handle;
+    int moves_before;
+    int slots [$];
+    int lone [4][2];
+    int ends [2];
+    int crossing [$];
+    logic [63:0] word;
+
+    bring_up();
+    set_axi(100, 12);
+
+    // the first and last slab numbers, as source and destination and outside the window
+    set_class(2, 48, 128);
+    ends = '{32'h1FFF, 32'h0000};
+    close_new(ends[0], 2, 20, 1);
+    close_new(ends[1], 2, 30, 1);
+    foreach (ends[index]) begin
+      cycles(40);
+      handle = random_live('{ends[index]});
+      front.request_free(handle);
+      wait_acked(handle, 200);
+      if (front.last_ack_latency > 5) fail($sformatf("FREE_ACK %0d cycles after a FREE of slab %h", front.last_ack_latency, ends[index]));
+    end
+    enable(4);
+    wait_released(ends[0], 30000, "last slab number as source");
+    disable_jobs();
+    wait_idle(20000);
+    if (front.slab_live[ends[1]] != 48) fail($sformatf("slab %h holds %0d objects after the job, expected 48", ends[1], front.slab_live[ends[1]]));
+    free_all(ends[1]);
+    wait_released(ends[1], 5000, "first slab number");
+
+    // jobs take their slabs from lists that a burst of group crossings has just rebuilt
+    set_class(4, 80, 16);
+    crossing.delete();
+    for (int index = 0; index < 8; index++) begin
+      crossing.push_back(new_slab());
+      close_new(crossing[index], 4, 12, 1);
+    end
+    front.link_depth = 16;
+    for (int index = 0; index < 60; index++) begin
+      handle = random_live(crossing);
+      if (handle >= 0) front.request_free(handle);
+    end
+    front.link_depth = 4;
+    wait_quiet(5000);
+    moves_before = front.moves;
+    enable(32'h10);
+    for (int waited = 0; waited < 40000; waited += 3000) begin
+      int seen;
+      seen = front.moves;
+      cycles(3000);
+      if (front.moves == seen && front.moves != moves_before) break;
+    end
+    disable_jobs();
+    wait_idle(60000);
+    if (front.moves == moves_before) fail("no job ran on the slabs of the crossing burst");
+    foreach (crossing[index]) if (front.slab_state.exists(crossing[index])) free_all(crossing[index]);
+    foreach (crossing[index]) wait_released(crossing[index], 20000, "crossing burst slab");
+
+    // one object to move and one free slot to take, at row ends and inside rows
+    lone = '{'{145, 145}, '{1023, 0}, '{0, 1023}, '{401, 658}};
+    set_class(0, 32, 1024);
+    for (int round = 0; round < 4; round++) begin
+      source = new_slab();
+      destination = new_slab();
+      close_slots(source, 0, '{lone[round][0]}, 1);
+      slots.delete();
+      for (int slot = 0; slot < 1024; slot++) if (slot != lone[round][1]) slots.push_back(slot);
+      close_slots(destination, 0, slots, 0);
+      handle = front.slot_owner[source * 1024 + lone[round][0]];
+      moves_before = front.moves;
+      enable(1);
+      wait_released(source, 20000, "lone object source");
+      disable_jobs();
+      wait_idle(20000);
+      if (front.moves != moves_before + 1) begin
+        fail($sformatf("lone slots %0d and %0d: %0d MOVEs, expected 1", lone[round][0], lone[round][1], front.moves - moves_before));
+      end else begin
+        word = last_move();
+        if (int'(word[21:0]) != handle || int'(word[44:32]) != destination || int'(word[31:22]) != lone[round][1]) begin
+          fail($sformatf("MOVE %h, expected handle %h to slab %h slot %0d", word, handle, destination, lone[round][1]));
+        end
+      end
+    end
+    check_counters();
+  endtask
+
+  // GROUP SELECTION
+  // One source of a single object and one destination in the given group for every class, then the
+  // destinations are freed one after another, or all in one burst.
+  task automatic group_round(int round, bit burst);
+    int moves_before;
+    int failures_before;
+    int sources [8];
+    int destinations [8];
+    failures_before = failures;
+    moves_before = front.move_log.size();
+    for (int cls = 0; cls < 8; cls++) begin
+      sources[cls] = new_slab();
+      destinations[cls] = new_slab();
+      close_new(sources[cls], cls, 1, 1);
+      close_new(destinations[cls], cls, 2 * ((round + cls - 1) % 15 + 1), 0);
+    end
+    enable(32'hFF);
+    for (int cls = 0; cls < 8; cls++) wait_released(sources[cls], 20000, $sformatf("source of class %0d with its destination in group %0d", cls, (round + cls - 1) % 15 + 1));
+    disable_jobs();
+    wait_idle(20000);
+    for (int index = moves_before; index < front.move_log.size(); index++) begin
+      int cls;
+      cls = front.slab_class[int'(front.move_log[index][44:32])];
+      if (int'(front.move_log[index][44:32]) != destinations[cls]) begin
+        fail($sformatf("class %0d with its destination in group %0d: MOVE into slab %h", cls, (round + cls - 1) % 15 + 1, front.move_log[index][44:32]));
+      end
+    end
+    if (burst) begin
+      for (int cls = 0; cls < 8; cls++) free_all(destinations[cls]);
+      for (int cls = 0; cls < 8 && failures == failures_before; cls++) wait_released(destinations[cls], 20000, $sformatf("destination of class %0d freed in a burst", cls));
+    end else begin
+      for (int cls = 0; cls < 8 && failures == failures_before; cls++) begin
+        free_all(destinations[cls]);
+        wait_released(destinations[cls], 20000, $sformatf("destination of class %0d", cls));
+      end
+    end
+  endtask
+
+  task automatic test_select();
+    bring_up();
+    set_axi(100, 12);
+    for (int cls = 0; cls < 8; cls++) set_class(cls, DEFAULT_SIZE[cls], 32);
+
+    // the destination comes from the highest occupied group, for every group of every class
+    for (int round = 1; round < 16; round++) begin
+      int failures_before;
+      failures_before = failures;
+      group_round(round, 1'b0);
+      if (failures != failures_before) break;
+    end
+    check_counters();
+
+    // the same rounds with the destinations of all classes freed in one burst
+    for (int round = 1; round < 16; round++) begin
+      int failures_before;
+      failures_before = failures;
+      group_round(round, 1'b1);
+      if (failures != failures_before) break;
+    end
+    check_counters();
+  endtask
+
+  // DRAIN WINDOW
+  // Entries drain for 20,000 cycles, so the first moves keep their entries and the later ones take the high entries.
+  task automatic test_drain();
+    int source;
+    int destination;
+    int rounds;
+    int moves_before;
+    int retargets_before;
+    int ballast [$];
+
+    bring_up();
+    set_axi(100, 12);
+    set_class(0, 32, 256);
+    for (int index = 0; index < 2; index++) begin
+      ballast.push_back(new_slab());
+      close_new(ballast[index], 5, 300, 0);
+    end
+    reg_write(REG_DRAIN_CYCLES, 32'd20000);
+    reg_expect(REG_DRAIN_CYCLES, 32'd20000);
+    source = new_slab();
+    destination = new_slab();
+    close_new(source, 0, 16, 1);
+    close_new(destination, 0, 100, 1);
+    front.link_depth = 100;
+    moves_before = front.moves;
+    enable(1);
+    wait_moves(moves_before + 7, 20000);
+
+    // A stale FREE behind 40 others or more reaches the engine at least 80 cycles after its MOVE, past the default window.
+    front.hold_moves = 1;
+    cycles(2);
+    rounds = 0;
+    retargets_before = front.retargets;
+    while (front.moves < moves_before + 16 && rounds < 16) begin
+      int seen;
+      wait_commit(OP_MOVE, 20000);
+      if (!(commit_valid && commit_data[63:60] == OP_MOVE)) break;
+      while (front.backlog.size() > 0 || front.link_queue.size() > front.link_depth - 41) @(posedge clk);
+      for (int index = 0; index < 40; index++) begin
+        int other;
+        other = random_live(ballast);
+        if (other >= 0) front.request_free(other);
+      end
+      front.request_free(int'(commit_data[21:0]));
+      seen = front.moves;
+      front.move_go = 1;
+      while (front.moves == seen) @(posedge clk);
+      cycles(1);
+      rounds++;
+    end
+    front.hold_moves = 0;
+    wait_quiet(20000);
+    if (front.retargets - retargets_before != rounds) begin
+      fail($sformatf("%0d of %0d stale FREEs late in their drain window were retargeted", front.retargets - retargets_before, rounds));
+    end
+    if (rounds < 8) fail($sformatf("%0d stale FREEs placed, expected at least 8", rounds));
+    wait_released(source, 20000, "drain source");
+    disable_jobs();
+    wait_idle(30000);
+    reg_write(REG_DRAIN_CYCLES, 32'd64);
+    front.link_depth = 4;
+    check_counters();
+  endtask
+
   // Each test runs in its own process, so that Verilator builds it as a separate function.
   initial begin
     wait (test_chosen);
@@ -1168,7 +1431,31 @@
 
   initial begin
     wait (test_chosen);
-    if (!(test inside {"workload", "races", "active", "groups", "errors", "backpressure", "resets", "review", "models"})) begin
+    if (test == "edges") begin
+      test_edges();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "select") begin
+      test_select();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "drain") begin
+      test_drain();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (!(test inside {"workload", "races", "active", "groups", "errors", "backpressure", "resets", "review", "models", "edges", "select", "drain"})) begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
