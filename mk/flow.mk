@@ -42,8 +42,11 @@ $(SLC_BUILD)/route.odb: $(SLC_BUILD)/global_route.odb flow/slc/route.tcl
 $(SLC_BUILD)/eco.odb: $(SLC_BUILD)/route.odb flow/slc/eco.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/eco.log flow/slc/eco.tcl
 
-$(SLC_BUILD)/final.odb: $(SLC_BUILD)/eco.odb flow/slc/final.tcl
-	$(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl
+# The final views come from the ECO's database unless FINAL_FROM names another stage (route, to leave the ECO out).
+FINAL_FROM ?= eco
+
+$(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb flow/slc/final.tcl
+	FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl
 
 $(SLC_BUILD)/final.gds: $(SLC_BUILD)/final.odb flow/lib/stream.py
 	$(FLOW_ENV) $${PYTHON_EXE:-python3} flow/lib/stream.py $(SLC_BUILD)/final.def $@ $(DESIGN_TOP) > $(SLC_BUILD)/stream.log 2>&1 || (tail -n 20 $(SLC_BUILD)/stream.log; exit 1)

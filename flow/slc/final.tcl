@@ -1,5 +1,5 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
-open_stage eco
+open_stage $::env(FINAL_FROM)
 
 # VIEWS
 # The DEF and netlist are written before extraction, because extraction drops the router's patches.
