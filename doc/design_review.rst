@@ -160,11 +160,12 @@ Second review
      - A source with one unreadable object stays at its group head, so every
        later job picks it again and the class never consolidates.
      - medium
-     - Partly fixed. A source left with failed objects goes back to the tail
-       of its group, so the next job takes another slab of that group. A slab
-       that is alone in the lowest occupied group is still picked by every job.
-       Open.
-     - bench ``groups`` (two slabs in one group); the lone case has no test
+     - A job that ends with objects left in its source sets the source aside
+       in no group, until a FREE changes its occupancy or its class has fewer
+       than two other slabs in groups (*Interface of slc*, Errors). A class
+       left with the failed slab and one other still retries it every job.
+     - bench ``groups`` (two slabs in one group) and ``errors``; the lone case
+       has no test yet (listed open)
    * - S6
      - A core reset in mid-burst leaves the controller waiting for the rest of a
        write burst and the front end holding stale state.

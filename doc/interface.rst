@@ -365,7 +365,8 @@ same slab. The job moves every live object of the source, in ascending slot
 order, to the lowest free slot of the destination. When the destination is full
 it is written back and the next destination is taken the same way. The job ends
 when the source is empty or when no destination is left. At the end, each of
-its slabs that is neither empty nor full goes back to the tail of its group.
+its slabs that is neither empty nor full goes back to the tail of its group,
+except a source that is set aside (see Errors).
 
 For each object the engine reserves the destination slot, reads the object
 (AR), checks its CRC, writes it (AW and W), waits for the write response and
@@ -396,6 +397,18 @@ count of live slots differs from the slab's occupancy ends the job before any
 move, sets ``ERR_CAUSE.MAP``, puts the slab in ``ERR_WHERE`` with slot 0, and
 leaves both slabs as they were. The count of the source map is also the number
 of objects that the job has to move.
+
+A job that ends with objects left in its source sets the source aside, unless
+the job ran out of destinations. This follows an object error, a map error on
+either slab, or a response error on a map or back-pointer read. A slab that is
+set aside sits in no group, so no job takes it as source or destination, and it
+does not count toward the two slabs that a job needs. It goes back to the tail
+of the group of its occupancy when that occupancy next changes (a FREE of one of
+its objects), and it is released if the change leaves it empty. It also goes
+back once no job is running and its class has fewer than two slabs in groups, so
+a class that is left with the failed slab and one other retries it. Each class
+has at most one slab set aside, and a source given back while another slab of
+its class is set aside goes back to the tail of its group.
 
 Window and frees outside it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,8 +446,11 @@ Throughput
 With the source and destination maps and back-pointers resident and every
 channel ready, the engine moves one 4 KB object per 128 cycles (one beat per
 cycle each way). A burst of FREEs runs at one record update per two cycles when
-group crossings come at their natural rate, and at about one per four cycles
-when every update crosses a group boundary.
+group crossings come at their natural rate. When every update crosses a group
+boundary, a burst runs at about one update per five cycles: each crossing needs
+four record operations (the count update, a pointer read and two link writes)
+at one a cycle, and bank conflicts and the priority of count updates take the
+rest.
 
 AXI IDs
 ~~~~~~~

@@ -234,12 +234,14 @@ Record pipeline
 ---------------
 
 Every count change and every list edit is a micro-operation that reads a record,
-modifies it and writes it back. Micro-operations are issued at most every second
-cycle and never three cycles after another, so a read and a write never meet in
-one bank. The read of an operation issued two cycles after the previous one
-happens before that operation's write, and the modify stage then takes the
-previous operation's result instead of the macro data (forwarding). Operations
-farther apart read the written value. Plain updates thus run at one per two cycles.
+modifies it and writes it back. One micro-operation can be issued in every
+cycle. An operation reads its bank in the cycle after issue and writes it four
+cycles after issue, so no operation is issued three cycles after another of the
+same bank, where its read would meet that write. An operation issued one or two
+cycles after another of the same slab reads the record before that write lands,
+and the modify stage takes the earlier operation's result instead of the macro
+data (forwarding from two registered results). Operations farther apart read the
+written value.
 
 .. list-table::
    :header-rows: 1
@@ -247,16 +249,21 @@ farther apart read the written value. Plain updates thus run at one per two cycl
    * - stage
      - work
    * - issue
-     - arbiter (list engine first), bank address flops loaded
+     - arbiter, bank address flops loaded
    * - read
      - bank macro reads
    * - capture
      - data captured at the bank
    * - modify
-     - forwarding, new count, zero marker, write flops loaded
+     - forwarding, new count, zero and set-aside markers, write flops loaded
    * - group 1 to 4
      - four restoring division steps for ``floor(16 n / SLOTS)`` of the old and
        the new count, off the forwarding loop
+
+The arbiter serves count updates first, then the mover's requests, then the list
+engine. Count updates arrive at most every second cycle, so the list engine
+always has the cycles between them, and its edits never delay a plain update
+unless the work queue is full.
 
 The record holds the count minus one, so zero cannot be stored. A slab that
 reaches zero while it is not active is unlinked and released at once. An active
@@ -264,22 +271,60 @@ slab sits in no list, so its prev field is free, and its bit 0 marks a count of
 zero until the mover drops the slab.
 
 A change of group, a zero count, a CLOSE and a put-back become work items of the
-list engine (eight-entry queue). The engine is sequential and edits the lists
-with its own micro-operations in the same record pipeline, so every list edit
-reads pointers that include all earlier edits. An unlink reads the slab and the
-group row, then writes the neighbours' next and prev fields and the row. A link
-reads the row, writes the old tail's next field, the slab's prev field and the
-row. Work items of slabs that became active after they were queued are skipped, and
-a skipped group change links the slab nowhere, since the TAKE has already
-unlinked it.
-The group work of a crossing overlaps the plain updates behind it, since those
-only wait for the issue slots that the engine uses (R9). The group table keeps a
-nonempty and a more-than-one flag per row in flops for the selector.
+list engine (eight-entry queue and one next-item register). Work items of slabs
+that became active after they were queued are skipped, and a skipped group
+change links the slab nowhere, since the TAKE has already unlinked it.
 
-A TAKE reads the head of the requested row and unlinks it. The source is taken
-first, so the destination taken from the highest row afterwards can never be the
-same slab (R7). The selector starts no job unless the class has at least two
-slabs in groups.
+An item passes two slots. The fetch slot reads the group rows that the item
+changes and, for an unlink, the slab's pointers with a READ micro-operation.
+These reads start in the cycle the item enters, and the pointers are taken from
+the modify stage of the READ, so all of them are in hand four cycles later. The
+fetch slot then computes the new rows and the pointer writes and hands them to
+the write slot, which issues them: the two row writes on the group table, and
+up to four pointer writes in the record pipeline. The next item enters the fetch
+slot in the same cycle.
+
+The next item's reads therefore run while the last item's writes go out, and
+they can miss them. When the fetch slot computes, it takes every row and
+pointer that the last item wrote from the write slot's registers instead of the
+value it read. An item enters only when the item before the last has issued
+all its writes, so the last item is the only one whose writes can be missing.
+Group-table reads go before the write slot's row writes.
+
+Only a slab between two others has neighbours to rewrite. The prev field of a
+head and the next field of a tail are never read, so an unlink at either end of
+a list writes no record, and a link into an empty row writes none either. A
+crossing in the all-crossing burst (head of one row to the tail of the next)
+thus needs four micro-operations: the count update, the pointer read and the
+two link writes.
+
+A TAKE waits until both slots are empty and holds back the work queue. It reads
+the requested row, issues a TAKE_READ of the head (which marks it active and
+returns its next field), and writes the row with the new head. The source is
+taken first, so the destination taken from the highest row afterwards can never
+be the same slab (R7). The selector starts no job unless the class has at least
+two slabs in groups. The group table keeps a nonempty and a more-than-one flag
+per row in flops for the selector. They are loaded from the table's input flops
+in the cycle after each row write, which keeps the write decision off their 128
+enables.
+
+Set-aside sources
+~~~~~~~~~~~~~~~~~
+
+A put-back of the active source with a nonzero count sets the slab aside, unless
+a destination TAKE of the job found nothing or the class already has a slab set
+aside. The put-back then writes the slab's own number into its next field and
+queues no link. A listed slab never has its own number there, because CLOSE
+writes the complement and every list edit writes the number of another slab. A
+count update that reads the marker writes the complement back and treats the
+slab as being in no group, so its work item links it into the group of the new
+count, or releases it at zero.
+
+Each class keeps the number of its slab set aside in a register. While no list
+work, TAKE or job is under way and a class with a slab set aside has fewer than
+two slabs in groups, the engine issues a RETURN micro-operation for it, which
+clears the marker and queues a put-back link. A RETURN that finds the marker
+already cleared by a count update does nothing.
 
 Releases wait in a four-entry queue until the head slab holds no window line and
 every metadata write counted when it reached the head has its response. Metadata
@@ -384,13 +429,17 @@ Review rows
    * - R8
      - one-byte map writes outside the window, loads wait for them
    * - R9
-     - list engine overlapping plain updates in the record pipeline
+     - count updates first in a pipeline that issues every cycle, list engine
+       with overlapping fetch and write slots
    * - R10
      - register-port crossing with both handshake sides reset
    * - R11
      - ready inputs load the output registers in the same cycle
    * - R13
      - destination switch only after every slot is idle
+   * - S5
+     - source set aside after a failed job, returned on a count change or when
+       its class runs short
 
 Known weaknesses
 ----------------
@@ -401,11 +450,13 @@ These follow from reasoning and were not all exercised in simulation.
   were computed with the old SLOTS, so a later unlink would edit the wrong row.
   The RTL does not guard against this.
 * SIZE above 128 beats does not fit a staging slot and is not checked.
-* A crossing costs about 16 cycles of the list engine. A burst in which every
-  update crosses is therefore limited by the engine to well below the one update
-  per four cycles that the interface states.
-* A source object that fails its move is skipped for the rest of the job only.
-  The next job of the class tries it again.
+* A burst in which every update crosses needs four record micro-operations per
+  update at one per cycle, so about four cycles is its floor. The bench run
+  ``groups`` measures 4.8 (``FIGURE record_cycles_crossing``), because count
+  updates go first and bank conflicts delay some operations.
+* A class that is left with a failed source and one other slab retries the
+  failed object in every job. A map error on the destination sets the
+  source aside, since the record manager cannot tell which map was rejected.
 * A FREE of a slab whose line loads or is written back holds the decide stage,
   and every FREE behind it, until the load ends or the last write response of
   the write-back returns. With W or B held off by the controller this stalls

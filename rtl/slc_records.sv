@@ -57,7 +57,8 @@ module slc_records (
     UOP_SET_NEXT,
     UOP_SET_PREV,
     UOP_MARK,
-    UOP_QUERY
+    UOP_QUERY,
+    UOP_RETURN
   } uop_t;
 
   typedef enum logic [1:0] {
@@ -70,6 +71,9 @@ module slc_records (
   // RECORD WORD
   // Bits 38:26 next, 25:13 prev, 12:3 occupancy minus one, 2:0 class. While a slab is active
   // it sits in no list, so bit 13 (prev bit 0) marks a count of zero that cannot be stored otherwise.
+  // A slab set aside by a failed job sits in no list either, and its next field holds its own
+  // number. A listed slab never does: CLOSE and the return from set-aside write the complement,
+  // and every link and unlink writes the number of another slab.
   // INITIALISATION
   logic [7:0] init_count;
 
@@ -84,15 +88,28 @@ module slc_records (
     end
   end
 
+  // SET-ASIDE SLABS
+  logic        aside_valid [8];
+  logic [12:0] aside_slab [8];
+  logic        return_valid_q;
+  logic [2:0]  return_class_q;
+  logic [12:0] return_slab_q;
+  logic        return_grant;
+  logic        pick_return;
+
   // ISSUE ARBITER
+  // One micro-operation may issue every cycle. An operation reads its bank in the cycle after
+  // issue and writes it four cycles after issue, so none may issue three cycles after another
+  // of the same bank. Count updates go first: they come at most every second cycle, so the list
+  // engine always has the cycles between them.
   logic        eng_req;
   uop_t        eng_kind;
   logic [12:0] eng_slab;
   logic [12:0] eng_value;
   logic        eng_grant;
 
-  logic        ext_pick;
   logic        job_pick;
+  logic        ext_pick;
   logic        issue;
   uop_t        issue_kind;
   logic [12:0] issue_slab;
@@ -100,14 +117,24 @@ module slc_records (
   logic [2:0]  issue_class;
   logic [10:0] issue_occ;
   logic [2:0]  issued_q;
-  logic        space_ok;
+  logic [1:0]  issued_bank_q [3];
+  logic        list_room;
   logic [3:0]  pending_lists;
   logic [3:0]  list_fill;
 
-  assign space_ok = init_done & ~issued_q[0] & ~issued_q[2];
-  assign eng_grant = space_ok & eng_req;
-  assign job_pick = space_ok & ~eng_req & job_valid & ~job_ready & (job_query | (list_fill + pending_lists < 4'd6));
-  assign ext_pick = space_ok & ~eng_req & ~job_pick & rec_valid & ~rec_ready & (list_fill + pending_lists < 4'd6);
+  logic [3:0]  bank_blocked;
+  logic        eng_near;
+  logic        eng_far;
+  logic        issue_near;
+  logic        issue_far;
+
+  assign bank_blocked = issued_q[2] ? (4'd1 << issued_bank_q[2]) : 4'd0;
+  assign list_room = (list_fill + pending_lists < 4'd8);
+  assign ext_pick = init_done & rec_valid & ~rec_ready & list_room & ~bank_blocked[rec_slab[1:0]];
+  assign job_pick = init_done & ~ext_pick & job_valid & ~job_ready & (job_query | list_room)
+                    & ~bank_blocked[job_slab[1:0]];
+  assign eng_grant = init_done & ~ext_pick & ~job_pick & eng_req & ~bank_blocked[eng_slab[1:0]]
+                     & (~pick_return | list_room);
   assign issue = eng_grant | job_pick | ext_pick;
 
   always_comb begin
@@ -116,16 +143,16 @@ module slc_records (
     issue_value = eng_value;
     issue_class = rec_class;
     issue_occ = rec_occ;
-    if (job_pick) begin
-      issue_kind = job_query ? UOP_QUERY : job_drop ? UOP_DROP : UOP_PUTBACK;
-      issue_slab = job_slab;
-    end else if (ext_pick) begin
+    if (ext_pick) begin
       issue_slab = rec_slab;
       case (rec_kind)
         REC_INC: issue_kind = UOP_INC;
         REC_DEC: issue_kind = UOP_DEC;
         default: issue_kind = UOP_CLOSE;
       endcase
+    end else if (job_pick) begin
+      issue_kind = job_query ? UOP_QUERY : job_drop ? UOP_DROP : UOP_PUTBACK;
+      issue_slab = job_slab;
     end
   end
 
@@ -186,7 +213,8 @@ module slc_records (
   logic [12:0] s1_value_q;
   logic [2:0]  s1_class_q;
   logic [10:0] s1_occ_q;
-  logic        s1_forward_q;
+  logic        s1_near_q;
+  logic        s1_far_q;
 
   logic        s2_valid_q;
   uop_t        s2_kind_q;
@@ -194,7 +222,8 @@ module slc_records (
   logic [12:0] s2_value_q;
   logic [2:0]  s2_class_q;
   logic [10:0] s2_occ_q;
-  logic        s2_forward_q;
+  logic        s2_near_q;
+  logic        s2_far_q;
 
   logic        m_valid_q;
   uop_t        m_kind_q;
@@ -202,9 +231,16 @@ module slc_records (
   logic [12:0] m_value_q;
   logic [2:0]  m_class_q;
   logic [10:0] m_occ_q;
-  logic        m_forward_q;
+  logic        m_near_q;
+  logic        m_far_q;
 
-  logic [38:0] last_word_q;
+  logic [38:0] near_word_q;                  // result of the operation one cycle ahead
+  logic [38:0] far_word_q;                   // result of the operation two cycles ahead
+
+  // Same-slab tests against the two operations ahead are made for each requester and then
+  // selected, so the compare does not wait for the engine's slab select.
+  assign issue_near = ext_pick ? (s1_slab_q == rec_slab) : job_pick ? (s1_slab_q == job_slab) : eng_near;
+  assign issue_far = ext_pick ? (s2_slab_q == rec_slab) : job_pick ? (s2_slab_q == job_slab) : eng_far;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,26 +261,32 @@ module slc_records (
       rec_ready <= ext_pick;
       job_ready <= job_pick;
     end
+    issued_bank_q[0] <= issue_slab[1:0];
+    issued_bank_q[1] <= issued_bank_q[0];
+    issued_bank_q[2] <= issued_bank_q[1];
     if (issue) begin
       s1_kind_q <= issue_kind;
       s1_slab_q <= issue_slab;
       s1_value_q <= issue_value;
       s1_class_q <= issue_class;
       s1_occ_q <= issue_occ;
-      s1_forward_q <= issued_q[1] & (s1_slab_q == issue_slab);
+      s1_near_q <= issued_q[0] & issue_near;
+      s1_far_q <= issued_q[1] & issue_far;
     end
     s2_kind_q <= s1_kind_q;
     s2_slab_q <= s1_slab_q;
     s2_value_q <= s1_value_q;
     s2_class_q <= s1_class_q;
     s2_occ_q <= s1_occ_q;
-    s2_forward_q <= s1_forward_q;
+    s2_near_q <= s1_near_q;
+    s2_far_q <= s1_far_q;
     m_kind_q <= s2_kind_q;
     m_slab_q <= s2_slab_q;
     m_value_q <= s2_value_q;
     m_class_q <= s2_class_q;
     m_occ_q <= s2_occ_q;
-    m_forward_q <= s2_forward_q;
+    m_near_q <= s2_near_q;
+    m_far_q <= s2_far_q;
   end
 
   // MODIFY STAGE
@@ -252,17 +294,28 @@ module slc_records (
   logic [12:0] active_src;
   logic        active_dst_valid;
   logic [12:0] active_dst;
+  logic        dest_missing;
 
   logic [38:0] m_word;
   logic [38:0] m_new;
   logic        m_active;
+  logic        m_source;
+  logic        m_aside;
+  logic        m_set_aside;
   logic [10:0] m_count;
   logic [10:0] m_after;
   logic        m_counts;
 
-  assign m_word = m_forward_q ? last_word_q : bank_q[m_slab_q[1:0]];
-  assign m_active = (active_src_valid & (active_src == m_slab_q)) | (active_dst_valid & (active_dst == m_slab_q));
+  assign m_word = m_near_q ? near_word_q : m_far_q ? far_word_q : bank_q[m_slab_q[1:0]];
+  assign m_source = active_src_valid & (active_src == m_slab_q);
+  assign m_active = m_source | (active_dst_valid & (active_dst == m_slab_q));
   assign m_count = (m_active & m_word[13]) ? 11'd0 : {1'b0, m_word[12:3]} + 11'd1;
+  assign m_aside = ~m_active & (m_word[38:26] == m_slab_q);
+
+  // A source given back with objects left is set aside, unless its job ran out of destinations
+  // or its class already has a slab set aside.
+  assign m_set_aside = (m_kind_q == UOP_PUTBACK) & m_source & (m_count != 11'd0) & ~dest_missing
+                       & ~aside_valid[m_word[2:0]];
 
   always_comb begin
     m_new = m_word;
@@ -275,6 +328,8 @@ module slc_records (
         m_new[12:3] = m_count[9:0];
         if (m_active)
           m_new[13] = 1'b0;
+        if (m_aside)
+          m_new[38:26] = ~m_slab_q;
       end
       UOP_DEC: begin
         m_after = m_count - 11'd1;
@@ -286,10 +341,20 @@ module slc_records (
         end else begin
           m_new[12:3] = m_count[9:0] - 10'd2;
         end
+        if (m_aside)
+          m_new[38:26] = ~m_slab_q;
       end
       UOP_CLOSE: begin
         m_after = m_occ_q;
-        m_new = {26'd0, m_occ_q[9:0] - 10'd1, m_class_q};
+        m_new = {~m_slab_q, 13'd0, m_occ_q[9:0] - 10'd1, m_class_q};
+      end
+      UOP_PUTBACK: begin
+        if (m_set_aside)
+          m_new[38:26] = m_slab_q;
+      end
+      UOP_RETURN: begin
+        if (m_aside)
+          m_new[38:26] = ~m_slab_q;
       end
       UOP_TAKE_READ: begin
         m_new[13] = 1'b0;
@@ -335,13 +400,11 @@ module slc_records (
         bank_addr_q[b] <= issue_slab[12:2];
       end
     end
-    if (m_valid_q) begin
-      last_word_q <= m_new;
-    end
+    near_word_q <= m_new;
+    far_word_q <= near_word_q;
   end
 
   // ACTIVE SLABS
-  logic [12:0] read_prev_q;
   logic [12:0] read_next_q;
   logic        read_done_q;
   logic        take_role_q;
@@ -353,7 +416,7 @@ module slc_records (
       read_done_q <= 1'b0;
       count_valid <= 1'b0;
     end else begin
-      read_done_q <= m_valid_q & ((m_kind_q == UOP_READ) | (m_kind_q == UOP_TAKE_READ));
+      read_done_q <= m_valid_q & (m_kind_q == UOP_TAKE_READ);
       count_valid <= m_valid_q & (m_kind_q == UOP_QUERY);
       if (m_valid_q && m_kind_q == UOP_TAKE_READ) begin
         if (take_role_q) begin
@@ -372,7 +435,6 @@ module slc_records (
       end
     end
     count_value <= m_count;
-    read_prev_q <= m_word[25:13];
     read_next_q <= m_word[38:26];
   end
 
@@ -393,6 +455,7 @@ module slc_records (
   logic [12:0] d_slab_q [5];
   logic [2:0]  d_class_q [5];
   logic        d_active_q [5];
+  logic        d_aside_q [5];                // set aside before a count, or by a put-back
   logic [10:0] d_slots_q [5];
   logic [10:0] d_before_q [5];
   logic [10:0] d_after_q [5];
@@ -406,7 +469,8 @@ module slc_records (
       for (int d = 0; d < 5; d++)
         d_valid_q[d] <= 1'b0;
     end else begin
-      d_valid_q[0] <= m_valid_q & (m_counts | (m_kind_q == UOP_CLOSE) | (m_kind_q == UOP_PUTBACK) | (m_kind_q == UOP_DROP));
+      d_valid_q[0] <= m_valid_q & (m_counts | (m_kind_q == UOP_CLOSE) | (m_kind_q == UOP_PUTBACK) | (m_kind_q == UOP_DROP)
+                                   | (m_kind_q == UOP_RETURN));
       for (int d = 1; d < 5; d++)
         d_valid_q[d] <= d_valid_q[d-1];
     end
@@ -414,6 +478,7 @@ module slc_records (
     d_slab_q[0] <= m_slab_q;
     d_class_q[0] <= m_class_sel;
     d_active_q[0] <= m_active;
+    d_aside_q[0] <= (m_kind_q == UOP_PUTBACK) ? m_set_aside : m_aside;
     d_slots_q[0] <= slots_table[m_class_sel];
     d_before_q[0] <= (m_kind_q == UOP_CLOSE) ? 11'd0 : m_count;
     d_after_q[0] <= m_after;
@@ -428,6 +493,7 @@ module slc_records (
       d_slab_q[d] <= d_slab_q[d-1];
       d_class_q[d] <= d_class_q[d-1];
       d_active_q[d] <= d_active_q[d-1];
+      d_aside_q[d] <= d_aside_q[d-1];
       d_slots_q[d] <= d_slots_q[d-1];
       d_before_q[d] <= d_before_q[d-1];
       d_after_q[d] <= d_after_q[d-1];
@@ -468,11 +534,12 @@ module slc_records (
   logic        l_to_valid;
   logic [6:0]  l_to_row;
 
-  assign list_from_valid = (d_before_q[4] != 11'd0) & (d_before_q[4] < d_slots_q[4]);
+  // A slab that was set aside sits in no group, whatever its count.
+  assign list_from_valid = (d_before_q[4] != 11'd0) & (d_before_q[4] < d_slots_q[4]) & ~d_aside_q[4];
   assign list_to_valid = (d_after_q[4] != 11'd0) & (d_after_q[4] < d_slots_q[4]);
   assign list_from_row = {d_class_q[4], d_group_before_q[4]};
 
-  // A put-back carries the zero count in place of a source group.
+  // A put-back carries the zero count in place of a source group. A return never has a zero count.
   assign list_from_flag = (list_push_kind == LIST_PUT) ? (d_after_q[4] == 11'd0) : list_from_valid;
   assign list_to_row = {d_class_q[4], d_group_after_q[4]};
 
@@ -482,12 +549,16 @@ module slc_records (
     if (d_valid_q[4]) begin
       case (d_kind_q[4])
         UOP_PUTBACK: begin
-          list_push = 1'b1;
+          list_push = ~d_aside_q[4];
           list_push_kind = LIST_PUT;
         end
         UOP_DROP: begin
           list_push = 1'b1;
           list_push_kind = LIST_DROP;
+        end
+        UOP_RETURN: begin
+          list_push = d_aside_q[4];
+          list_push_kind = LIST_PUT;
         end
         UOP_CLOSE: begin
           list_push = list_to_valid;
@@ -519,13 +590,20 @@ module slc_records (
       if (list_pop)
         list_head <= list_head + 3'd1;
       list_fill <= list_fill + {3'd0, list_push} - {3'd0, list_pop};
-      pending_lists <= pending_lists + {3'd0, (job_pick & ~job_query) | ext_pick} - {3'd0, d_valid_q[4]};
+      pending_lists <= pending_lists + {3'd0, (job_pick & ~job_query) | ext_pick | return_grant} - {3'd0, d_valid_q[4]};
     end
     if (list_push)
       list_fifo[list_tail] <= {list_push_kind, d_slab_q[4], list_from_flag, list_from_row, list_to_valid, list_to_row};
   end
 
   // GROUP TABLE
+  // The row flags for the selector follow the table's input flops, one cycle after the write is
+  // decided, which keeps the write decision off the 128 flag enables.
+  localparam logic [1:0] TAG_NONE = 2'd0;
+  localparam logic [1:0] TAG_FROM = 2'd1;
+  localparam logic [1:0] TAG_TO = 2'd2;
+  localparam logic [1:0] TAG_TAKE = 2'd3;
+
   logic        gt_ce_q;
   logic        gt_we_q;
   logic [6:0]  gt_addr_q;
@@ -538,6 +616,8 @@ module slc_records (
   logic        gt_write;
   logic [6:0]  gt_row;
   logic [39:0] gt_word;
+  logic [1:0]  gt_tag;
+  logic [1:0]  gt_tag_q [3];                 // which row gt_q holds three cycles after the read
 
   slc_sram_128x64 u_groups (
     .clk   (clk),
@@ -555,15 +635,20 @@ module slc_records (
       gt_ce_q <= 1'b0;
       gt_we_q <= 1'b0;
       gt_capture_q <= 1'b0;
+      for (int t = 0; t < 3; t++)
+        gt_tag_q[t] <= TAG_NONE;
       group_nonempty <= '0;
       group_multi <= '0;
     end else begin
       gt_ce_q <= gt_read | gt_write | ~init_done;
       gt_we_q <= gt_write | ~init_done;
       gt_capture_q <= gt_ce_q & ~gt_we_q;
-      if (gt_write) begin
-        group_nonempty[gt_row] <= (gt_word[39:26] != 14'd0);
-        group_multi[gt_row] <= (gt_word[39:26] > 14'd1);
+      gt_tag_q[0] <= gt_read ? gt_tag : TAG_NONE;
+      gt_tag_q[1] <= gt_tag_q[0];
+      gt_tag_q[2] <= gt_tag_q[1];
+      if (gt_ce_q && gt_we_q) begin
+        group_nonempty[gt_addr_q] <= (gt_wdata_q[39:26] != 14'd0);
+        group_multi[gt_addr_q] <= (gt_wdata_q[39:26] > 14'd1);
       end
     end
     gt_addr_q <= init_done ? gt_row : init_count[6:0];
@@ -573,302 +658,605 @@ module slc_records (
   end
 
   // LIST ENGINE
-  typedef enum logic [4:0] {
-    ENG_IDLE,
-    ENG_TAKE_WAIT,
-    ENG_TAKE_HEAD,
-    ENG_UNLINK,
-    ENG_UNLINK_WAIT,
-    ENG_UNLINK_APPLY,
-    ENG_UNLINK_NEXT,
-    ENG_UNLINK_PREV,
-    ENG_LINK,
-    ENG_LINK_WAIT,
-    ENG_LINK_APPLY,
-    ENG_LINK_NEXT,
-    ENG_LINK_PREV,
-    ENG_MARK,
-    ENG_RELEASE,
-    ENG_DONE
-  } eng_t;
+  // Work items pass a fetch slot, which reads the group rows and the slab's pointers, and a
+  // write slot, which issues the edits. The next item is fetched while the writes of the last
+  // one go out, so its reads can miss those writes. The fetch therefore takes each row and
+  // pointer from the last item's edits when that item wrote it. Every item fetched before the
+  // last one has issued all its writes before the next fetch starts, so one item of history is
+  // enough.
+  typedef enum logic [2:0] {
+    TAKE_IDLE,
+    TAKE_ROW,
+    TAKE_HEAD,
+    TAKE_WAIT,
+    TAKE_WRITE,
+    TAKE_DONE
+  } take_t;
 
-  eng_t        eng;
-  logic [1:0]  eng_wait;
-  logic [12:0] eng_target;
-  logic [6:0]  eng_row;
-  logic        eng_taking;
-  logic        eng_link_after;
-  logic        eng_release_after;
-  logic        eng_read_sent;
-  logic [12:0] eng_prev;
-  logic [12:0] eng_next;
-  logic [12:0] gt_head;
-  logic [12:0] gt_tail;
-  logic [13:0] gt_length;
+  take_t       take_state;
+  logic [6:0]  take_row_q;
+  logic [39:0] take_word;
+  logic [12:0] take_next;
+  logic        take_start;
+  logic        take_hold;
+  logic        take_req_q;
   logic        target_active;
+  logic        active_changed_q;
   logic        release_room;
   logic        release_push;
+  logic [12:0] release_target;
 
-  assign gt_head = gt_q[12:0];
-  assign gt_tail = gt_q[25:13];
-  assign gt_length = gt_q[39:26];
-  assign target_active = (active_src_valid & (active_src == l_slab)) | (active_dst_valid & (active_dst == l_slab));
+  // NEXT ITEM
+  logic        n_valid;
+  list_t       n_kind;
+  logic [12:0] n_slab;
+  logic        n_from_valid;
+  logic [6:0]  n_from_row;
+  logic        n_to_valid;
+  logic [6:0]  n_to_row;
+  logic        n_unlink;
+  logic        n_link;
+
+  // FETCH SLOT
+  logic        f_valid;
+  logic [12:0] f_slab;
+  logic        f_unlink;
+  logic        f_link;
+  logic        f_mark;
+  logic        f_release;
+  logic [6:0]  f_from_row;
+  logic [6:0]  f_to_row;
+  logic        f_asked_from;
+  logic        f_asked_to;
+  logic        f_asked_slab;
+  logic        f_have_from;
+  logic        f_have_to;
+  logic        f_have_slab;
+  logic [39:0] f_from_word;
+  logic [39:0] f_to_word;
+  logic [12:0] f_prev;
+  logic [12:0] f_next;
+
+  // WRITE SLOT
+  // The has flags name the edits of the last item and stay after they are issued, for the
+  // fetch. The left flags name the edits still to issue.
+  logic        w_has_from;
+  logic        w_has_to;
+  logic        w_has_prev_next;
+  logic        w_has_next_prev;
+  logic        w_has_tail_next;
+  logic        w_has_slab_prev;
+  logic        w_left_from;
+  logic        w_left_to;
+  logic        w_left_prev_next;
+  logic        w_left_next_prev;
+  logic        w_left_tail_next;
+  logic        w_left_slab_prev;
+  logic        w_left_mark;
+  logic        w_left_release;
+  logic [6:0]  w_from_row;
+  logic [6:0]  w_to_row;
+  logic [39:0] w_from_word;
+  logic [39:0] w_to_word;
+  logic [12:0] w_slab;
+  logic [12:0] w_prev;
+  logic [12:0] w_next;
+  logic [12:0] w_tail;
+  logic        w_busy;
+
+  assign w_busy = w_left_from | w_left_to | w_left_prev_next | w_left_next_prev | w_left_tail_next
+                  | w_left_slab_prev | w_left_mark | w_left_release;
+
+  // ARRIVALS
+  logic        arrive_from;
+  logic        arrive_to;
+  logic        arrive_slab;
+  logic [39:0] from_word_raw;
+  logic [39:0] to_word_raw;
+  logic [12:0] prev_raw;
+  logic [12:0] next_raw;
+  logic        f_ready;
+  logic        handoff;
+  logic        enter;
+
+  assign arrive_from = (gt_tag_q[2] == TAG_FROM);
+  assign arrive_to = (gt_tag_q[2] == TAG_TO);
+
+  // The pointers come straight from the modify stage of the READ, so they arrive together with
+  // the second group row.
+  assign arrive_slab = m_valid_q & (m_kind_q == UOP_READ);
+  assign from_word_raw = arrive_from ? gt_q : f_from_word;
+  assign to_word_raw = arrive_to ? gt_q : f_to_word;
+  assign prev_raw = arrive_slab ? m_word[25:13] : f_prev;
+  assign next_raw = arrive_slab ? m_word[38:26] : f_next;
+
+  assign f_ready = f_valid & (~f_unlink | ((f_have_from | arrive_from) & (f_have_slab | arrive_slab)))
+                   & (~f_link | f_have_to | arrive_to);
+  assign handoff = f_ready & ~w_busy;
+
+  // A TAKE request holds back new items from the cycle after it rises, and the TAKE starts no
+  // earlier than that cycle, so an item never enters in the cycle a TAKE starts.
+  assign take_hold = (take_state != TAKE_IDLE) | take_req_q;
+  assign take_start = take_req_q & take_req & ~take_done & (take_state == TAKE_IDLE) & ~f_valid & ~w_busy;
+
+  // The next item's active check is registered, and no item enters in the cycle after the active
+  // slabs change, when that check is a cycle old.
+  assign enter = n_valid & ~take_hold & ~active_changed_q & (~f_valid | handoff);
+  assign list_pop = l_valid & (~n_valid | enter);
+  assign n_unlink = ((n_kind == LIST_MOVE) | (n_kind == LIST_ZERO)) & n_from_valid & ~target_active;
+  assign n_link = (((n_kind == LIST_MOVE) & ~target_active) | (n_kind == LIST_PUT)) & n_to_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      n_valid <= 1'b0;
+      take_req_q <= 1'b0;
+      active_changed_q <= 1'b0;
+    end else begin
+      if (list_pop)
+        n_valid <= 1'b1;
+      else if (enter)
+        n_valid <= 1'b0;
+      take_req_q <= init_done & take_req & ~take_done;
+      active_changed_q <= m_valid_q & ((m_kind_q == UOP_TAKE_READ) | (m_kind_q == UOP_PUTBACK) | (m_kind_q == UOP_DROP));
+    end
+    if (list_pop)
+      target_active <= (active_src_valid & (active_src == l_slab)) | (active_dst_valid & (active_dst == l_slab));
+    else
+      target_active <= (active_src_valid & (active_src == n_slab)) | (active_dst_valid & (active_dst == n_slab));
+    if (list_pop) begin
+      n_kind <= l_kind;
+      n_slab <= l_slab;
+      n_from_valid <= l_from_valid;
+      n_from_row <= l_from_row;
+      n_to_valid <= l_to_valid;
+      n_to_row <= l_to_row;
+    end
+  end
+
+  // FETCH CORRECTION
+  logic [39:0] from_word;
+  logic [39:0] to_word;
+  logic [12:0] slab_prev;
+  logic [12:0] slab_next;
 
   always_comb begin
-    eng_req = 1'b0;
+    from_word = from_word_raw;
+    if (w_has_from && w_from_row == f_from_row)
+      from_word = w_from_word;
+    else if (w_has_to && w_to_row == f_from_row)
+      from_word = w_to_word;
+    to_word = to_word_raw;
+    if (w_has_from && w_from_row == f_to_row)
+      to_word = w_from_word;
+    else if (w_has_to && w_to_row == f_to_row)
+      to_word = w_to_word;
+    slab_next = next_raw;
+    if (w_has_prev_next && w_prev == f_slab)
+      slab_next = w_next;
+    else if (w_has_tail_next && w_tail == f_slab)
+      slab_next = w_slab;
+    slab_prev = prev_raw;
+    if (w_has_next_prev && w_next == f_slab)
+      slab_prev = w_prev;
+    else if (w_has_slab_prev && w_slab == f_slab)
+      slab_prev = w_tail;
+  end
+
+  // EDITS OF THE FETCHED ITEM
+  // Only a slab between two others has neighbours to rewrite. The prev field of a head and
+  // the next field of a tail are never read.
+  logic [12:0] from_head;
+  logic [12:0] from_tail;
+  logic [13:0] from_length;
+  logic [12:0] to_head;
+  logic [12:0] to_tail;
+  logic [13:0] to_length;
+  logic        is_head;
+  logic        is_tail;
+  logic        to_empty;
+  logic [39:0] from_new;
+  logic [39:0] to_new;
+
+  assign from_head = from_word[12:0];
+  assign from_tail = from_word[25:13];
+  assign from_length = from_word[39:26];
+  assign to_head = to_word[12:0];
+  assign to_tail = to_word[25:13];
+  assign to_length = to_word[39:26];
+  assign is_head = (from_head == f_slab);
+  assign is_tail = (from_tail == f_slab);
+  assign to_empty = (to_length == 14'd0);
+  assign from_new = {from_length - 14'd1, is_tail ? slab_prev : from_tail, is_head ? slab_next : from_head};
+  assign to_new = {to_length + 14'd1, f_slab, to_empty ? f_slab : to_head};
+
+  // ENGINE REQUESTS
+  logic        pick_slab;
+  logic        pick_prev_next;
+  logic        pick_next_prev;
+  logic        pick_tail_next;
+  logic        pick_slab_prev;
+  logic        pick_mark;
+  logic        take_read_request;
+  logic        read_pending;
+  logic [12:0] read_slab;
+  logic        gt_from_read;
+  logic        gt_to_read;
+  logic        gt_from_write;
+  logic        gt_to_write;
+
+  assign take_read_request = (take_state == TAKE_HEAD);
+  assign pick_slab = ~take_read_request & ((enter & n_unlink) | read_pending);
+
+  // A READ still owed by the fetch slot keeps its item from handing off, so no item enters while
+  // one is owed and the slab of the READ does not depend on the entry.
+  assign read_pending = f_valid & f_unlink & ~f_asked_slab;
+  assign read_slab = read_pending ? f_slab : n_slab;
+
+  assign pick_prev_next = ~take_read_request & ~pick_slab & w_left_prev_next;
+  assign pick_next_prev = ~take_read_request & ~pick_slab & ~w_left_prev_next & w_left_next_prev;
+  assign pick_tail_next = ~take_read_request & ~pick_slab & ~w_left_prev_next & ~w_left_next_prev & w_left_tail_next;
+  assign pick_slab_prev = ~take_read_request & ~pick_slab & ~w_left_prev_next & ~w_left_next_prev & ~w_left_tail_next
+                          & w_left_slab_prev;
+  assign pick_mark = ~take_read_request & ~pick_slab & ~w_left_prev_next & ~w_left_next_prev & ~w_left_tail_next
+                     & ~w_left_slab_prev & w_left_mark;
+  assign pick_return = ~take_read_request & ~pick_slab & ~w_busy & return_valid_q;
+
+  always_comb begin
+    eng_req = 1'b1;
     eng_kind = UOP_READ;
-    eng_slab = eng_target;
+    eng_slab = f_slab;
     eng_value = '0;
+    if (take_read_request) begin
+      eng_kind = UOP_TAKE_READ;
+      eng_slab = take_word[12:0];
+    end else if (pick_slab) begin
+      eng_kind = UOP_READ;
+      eng_slab = read_slab;
+    end else if (pick_prev_next) begin
+      eng_kind = UOP_SET_NEXT;
+      eng_slab = w_prev;
+      eng_value = w_next;
+    end else if (pick_next_prev) begin
+      eng_kind = UOP_SET_PREV;
+      eng_slab = w_next;
+      eng_value = w_prev;
+    end else if (pick_tail_next) begin
+      eng_kind = UOP_SET_NEXT;
+      eng_slab = w_tail;
+      eng_value = w_slab;
+    end else if (pick_slab_prev) begin
+      eng_kind = UOP_SET_PREV;
+      eng_slab = w_slab;
+      eng_value = w_tail;
+    end else if (pick_mark) begin
+      eng_kind = UOP_MARK;
+      eng_slab = w_slab;
+    end else if (pick_return) begin
+      eng_kind = UOP_RETURN;
+      eng_slab = return_slab_q;
+    end else begin
+      eng_req = 1'b0;
+    end
+  end
+
+  // Same-slab tests of the engine request
+  always_comb begin
+    eng_near = (s1_slab_q == w_slab);
+    eng_far = (s2_slab_q == w_slab);
+    if (take_read_request) begin
+      eng_near = (s1_slab_q == take_word[12:0]);
+      eng_far = (s2_slab_q == take_word[12:0]);
+    end else if (pick_slab) begin
+      eng_near = (s1_slab_q == read_slab);
+      eng_far = (s2_slab_q == read_slab);
+    end else if (pick_prev_next) begin
+      eng_near = (s1_slab_q == w_prev);
+      eng_far = (s2_slab_q == w_prev);
+    end else if (pick_next_prev) begin
+      eng_near = (s1_slab_q == w_next);
+      eng_far = (s2_slab_q == w_next);
+    end else if (pick_tail_next) begin
+      eng_near = (s1_slab_q == w_tail);
+      eng_far = (s2_slab_q == w_tail);
+    end else if (pick_return) begin
+      eng_near = (s1_slab_q == return_slab_q);
+      eng_far = (s2_slab_q == return_slab_q);
+    end
+  end
+
+  // The reads of an item start in the cycle it enters the fetch slot, and they go before the
+  // writes of the last item, so the write slot uses the port only when no read needs it.
+  assign gt_from_read = (take_state == TAKE_IDLE) & ((enter & n_unlink) | (f_valid & f_unlink & ~f_asked_from));
+  assign gt_to_read = (take_state == TAKE_IDLE) & ~gt_from_read & ((enter & n_link) | (f_valid & f_link & ~f_asked_to));
+  assign gt_from_write = (take_state == TAKE_IDLE) & ~gt_from_read & ~gt_to_read & w_left_from;
+  assign gt_to_write = (take_state == TAKE_IDLE) & ~gt_from_read & ~gt_to_read & ~w_left_from & w_left_to;
+
+  always_comb begin
     gt_read = 1'b0;
     gt_write = 1'b0;
-    gt_row = eng_row;
-    gt_word = gt_q;
-    list_pop = 1'b0;
-    release_push = 1'b0;
-    case (eng)
-      ENG_IDLE: begin
-        if (init_done && take_req && !take_done) begin
-          gt_read = 1'b1;
-          gt_row = take_row;
+    gt_tag = TAG_NONE;
+    gt_row = f_from_row;
+    gt_word = w_from_word;
+    if (take_start) begin
+      gt_read = 1'b1;
+      gt_tag = TAG_TAKE;
+      gt_row = take_row;
+    end else if (take_state == TAKE_WRITE) begin
+      gt_write = 1'b1;
+      gt_row = take_row_q;
+      gt_word = {take_word[39:26] - 14'd1, take_word[25:13], take_next};
+    end else if (gt_from_read) begin
+      gt_read = 1'b1;
+      gt_tag = TAG_FROM;
+      if (enter)
+        gt_row = n_from_row;
+    end else if (gt_to_read) begin
+      gt_read = 1'b1;
+      gt_tag = TAG_TO;
+      gt_row = enter ? n_to_row : f_to_row;
+    end else if (gt_from_write) begin
+      gt_write = 1'b1;
+      gt_row = w_from_row;
+    end else if (gt_to_write) begin
+      gt_write = 1'b1;
+      gt_row = w_to_row;
+      gt_word = w_to_word;
+    end
+  end
+
+  assign release_push = w_left_release & release_room;
+  assign release_target = w_slab;
+
+  // FETCH AND WRITE SLOTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f_valid <= 1'b0;
+      w_has_from <= 1'b0;
+      w_has_to <= 1'b0;
+      w_has_prev_next <= 1'b0;
+      w_has_next_prev <= 1'b0;
+      w_has_tail_next <= 1'b0;
+      w_has_slab_prev <= 1'b0;
+      w_left_from <= 1'b0;
+      w_left_to <= 1'b0;
+      w_left_prev_next <= 1'b0;
+      w_left_next_prev <= 1'b0;
+      w_left_tail_next <= 1'b0;
+      w_left_slab_prev <= 1'b0;
+      w_left_mark <= 1'b0;
+      w_left_release <= 1'b0;
+      emptied_valid <= 1'b0;
+    end else begin
+      emptied_valid <= 1'b0;
+
+      if (enter) begin
+        f_valid <= 1'b1;
+        f_unlink <= n_unlink;
+        f_link <= n_link;
+        f_mark <= 1'b0;
+        f_release <= 1'b0;
+        case (n_kind)
+          LIST_MOVE: begin
+          end
+          LIST_ZERO: begin
+            if (target_active) begin
+              f_mark <= 1'b1;
+              emptied_valid <= 1'b1;
+              emptied_slab <= n_slab;
+            end else begin
+              f_release <= 1'b1;
+            end
+          end
+          LIST_PUT: begin
+            f_release <= ~n_to_valid & n_from_valid;
+          end
+          default: begin
+            f_release <= 1'b1;
+          end
+        endcase
+      end else if (handoff) begin
+        f_valid <= 1'b0;
+      end
+
+      if (handoff) begin
+        w_has_from <= f_unlink;
+        w_has_to <= f_link;
+        w_has_prev_next <= f_unlink & ~is_head & ~is_tail;
+        w_has_next_prev <= f_unlink & ~is_head & ~is_tail;
+        w_has_tail_next <= f_link & ~to_empty;
+        w_has_slab_prev <= f_link & ~to_empty;
+        w_left_from <= f_unlink;
+        w_left_to <= f_link;
+        w_left_prev_next <= f_unlink & ~is_head & ~is_tail;
+        w_left_next_prev <= f_unlink & ~is_head & ~is_tail;
+        w_left_tail_next <= f_link & ~to_empty;
+        w_left_slab_prev <= f_link & ~to_empty;
+        w_left_mark <= f_mark;
+        w_left_release <= f_release;
+      end else begin
+        if (take_start) begin
+          w_has_from <= 1'b0;
+          w_has_to <= 1'b0;
+          w_has_prev_next <= 1'b0;
+          w_has_next_prev <= 1'b0;
+          w_has_tail_next <= 1'b0;
+          w_has_slab_prev <= 1'b0;
         end
+        if (gt_from_write)
+          w_left_from <= 1'b0;
+        if (gt_to_write)
+          w_left_to <= 1'b0;
+        if (eng_grant && pick_prev_next)
+          w_left_prev_next <= 1'b0;
+        if (eng_grant && pick_next_prev)
+          w_left_next_prev <= 1'b0;
+        if (eng_grant && pick_tail_next)
+          w_left_tail_next <= 1'b0;
+        if (eng_grant && pick_slab_prev)
+          w_left_slab_prev <= 1'b0;
+        if (eng_grant && pick_mark)
+          w_left_mark <= 1'b0;
+        if (release_push)
+          w_left_release <= 1'b0;
       end
-      ENG_UNLINK: begin
-        gt_read = ~eng_read_sent;
-        eng_req = 1'b1;
-        eng_kind = eng_taking ? UOP_TAKE_READ : UOP_READ;
-      end
-      ENG_UNLINK_APPLY: begin
-        gt_write = 1'b1;
-        gt_word[39:26] = gt_length - 14'd1;
-        if (gt_head == eng_target)
-          gt_word[12:0] = eng_next;
-        if (gt_tail == eng_target)
-          gt_word[25:13] = eng_prev;
-      end
-      ENG_UNLINK_NEXT: begin
-        eng_req = 1'b1;
-        eng_kind = UOP_SET_NEXT;
-        eng_slab = eng_prev;
-        eng_value = eng_next;
-      end
-      ENG_UNLINK_PREV: begin
-        eng_req = 1'b1;
-        eng_kind = UOP_SET_PREV;
-        eng_slab = eng_next;
-        eng_value = eng_prev;
-      end
-      ENG_LINK: begin
-        gt_read = 1'b1;
-      end
-      ENG_LINK_APPLY: begin
-        gt_write = 1'b1;
-        gt_word[39:26] = gt_length + 14'd1;
-        gt_word[25:13] = eng_target;
-        if (gt_length == 14'd0)
-          gt_word[12:0] = eng_target;
-      end
-      ENG_LINK_NEXT: begin
-        eng_req = 1'b1;
-        eng_kind = UOP_SET_NEXT;
-        eng_slab = eng_prev;
-        eng_value = eng_target;
-      end
-      ENG_LINK_PREV: begin
-        eng_req = 1'b1;
-        eng_kind = UOP_SET_PREV;
-        eng_value = eng_prev;
-      end
-      ENG_MARK: begin
-        eng_req = 1'b1;
-        eng_kind = UOP_MARK;
-      end
-      ENG_RELEASE: begin
-        release_push = release_room;
-      end
-      ENG_DONE: begin
-        list_pop = ~eng_taking & ~eng_link_after & ~eng_release_after;
-      end
-      default: begin
-      end
-    endcase
+    end
+
+    if (enter) begin
+      f_slab <= n_slab;
+      f_from_row <= n_from_row;
+      f_to_row <= n_to_row;
+      f_asked_from <= gt_from_read;
+      f_asked_to <= gt_to_read;
+      f_asked_slab <= eng_grant & pick_slab;
+      f_have_from <= 1'b0;
+      f_have_to <= 1'b0;
+      f_have_slab <= 1'b0;
+    end else begin
+      if (gt_from_read)
+        f_asked_from <= 1'b1;
+      if (gt_to_read)
+        f_asked_to <= 1'b1;
+      if (eng_grant && pick_slab)
+        f_asked_slab <= 1'b1;
+      if (arrive_from)
+        f_have_from <= 1'b1;
+      if (arrive_to)
+        f_have_to <= 1'b1;
+      if (arrive_slab)
+        f_have_slab <= 1'b1;
+    end
+    if (arrive_from)
+      f_from_word <= gt_q;
+    if (arrive_to)
+      f_to_word <= gt_q;
+    if (arrive_slab) begin
+      f_prev <= m_word[25:13];
+      f_next <= m_word[38:26];
+    end
+
+    if (handoff) begin
+      w_from_row <= f_from_row;
+      w_to_row <= f_to_row;
+      w_from_word <= from_new;
+      w_to_word <= to_new;
+      w_slab <= f_slab;
+      w_prev <= slab_prev;
+      w_next <= slab_next;
+      w_tail <= to_tail;
+    end
+  end
+
+  // TAKE
+  // A TAKE waits until both slots are empty and holds back the work queue, so it reads rows and
+  // pointers that hold every earlier edit. It unlinks the head of its row, which has no
+  // neighbour to rewrite.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_state <= TAKE_IDLE;
+      take_done <= 1'b0;
+      dest_missing <= 1'b0;
+    end else begin
+      take_done <= 1'b0;
+      case (take_state)
+        TAKE_IDLE: begin
+          if (take_start) begin
+            take_role_q <= take_dst;
+            take_row_q <= take_row;
+            take_state <= TAKE_ROW;
+          end
+        end
+        TAKE_ROW: begin
+          if (gt_tag_q[2] == TAG_TAKE) begin
+            take_word <= gt_q;
+            if (gt_q[39:26] == 14'd0) begin
+              take_done <= 1'b1;
+              take_found <= 1'b0;
+              if (take_role_q)
+                dest_missing <= 1'b1;
+              take_state <= TAKE_IDLE;
+            end else begin
+              take_state <= TAKE_HEAD;
+            end
+          end
+        end
+        TAKE_HEAD: begin
+          if (eng_grant)
+            take_state <= TAKE_WAIT;
+        end
+        TAKE_WAIT: begin
+          if (read_done_q) begin
+            take_next <= read_next_q;
+            take_state <= TAKE_WRITE;
+          end
+        end
+        TAKE_WRITE: begin
+          take_state <= TAKE_DONE;
+        end
+        TAKE_DONE: begin
+          take_done <= 1'b1;
+          take_found <= 1'b1;
+          take_slab <= take_word[12:0];
+          if (!take_role_q)
+            dest_missing <= 1'b0;
+          take_state <= TAKE_IDLE;
+        end
+        default: begin
+          take_state <= TAKE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // RETURN FROM SET-ASIDE
+  // A slab set aside goes back to its group once its class has fewer than two slabs in groups.
+  // The groups are judged only while no list work, TAKE or job is under way, because a slab that
+  // is active or on its way back to a list is missing from them.
+  logic       engine_quiet;
+  logic [7:0] class_short;
+  logic [7:0] return_want;
+  logic [2:0] return_class;
+
+  assign engine_quiet = (list_fill == 4'd0) & (pending_lists == 4'd0) & ~f_valid & ~w_busy & ~take_hold
+                        & ~active_src_valid & ~active_dst_valid;
+  assign return_grant = eng_grant & pick_return;
+
+  for (genvar c = 0; c < 8; c++) begin : g_short
+    logic [15:0] occupied;
+    assign occupied = group_nonempty[16 * c +: 16];
+    assign class_short[c] = ~(|group_multi[16 * c +: 16]) & ((occupied & (occupied - 16'd1)) == 16'd0);
+    assign return_want[c] = aside_valid[c] & class_short[c];
+  end
+
+  always_comb begin
+    return_class = '0;
+    for (int c = 7; c >= 0; c--)
+      if (return_want[c])
+        return_class = 3'(c);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      eng <= ENG_IDLE;
-      take_done <= 1'b0;
-      emptied_valid <= 1'b0;
-      eng_taking <= 1'b0;
-      eng_read_sent <= 1'b0;
+      return_valid_q <= 1'b0;
+      for (int c = 0; c < 8; c++)
+        aside_valid[c] <= 1'b0;
     end else begin
-      take_done <= 1'b0;
-      emptied_valid <= 1'b0;
-      case (eng)
-        ENG_IDLE: begin
-          eng_link_after <= 1'b0;
-          eng_release_after <= 1'b0;
-          eng_read_sent <= 1'b0;
-          eng_wait <= 2'd0;
-          if (init_done && take_req && !take_done) begin
-            eng_taking <= 1'b1;
-            take_role_q <= take_dst;
-            eng_row <= take_row;
-            eng <= ENG_TAKE_WAIT;
-          end else if (l_valid) begin
-            eng_taking <= 1'b0;
-            eng_target <= l_slab;
-            case (l_kind)
-              LIST_MOVE: begin
-                eng_row <= l_from_valid ? l_from_row : l_to_row;
-                eng_link_after <= l_from_valid & l_to_valid & ~target_active;
-                if (target_active)
-                  eng <= ENG_DONE;
-                else if (l_from_valid)
-                  eng <= ENG_UNLINK;
-                else
-                  eng <= ENG_LINK;
-              end
-              LIST_ZERO: begin
-                eng_row <= l_from_row;
-                eng_release_after <= 1'b1;
-                if (target_active) begin
-                  emptied_valid <= 1'b1;
-                  emptied_slab <= l_slab;
-                  eng <= ENG_MARK;
-                end else if (l_from_valid) begin
-                  eng <= ENG_UNLINK;
-                end else begin
-                  eng <= ENG_RELEASE;
-                end
-              end
-              LIST_PUT: begin
-                eng_row <= l_to_row;
-                if (l_to_valid)
-                  eng <= ENG_LINK;
-                else if (l_from_valid)
-                  eng <= ENG_RELEASE;
-                else
-                  eng <= ENG_DONE;
-              end
-              default: begin
-                eng <= ENG_RELEASE;
-              end
-            endcase
-          end
-        end
-
-        ENG_TAKE_WAIT: begin
-          eng_wait <= eng_wait + 2'd1;
-          if (eng_wait == 2'd2)
-            eng <= ENG_TAKE_HEAD;
-        end
-
-        ENG_TAKE_HEAD: begin
-          eng_target <= gt_head;
-          if (gt_length == 14'd0) begin
-            take_done <= 1'b1;
-            take_found <= 1'b0;
-            eng <= ENG_IDLE;
-          end else begin
-            eng <= ENG_UNLINK;
-          end
-        end
-
-        ENG_UNLINK: begin
-          eng_read_sent <= 1'b1;
-          if (eng_grant)
-            eng <= ENG_UNLINK_WAIT;
-        end
-
-        ENG_UNLINK_WAIT: begin
-          if (read_done_q) begin
-            eng_prev <= read_prev_q;
-            eng_next <= read_next_q;
-            eng <= ENG_UNLINK_APPLY;
-          end
-        end
-
-        ENG_UNLINK_APPLY: begin
-          if (gt_head != eng_target)
-            eng <= ENG_UNLINK_NEXT;
-          else if (gt_tail != eng_target)
-            eng <= ENG_UNLINK_PREV;
-          else
-            eng <= ENG_DONE;
-        end
-
-        ENG_UNLINK_NEXT: begin
-          if (eng_grant)
-            eng <= (gt_tail != eng_target) ? ENG_UNLINK_PREV : ENG_DONE;
-        end
-
-        ENG_UNLINK_PREV: begin
-          if (eng_grant)
-            eng <= ENG_DONE;
-        end
-
-        ENG_LINK: begin
-          eng_wait <= 2'd0;
-          eng <= ENG_LINK_WAIT;
-        end
-
-        ENG_LINK_WAIT: begin
-          eng_wait <= eng_wait + 2'd1;
-          if (eng_wait == 2'd1)
-            eng <= ENG_LINK_APPLY;
-        end
-
-        ENG_LINK_APPLY: begin
-          eng_prev <= gt_tail;
-          eng <= (gt_length == 14'd0) ? ENG_DONE : ENG_LINK_NEXT;
-        end
-
-        ENG_LINK_NEXT: begin
-          if (eng_grant)
-            eng <= ENG_LINK_PREV;
-        end
-
-        ENG_LINK_PREV: begin
-          if (eng_grant)
-            eng <= ENG_DONE;
-        end
-
-        ENG_MARK: begin
-          if (eng_grant) begin
-            eng_release_after <= 1'b0;
-            eng <= ENG_DONE;
-          end
-        end
-
-        ENG_RELEASE: begin
-          if (release_room) begin
-            eng_release_after <= 1'b0;
-            eng <= ENG_DONE;
-          end
-        end
-
-        ENG_DONE: begin
-          if (eng_taking) begin
-            take_done <= 1'b1;
-            take_found <= 1'b1;
-            take_slab <= eng_target;
-            eng <= ENG_IDLE;
-          end else if (eng_link_after) begin
-            eng_link_after <= 1'b0;
-            eng_row <= l_to_row;
-            eng <= ENG_LINK;
-          end else if (eng_release_after) begin
-            eng <= ENG_RELEASE;
-          end else begin
-            eng <= ENG_IDLE;
-          end
-        end
-
-        default: begin
-          eng <= ENG_IDLE;
-        end
-      endcase
+      if (return_grant)
+        return_valid_q <= 1'b0;
+      else if (!return_valid_q)
+        return_valid_q <= engine_quiet & (|return_want);
+      if (m_valid_q && m_set_aside)
+        aside_valid[m_word[2:0]] <= 1'b1;
+      if (m_valid_q && m_aside && (m_kind_q == UOP_INC || m_kind_q == UOP_DEC))
+        aside_valid[m_word[2:0]] <= 1'b0;
+      if (return_grant)
+        aside_valid[return_class_q] <= 1'b0;
     end
+    if (!return_valid_q) begin
+      return_class_q <= return_class;
+      return_slab_q <= aside_slab[return_class];
+    end
+    if (m_valid_q && m_set_aside)
+      aside_slab[m_word[2:0]] <= m_slab_q;
   end
 
   // RELEASE GATE
@@ -914,7 +1302,7 @@ module slc_records (
     if (release_age == 2'd1)
       release_mark <= meta_issued;
     if (release_push)
-      release_fifo[release_tail] <= eng_target;
+      release_fifo[release_tail] <= release_target;
     release_slab <= check_slab;
   end
 
