@@ -229,84 +229,66 @@ Clock
 
 The targets are at most 350 ps of insertion delay to every flop and SRAM clock
 pin at the slow corner and at most 80 ps of skew. The farthest SRAM clock pin
-(``rec3``) lies about 540 um of Manhattan distance from the ``clk`` pin in trial
-1's outline. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``),
-not at the platform's average, and routed on M4 to M7.
+(``rec3``) lies about 540 um of Manhattan distance from the ``clk`` pin, so
+wire and repeaters alone take about 200 ps at SS, and every branching level on
+top of that must be cheap. The stock tree builder branches two ways at every
+level, and its best setting reached 481 ps and 88 ps on run A's placement
+(*Clock tree trials on trial 1*, *Clock tap lines*).
 
-We use the stock tree builder, not the placed trunk of the plan. A trunk needs
-its own buffer placement, tap nets and balancing of the gated branches, which
-did not fit the time we had, while the stock builder could be measured in a
-few minutes a trial. ``flow/slc/clock.tcl`` builds the tree in five steps:
+``flow/slc/clock.tcl`` therefore builds the ``clk`` tree itself from placed
+cells, with the procedures in ``flow/lib/clock_tree.tcl``:
 
-* The SRAM clock pins come off the net, because the builder would give the
-  SRAMs a macro tree of their own, clocked far earlier than the flops beside
-  them.
-* A BUFx24 is placed 3 um from the ``clk`` pin. Without it the port's driver
-  carried the clock about 285 um to the tree's root in the middle of the core.
-* ``scan_en`` and ``scan_mode`` get buffer trees of their own (BUFx4 over
-  12 um bins, then BUFx12f over 48 and 192 um bins). Case analysis holds both
-  at 0, so ``repair_design`` at placement left ``scan_en`` as one net of
-  13,579 loads, which the global route could not carry.
-* ``clock_tree_synthesis`` builds the tree with SLVT buffers (BUFx16f, BUFx12f
-  and BUFx8), clusters of 40 flops within 60 um and two clustering levels.
-* Each SRAM clock pin gets a BUFx12f beside it, driven by the nearest tree net
-  one level above the leaves. The walk follows buffers only, so that no SRAM
-  hangs behind a clock gate. ``sram_clocks.txt`` lists each choice.
+* The SRAM clock pins come off the net for the build.
+* A BUFx24 stands 3 um from the ``clk`` pin. The flops' bounding box is halved
+  across its longer side four times, which gives 16 tap regions of about
+  84 x 56 um.
+* Each region gets a line of its own from the pin buffer: a BUFx12f driver and
+  six INVx11 repeaters (SLVT, about 95 um apart), an even count so that the
+  clock is not inverted. Every line is planned as long as the longest, about
+  470 um, so a line to a nearer region runs past its tap and turns back. All
+  lines then scale alike between corners.
+* The last repeater of a line sits at its region's centre and drives an H-tree
+  to four BUFx24, each of which drives up to 16 BUFx12f leaves of at most 24
+  flops.
+* The 16 clock gates of the pending-move table hang on two lines of their own.
+  Each gate is upsized to ICGx4 and drives four leaf buffers, because an ICGx1
+  gave 222 ps and a 362 ps slew into its flops.
+* The stage times the regions and puts BUFx2 pads in front of the last
+  repeater of each early line, measuring what each pad adds.
+* The lines and the nets out of the regions' BUFx24 carry a non-default rule of
+  twice the width and spacing. On the same tree, removing the rule reads
+  377 ps instead of 323 ps at SS.
+* Each SRAM clock pin gets a BUFx12f beside it, hung on the nearest region's
+  BUFx24 net. ``reg_clk`` keeps the stock builder.
 
-The constraints are then read again with ``clock_tree_built`` set, so that the
-port budgets count from the built tree. Hold is repaired at both corners with
-the HB delay cells, which synthesis does not use, and the number of hold
-buffers is capped at 10% of the instances. Setup is repaired after global
-routing only. On the built tree, ``repair_timing -setup`` spent over 25 minutes
-in its first pass with no result, held by the clock-gate enable paths below.
-
-The tree settings came from eight trials on trial 1's placement, recorded in
-*Clock tree trials on trial 1* under ``runs/``. The pin buffer and SLVT buffers
-gave most of the gain, from 549 to 483 ps. The chosen settings gave 463 ps of
-insertion and 70 ps of skew over the flops at the slow corner, 75 ps at the
-fast one, before the SRAMs were hung on the tree. The builder branches two
-ways at every level, so below its root in the middle of the core the latest
-flop sits behind seven branching levels of 25 to 35 ps each. The 350 ps limit
-is therefore missed by well over 100 ps, and a placed trunk with a shallow tree
-under each tap is the next attempt.
-
-Hung straight on the nearest leaf net, the record banks came out 85 ps after
-the flops, because no flops sit near them and their leaf wire was 50 to 75 um
-long (*Clock stage on trial 1*). The buffer beside each SRAM brought the latest
-bank from 548 to 491 ps on trial 1, and in the sign-off run every SRAM clock
-pin lies within the flops' spread.
+The ``scan_en`` and ``scan_mode`` buffer trees are built in the same stage
+(BUFx4 over 12 um bins, then BUFx12f over 48 and 192 um bins), and the
+constraints are then read again with ``clock_tree_built`` set, so that the
+clocks propagate and the port budgets count from the built tree. Every later
+stage reads them the same way. Hold is repaired at both corners with the HB
+delay cells, capped at 10% of the instances.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (estimated parasitics)
-     - trial 1, run E
-     - sign-off run
-   * - insertion at SS, latest sink
-     - 490.7 ps (``rec2``)
-     - 509.3 ps (``u_rewriter.queue_wdata_q[60]``)
-   * - skew at SS and FF (spread of late arrivals)
-     - 92.8 and 92.2 ps
-     - 121.6 and 124.8 ps
+   * - figure, estimated parasitics, run A's placement
+     - stock builder
+     - tap lines
+   * - insertion at SS (latest sink)
+     - 481.2 ps
+     - 321.9 ps (``u_rewriter.u_queue.u_ram``)
+   * - skew at SS and FF
+     - 88.2 and 99.9 ps
+     - 58.2 and 38.9 ps
    * - SRAM clock pins at SS
-     - 400.3 to 490.7 ps
-     - 397.2 to 449.8 ps
+     - 393.2 to 452.0 ps
+     - 277.8 to 321.9 ps
    * - hold buffers, share of cell area
-     - 6,978, 5.77%
-     - 4,888, 6.47%
-   * - SLVT share of cells
-     - 6.46%
-     - 6.30%
+     - 7,126, 6.20%
+     - 6,155, 5.39%
 
-In the sign-off run the earliest sinks are the flops behind the pending-move
-clock gates (334 ps early at SS), so the builder's balancing of gated against
-free branches sets the skew there.
-
-Every clock gate of the pending-move table (``u_rewriter.g_entry[*].u_gate``)
-is clocked about 200 ps before the flops that drive its enable, as every gate
-in a balanced tree is. Its enable logic from ``u_mover.slot_state`` takes about
-920 ps at the slow corner, so this path fails setup by 150 to 190 ps whatever
-the tree, until the RTL registers the enable earlier.
+The figures on routed and extracted wires are those of the sign-off run in
+``runs/``.
 
 Routing and views
 -----------------
@@ -329,25 +311,36 @@ run*). Filler cells (FILLER and FILLERxp5 of all three Vts, since each Vt has
 its own implant) go in after detailed routing, and taps are placed at the
 floorplan.
 
-The stacked staging macros leave four spacing markers on M4 that the router
-cannot clear, one per bank, where ``rd_out[0]`` of the upper macro sits on its
-bottom edge against the lower macro. The floorplan has to open a small gap,
-closed by a hard blockage, between the two macros of each bank.
+The two macros of each staging bank stand 1.08 um apart under a hard
+blockage. Abutted, they left four M4 spacing markers that the router could not
+clear, where ``rd_out[0]`` of the upper macro sits on its bottom edge. With the
+gap the detailed route of run A converged to none (*First route to GDS and
+sign-off, run A*).
+
+``flow/slc/eco.tcl`` works on the routed database with extracted parasitics.
+It sizes and swaps cells on failing setup paths, repairs hold with delay cells,
+then repairs design and hold once more with the scan paths open, because the
+functional constraints hold ``scan_en`` at 0 and drop hold from the scan
+inputs. The nets of every new, moved or resized cell are rerouted. The
+global-route stage makes the same scan-path repair before detailed routing and
+buffers each scan input that the chain stitching left driving a flop directly.
 
 ``flow/slc/final.tcl`` writes ``final.odb``, the DEF and the netlists before
 extraction, because extraction drops the router's patches, then extracts with
 the platform's rules and writes ``final.spef``. ``flow/lib/stream.py`` streams
-the DEF with KLayout, using the platform's layer map (pins on datatype 251) and
-absolute LEF paths, and merges the cell layouts of all three Vt libraries. The
-SRAMs have no layout in the kit and stay empty cells, which sign-off treats as
-black boxes. The script stops on any other cell without layout and on any
-orphan cell.
+the DEF with KLayout, using the platform's layer map and absolute LEF paths,
+and merges the cell layouts of all three Vt libraries. The SRAMs have no layout
+in the kit and stay empty cells, which sign-off treats as black boxes.
 
-``flow/slc/eco.tcl`` (``make eco``) is a hold repair on the routed database
-with extracted parasitics, which reroutes only the nets of new or moved cells
-and writes ``eco.odb``. It has not been run, and ``final.odb`` is built from
-``route.odb``. The setup misses that remain come from RTL path depth and the
-clock tree, which no repair on the routed database can mend.
+``make handoff`` writes the views for chip integration into
+``build/slc/handoff``: the abstract LEF, the netlist, the SPEF, both constraint
+files, the GDS and one Liberty timing model for each of SS, TT and FF. Each
+model is written in an openroad session of its own with one corner loaded,
+because with several corners loaded a view takes the slow corner's
+clock-to-output at every corner. The models come from a copy of the
+constraints without ``set_driving_cell``, since ``write_timing_model`` would
+count the clock port's driver into every arc. The clock latency at the AXI
+port registers is ``build/slc/port_latency.txt`` from ``scripts/port_latency.tcl``.
 
 Layout checks
 -------------

@@ -342,21 +342,26 @@ Clock
 -----
 
 ``clk`` enters on the west edge at its south end, beside the controller's clock
-source, while most flops and macros lie toward the north and east. A trunk of
-placed clock buffers on M5 and M6 runs north-east toward the macro groups, and
-the tree builder balances below it. SRAM clock pins are left off the tree
-builder's macro tree and joined to the register tree after it is built, because
-a separate macro tree clocks the SRAMs far earlier than the flops beside them.
+source, while most flops and macros lie toward the north and east. The flops'
+bounding box is cut into 16 tap regions, and each region gets a line of its
+own: a driver beside the pin buffer and placed repeaters on double-width M4 to
+M7 wires, every line padded to the delay of the longest. Below each tap an
+H-tree of BUFx24 feeds leaf buffers of at most 24 flops. The clock gates of the
+pending-move table hang on two lines of their own. SRAM clock pins are left off
+the tree while it is built and joined to the nearest region's net afterwards,
+because a separate macro tree clocks the SRAMs far earlier than the flops beside
+them.
 
 Budget: the farthest sink, the north-east corner of the record banks, lies about
-530 um of Manhattan distance from the root. On M5 (about 19 ohm/um) with BUFx12
-stages every 80 to 100 um, the trunk takes about 150 ps and the local tree of
-four levels about 120 ps, which leaves some 80 ps of the 350 ps insertion limit.
-The 80 ps skew limit is met by balancing the local trees below the trunk taps.
+530 um of Manhattan distance from the root. A line of about 470 um takes the
+pin buffer (about 33 ps), its driver (25 ps) and six repeaters of about 30 ps,
+and the H-tree node and the leaf add about 80 ps, some 320 ps in all against the
+350 ps insertion limit. The 80 ps skew limit is met because every line has the
+same length and repeaters, so that the lines scale alike between corners.
 Hold is repaired with delay cells, kept under 10% of the cell area. The fakeram
 inputs need about 50 ps of hold at every corner, so each pin channel keeps room
-for about five buffers an input. Flops and clock buffers use the first Vt named
-(LVT), and SLVT stays under 28% of the cells.
+for about five buffers an input. Flops use the first Vt named (LVT), clock
+buffers SLVT, and SLVT stays under 28% of the cells.
 
 Power
 -----

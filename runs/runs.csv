@@ -20,7 +20,18 @@ signoff-flow-global-route,working tree (69731 synthesized cells),global route,-1
 signoff-flow-detailed-route,working tree (69731 synthesized cells),detailed route (lost at filler placement),,,,,4,
 place-a,RTL of 36e6fd5 with the staging gap of d8c5199,place,-62.7,-43.60,-17.0,,,11025
 clock-a,RTL of 36e6fd5 with the staging gap of d8c5199,clock,-221.8,-206.34,12.1,,,12076
-global-route-a,RTL of 36e6fd5 with the staging gap of d8c5199,global route,-62.0,-73.71,15.0,0,,12112
+global-route-a,RTL of 36e6fd5 with the staging gap of d8c5199,global route (ideal clocks),-62.0,-73.71,15.0,0,,12112
 place-b,commit d8c5199,place,-138.8,-241.23,-17.0,,,11021
 clock-b,commit d8c5199,clock,-191.2,-363.57,9.1,,,11988
-global-route-b,commit d8c5199,global route,-153.7,-234.93,15.0,0,,12041
+global-route-b,commit d8c5199,global route (ideal clocks),-153.7,-234.93,15.0,0,,12041
+clock-trunk-stock,run A placement (69502 synthesized cells),clock (stock builder),-221.8,-206.30,12.1,,,11726
+clock-trunk,run A placement (69502 synthesized cells),clock (tap lines),-124.6,-181.00,15.0,,,11654
+route-a,RTL of 36e6fd5 with the flow of d8c5199,detailed route,,,,0,0,
+signoff-a,RTL of 36e6fd5 with the flow of d8c5199,sign-off (SIGNOFF FAIL),-211.4,,-62.9,0,0,11763
+place-c,commit cebe4cd,place,-53.4,-21.92,-14.7,,,10869
+clock-c,commit cebe4cd,clock (stock builder),-94.9,-57.41,13.5,,,11843
+global-route-c,commit cebe4cd,global route (ideal clocks),-75.7,-36.12,15.0,0,,11872
+place-d,commit 3a58bf9,place,-59.3,-9.75,-15.1,,,10941
+clock-d,commit 0dc535c on the placement of 3a58bf9,clock (tap lines),-102.5,-63.14,13.7,,,11843
+global-route-d-ideal,commit 0dc535c on the placement of 3a58bf9,global route (ideal clocks),-70.0,-29.21,15.1,0,,11854
+global-route-d,commit 5f8da45 on the tree of 0dc535c,global route,-125.3,-104.61,14.9,0,,11992
