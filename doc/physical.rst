@@ -204,7 +204,10 @@ Pins
 
 Pins are placed once at the floorplan, then again after a first global
 placement that ignores them, so that each pin sits near its cells within its
-edge.
+edge. The pins of each AXI channel and each link form a group that stays
+together, so that the output registers that a ready input enables sit near
+that input. In run D the W channel's 291 pins span 28 um and the R channel's
+265 pins 25 um of the south edge.
 
 Path budgets
 ------------
@@ -467,49 +470,28 @@ Results
    :header-rows: 1
 
    * - figure
-     - trial 1
-   * - worst setup slack at placement (SS, 5% derate, ideal clocks)
-     - -36.8 ps
-   * - total negative slack
-     - -25.5 ns over 1,638 endpoints
-   * - utilization after placement (cells, taps, macros)
-     - 54.1%
-   * - instances after placement
-     - 89,338, taps and endcaps included
-   * - run time, floorplan to placement, 8 threads
-     - 22 min 40 s, with other runs sharing the machine
+     - run A (RTL of ``36e6fd5``)
+     - run D (RTL of ``3a58bf9``)
+   * - setup WNS at placement, ideal clocks
+     - -62.7 ps
+     - -59.3 ps
+   * - setup WNS / TNS after global route, propagated clocks
+     - not run (-62.0 ps on ideal clocks)
+     - -125.3 ps / -104.6 ns
+   * - clock insertion and skew at SS, estimated
+     - 481.2 and 88.2 ps (stock builder)
+     - 311.1 and 37.2 ps (tap lines)
+   * - hold buffers, SLVT share
+     - 6.20%, 6.51%
+     - 6.11%, 8.24%
+   * - detailed route
+     - 0 violations in 76 min, 34.7 GB peak
+     - 1,169 violations after seven iterations, not finished
+   * - sign-off
+     - SIGNOFF FAIL (*First route to GDS and sign-off, run A*)
+     - not run
 
-The first ``make signoff`` on the working tree's RTL (69,731 synthesized
-cells) reached detailed routing. Its figures on estimated parasitics:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - clock stage
-     - global route
-     - detailed route
-   * - worst setup slack (SS)
-     - -243.7 ps
-     - -108.0 ps
-     - not timed
-   * - total negative slack
-     - -277.0 ns
-     - -143.2 ns
-     - not timed
-   * - worst hold slack
-     - +2.0 ps
-     - +15.1 ps
-     - not timed
-   * - overflow, router markers
-     - not routed
-     - 0
-     - 4
-   * - run time, 8 threads
-     - about 8 min
-     - about 7 min
-     - 77 min, 34 GB peak
-
-The route was lost at filler placement, so no GDS, drop analysis, sign-off
-run or layout check has run on a routed database yet. The second
-``make signoff`` runs with the filler fix on the RTL as changed since.
+Run A's setup miss of -211 ps sits at the pending-move clock gates, which the
+RTL of run D no longer has on its critical path. Run D's worst paths pass
+through the rewriter's serial arbitration (*Pending-move paths, wide enables
+and pin groups, runs B to D*).

@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 gds_path, image_path, design_name = sys.argv[1:4]
+width = int(sys.argv[4]) if len(sys.argv) > 4 else 1200
 platform_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 # Routing layers M2 to M7, with the M8 and M9 mesh on top
@@ -37,4 +38,4 @@ view.insert_layer(view.end_layers(), outline)
 # Wires and vias of the top cell only, so that the cells' own metal does not cover the routing
 view.max_hier_levels = 1
 view.zoom_fit()
-view.save_image(image_path, 1200, 800)
+view.save_image(image_path, width, width * 2 // 3)
