@@ -486,7 +486,7 @@ Results
      - 6.11%, 8.24%
    * - detailed route
      - 0 violations in 76 min, 34.7 GB peak
-     - 1,169 violations after seven iterations, not finished
+     - 925 violations after 13 iterations, not finished
    * - sign-off
      - SIGNOFF FAIL (*First route to GDS and sign-off, run A*)
      - not run

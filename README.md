@@ -73,8 +73,8 @@ Open (in `signoff/pending` where the sign-off tool judges them):
   (`runs/runs-bcd.rst`). That stage decides FREE, MOVE, return, release,
   insert, scan and retire in one cycle as the plan's single serialization point,
   and pipelining it is the next RTL change.
-- Run D's detailed route was still converging (1,169 router violations after
-  seven iterations, against 0 for run A). Its pin groups and double-width clock
+- Run D's detailed route was still converging (925 router violations after
+  13 iterations, against 0 for run A). Its pin groups and double-width clock
   wires are the changes against run A, and the router's markers have not been
   read yet. The ECO stage has run only without its detailed route, on run A's
   database.
