@@ -157,11 +157,10 @@ foreach tap $taps {
 set tree_nets $::clock_tree_nets
 
 # LINE ROUTING
-# The lines, with the H-tree at the end of each, and the nets out of the regions' BUFx24 get twice the width and
-# spacing, which the database keeps for both routers and for the parasitic estimates. This halves the resistance
-# of the longest clock wires and brought the latest sink 54 ps earlier. OpenROAD keeps one layer range for all
-# clock nets, set at global routing, and none for a single net.
-create_ndr -name clock_line -width *2 -spacing *2
+# The lines, with the H-tree at the end of each, and the nets out of the regions' BUFx24 get twice the spacing.
+# Twice the width as well left about 900 rect-only markers on M4 and M5 that the detailed router never cleared,
+# since every layer from M2 up takes rectangles only and the widened wires meet their vias in notches.
+create_ndr -name clock_line -spacing *2
 set line_rule [$block findNonDefaultRule clock_line]
 foreach net [$block getNets] {
   if {[string match clock_line_* [$net getName]] || [regexp {^clock_region_\d+_\d+_\d+_net$} [$net getName]]} {
