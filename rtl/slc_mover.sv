@@ -910,14 +910,24 @@ module slc_mover (
   assign oldest = commit_order[order_first];
   assign move_pick_found = (order_count != 4'd0) & (slot_state[oldest] == SLOT_MOVE) & ~slot_aborted[oldest];
   assign return_pick_found = (order_count != 4'd0) & (slot_state[oldest] == SLOT_RETURN);
-  assign move_stage = oldest;
-  assign ret_stage = oldest;
-  assign move_valid = move_pick_found;
   assign writer = commit_order[write_cursor];
   assign writer_waiting = (write_pending != 4'd0);
   assign writer_done = writer_waiting & (slot_state[writer] != SLOT_READ) & (slot_state[writer] != SLOT_CHECK)
                        & ~((slot_state[writer] == SLOT_WRITE) & (slot_writes[writer] != 2'd0) & ~slot_aborted[writer]);
-  assign ret_valid = return_pick_found;
+
+  // The requests to the rewriter leave from registers, so that its serial arbitration starts at a flop. A request
+  // is dropped for the cycle after each grant, because the order pointer moves only at the end of that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      move_valid <= 1'b0;
+      ret_valid <= 1'b0;
+    end else begin
+      move_valid <= move_pick_found & ~move_grant & ~ret_grant;
+      ret_valid <= return_pick_found & ~move_grant & ~ret_grant;
+    end
+    move_stage <= oldest;
+    ret_stage <= oldest;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1181,13 +1191,13 @@ module slc_mover (
             end
           end
           SLOT_MOVE: begin
-            if (move_grant && move_stage == 3'(j))
+            if (move_grant && oldest == 3'(j))
               slot_state[j] <= SLOT_IDLE;
             else if (slot_aborted[j])
               slot_state[j] <= SLOT_RETURN;
           end
           SLOT_RETURN: begin
-            if (ret_grant && ret_stage == 3'(j))
+            if (ret_grant && oldest == 3'(j))
               slot_state[j] <= SLOT_IDLE;
           end
           default: begin

@@ -306,6 +306,14 @@ module slc_rewriter #(
   assign decide_handle = decide_q[21:0];
   assign decide_slots = class_slots[11 * decide_class +: 11];
 
+  // The slot count check of a CLOSE is made as the message enters the stage, off the serial arbitration.
+  logic        decide_fits_q;
+  logic        match_fits;
+  logic        held_fits;
+
+  assign match_fits = (match_q[58:48] <= class_slots[11 * match_q[47:45] +: 11]);
+  assign held_fits = (decide_occ <= decide_slots);
+
   assign match_now = (decide_match_q & ~changed_q) | born_hit_q;
 
   always_comb begin
@@ -385,7 +393,7 @@ module slc_rewriter #(
     if (decide_opcode == MSG_FREE) begin
       decide_needs_commit = 1'b1;
       decide_needs_op = 1'b1;
-    end else if (decide_opcode == MSG_CLOSE && decide_occ <= decide_slots) begin
+    end else if (decide_opcode == MSG_CLOSE && decide_fits_q) begin
       decide_needs_commit = (decide_occ == 11'd0);
       decide_needs_op = (decide_occ != 11'd0);
     end
@@ -532,7 +540,7 @@ module slc_rewriter #(
             new_op_slot = hit_dst_slot;
           end
           new_msg = {MSG_FREE_ACK, 10'd0, hit_cancel, hit_retarget, 3'd0, new_op_slab, new_op_slot, decide_handle};
-        end else if (decide_opcode == MSG_CLOSE && decide_occ <= decide_slots) begin
+        end else if (decide_opcode == MSG_CLOSE && decide_fits_q) begin
           if (decide_occ == 11'd0) begin
             new_msg_valid = 1'b1;
             new_msg = {MSG_RELEASE, 15'd0, decide_slab, 32'd0};
@@ -597,6 +605,7 @@ module slc_rewriter #(
         decided_count <= decided_count + 10'd1;
     end
     decide_hold_q <= decide_free ? query_match_held : query_decide_held;
+    decide_fits_q <= decide_free ? match_fits : held_fits;
     if (decide_free) begin
       decide_q <= {match_q[63:60], match_q[58:0]};
       decide_match_q <= hit_raw;
@@ -781,7 +790,8 @@ module slc_rewriter #(
         out_entry_q <= new_entry;
       end
     end
-    if (commit_push) begin
+    // The free place at the tail is written every cycle, so that only the pointer waits for the arbitration.
+    if (commit_room) begin
       commit_fifo[commit_tail] <= new_msg;
       commit_fifo_move[commit_tail] <= new_is_move;
       commit_fifo_entry[commit_tail] <= new_entry;
@@ -810,7 +820,7 @@ module slc_rewriter #(
         op_tail <= op_tail + 2'd1;
       op_fill <= op_fill + {2'd0, new_op_valid} - {2'd0, op_pop};
     end
-    if (new_op_valid)
+    if (op_room)
       op_fifo[op_tail] <= {new_op_kind, new_op_slab, new_op_slot, new_op_class, new_op_occ};
   end
 
@@ -878,9 +888,9 @@ module slc_rewriter #(
       ev_free_ack <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE);
       ev_cancel <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE) & hit_cancel;
       ev_retarget <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE) & hit_retarget;
-      ev_release <= (serial == SERIAL_RELEASE) | ((serial == SERIAL_DECIDE) & (decide_opcode == MSG_CLOSE) & (decide_occ == 11'd0) & (decide_occ <= decide_slots));
-      ev_reserved <= (serial == SERIAL_DECIDE) & ((decide_opcode != MSG_FREE & decide_opcode != MSG_CLOSE) | (decide_opcode == MSG_CLOSE & decide_occ > decide_slots));
-      ev_close <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_CLOSE) & (decide_occ <= decide_slots);
+      ev_release <= (serial == SERIAL_RELEASE) | ((serial == SERIAL_DECIDE) & (decide_opcode == MSG_CLOSE) & (decide_occ == 11'd0) & decide_fits_q);
+      ev_reserved <= (serial == SERIAL_DECIDE) & ((decide_opcode != MSG_FREE & decide_opcode != MSG_CLOSE) | (decide_opcode == MSG_CLOSE & ~decide_fits_q));
+      ev_close <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_CLOSE) & decide_fits_q;
     end
     ins_ok <= ~insert_kill;
     abort_stage <= hit_stage;
