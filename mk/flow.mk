@@ -5,7 +5,7 @@ SLC_SDC ?= constraints/slc_func.sdc
 FLOW_THREADS ?= 8
 DESIGN_TOP := slc
 
-FLOW_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(SLC_BUILD) DESIGN_JSON=$(SLC_DESIGN) SDC_FILE=$(SLC_SDC)
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) BUILD_DIR=$(SLC_BUILD) DESIGN_JSON=$(SLC_DESIGN) SDC_FILE=$(SLC_SDC)
 OPENROAD_RUN = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_LIB = flow/lib/platform.tcl flow/lib/stage.tcl flow/slc/setup.tcl
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLC_DESIGN)"))["files"]))' 2>/dev/null)

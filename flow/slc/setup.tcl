@@ -1,5 +1,9 @@
 set design_name slc
+# Every stage runs on a fixed thread count, so that a run repeats exactly.
 set thread_count 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
 
 # SYNTHESIS
 set vt_tags {L R SL}
