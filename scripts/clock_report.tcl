@@ -4,26 +4,7 @@ source $flow_dir/lib/macro_rules.tcl
 # ONE CORNER
 # Each corner is timed in a session of its own, so that no arrival mixes two corners.
 set corner $::env(CHECK_CORNER)
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-suppress_message STA 1111
-suppress_message STA 1140
-suppress_message STA 1212
-foreach lib [corner_libs $corner] {
-  read_liberty $lib
-}
-read_db $::env(CHECK_DB)
-if {$::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  source $setrc_tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
-set ::clock_tree_built 1
-read_constraints
+open_check $corner
 
 set max_insertion_ps 350.0
 set max_skew_ps 80.0

@@ -2,26 +2,7 @@ source [file dirname [file dirname [file normalize [info script]]]]/flow/lib/sta
 
 # ONE CORNER
 set corner $::env(CHECK_CORNER)
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-suppress_message STA 1111
-suppress_message STA 1140
-suppress_message STA 1212
-foreach lib [corner_libs $corner] {
-  read_liberty $lib
-}
-read_db $::env(CHECK_DB)
-if {$::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  source $setrc_tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
-set ::clock_tree_built 1
-read_constraints
+open_check $corner
 
 set failures 0
 proc fail {message} {
@@ -40,53 +21,33 @@ proc is_register {inst} {
   return [expr {[string match *DFF* $name] || [string match SDF* $name] || [[$inst getMaster] isBlock]}]
 }
 
-proc registers_after {net} {
-  set found {}
-  set visited [dict create]
-  set frontier [list $net]
-  while {[llength $frontier]} {
-    set next {}
-    foreach current $frontier {
-      foreach load [$current getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        if {[dict exists $visited [$inst getName]]} continue
-        dict set visited [$inst getName] 1
-        if {[is_register $inst]} {
-          lappend found $inst
-          continue
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set frontier $next
+# The walk goes forward from an input through the loads, or backward from an output through the drivers.
+proc registers_from {net direction} {
+  if {$direction eq "forward"} {
+    set entry isInputSignal
+    set exit isOutputSignal
+  } else {
+    set entry isOutputSignal
+    set exit isInputSignal
   }
-  return $found
-}
-
-proc registers_before {net} {
   set found {}
   set visited [dict create]
   set frontier [list $net]
   while {[llength $frontier]} {
     set next {}
     foreach current $frontier {
-      foreach driver [$current getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set inst [$driver getInst]
+      foreach pin [$current getITerms] {
+        if {![$pin $entry]} continue
+        set inst [$pin getInst]
         if {[dict exists $visited [$inst getName]]} continue
         dict set visited [$inst getName] 1
         if {[is_register $inst]} {
           lappend found $inst
           continue
         }
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            lappend next [$input getNet]
+        foreach other [$inst getITerms] {
+          if {[$other $exit] && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
           }
         }
       }
@@ -129,9 +90,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {[$bterm getIoType] eq "INPUT"} {
-    set registers [registers_after $net]
+    set registers [registers_from $net forward]
   } else {
-    set registers [registers_before $net]
+    set registers [registers_from $net backward]
   }
   set clock_pins {}
   foreach inst $registers {

@@ -6,7 +6,9 @@ set sdc_file $::env(SDC_FILE)
 set_thread_count $thread_count
 
 # LIBRARIES AND VIEWS
-proc read_views {} {
+# With no corner named, the slow and fast corners are loaded together for the stages. The checks and the hand-off
+# views name one corner, so that no arrival mixes two corners.
+proc read_views {{corner ""}} {
   global tech_lef cell_lefs macro_lefs slow_corner fast_corner
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
@@ -16,6 +18,12 @@ proc read_views {} {
   suppress_message STA 1111
   suppress_message STA 1140
   suppress_message STA 1212
+  if {$corner ne ""} {
+    foreach lib [corner_libs $corner] {
+      read_liberty $lib
+    }
+    return
+  }
   define_corners slow fast
   foreach lib [corner_libs $slow_corner] {
     read_liberty -corner slow $lib
@@ -23,6 +31,19 @@ proc read_views {} {
   foreach lib [corner_libs $fast_corner] {
     read_liberty -corner fast $lib
   }
+}
+
+# A check reads the routed database with its extracted parasitics, or a placed one with estimated wires.
+proc open_check {corner} {
+  read_views $corner
+  read_db $::env(CHECK_DB)
+  if {$::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+  } else {
+    set_parasitics_model
+  }
+  set ::clock_tree_built 1
+  read_constraints
 }
 
 # Any warning while the constraints are read stops the stage, because it most often means a name that matches nothing.

@@ -6,16 +6,7 @@ source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tc
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-suppress_message STA 1111
-suppress_message STA 1140
-suppress_message STA 1212
-foreach lib [corner_libs $corner] {
-  read_liberty $lib
-}
+read_views $corner
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 
