@@ -14,6 +14,42 @@ set_wire_rc -clock -layer M5
 # it by one or two tracks a cell at the platform's 25% derating. It is derated less than the other layers.
 set_global_routing_layer_adjustment M6 $m6_adjustment
 
+# BUFFER CHAINS
+# Setup repair at placement once strung 36 BUFx2 one after another on a single net, about 750 ps on that path.
+# Runs of single-fanout buffers that the repair added are taken out by name here, and the repairs below size the
+# path again. remove_buffers with no names would strip every buffer, the clock tree too.
+set block [ord::get_db_block]
+set next {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getITermCount] != 2 || [$output getBTermCount] != 0} continue
+  foreach load [$output getITerms] {
+    set load_inst [$load getInst]
+    if {$load_inst ne $inst && [string match rebuffer* [$load_inst getName]]} {
+      dict set next [$inst getName] [$load_inst getName]
+    }
+  }
+}
+set heads [dict keys $next]
+foreach follower [dict values $next] {
+  set heads [lsearch -all -inline -not -exact $heads $follower]
+}
+set chain_buffers {}
+foreach head $heads {
+  set chain [list $head]
+  while {[dict exists $next [lindex $chain end]]} {
+    lappend chain [dict get $next [lindex $chain end]]
+  }
+  if {[llength $chain] >= $buffer_chain_limit} {
+    lappend chain_buffers {*}$chain
+  }
+}
+utl::info FLW 50 "buffer chains: [llength $chain_buffers] buffers in runs of $buffer_chain_limit or more"
+if {[llength $chain_buffers]} {
+  remove_buffers {*}$chain_buffers
+}
+
 # SCAN INPUT BUFFERS
 buffer_scan_inputs $scan_input_buffer
 detailed_placement

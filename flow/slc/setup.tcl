@@ -77,6 +77,7 @@ set setup_repair_moves 400
 
 # ROUTING AND FILL
 set m6_adjustment 0.05
+set buffer_chain_limit 4               ;# single-fanout repair buffers in a row that are taken out before routing
 set filler_cells {}                    ;# each Vt has its own implant, so gaps between its cells need its fillers
 foreach vt $vt_tags {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
