@@ -35,3 +35,6 @@ place-d,commit 3a58bf9,place,-59.3,-9.75,-15.1,,,10941
 clock-d,commit 0dc535c on the placement of 3a58bf9,clock (tap lines),-102.5,-63.14,13.7,,,11843
 global-route-d-ideal,commit 0dc535c on the placement of 3a58bf9,global route (ideal clocks),-70.0,-29.21,15.1,0,,11854
 global-route-d,commit 5f8da45 on the tree of 0dc535c,global route,-125.3,-104.61,14.9,0,,11992
+place-f,commit 2a11b23,place,-32.2,-0.06,,,,11292
+clock-f,commit 2a11b23,clock (tap lines; insertion 375.7 ps at SS estimated),-86.5,-27.08,,,,12270
+global-route-f,commit f0f3709 (chain removal added to the global-route stage of 2a11b23),global route,-67.5,-34.79,8.4,0,,12453
