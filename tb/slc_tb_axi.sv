@@ -79,6 +79,8 @@ module slc_tb_axi
   longint last_wlast_cycle = 0;
   logic [3:0] last_wlast_id = '0;
   logic [39:0] id_read_address [16];
+  logic [39:0] watch_address = '1;   // AR bursts that start here are counted
+  int watch_reads = 0;
 
   typedef struct {
     int tag;
@@ -204,6 +206,7 @@ module slc_tb_axi
 
     ar_count++;
     last_ar_address = araddr;
+    if (araddr == watch_address) watch_reads++;
     if (area == AREA_DATA) id_read_address[arid] = araddr;
   endtask
 

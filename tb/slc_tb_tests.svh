@@ -395,6 +395,8 @@
     int target;
     int crc_handle;
     int moves_before;
+    int third;
+    int reads_before;
 
     bring_up();
     set_axi(100, 12);
@@ -471,6 +473,52 @@
     wait_released(first, 5000, "review 5 source");
     disable_jobs();
     wait_idle(30000);
+    resync_errors(1);
+    reg_write(REG_ERR_CAUSE, 32'h3F);
+
+    // Review 5, lone slab: the failed source and one other are all that the class has, so every job retries it
+    set_class(1, 40, 64);
+    first = new_slab();
+    target = new_slab();
+    front.create_slab(first, 1, 3, 1);
+    front.create_slab(target, 1, 40, 1);
+    crc_handle = front.slot_owner[first * 1024 + next_slot(first)];
+    front.corrupt_object(crc_handle);
+    front.request_close(first);
+    front.request_close(target);
+    wait_quiet(3000);
+    axi.watch_address = data_address(first) + 40'(40 * 32 * front.handle_slot[crc_handle]);
+    axi.watch_reads = 0;
+    moves_before = front.moves;
+    enable(32'h02);
+    wait_error(CAUSE_CRC, 20000);
+    expect_where(first, front.handle_slot[crc_handle]);
+    for (int waited = 0; waited < 40000 && axi.watch_reads < 4; waited++) @(posedge clk);
+    if (axi.watch_reads < 4) fail($sformatf("review 5, lone slab: the failed object was read %0d times in 40000 cycles, expected a retry in every job", axi.watch_reads));
+    disable_jobs();
+    wait_idle(30000);
+    resync_errors(axi.watch_reads);
+    if (front.moves != moves_before + 2) fail($sformatf("review 5, lone slab: %0d MOVEs, expected the 2 readable objects", front.moves - moves_before));
+    if (front.slab_live[target] != 42) fail($sformatf("review 5, lone slab: the other slab holds %0d objects, expected 42", front.slab_live[target]));
+
+    // Two more slabs above SRC_MAX_GROUP: the failed slab is tried once more and then stays aside
+    second = new_slab();
+    third = new_slab();
+    close_new(second, 1, 45, 0);
+    close_new(third, 1, 50, 0);
+    reads_before = axi.watch_reads;
+    reg_write(REG_ERR_CAUSE, 32'h3F);
+    enable(32'h02);
+    wait_error(CAUSE_CRC, 20000);
+    cycles(10000);
+    if (axi.watch_reads != reads_before + 1) begin
+      fail($sformatf("review 5, set aside beside three slabs in groups: the failed object was read %0d times, expected once", axi.watch_reads - reads_before));
+    end
+    front.request_free(crc_handle);
+    wait_released(first, 5000, "review 5, set-aside slab emptied by a FREE");
+    disable_jobs();
+    wait_idle(30000);
+    axi.watch_address = '1;
     resync_errors(1);
     reg_write(REG_ERR_CAUSE, 32'h3F);
     check_counters();
