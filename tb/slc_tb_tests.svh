@@ -521,6 +521,24 @@
     axi.watch_address = '1;
     resync_errors(1);
     reg_write(REG_ERR_CAUSE, 32'h3F);
+
+    // A group head emptied by FREEs with another slab behind it, which the next job must take as source
+    set_class(2, 48, 64);
+    first = new_slab();
+    second = new_slab();
+    target = new_slab();
+    close_new(first, 2, 2, 1);
+    close_new(second, 2, 3, 1);
+    close_new(target, 2, 30, 1);
+    free_all(first);
+    wait_released(first, 5000, "group head emptied by FREEs");
+    moves_before = front.moves;
+    enable(32'h04);
+    wait_released(second, 20000, "slab behind an emptied group head");
+    disable_jobs();
+    wait_idle(30000);
+    if (front.moves != moves_before + 3) fail($sformatf("slab behind an emptied group head: %0d MOVEs, expected 3", front.moves - moves_before));
+    if (front.slab_live[target] != 33) fail($sformatf("slab behind an emptied group head: the destination holds %0d objects, expected 33", front.slab_live[target]));
     check_counters();
   endtask
 
