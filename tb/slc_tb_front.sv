@@ -28,6 +28,7 @@ module slc_tb_front
   bit hold_moves = 0;               // each MOVE waits at the head of the commit link for move_go
   bit move_go = 0;
   int free_gap_percent = 0;         // chance of not starting a message while the link is empty
+  bit free_hold = 0;                // messages enter the link but none is presented
   int class_size [8];
   int class_slots [8];
 
@@ -569,7 +570,7 @@ module slc_tb_front
         free_valid <= 1'b0;
       end else begin
         fill_wire();
-        free_valid <= link_queue.size() > 0;
+        free_valid <= link_queue.size() > 0 && (!free_hold || (free_valid && !free_ready));
         free_data <= link_queue.size() > 0 ? link_queue[0].word : 64'h0;
       end
       // Holding MOVEs keeps ready low on an empty link and for a cycle after every transfer, so that each

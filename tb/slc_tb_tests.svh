@@ -136,6 +136,10 @@
     int handle;
     int waited;
     int retargets_before;
+    int moves_before;
+    int later_source;
+    int later_destination;
+    int slots [$];
 
     bring_up();
     set_axi(100, 12);
@@ -268,6 +272,61 @@
     if (front.retargets == retargets_before) fail("R3: the stale FREE of the moved handle was not retargeted");
     disable_jobs();
     wait_idle(30000);
+    front.link_depth = 4;
+    check_counters();
+
+    // Stale FREEs held on the link until a later job runs, whose source is one slab bit away from their destination
+    reg_write(REG_DRAIN_CYCLES, 32'd20000);
+    set_class(2, 48, 256);
+    set_class(3, 64, 64);
+    source = new_slab();
+    destination = 32'h0C00;
+    later_source = destination + 32'h20;
+    close_new(source, 2, 13, 1);
+    slots.delete();
+    for (int slot = 0; slot < 200; slot++) slots.push_back(slot);
+    close_slots(destination, 2, slots, 0);
+    close_new(later_source, 3, 10, 1);
+    later_destination = new_slab();
+    close_new(later_destination, 3, 30, 1);
+    wait_quiet(3000);
+    front.link_depth = 16;
+    front.free_hold = 1;
+    front.hold_moves = 1;
+    moves_before = front.moves;
+    retargets_before = front.retargets;
+    enable(32'h04);
+    for (int index = 0; index < 13; index++) begin
+      wait_commit(OP_MOVE, 20000);
+      if (!(commit_valid && commit_data[63:60] == OP_MOVE)) break;
+      front.request_free(int'(commit_data[21:0]));
+      while (front.backlog.size() > 0) @(posedge clk);
+      seen = front.moves;
+      front.move_go = 1;
+      while (front.moves == seen) @(posedge clk);
+      cycles(1);
+    end
+    front.hold_moves = 0;
+    disable_jobs();
+    reg_write(REG_DRAIN_CYCLES, 32'd64);
+    wait_released(source, 20000, "source of the held stale FREEs");
+
+    // Let the FREEs go once the later job reads its first object, when its count of objects is set
+    enable(32'h08);
+    seen = axi.ar_count;
+    waited = 0;
+    while (waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      if (axi.ar_count != seen && area_of(axi.last_ar_address) == AREA_DATA && slab_of(axi.last_ar_address) == later_source) break;
+      seen = axi.ar_count;
+    end
+    front.free_hold = 0;
+    disable_jobs();
+    wait_released(later_source, 20000, "source of the job that saw the stale FREEs retargeted");
+    wait_idle(30000);
+    if (front.retargets - retargets_before != 13) fail($sformatf("%0d of 13 held stale FREEs were retargeted", front.retargets - retargets_before));
+    if (front.moves - moves_before != 23) fail($sformatf("%0d MOVEs around the held stale FREEs, expected 23", front.moves - moves_before));
     front.link_depth = 4;
     check_counters();
   endtask
