@@ -64,9 +64,10 @@ response sees the old data.
 The front end model owns the handles. It writes each object with random data and
 its CRC-32, writes the map bytes and back-pointer words of a slab before CLOSE,
 frees objects with the location it knows when the FREE enters the link, and
-reuses a handle only after its FREE_ACK. Messages on the link are never held
-back, and the link holds at most ``DRAIN_CYCLES`` messages, so a stale FREE is
-always presented within the drain window.
+reuses a handle only after its FREE_ACK. The link holds at most
+``DRAIN_CYCLES`` messages, and messages on it are held back only in one case
+of the races run, with ``DRAIN_CYCLES`` at 20,000 and for a small part of that
+window, so a stale FREE is always presented within the drain window.
 
 New handles are a running count times an odd constant, plus an offset, in 22
 bits. They never repeat, and every handle bit takes both values early in a run. Handles that the model cases place
@@ -130,7 +131,10 @@ Runs
      - FREE of the next source object swept over every cycle of a 48-cycle and
        a 12-cycle AR period, FREE after MOVE with ``DRAIN_CYCLES`` at 2, handle
        reuse inside the drain window, a stale FREE behind 300 frees with
-       ``commit_ready`` low for 1,000 cycles
+       ``commit_ready`` low for 1,000 cycles, thirteen stale FREEs held on the
+       link until a later job reads its first object, whose source (0x0C20)
+       is one slab bit away from their destination (0x0C00), with all ten
+       objects of that source moved
      - R1, R2, R3, R4, model cases 8 and 9
    * - ``+test=active``
      - every object of an active source freed, every object of an active
@@ -141,8 +145,10 @@ Runs
      - the ``one_group`` case, an all-crossing burst with
        ``record_cycles_crossing``, CLOSE of an empty slab, CLOSE over SLOTS, a
        reserved opcode, ``SRC_MAX_GROUP``, a slab with one unreadable object
-       going to the tail of its group
-     - R7, R9, review case 5
+       going to the tail of its group, the lone failed slab (below), a group
+       head emptied by FREEs with another slab behind it, which the next job
+       takes as source
+     - R7, R9, review case 5 with its lone slab
    * - ``+test=errors``
      - CRC mismatch, SLVERR on an object read, DECERR on an object write, DECERR
        on a map read, a CLOSE whose occupancy disagrees with the map, DECERR on
@@ -200,15 +206,43 @@ in the mutant check of ``build/signoff-v-mut5``: ``edges`` on the window search
 at bit 145, on the RELEASE hold for a resident slab and on two faults of the
 group lists, ``drain`` on 22 mutants that it met first, and ``select`` on the
 highest-group select of class 3. ``select`` also failed on the RTL before commit
-``3a58bf9`` (see Results).
+``3a58bf9`` (see Results). The cases added for the mutant survivors were run
+against the mutated netlist of the first mutant run below, rebuilt with the new
+bench and started with the plusargs of each mutant's ``.cmd`` file. Each failed
+with its mutant on and passed with none (see Mutants).
+
+Lone failed slab
+~~~~~~~~~~~~~~~~
+
+Review case S5 leaves one case to the specification alone: a class left with
+the failed slab and exactly one other slab in groups retries the failed slab
+in every job (*Interface of slc*, Errors). The groups run checks it in class 1
+(40 beats, 64 slots) in two parts.
+
+* The failed slab holds three objects, one with a bad CRC, and the other slab
+  holds 40. The first job moves the two good objects and raises
+  ``ERR_CAUSE.CRC`` with ``ERR_WHERE`` on the bad slot. The bench counts the AR
+  bursts that start at the bad object and requires four within 40,000 cycles,
+  that is the first attempt and a retry in each of at least three later jobs.
+  ``ERRORS`` must have grown by at least the number of reads.
+* Two slabs of 45 and 50 objects are then closed, so that three slabs of the
+  class sit in groups 10 to 12, above ``SRC_MAX_GROUP`` (7). The next job takes
+  the failed slab once more and sets it aside, and no job can start after it.
+  The bad object must be read exactly once in the following 10,000 cycles.
+  A FREE of that object then empties the slab, which must be released.
+
+Both parts pass on the current RTL. The second part also reaches the FREE of a
+slab that is set aside, which no run reached before.
 
 Results
 -------
 
-The figures below come from the sign-off bench check of 2026-12-23 on commit
-``3a58bf9`` with the working copy of ``slc_records.sv`` of 04:43 (``signoff
-run`` with ``--only design,bench,coverage`` and ``--out
-build/signoff-v-final``), where all twelve runs pass.
+The figures below come from ``signoff run signoff/slc.toml --only
+design,bench,coverage,mutants --out /var/cache/verif/mut2`` on commit
+``5e3261f``, which holds the rewritten record manager (``fee54e9``) and the
+registered rewriter arbitration (``fa2e8ae``). All twelve runs pass. The first
+run of the same command on commit ``2a11b23``, before the new cases (``--out
+/var/cache/verif/mut1``), gave the same four figures.
 
 .. list-table::
    :header-rows: 1
@@ -252,23 +286,33 @@ Four runs failed on earlier RTL and were mended as follows:
   become active into a group, and let a FREE be acknowledged during the
   write-back of its map. Both were fixed in the RTL.
 
+The runs must stay under 40 seconds together. The second run reported 51 s
+(``note: the runs took 51 s in all``), but the machine then carried a load
+average of about 19 on 15 cores, and the unchanged ``select`` run took 26.6 s
+against 17.3 s in the first run, where all runs took 33.7 s. The new cases
+lengthen ``groups`` from 20 to 41 us of simulated time and ``races`` from 25 to
+31 us. At the first run's speed of those two runs that adds about 1.8 s, for
+about 35.5 s in all. We did not repeat the timing on an idle machine.
+
 Coverage
 ~~~~~~~~
 
-Line and branch coverage over all twelve runs, from the same run (``--out
-build/signoff-v-final``):
+Line and branch coverage over all twelve runs, from the same two runs:
 
 .. list-table::
    :header-rows: 1
 
    * - measure
-     - covered
+     - before (``mut1``, ``2a11b23``)
+     - after (``mut2``, ``5e3261f``)
      - bar
    * - lines
-     - 99.4 % (2,268 of 2,282)
+     - 99.14 % (2,303 of 2,323)
+     - 99.23 % (2,305 of 2,323)
      - 90 %
    * - branches
-     - 98.3 % (1,048 of 1,066)
+     - 98.35 % (1,070 of 1,088)
+     - 98.44 % (1,071 of 1,088)
      - 90 %
 
 The exclusions in ``signoff/slc.toml`` cover code that no input reaches:
@@ -288,37 +332,73 @@ The exclusions in ``signoff/slc.toml`` cover code that no input reaches:
      - the search answers exactly two cycles after ``STEP_USE``, which is when
        the sequencer is in ``STEP_FOUND``
 
-The 18 remaining misses are listed in ``coverage/uncovered.txt`` of the run.
-They sit in the mover's metadata steps when AR or AW is not granted at once, in
-a staging slot aborted while its MOVE waits, in the bitmap's record step, in
-the list engine of ``slc_records``, in two arms of the pending-move entry state
-and in the sequencer's take of a source. We have not shown which of them can be
-reached, so none is excluded, and no run aims at them yet.
+The remaining 18 lines and 17 branches are listed in
+``coverage/uncovered.txt`` of the second run. They sit in the bitmap's record
+step, in the mover's metadata steps when AR or AW is not granted at once, in a
+staging slot aborted while its MOVE waits, in a scan that finds no live slot,
+in the drain and close steps of a job whose destination or source is no longer
+active, in the list engine and TAKE of ``slc_records``, in a return from
+set-aside that is not granted at once, and in the rewriter's insert compare and
+two arms of the pending-move entry state. We have not shown which of them can
+be reached, so none is excluded, and no run aims at them yet. The new cases
+reached the FREE of a set-aside slab (``slc_records.sv`` line 1249), which
+accounts for the gain.
 
 Mutants
 ~~~~~~~
 
-The mutant check (``signoff run`` with ``--only mutants`` and ``--out
-build/signoff-v-mut5``, on the same tree) gave these figures:
+The mutant figures come from the same two runs. The RTL did not change between
+them, so both runs drew the same mutants and the numbers compare directly.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - caught
+     - before (``mut1``, ``2a11b23``)
+     - after (``mut2``, ``5e3261f``)
      - bar
    * - all modules
      - 23 of 30
+     - 25 of 30
      - 26 of 30
    * - control logic
      - 15 of 20
+     - 16 of 20
      - 14 of 20
 
-The control bar is met and the bar over all modules is not. Six of the seven
-survivors over all modules change nothing that the ports can show, as argued
-below, and the bar leaves room for four, so better tests alone cannot meet it
-with this draw. Edits of the RTL change the draw, so the numbers below belong to
-that run.
+The control bar is met. The bar over all modules is not met, and better tests
+cannot meet it with this draw. Five of the 30 mutants drawn over all modules
+change nothing that the ports can show (below), which allows at most 25 of 30,
+one short of the bar. The mutant check stays open for that reason.
+
+Three survivors of the first run are caught by the new cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 19 (all)
+     - ``slc_records``: bit 12 of the next pointer stuck at 1 where the READ's
+       pointers come straight from the modify stage
+     - ``groups``, group head emptied by FREEs: the group's new head became
+       slab 0x1187 in place of 0x0187, and the next job read the map of a slab
+       that the engine does not own
+   * - 26 (all)
+     - ``slc_rewriter``: bit 5 of entry 12's destination slab stuck at 1 in the
+       compare with the job's source
+     - ``races``, held stale FREEs: the retarget into slab 0x0C00 counted as a
+       free in source 0x0C20, whose job then ended with one of its ten objects
+       left and the source not released
+   * - 104 (control)
+     - ``slc_records``: the class of the slab to return never loaded
+     - ``groups``, lone failed slab: the class kept its set-aside flag after the
+       return, so the failed slab went back to its group and was read 8 times
+       beside three slabs in groups where once is expected
+
+The nine survivors of the second run are listed below. Each reason is a reading
+of the RTL, not a proof. The tool left each of them undecided.
 
 .. list-table::
    :header-rows: 1
@@ -328,54 +408,47 @@ that run.
      - why no run sees it
    * - 11 (all)
      - clock inverted at the gate of pending-move entry 11
-     - the fields load half a cycle early with the same data, and nothing reads
-       the fields of an entry while it is free
+     - the fields load at the falling edge before the insert with the same
+       data and enable, which all come from rising-edge flops. They show one
+       cycle early, while the entry is still free, and every use of an entry's
+       fields is qualified by its state
    * - 13 (all)
      - clock inverted at the window RAM
-     - every access moves half a cycle earlier with the same address and data,
-       and no access follows a read in the next cycle, so every captured row is
-       the same
+     - every access moves half a cycle earlier with the same inputs, and the
+       step sequencer never accesses the RAM in the cycle after a read, so
+       every captured row is the same
    * - 14 (all)
      - first stage of the register-side reset synchronizer stuck at 1
      - the register side leaves reset one ``reg_clk`` edge sooner, and no rule
        at the ports fixes that time
    * - 18 (all)
      - ``op_hit`` of window line 15 with bit 1 of its slab stuck at 1
-     - line 15 is never valid: a job holds at most three lines at once and
-       allocation takes the lowest empty line
-   * - 19 (all)
-     - ``slc_records``: bit 12 of the next pointer stuck at 1 on the path that
-       bypasses the modify stage
-     - not analysed, because ``slc_records.sv`` is being rewritten
+     - a job holds at most two lines (source and destination) and releases each
+       before it takes the next, and allocation takes the lowest empty line, so
+       line 15 is never valid
    * - 23 (all)
      - hold arm of ``work_bit`` in ``STEP_FOUND`` with bit 2 stuck at 0
      - that arm is never taken (see the coverage exclusion)
-   * - 26 (all)
-     - ``entry_dst_in_source`` of entry 12 with bit 5 of the slab stuck at 1
-     - it needs entry 12 in use when a retargeted FREE lands in a destination
-       that has become the source, and then only the source's count of objects
-       left stays one too high, so the job ends at the end of its scan with the
-       same messages
    * - 92 (control)
      - the core copy of the write data loaded in every cycle but the start
-     - the held data is steady from the request's capture to the start of the
-       access, so the copy is the same when the access uses it
-   * - 93 (control)
-     - reset value of ``src_failed`` inverted
-     - the flag is cleared at every job start, and nothing reads it outside a
-       job
+     - the held data changes only when a request is accepted, and the toggle
+       synchronizer puts at least two ``clk`` edges between that and the start,
+       so the copy loaded one edge early is the same
    * - 94 (control)
+     - RETURN state match of staging slot 5 stuck at 1 in its return-grant
+       transition
+     - a return grant names the oldest slot only after a request made from
+       that slot's RETURN state, and the slot leaves RETURN only on that grant,
+       so slot 5 is in RETURN whenever the forced term acts
+   * - 95 (control)
      - lost reset of the source back-pointer RAM enable
-     - at most one extra read of that RAM in the first reset cycle, whose data
-       nothing uses
-   * - 97 (control)
-     - ``slot_src`` of an idle staging slot loaded in every cycle
-     - only the value loaded at insertion is used, and the slot leaves idle in
-       that cycle
-   * - 103 (control)
-     - ``slc_records``: the class of a returned slab taken while a return is
-       pending
-     - not analysed, because ``slc_records.sv`` is being rewritten
+     - at most an extra read of that RAM while reset is asserted, and the
+       capture flag, which keeps its reset, never takes that data
+   * - 98 (control)
+     - IDLE state match of staging slot 6 stuck at 1 in the load of its source
+       slot
+     - a candidate takes an idle staging slot, which stays idle until the
+       candidate's insert, so the load happens in the same cycles
 
 Not checked
 -----------
@@ -399,3 +472,7 @@ Not checked
   it only as about one update per four cycles.
 * A write that ``reg_rst_n`` cut off is accepted as done or not done. The bench
   cannot tell the two apart at the port.
+* Mutant 104 freezes the class register of a return at its start value, and the
+  lone-slab case runs in class 1. The case catches the mutant only when that
+  start value is another class, as it was in the random start of the mutant
+  run. Set-aside and return are checked in class 1 and class 4 only.
