@@ -164,7 +164,7 @@ Second review
        in no group, until a FREE changes its occupancy or its class has fewer
        than two other slabs in groups (*Interface of slc*, Errors). A class
        left with the failed slab and one other still retries it every job.
-     - bench ``groups`` (two slabs in one group) and ``errors``; the lone case
+     - bench ``groups`` (two slabs in one group) and ``errors``, and the lone case in ``groups``
        has no test yet (listed open)
    * - S6
      - A core reset in mid-burst leaves the controller waiting for the rest of a

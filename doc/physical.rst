@@ -472,24 +472,35 @@ Results
    * - figure
      - run A (RTL of ``36e6fd5``)
      - run D (RTL of ``3a58bf9``)
+     - run F (RTL of ``fa2e8ae``)
    * - setup WNS at placement, ideal clocks
      - -62.7 ps
      - -59.3 ps
+     - -32.2 ps (-3.3 ps with the buffer chain removed)
    * - setup WNS / TNS after global route, propagated clocks
      - not run (-62.0 ps on ideal clocks)
      - -125.3 ps / -104.6 ns
+     - -67.5 ps / -34.8 ns
+   * - setup WNS / TNS after detailed route, flow extraction
+     - not recorded
+     - not reached
+     - -100.7 ps / -18.4 ns
    * - clock insertion and skew at SS, estimated
      - 481.2 and 88.2 ps (stock builder)
      - 311.1 and 37.2 ps (tap lines)
+     - 375.7 and 46.1 ps (tap lines, double spacing only)
    * - hold buffers, SLVT share
      - 6.20%, 6.51%
      - 6.11%, 8.24%
+     - see *Sign-off of run F*
    * - detailed route
      - 0 violations in 76 min, 34.7 GB peak
      - 925 violations after 13 iterations, not finished
+     - 0 violations in 2 h 33 min, 35.3 GB peak
    * - sign-off
      - SIGNOFF FAIL (*First route to GDS and sign-off, run A*)
      - not run
+     - *Sign-off of run F*
 
 Run A's setup miss of -211 ps sits at the pending-move clock gates, which the
 RTL of run D no longer has on its critical path. Run D's worst paths pass
