@@ -32,7 +32,12 @@ Results of the sign-off command
    PASS  parasitics   3 of 3 items passed
    FAIL  slack        38 of 42 items passed
    PASS  corners      11 of 11 items passed
-   LATER_RESULTS
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       14 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  macros       23 of 23 items passed
 
 The failures:
 
@@ -43,6 +48,7 @@ The failures:
    fail hold/shift/TT: -0.001311 ns (at least 0), scan_in[9] to u_mover.stage_low_q[220]$_DFF_P_/SI; 2 of 28669 endpoints miss
    fail hold/shift/FF: -0.009132 ns (at least 0), scan_in[13] to u_rewriter.entry_barrier[1][10]$_DFFE_PP_/SI; 4 of 28669 endpoints miss
    fail slew/func/SS: 36 pins over; worst u_mover.bptr_low_q[39]$_DFFE_PP_/SE 0.3279 ns (at most 0.32)
+   fail slew/func/TT: 67.165 ps (at most 60), u_mover.wfifo[0][287]$_DFFE_PP_/CLK; 18 of 13347 pins over
    fail registers: 5233 of 13377 registers' next states differ from the RTL
    fail macros: 9 of 2016 macro inputs differ from the RTL
 
@@ -64,6 +70,10 @@ Project checks
      - 61.3 ps
      - 51.4 ps
      - 47.5 ps
+
+The four-state simulations of the synthesized and final netlists passed, and
+the scan shift simulation of the final netlist passed (``SCAN-SHIFT PASS``,
+1,013 shift cycles at 10.0 ns, 16 chains of at most 885 flops).
 
 ``cells 83101: hold buffers 6.62% of cell area, SLVT 6.35% of cells,
 utilization 55.46%``. The AXI port registers (1,225) were found at every
@@ -93,3 +103,6 @@ Not run
 
 * The ECO stage, so no setup, hold or slew repair on extracted parasitics.
 * Any second attempt on the failures above.
+* The items that the sign-off command reports after ``macros`` had not
+  printed when this record was written, and the run's final verdict line is
+  not quoted here. It cannot be SIGNOFF PASS with the failures above.

@@ -9,46 +9,45 @@ returns emptied slabs to the free pool. The block is `slc`, flat in ASAP7 at
 demand link for frees, a commit link for moves, and a register port on its own
 clock.
 
-![slc after detailed routing, run A](doc/images/route.png)
+![slc after detailed routing, run F](doc/images/route.png)
 
-The block is **not signed off**. Run A took an earlier netlist (RTL of commit
-`36e6fd5`) through detailed routing, GDS and a full run of the sign-off
-command, which gave SIGNOFF FAIL. Run D, with the present flow and the RTL of
-`3a58bf9`, reached global routing on propagated clocks, and its detailed route
-had not converged when these figures were written. Setup timing is the main
-open item.
+The block is **not signed off**. Run F took the RTL of commit `fa2e8ae` with
+the flow of `f0f3709` from a clean work tree through synthesis, placement, the
+clock tree, global and detailed routing, GDS and the hand-off views, and ran
+`make signoff` on it (sign-off command in full at SS, TT and FF, both modes,
+and the project's own checks). Setup timing and the clock insertion limit are
+the main open items.
 
 ## Targets
 
 Figures name the run that made them (`runs/runs.csv` and the records in
-`runs/`). Run A's sign-off ran `signoff run signoff/slc.toml` in full at SS, TT
-and FF, on SPEF that the tool extracted itself. Run D's figures come from the
-flow's own reports at global route. Bench figures come from `make bench` on
-the commit that this README was last changed in. All SRAM timing rests on the
-typical-only fakeram views, derated by 10%, so every slack is an estimate.
+`runs/`). Sign-off figures come from `make signoff FINAL_FROM=route
+SIGNOFF_FLAGS=--record` on run F (`runs/signoff.csv`, `runs/signoff-f.rst`),
+on the SPEF that the sign-off command extracted itself. Flow figures come from
+the flow's own reports of run F. All SRAM timing rests on the typical-only
+fakeram views, derated by 10%, so every slack is an estimate.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock | 1.0 GHz, setup WNS >= 0 at SS, 5% OCV, 30 ps uncertainty | -211.4 ps (3,597 endpoints) | sign-off, run A | open |
-| | | -125.3 ps, TNS -104.6 ns, propagated clocks | global route, run D | open |
-| hold | >= 0 at SS, TT and FF, 10 ps uncertainty | -0.3 ps at FF (func), -62.9 ps at FF (shift, scan inputs) | sign-off, run A | open, scan inputs repaired in the flow since |
-| size | about 50,000 cells, at most 100,050 logic cells | 62,079 logic cells (67,692 in all) at `PMT_ENTRIES` 16; about 2,500 more since the record-manager change | synthesis, run D | above the plan, reported as measured |
-| outline | rectangle 1.5:1, east-west, 53% | 338.0 x 225.2 um core, 53.0% at set-up, 55.4% after global route | run D | met |
-| pin edges | AXI south, links north, register and scan west | placed so, each channel's pins grouped | run D | met, checked in CI |
-| clock insertion | at most 350 ps to every flop and SRAM pin, SS | 311.1 ps over 12,794 sinks (estimated parasitics) | global route, run D | met on estimates, not yet on extracted wires |
-| clock skew | at most 80 ps | 37.2 ps SS, 28.8 ps FF (estimated) | global route, run D | met on estimates |
-| hold buffers | under 10% of cell area | 6.11% | global route, run D | met |
-| SLVT cells | at most 28% | 8.24% | global route, run D | met |
-| signal layers | M1 to M7, M8 and M9 power | routed so, sign-off routing check passes | sign-off, run A | met |
-| static IR drop | at most 3% per rail | 2.34% (16.4 mV), ideal supplies on the M9 pins | sign-off, run A | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 router violations, drc and lvs pass | sign-off, run A | met on run A |
-| scan | chains of at most 1,000 flops | 16 chains, at most 852 flops, `reg_clk` on chain 0 | run D | met |
-| object throughput | 128 cycles per 4 KB object | 128.0, also 128.0 after AW and W were held | bench `workload`, `backpressure` | met |
-| record throughput | 2 cycles per update | 2.0 as printed (2.010 to three decimals) | bench `workload` | met as the goal reads it, 0.5% over at three decimals |
-| all-crossing burst | about one update per five cycles (specification) | 4.8 | bench `groups` | met; the plan's estimate was about four |
-| FREE_ACK latency | 6 cycles without contention | at most 5 | bench `workload` | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | `signoff --only coverage` | met |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30, 15 of 20 | `signoff --only mutants` | open (all modules) |
+| core clock | 1.0 GHz, setup WNS >= 0 at SS, 5% OCV, 30 ps uncertainty | -100.7 ps, 1,118 endpoints, TNS -18.4 ns | sign-off, run F | open |
+| hold | >= 0 at SS, TT and FF, 10 ps uncertainty | -1.4 ps at FF (func, 1 endpoint), -9.1 ps at FF (shift, 4 scan-input endpoints) | sign-off, run F | open |
+| size | about 50,000 cells, at most 100,050 logic cells | 64,885 logic cells (70,844 in all) at `PMT_ENTRIES` 16 | synthesis, run F | above the plan, reported as measured |
+| outline | rectangle 1.5:1, east-west, 53% | 339.6 x 226.5 um core, 53.0% at set-up, 55.46% after routing | run F | met |
+| pin edges | AXI south, links north, register and scan west | placed so, each channel's pins grouped | run F | met, checked in CI |
+| clock insertion | at most 350 ps to every flop and SRAM pin, SS | 339.3 ps SS, 285.7 ps TT, 262.5 ps FF over 13,286 sinks (flow extraction) | `make layout-checks`, run F | met |
+| clock skew | at most 80 ps | 61.3 ps SS, 51.4 ps TT, 47.5 ps FF | `make layout-checks`, run F | met |
+| hold buffers | under 10% of cell area | 6.62% | `make layout-checks`, run F | met |
+| SLVT cells | at most 28% | 6.35% | `make layout-checks`, run F | met |
+| clock slew | 60 ps (sign-off) | 67.2 ps at TT on 18 W FIFO clock pins | sign-off `clocks`, run F | open |
+| slew | Liberty and constraint limits | 36 scan-enable pins at 0.3279 ns against 0.32 ns | sign-off, run F | open |
+| netlist against RTL | final netlist's registers follow the RTL | 5,233 of 13,377 registers differ (equivalence of the synthesized netlist passes) | sign-off `rtl`, run F | open, cause not analysed |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations, drc and lvs pass | sign-off, run F | met |
+| power grid | grid, power and IR checks of the sign-off command | grid, power and ir pass | sign-off, run F | met |
+| scan | chains of at most 1,000 flops | 16 chains, at most 885 flops, `reg_clk` on chain 0, shift simulation of the final netlist passes | `make layout-checks`, run F | met |
+| object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off run F | met |
+| record throughput | 2 cycles per update | 2.0 | bench `workload`, sign-off run F | met |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | mutant check of `5e3261f` | met |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | mutant check of `5e3261f` | open (all modules) |
 
 ## What is closed and what is open
 
@@ -56,39 +55,34 @@ Closed:
 
 - The specification (`doc/spec.rst`, `doc/interface.rst`), the review table
   (`doc/design_review.rst`) and the two protocol models (`make model`).
-- The RTL at full size and the self-checking testbench: all twelve runs pass,
-  with line and branch coverage above the bars.
+- The RTL at full size and the self-checking testbench: all runs pass on the
+  RTL and on both netlists, with line and branch coverage above the bars.
 - Constraints for both modes, the flow from synthesis to GDS with the hand-off
   views, and the CI checks of floorplan, constraints and placement.
-- The clock tree: 16 placed lines to tap regions with H-trees below them, which
-  meets insertion and skew on estimated parasitics (`runs/clock-trunk.rst`).
-- Run A's sign-off passed equivalence, gate simulation on both netlists, LVS,
-  DRC, routing, grid, IR drop, power and the constraint checks.
+- Detailed routing: run F converged to no router and no antenna violations
+  with the clock lines at double spacing only (`runs/route-f.rst`).
 
-Open (in `signoff/pending` where the sign-off tool judges them):
+Open (in `signoff/pending`):
 
-- Setup timing: -125.3 ps at global route in run D. The worst paths run from the
-  mover's candidate state through about 28 gates of the rewriter's serial
-  arbitration into the pending-move entry states and the commit FIFO
-  (`runs/runs-bcd.rst`). That stage decides FREE, MOVE, return, release,
-  insert, scan and retire in one cycle as the plan's single serialization point,
-  and pipelining it is the next RTL change.
-- Run D's detailed route was still converging (925 router violations after
-  13 iterations, against 0 for run A). Its pin groups and double-width clock
-  wires are the changes against run A, and the router's markers have not been
-  read yet. The ECO stage has run only without its detailed route, on run A's
-  database.
-- Run A's sign-off failures that the flow now addresses, not yet confirmed by a
-  sign-off run: ideal clocks in the stages after the tree, slew on the
-  scan-enable trees, hold on the scan inputs, unbuffered scan inputs, the
-  `reg_clk` chain's ports constrained on `clk`, and the commit link's reserved
-  bits not listed (`runs/signoff-a.rst`).
-- Mutants: 23 of 30 over all modules. Six survivors change nothing visible at
+- Setup timing: -100.7 ps at SS on run F's route, with 1,118 failing
+  endpoints. The placed design was at -3.3 ps on ideal clocks once a chain of
+  35 repair buffers was removed (`runs/runs.csv`), so most of the miss comes
+  with the tree's skew and the routed wires. The ECO stage was not run on this
+  route. The worst paths start at recoded state flops of the mover and at the
+  rewriter's registered MOVE stage.
+- Hold: one functional endpoint at FF by 1.4 ps and four scan-input
+  endpoints in shift mode by up to 9.1 ps, which the ECO stage's hold repair
+  is meant to take.
+- Slew: 36 scan-enable pins in the mover, 8 ps over the limit, and 18 clock
+  pins of the W FIFO at 67.2 ps against 60 ps at TT.
+- The sign-off `rtl` comparison of the final netlist with the RTL fails on
+  5,233 registers while equivalence of the synthesized netlist passes. The
+  changes made after synthesis (scan stitching, clock-gate upsizing, buffer
+  removal) have not been checked one by one.
+- Mutants: 25 of 30 over all modules. Five survivors change nothing visible at
   the ports by a reading of the RTL, which is no proof.
-- Review case S5: the set-aside rule is in place, and the bench has no case with
-  a lone failed slab yet.
-- The record manager's change (`fee54e9`) came after run D, so no layout run
-  has it beyond a placement at -18.7 ps on ideal clocks.
+- The clock insertion met the limit on the flow's extraction only after the
+  tree's estimate read 375.7 ps (`runs/clock-f.rst`), so the margin is 11 ps.
 - RTL freeze is not declared, and coverage is not yet part of CI.
 
 ## Building
