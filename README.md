@@ -22,9 +22,8 @@ the main open items.
 
 Figures name the run that made them (`runs/runs.csv` and the records in
 `runs/`). Sign-off figures come from `make signoff FINAL_FROM=route
-SIGNOFF_FLAGS=--record` on run F (`runs/signoff-f.rst`; the run had not
-written its record when this was committed, so `runs/signoff.csv` still holds
-run A's), on the SPEF that the sign-off command extracted itself. Flow figures come from
+SIGNOFF_FLAGS=--record` on run F (`runs/signoff-f.rst`, with its figures in
+`runs/signoff.csv`), on the SPEF that the sign-off command extracted itself. Flow figures come from
 the flow's own reports of run F. All SRAM timing rests on the typical-only
 fakeram views, derated by 10%, so every slack is an estimate.
 
