@@ -83,4 +83,6 @@ foreach vt $vt_tags {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set eco_hold_margin 10
+set eco_setup_moves 1000
+set clock_leaf_split 44                  ;# sinks above which the ECO halves a clock leaf
 set scan_input_buffer BUFx4_ASAP7_75t_R
