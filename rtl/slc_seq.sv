@@ -73,6 +73,13 @@ module slc_seq (
   logic [31:0] releases;
   logic [31:0] errors;
   logic [31:0] closes;
+  logic [1:0]  moves_ones;                   // bytes 1 and 2 of the counter all ones
+  logic [1:0]  frees_ones;
+  logic [1:0]  cancels_ones;
+  logic [1:0]  retargets_ones;
+  logic [1:0]  releases_ones;
+  logic [1:0]  errors_ones;
+  logic [1:0]  closes_ones;
   logic        busy;
   logic [2:0]  job_class;
   logic        locked;
@@ -154,6 +161,28 @@ module slc_seq (
   end
 
   // STATUS AND COUNTERS
+  // The counters step in bytes. The carry into bytes 2 and 3 is taken from registered all-ones
+  // flags of the bytes below, so no carry runs through more than the low byte and one other byte.
+  function automatic logic [33:0] count_step(input logic [31:0] count, input logic [1:0] ones,
+                                             input logic [1:0] step);
+    logic [8:0]  low;
+    logic [2:0]  carry;
+    logic [33:0] result;
+
+    low = {1'b0, count[7:0]} + {7'd0, step};
+    carry[0] = low[8];
+    carry[1] = carry[0] & ones[0];
+    carry[2] = carry[1] & ones[1];
+
+    result[7:0] = low[7:0];
+    result[15:8] = count[15:8] + {7'd0, carry[0]};
+    result[23:16] = count[23:16] + {7'd0, carry[1]};
+    result[31:24] = count[31:24] + {7'd0, carry[2]};
+    result[32] = carry[0] ? (count[15:8] == 8'hFE) : ones[0];
+    result[33] = carry[1] ? (count[23:16] == 8'hFE) : ones[1];
+    return result;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       err_bits <= '0;
@@ -166,6 +195,13 @@ module slc_seq (
       releases <= '0;
       errors <= '0;
       closes <= '0;
+      moves_ones <= '0;
+      frees_ones <= '0;
+      cancels_ones <= '0;
+      retargets_ones <= '0;
+      releases_ones <= '0;
+      errors_ones <= '0;
+      closes_ones <= '0;
     end else begin
       err_bits <= (err_bits & ~((write && word == 10'h014) ? core_wdata[5:0] : 6'd0))
                   | (err_valid ? err_cause : 6'd0) | {1'b0, ev_reserved, 4'd0};
@@ -173,50 +209,62 @@ module slc_seq (
         where_slab <= err_slab;
         where_slot <= err_slot;
       end
-      moves <= moves + {31'd0, ev_move};
-      frees <= frees + {31'd0, ev_free_ack};
-      cancels <= cancels + {31'd0, ev_cancel};
-      retargets <= retargets + {31'd0, ev_retarget};
-      releases <= releases + {31'd0, ev_release};
-      errors <= errors + {31'd0, ev_reserved} + {31'd0, ev_object_error};
-      closes <= closes + {31'd0, ev_close};
+      {moves_ones, moves} <= count_step(moves, moves_ones, {1'b0, ev_move});
+      {frees_ones, frees} <= count_step(frees, frees_ones, {1'b0, ev_free_ack});
+      {cancels_ones, cancels} <= count_step(cancels, cancels_ones, {1'b0, ev_cancel});
+      {retargets_ones, retargets} <= count_step(retargets, retargets_ones, {1'b0, ev_retarget});
+      {releases_ones, releases} <= count_step(releases, releases_ones, {1'b0, ev_release});
+      {errors_ones, errors} <= count_step(errors, errors_ones,
+                                          {ev_reserved & ev_object_error, ev_reserved ^ ev_object_error});
+      {closes_ones, closes} <= count_step(closes, closes_ones, {1'b0, ev_close});
     end
   end
 
   // REGISTER READS
+  // The read value is an AND-OR of one-hot selects. The page test on word[9:5] is folded into
+  // each select, so no priority chain or zero default sits behind the address decode.
+  logic [31:0] read_table [32];
+  logic [31:0] read_select;
+  logic [31:0] read_value;
+
+  always_comb begin
+    for (int w = 0; w < 32; w++)
+      read_table[w] = '0;
+    read_table[5'h00] = ID_VALUE;
+    read_table[5'h01] = {16'd0, class_enable, 7'd0, enable};
+    read_table[5'h02] = {25'd0, job_class, 2'd0, init_done, busy};
+    read_table[5'h03] = {16'd0, drain_cycles};
+    read_table[5'h04] = {28'd0, src_max_group};
+    for (int c = 0; c < 8; c++)
+      read_table[8 + c] = {5'd0, class_count[c], 8'd0, class_size[c]};
+    read_table[5'h10] = {25'd0, slab_base};
+    read_table[5'h11] = {15'd0, map_base};
+    read_table[5'h12] = {17'd0, bptr_base};
+    read_table[5'h14] = {26'd0, err_bits};
+    read_table[5'h15] = {6'd0, where_slot, 3'd0, where_slab};
+    read_table[5'h18] = moves;
+    read_table[5'h19] = frees;
+    read_table[5'h1A] = cancels;
+    read_table[5'h1B] = retargets;
+    read_table[5'h1C] = releases;
+    read_table[5'h1D] = errors;
+    read_table[5'h1E] = closes;
+
+    read_value = '0;
+    for (int w = 0; w < 32; w++) begin
+      read_select[w] = (word[9:5] == 5'd0) && (word[4:0] == 5'(w));
+      read_value = read_value | ({32{read_select[w]}} & read_table[w]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       core_ack <= 1'b0;
     end else begin
       core_ack <= core_req;
     end
-    if (core_req) begin
-      core_rdata <= '0;
-      case (word)
-        10'h000: core_rdata <= ID_VALUE;
-        10'h001: core_rdata <= {16'd0, class_enable, 7'd0, enable};
-        10'h002: core_rdata <= {25'd0, job_class, 2'd0, init_done, busy};
-        10'h003: core_rdata <= {16'd0, drain_cycles};
-        10'h004: core_rdata <= {28'd0, src_max_group};
-        10'h010: core_rdata <= {25'd0, slab_base};
-        10'h011: core_rdata <= {15'd0, map_base};
-        10'h012: core_rdata <= {17'd0, bptr_base};
-        10'h014: core_rdata <= {26'd0, err_bits};
-        10'h015: core_rdata <= {6'd0, where_slot, 3'd0, where_slab};
-        10'h018: core_rdata <= moves;
-        10'h019: core_rdata <= frees;
-        10'h01A: core_rdata <= cancels;
-        10'h01B: core_rdata <= retargets;
-        10'h01C: core_rdata <= releases;
-        10'h01D: core_rdata <= errors;
-        10'h01E: core_rdata <= closes;
-        default: begin
-          for (int c = 0; c < 8; c++)
-            if (word == 10'h008 + 10'(c))
-              core_rdata <= {5'd0, class_count[c], 8'd0, class_size[c]};
-        end
-      endcase
-    end
+    if (core_req)
+      core_rdata <= read_value;
   end
 
   // JOB CONTROL
@@ -268,14 +316,10 @@ module slc_seq (
           end
         end
         CTL_TAKE_SOURCE: begin
-          if (take_done) begin
-            source <= take_slab;
-            settle <= '0;
+          if (take_done)
             control <= take_found ? CTL_SETTLE : CTL_IDLE;
-          end
         end
         CTL_SETTLE: begin
-          settle <= settle + 2'd1;
           if (settle == 2'd2)
             control <= CTL_TAKE_DEST;
         end
@@ -289,14 +333,12 @@ module slc_seq (
           end
         end
         CTL_RUN: begin
-          settle <= '0;
           if (job_done)
             control <= CTL_IDLE;
           else if (dest_req && !dest_ack)
             control <= CTL_DEST_SETTLE;
         end
         CTL_DEST_SETTLE: begin
-          settle <= settle + 2'd1;
           if (settle == 2'd2)
             control <= CTL_DEST_TAKE;
         end
@@ -312,6 +354,19 @@ module slc_seq (
           control <= CTL_IDLE;
         end
       endcase
+    end
+  end
+
+  // Neither register is read in IDLE or before TAKE_SOURCE has loaded it, so both are left
+  // out of the reset to keep rst off their enables.
+  always_ff @(posedge clk) begin
+    if (control == CTL_TAKE_SOURCE && take_done) begin
+      source <= take_slab;
+      settle <= '0;
+    end else if (control == CTL_RUN) begin
+      settle <= '0;
+    end else if (control == CTL_SETTLE || control == CTL_DEST_SETTLE) begin
+      settle <= settle + 2'd1;
     end
   end
 
