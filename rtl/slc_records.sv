@@ -232,7 +232,9 @@ module slc_records (
   logic [2:0]  m_class_q;
   logic [10:0] m_occ_q;
   logic        m_near_q;
-  logic        m_far_q;
+  logic        m_far_pick_q;                 // far word and no near word
+  logic [3:0]  m_bank_q;                     // bank of m_slab_q, one-hot
+  logic [3:0]  m_bank_pick_q;                // bank word and neither bypass
 
   logic [38:0] near_word_q;                  // result of the operation one cycle ahead
   logic [38:0] far_word_q;                   // result of the operation two cycles ahead
@@ -286,7 +288,11 @@ module slc_records (
     m_class_q <= s2_class_q;
     m_occ_q <= s2_occ_q;
     m_near_q <= s2_near_q;
-    m_far_q <= s2_far_q;
+    m_far_pick_q <= ~s2_near_q & s2_far_q;
+    for (int b = 0; b < 4; b++) begin
+      m_bank_q[b] <= (s2_slab_q[1:0] == 2'(b));
+      m_bank_pick_q[b] <= ~s2_near_q & ~s2_far_q & (s2_slab_q[1:0] == 2'(b));
+    end
   end
 
   // MODIFY STAGE
@@ -306,7 +312,12 @@ module slc_records (
   logic [10:0] m_after;
   logic        m_counts;
 
-  assign m_word = m_near_q ? near_word_q : m_far_q ? far_word_q : bank_q[m_slab_q[1:0]];
+  // Word select from one-hot flags decoded a stage early
+  always_comb begin
+    m_word = ({39{m_near_q}} & near_word_q) | ({39{m_far_pick_q}} & far_word_q);
+    for (int b = 0; b < 4; b++)
+      m_word = m_word | ({39{m_bank_pick_q[b]}} & bank_q[b]);
+  end
   assign m_source = active_src_valid & (active_src == m_slab_q);
   assign m_active = m_source | (active_dst_valid & (active_dst == m_slab_q));
   assign m_count = (m_active & m_word[13]) ? 11'd0 : {1'b0, m_word[12:3]} + 11'd1;
@@ -392,13 +403,12 @@ module slc_records (
         bank_we_q[m_slab_q[1:0]] <= 1'b1;
       end
     end
+    // The banks take address and data only with bank_ce_q and bank_we_q, so the address is
+    // loaded every cycle and the data on the bank of m_slab_q, without waiting for issue or m_valid_q.
     for (int b = 0; b < 4; b++) begin
-      if (m_valid_q && m_slab_q[1:0] == 2'(b)) begin
-        bank_addr_q[b] <= m_slab_q[12:2];
+      bank_addr_q[b] <= (m_valid_q && m_bank_q[b]) ? m_slab_q[12:2] : issue_slab[12:2];
+      if (m_bank_q[b])
         bank_wdata_q[b] <= m_new;
-      end else if (issue && issue_slab[1:0] == 2'(b)) begin
-        bank_addr_q[b] <= issue_slab[12:2];
-      end
     end
     near_word_q <= m_new;
     far_word_q <= near_word_q;
@@ -1255,7 +1265,10 @@ module slc_records (
       return_class_q <= return_class;
       return_slab_q <= aside_slab[return_class];
     end
-    if (m_valid_q && m_set_aside)
+    // An entry is read only while its aside_valid is set, and it is never written while set.
+    // It is therefore loaded on every PUTBACK of a free class, and the source compare and count
+    // test of m_set_aside stay off the enable.
+    if (m_valid_q && m_kind_q == UOP_PUTBACK && !aside_valid[m_word[2:0]])
       aside_slab[m_word[2:0]] <= m_slab_q;
   end
 
