@@ -201,7 +201,9 @@ module slc_mover (
   logic [2:0]  slot_state [8];
   logic [9:0]  slot_src [8];
   logic [9:0]  slot_dst [8];
-  logic [14:0] slot_src_offset [8];
+  logic [14:0] slot_read_offset [8];          // beat offset of the next read burst
+  logic [7:0]  slot_read_len [8];             // ARLEN of the next read burst
+  logic [7:0]  slot_second_len [8];           // ARLEN of the burst after the 4 KB line
   logic [14:0] slot_dst_offset [8];
   logic [6:0]  slot_beats [8];
   logic [1:0]  slot_reads [8];
@@ -450,6 +452,8 @@ module slc_mover (
   logic         wload;
   logic         wpop;
   logic         wdirect;
+  logic         wfifo_any;                 // wfifo_fill != 0
+  logic [2:0]   wfifo_next;
 
   // Drain reads in flight, one stage each for the address flops, the macro access and the capture.
   logic [2:0]   drain_valid_q;
@@ -459,33 +463,37 @@ module slc_mover (
 
   assign inflight = {2'b0, drain_valid_q[0]} + {2'b0, drain_valid_q[1]} + {2'b0, drain_valid_q[2]};
   assign wload = ~m_axi_wvalid | m_axi_wready;
-  assign wpop = wload & (wfifo_fill != 3'd0);
-  assign wdirect = wload & (wfifo_fill == 3'd0) & wpush;
+  assign wpop = wload & wfifo_any;
+  assign wdirect = wload & ~wfifo_any & wpush;
+  assign wfifo_next = wfifo_fill + {2'd0, wpush & ~wdirect} - {2'd0, wpop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axi_wvalid <= 1'b0;
       wfifo_fill <= '0;
+      wfifo_any <= 1'b0;
       wfifo_head <= '0;
       wfifo_tail <= '0;
     end else begin
       if (wload)
-        m_axi_wvalid <= (wfifo_fill != 3'd0) | wpush;
+        m_axi_wvalid <= wfifo_any | wpush;
       if (wpop)
         wfifo_head <= wfifo_head + 2'd1;
       if (wpush && !wdirect)
         wfifo_tail <= wfifo_tail + 2'd1;
-      wfifo_fill <= wfifo_fill + {2'd0, wpush & ~wdirect} - {2'd0, wpop};
+      wfifo_fill <= wfifo_next;
+      wfifo_any <= (wfifo_next != 3'd0);
     end
     if (wload) begin
-      if (wfifo_fill != 3'd0)
+      if (wfifo_any)
         {m_axi_wlast, m_axi_wstrb, m_axi_wdata} <= wfifo[wfifo_head];
       else
         {m_axi_wlast, m_axi_wstrb, m_axi_wdata} <= wpush_beat;
     end
-    // Every pushed beat is written to the tail entry, which the producers' room checks keep free, so the wide
-    // write enable does not wait for m_axi_wready. The entry counts only when the beat does not go out at once.
-    if (wpush)
+    // The tail entry is free whenever fewer than four beats are held, and no producer pushes at four, so it
+    // loads every such cycle and only the registered fill gates the wide write. The entry counts only when a
+    // beat is pushed and does not go out at once.
+    if (!wfifo_fill[2])
       wfifo[wfifo_tail] <= wpush_beat;
   end
 
@@ -516,8 +524,9 @@ module slc_mover (
         order_head <= order_head + 2'd1;
       order_fill <= order_fill + {2'd0, order_push} - {2'd0, order_pop};
     end
-    if (order_push)
-      order[order_tail] <= order_entry;
+    // The address channel pushes only below three entries, so the tail entry is always free and loads every
+    // cycle. This keeps m_axi_awready out of the entry enables.
+    order[order_tail] <= order_entry;
   end
 
   // W PRODUCER
@@ -590,13 +599,22 @@ module slc_mover (
   always_comb begin
     drain_issue = 1'b0;
     bptr_issue = 1'b0;
-    wpush = 1'b0;
-    wpush_beat = '0;
+    wpush = drain_valid_q[2];
     order_pop = 1'b0;
-    if (drain_valid_q[2]) begin
-      wpush = 1'b1;
+
+    // Beat select
+    // A back-pointer beat is valid only while its own entry is at the head, and a drain beat only while no
+    // other kind can push, so the registered valids pick the beat and the order head is decoded only
+    // between map and byte beats.
+    if (bptr_high_valid_q)
+      wpush_beat = {produced == 8'd127, 32'hFFFF_FFFF, dst_bp_q, bptr_low_q};
+    else if (drain_valid_q[2])
       wpush_beat = {drain_last_q[2], 32'hFFFF_FFFF, drain_bank_q[2][1] ? stage_high_q : stage_low_q};
-    end
+    else if (work_kind[1])
+      wpush_beat = {produced == 8'd31, 32'hFFFF_FFFF, expand(map_row_q[32 * produced[2:0] +: 32])};
+    else
+      wpush_beat = {1'b1, 32'd1 << byte_work_slot, 256'd0};
+
     if (order_fill != 3'd0) begin
       case (work_kind)
         WORK_OBJECT: begin
@@ -606,21 +624,18 @@ module slc_mover (
         WORK_BYTE: begin
           if (wfifo_fill < 3'd3 && inflight == 3'd0) begin
             wpush = 1'b1;
-            wpush_beat = {1'b1, 32'd1 << byte_work_slot, 256'd0};
             order_pop = 1'b1;
           end
         end
         WORK_MAP: begin
           if (map_row_ready && wfifo_fill < 3'd3 && inflight == 3'd0) begin
             wpush = 1'b1;
-            wpush_beat = {produced == 8'd31, 32'hFFFF_FFFF, expand(map_row_q[32 * produced[2:0] +: 32])};
             order_pop = (produced == 8'd31);
           end
         end
         default: begin
           if (bptr_high_valid_q) begin
             wpush = 1'b1;
-            wpush_beat = {produced == 8'd127, 32'hFFFF_FFFF, dst_bp_q, bptr_low_q};
             order_pop = (produced == 8'd127);
           end
           bptr_issue = (bptr_row_pair[7] == 1'b0) & (inflight == 3'd0) & (wfifo_fill + {1'b0, bptr_pairs} < 3'd3) & ~bptr_phase & ~bptr_low_valid_q & ~bptr_high_valid_q;
@@ -807,7 +822,6 @@ module slc_mover (
   logic         row_count_valid;
   logic [8:0]   row_count;
   logic [10:0]  map_count;
-  logic [10:0]  count_base;
 
   function automatic logic [255:0] below(input logic [8:0] limit);
     logic [15:0] high;
@@ -820,8 +834,10 @@ module slc_mover (
       below[i] = limit[8] | high[i / 16] | ((4'(i / 16) == limit[7:4]) & low[i % 16]);
   endfunction
 
-  assign count_base = {1'b0, map_row_q_index, 8'd0};
-  assign count_limit = (job_slots <= count_base) ? 9'd0 : (job_slots - count_base > 11'd255) ? 9'd256 : 9'(job_slots - count_base);
+  // Rows are 256 slots, so the limit compares only the row index with job_slots[10:8]. This keeps the 11-bit
+  // subtract out of the path into the population count.
+  assign count_limit = (job_slots[10:8] > {1'b0, map_row_q_index}) ? 9'd256
+                       : (job_slots[10:8] == {1'b0, map_row_q_index}) ? {1'b0, job_slots[7:0]} : 9'd0;
 
   slc_popcount #(
     .WIDTH (256)
@@ -850,6 +866,15 @@ module slc_mover (
   logic       cand_src_read;
   logic       cand_dst_read;
   logic       cand_dst_write;
+  logic       cand_write_q;
+  logic [127:0] bptr_entry;
+
+  always_comb begin
+    bptr_entry = dst_bp_q;
+    for (int w = 0; w < 4; w++)
+      if (cand_dst[1:0] == 2'(w))
+        bptr_entry[32 * w +: 32] = {10'd0, cand_handle_q};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -866,28 +891,34 @@ module slc_mover (
     if (meta_beat && meta_take && job == JOB_BPTR_DATA) begin
       src_bp_addr_q <= {bptr_beat_q[6:0], 1'b0};
       dst_bp_addr_q <= {bptr_beat_q[6:0], 1'b0};
-      src_bp_wdata_q <= r_data[127:0];
-      dst_bp_wdata_q <= r_data[127:0];
     end else if (bptr_second) begin
       src_bp_addr_q <= {bptr_beat_q[6:0], 1'b1};
       dst_bp_addr_q <= {bptr_beat_q[6:0], 1'b1};
-      src_bp_wdata_q <= bptr_high_hold;
-      dst_bp_wdata_q <= bptr_high_hold;
     end else begin
       if (cand_src_read)
         src_bp_addr_q <= cand_slot[9:2];
       if (cand_dst_read || cand_dst_write)
         dst_bp_addr_q <= cand_dst[9:2];
-      if (cand_dst_write) begin
-        dst_bp_wdata_q <= dst_bp_q;
-        for (int w = 0; w < 4; w++)
-          if (cand_dst[1:0] == 2'(w))
-            dst_bp_wdata_q[32 * w +: 32] <= {10'd0, cand_handle_q};
-      end
       if (bptr_issue)
         dst_bp_addr_q <= {bptr_row_pair[6:0], 1'b0};
       if (bptr_phase)
         dst_bp_addr_q <= {bptr_row_pair[6:0] - 7'd1, 1'b1};
+    end
+  end
+
+  // The write data loads every cycle, because each macro takes it only with the write enable registered beside
+  // it. The three writers (low half of a loaded beat, held high half, candidate entry) never meet, so registered
+  // flags select between them and the job and candidate states drive no wide enable.
+  always_ff @(posedge clk) begin
+    if (bptr_second) begin
+      src_bp_wdata_q <= bptr_high_hold;
+      dst_bp_wdata_q <= bptr_high_hold;
+    end else if (cand_dst_write) begin
+      src_bp_wdata_q <= r_data[127:0];
+      dst_bp_wdata_q <= bptr_entry;
+    end else begin
+      src_bp_wdata_q <= r_data[127:0];
+      dst_bp_wdata_q <= r_data[127:0];
     end
   end
 
@@ -959,8 +990,7 @@ module slc_mover (
   logic        ar_load;
   logic        ar_meta_pick;
   logic        ar_object_pick;
-  logic [14:0] ar_offset;
-  logic [7:0]  ar_first;
+  logic        ar_pick;
 
   always_comb begin
     ar_object_req = 1'b0;
@@ -973,9 +1003,8 @@ module slc_mover (
     end
   end
 
-  assign ar_offset = slot_src_offset[ar_stage];
-  assign ar_first = first_beats(ar_offset[6:0], job_size);
   assign ar_load = ~m_axi_arvalid | m_axi_arready;
+  assign ar_pick = ar_load & (ar_meta_req | ar_object_req);
   assign ar_meta_pick = ar_load & ar_meta_req;
   assign ar_object_pick = ar_load & ~ar_meta_req & ar_object_req;
 
@@ -985,18 +1014,15 @@ module slc_mover (
     end else if (ar_load) begin
       m_axi_arvalid <= ar_meta_req | ar_object_req;
     end
-    if (ar_meta_pick) begin
-      m_axi_arid <= META_ID;
-      m_axi_araddr <= ar_meta_addr;
-      m_axi_arlen <= ar_meta_len;
-    end else if (ar_object_pick) begin
-      m_axi_arid <= {1'b0, ar_stage};
-      if (slot_reads[ar_stage] == 2'd2 || ar_first == job_size) begin
-        m_axi_araddr <= {slab_base, src_slab, ar_offset, 5'd0};
-        m_axi_arlen <= ar_first - 8'd1;
+    if (ar_pick) begin
+      if (ar_meta_req) begin
+        m_axi_arid <= META_ID;
+        m_axi_araddr <= ar_meta_addr;
+        m_axi_arlen <= ar_meta_len;
       end else begin
-        m_axi_araddr <= {slab_base, src_slab, ar_offset + {7'd0, ar_first}, 5'd0};
-        m_axi_arlen <= job_size - ar_first - 8'd1;
+        m_axi_arid <= {1'b0, ar_stage};
+        m_axi_araddr <= {slab_base, src_slab, slot_read_offset[ar_stage], 5'd0};
+        m_axi_arlen <= slot_read_len[ar_stage];
       end
     end
   end
@@ -1033,11 +1059,12 @@ module slc_mover (
   assign aw_object_pick = aw_load & aw_room & ~aw_meta_req & ~aw_byte_req & aw_object_req;
 
   always_comb begin
-    order_push = aw_meta_pick | aw_byte_pick | aw_object_pick;
-    order_entry = {aw_meta_kind, 3'd0, 7'd0, aw_meta_len + 8'd1};
-    if (aw_byte_pick)
+    order_push = aw_load & aw_room & (aw_meta_req | aw_byte_req | aw_object_req);
+    if (aw_meta_req)
+      order_entry = {aw_meta_kind, 3'd0, 7'd0, aw_meta_len + 8'd1};
+    else if (aw_byte_req)
       order_entry = {WORK_BYTE, 1'b0, byte_head, 7'd0, 8'd1};
-    else if (aw_object_pick)
+    else
       order_entry = {WORK_OBJECT, aw_stage, aw_second ? aw_first[6:0] : 7'd0, aw_second ? job_size - aw_first : aw_first};
   end
 
@@ -1047,22 +1074,24 @@ module slc_mover (
     end else if (aw_load) begin
       m_axi_awvalid <= aw_meta_pick | aw_byte_pick | aw_object_pick;
     end
-    if (aw_meta_pick) begin
-      m_axi_awid <= META_ID;
-      m_axi_awaddr <= aw_meta_addr;
-      m_axi_awlen <= aw_meta_len;
-    end else if (aw_byte_pick) begin
-      m_axi_awid <= META_ID;
-      m_axi_awaddr <= {map_base, byte_queue_slab[byte_head], byte_queue_slot[byte_head]};
-      m_axi_awlen <= 8'd0;
-    end else if (aw_object_pick) begin
-      m_axi_awid <= {1'b0, aw_stage};
-      if (!aw_second) begin
-        m_axi_awaddr <= {slab_base, dst_slab, aw_offset, 5'd0};
-        m_axi_awlen <= aw_first - 8'd1;
+    if (order_push) begin
+      if (aw_meta_req) begin
+        m_axi_awid <= META_ID;
+        m_axi_awaddr <= aw_meta_addr;
+        m_axi_awlen <= aw_meta_len;
+      end else if (aw_byte_req) begin
+        m_axi_awid <= META_ID;
+        m_axi_awaddr <= {map_base, byte_queue_slab[byte_head], byte_queue_slot[byte_head]};
+        m_axi_awlen <= 8'd0;
       end else begin
-        m_axi_awaddr <= {slab_base, dst_slab, aw_offset + {7'd0, aw_first}, 5'd0};
-        m_axi_awlen <= job_size - aw_first - 8'd1;
+        m_axi_awid <= {1'b0, aw_stage};
+        if (!aw_second) begin
+          m_axi_awaddr <= {slab_base, dst_slab, aw_offset, 5'd0};
+          m_axi_awlen <= aw_first - 8'd1;
+        end else begin
+          m_axi_awaddr <= {slab_base, dst_slab, aw_offset + {7'd0, aw_first}, 5'd0};
+          m_axi_awlen <= job_size - aw_first - 8'd1;
+        end
       end
     end
   end
@@ -1134,7 +1163,11 @@ module slc_mover (
               slot_state[j] <= SLOT_READ;
               slot_src[j] <= cand_slot;
               slot_dst[j] <= cand_dst;
-              slot_src_offset[j] <= src_product;
+              // Both bursts are set up here, because job_size holds for the whole job. A split read goes
+              // on at the next 4 KB line.
+              slot_read_offset[j] <= src_product;
+              slot_read_len[j] <= first_beats(src_product[6:0], job_size) - 8'd1;
+              slot_second_len[j] <= job_size - first_beats(src_product[6:0], job_size) - 8'd1;
               slot_dst_offset[j] <= dst_product;
               slot_beats[j] <= '0;
               slot_reads[j] <= (first_beats(src_product[6:0], job_size) == job_size) ? 2'd1 : 2'd2;
@@ -1144,8 +1177,11 @@ module slc_mover (
             end
           end
           SLOT_READ: begin
-            if (ar_object_pick && ar_stage == 3'(j))
+            if (ar_object_pick && ar_stage == 3'(j)) begin
               slot_reads[j] <= slot_reads[j] - 2'd1;
+              slot_read_offset[j] <= {slot_read_offset[j][14:7] + 8'd1, 7'd0};
+              slot_read_len[j] <= slot_second_len[j];
+            end
             if (fill && fill_stage == 3'(j)) begin
               slot_beats[j] <= slot_beats[j] + 7'd1;
               if (r_resp != 2'd0 || r_last != fill_burst_end)
@@ -1223,15 +1259,17 @@ module slc_mover (
   assign cand_stage = cand_stage_q;
   assign cand_src_read = (cand == CAND_HANDLE);
   assign cand_dst_read = (cand == CAND_BPTR_READ);
-  assign cand_dst_write = (cand == CAND_BPTR_WRITE);
+  assign cand_dst_write = cand_write_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cand <= CAND_IDLE;
+      cand_write_q <= 1'b0;
       dst_pending <= '0;
       scan_end <= 1'b0;
       dst_full <= 1'b0;
     end else begin
+      cand_write_q <= (cand == CAND_BPTR_WAIT) && (cand_wait == 3'd1);
       case (cand)
         CAND_IDLE: begin
           if (job == JOB_RUN && dst_active && !dst_full && !dst_emptied && !scan_end && !src_emptied && stage_available) begin
