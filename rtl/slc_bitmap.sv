@@ -109,25 +109,35 @@ module slc_bitmap (
     end
   end
 
+  // Op slab lookup
+  logic [15:0] line_used;
+  logic [15:0] line_resident;
+  logic [15:0] op_first;
+  logic        op_found;
+  logic [15:0] empty_first;
+
   always_comb begin
-    op_hit = '0;
-    op_line = '0;
-    op_resident = 1'b0;
-    op_held = 1'b0;
-    empty_found = 1'b0;
-    empty_line = '0;
-    for (int l = 15; l >= 0; l--) begin
-      op_hit[l] = (line_state[l] != LINE_EMPTY) & (line_slab[l] == op_slab);
-      if (op_hit[l]) begin
-        op_line = l[3:0];
-        op_resident = (line_state[l] == LINE_RESIDENT);
-        op_held = (line_state[l] != LINE_RESIDENT);
-      end
-      if (line_state[l] == LINE_EMPTY) begin
-        empty_found = 1'b1;
-        empty_line = l[3:0];
-      end
+    for (int l = 0; l < 16; l++) begin
+      line_used[l] = (line_state[l] != LINE_EMPTY);
+      line_resident[l] = (line_state[l] == LINE_RESIDENT);
+      op_hit[l] = line_used[l] & (line_slab[l] == op_slab);
     end
+  end
+
+  // Lowest hit and lowest empty line
+  always_comb begin
+    op_line = '0;
+    empty_line = '0;
+    for (int l = 0; l < 16; l++) begin
+      op_first[l] = op_hit[l] & ~|(op_hit & 16'((17'd1 << l) - 17'd1));
+      empty_first[l] = ~line_used[l] & ~|(~line_used & 16'((17'd1 << l) - 17'd1));
+      op_line = op_line | (op_first[l] ? 4'(l) : 4'd0);
+      empty_line = empty_line | (empty_first[l] ? 4'(l) : 4'd0);
+    end
+    op_found = |op_hit;
+    op_resident = |(op_first & line_resident);
+    op_held = op_found & ~op_resident;
+    empty_found = ~&line_used;
   end
 
   always_ff @(posedge clk) begin
@@ -148,14 +158,19 @@ module slc_bitmap (
         line_state[line_select] <= LINE_EMPTY;
       check_resident <= 1'b0;
       for (int l = 0; l < 16; l++)
-        if (line_state[l] != LINE_EMPTY && line_slab[l] == check_slab)
+        if (line_used[l] && line_slab[l] == check_slab)
           check_resident <= 1'b1;
     end
-    if (alloc_grant) begin
-      line_slab[empty_line] <= alloc_slab;
+    if (alloc_grant)
       alloc_line <= empty_line;
-    end
   end
+
+  // The tag of the lowest empty line follows alloc_slab while an allocation is requested, without
+  // waiting for alloc_block. Tags of empty lines are never looked up, so only a granted write is seen.
+  always_ff @(posedge clk)
+    for (int l = 0; l < 16; l++)
+      if (alloc_req && empty_first[l])
+        line_slab[l] <= alloc_slab;
 
   // WINDOW MACRO
   logic         mem_ce_q;
@@ -176,27 +191,23 @@ module slc_bitmap (
   );
 
   // OPERATION SEQUENCER
-  typedef enum logic [3:0] {
-    STEP_IDLE,
-    STEP_READ,
-    STEP_CAPTURE,
-    STEP_USE,
-    STEP_SEARCH,
-    STEP_FOUND,
-    STEP_RECORD,
-    STEP_RETURN
-  } step_t;
+  // Steps and tasks are one-hot, so every decode below is a single register bit.
+  localparam int STEP_IDLE    = 0;
+  localparam int STEP_READ    = 1;
+  localparam int STEP_CAPTURE = 2;
+  localparam int STEP_USE     = 3;
+  localparam int STEP_SEARCH  = 4;
+  localparam int STEP_FOUND   = 5;
+  localparam int STEP_RECORD  = 6;
+  localparam int STEP_RETURN  = 7;
 
-  typedef enum logic [2:0] {
-    TASK_CLEAR,
-    TASK_SCAN,
-    TASK_RESERVE,
-    TASK_CLOSE,
-    TASK_ROW_READ
-  } task_t;
+  localparam int TASK_CLEAR    = 0;
+  localparam int TASK_SCAN     = 1;
+  localparam int TASK_RESERVE  = 2;
+  localparam int TASK_ROW_READ = 3;
 
-  step_t        step;
-  task_t        work;
+  logic [7:0]   step;
+  logic [3:0]   work;
   logic [3:0]   work_line;
   logic [1:0]   work_row;
   logic [9:0]   work_from;
@@ -236,41 +247,55 @@ module slc_bitmap (
   logic [8:0] lower_limit;
 
   assign upper_limit = (job_slots <= row_base) ? 9'd0 : (slots_left > 11'd255) ? 9'd256 : slots_left[8:0];
-  assign lower_limit = (work == TASK_SCAN && work_row == work_from[9:8]) ? {1'b0, work_from[7:0]} : 9'd0;
+  assign lower_limit = (work[TASK_SCAN] && work_row == work_from[9:8]) ? {1'b0, work_from[7:0]} : 9'd0;
 
   always_ff @(posedge clk)
     window_mask_q <= below(upper_limit) & ~below(lower_limit);
 
-  assign search_bits = (work == TASK_RESERVE) ? (~row_q & window_mask_q) : (row_q & window_mask_q);
+  assign search_bits = work[TASK_RESERVE] ? (~row_q & window_mask_q) : (row_q & window_mask_q);
 
   slc_find_first #(
     .WIDTH (256)
   ) u_search (
     .clk       (clk),
-    .in_valid  (step == STEP_USE),
+    .in_valid  (step[STEP_USE]),
     .in_bits   (search_bits),
     .out_valid (ff_valid),
     .out_found (ff_found),
     .out_index (ff_index)
   );
 
+  logic row_write_pending;
+  logic row_read_pending;
+  logic reserve_pending;
+  logic op_pending;
   logic start_row_write;
   logic start_row_read;
   logic start_reserve;
   logic start_op;
+  logic op_clear_bypass;
 
-  assign start_row_write = (step == STEP_IDLE) & row_write_req & ~row_write_grant;
-  assign start_row_read = (step == STEP_IDLE) & ~start_row_write & row_read_req & ~row_read_grant;
-  assign start_reserve = (step == STEP_IDLE) & ~start_row_write & ~start_row_read & reserve_req & ~reserve_done;
+  assign row_write_pending = row_write_req & ~row_write_grant;
+  assign row_read_pending = row_read_req & ~row_read_grant;
+  assign reserve_pending = reserve_req & ~reserve_done;
+  assign op_pending = step[STEP_IDLE] & ~row_write_pending & ~row_read_pending & ~reserve_pending & op_valid & ~op_ready;
   assign byte_free = ~byte_valid | byte_ready;
   assign rec_free = ~rec_valid | rec_ready;
-  assign start_op = (step == STEP_IDLE) & ~start_row_write & ~start_row_read & ~start_reserve & op_valid & ~op_ready
-                    & ~((op_kind == OP_CLEAR) & op_held)
-                    & ((op_kind == OP_SCAN) | (rec_free & (byte_free | op_resident | (op_kind != OP_CLEAR))));
+
+  assign start_row_write = step[STEP_IDLE] & row_write_pending;
+  assign start_row_read = step[STEP_IDLE] & ~row_write_pending & row_read_pending;
+  assign start_reserve = step[STEP_IDLE] & ~row_write_pending & ~row_read_pending & reserve_pending;
+
+  // A CLEAR starts with its slab's line resident or with no line of its slab, so the bypass case
+  // needs only the OR of the hits, not the lowest hit.
+  assign start_op = op_pending
+                    & ((op_kind == OP_SCAN)
+                       | (rec_free & ((op_kind != OP_CLEAR) | op_resident | (~op_found & byte_free))));
+  assign op_clear_bypass = op_pending & (op_kind == OP_CLEAR) & ~op_found & rec_free & byte_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      step <= STEP_IDLE;
+      step <= 8'd1 << STEP_IDLE;
       mem_ce_q <= 1'b0;
       mem_we_q <= 1'b0;
       capture_q <= 1'b0;
@@ -299,143 +324,145 @@ module slc_bitmap (
       if (rec_load)
         rec_valid <= 1'b1;
 
-      case (step)
-        STEP_IDLE: begin
-          if (start_row_write) begin
+      if (step[STEP_IDLE]) begin
+        if (start_row_write) begin
+          mem_ce_q <= 1'b1;
+          mem_we_q <= 1'b1;
+          row_write_grant <= 1'b1;
+        end else if (start_row_read) begin
+          mem_ce_q <= 1'b1;
+          row_read_grant <= 1'b1;
+          step <= 8'd1 << STEP_READ;
+        end else if (start_reserve) begin
+          work_row <= 2'd0;
+          mem_ce_q <= 1'b1;
+          step <= 8'd1 << STEP_READ;
+        end else if (start_op) begin
+          work_bit <= op_slot[7:0];
+          work_row <= op_slot[9:8];
+          if (op_kind == OP_SCAN) begin
+            mem_ce_q <= 1'b1;
+            step <= 8'd1 << STEP_READ;
+          end else if (op_kind == OP_CLOSE) begin
+            op_ready <= 1'b1;
+          end else if (op_resident) begin
+            mem_ce_q <= 1'b1;
+            step <= 8'd1 << STEP_READ;
+          end else begin
+            byte_valid <= 1'b1;
+            op_ready <= 1'b1;
+          end
+        end
+      end
+
+      if (step[STEP_READ])
+        step <= 8'd1 << STEP_CAPTURE;
+
+      if (step[STEP_CAPTURE]) begin
+        if (work[TASK_ROW_READ]) begin
+          row_read_valid <= 1'b1;
+          step <= 8'd1 << STEP_RETURN;
+        end else begin
+          step <= 8'd1 << STEP_USE;
+        end
+      end
+
+      if (step[STEP_USE]) begin
+        if (work[TASK_CLEAR]) begin
+          mem_ce_q <= 1'b1;
+          mem_we_q <= 1'b1;
+          step <= 8'd1 << STEP_RECORD;
+        end else begin
+          step <= 8'd1 << STEP_SEARCH;
+        end
+      end
+
+      if (step[STEP_SEARCH])
+        step <= 8'd1 << STEP_FOUND;
+
+      if (step[STEP_FOUND] && ff_valid) begin
+        result_found <= ff_found;
+        if (ff_found) begin
+          work_bit <= ff_index;
+          if (work[TASK_SCAN]) begin
+            scan_done <= 1'b1;
+            op_ready <= 1'b1;
+            step <= 8'd1 << STEP_RETURN;
+          end else begin
             mem_ce_q <= 1'b1;
             mem_we_q <= 1'b1;
-            row_write_grant <= 1'b1;
-          end else if (start_row_read) begin
-            mem_ce_q <= 1'b1;
-            row_read_grant <= 1'b1;
-            work <= TASK_ROW_READ;
-            step <= STEP_READ;
-          end else if (start_reserve) begin
-            work <= TASK_RESERVE;
-            work_row <= 2'd0;
-            work_line <= reserve_line;
-            work_slab <= line_slab[reserve_line];
-            mem_ce_q <= 1'b1;
-            step <= STEP_READ;
-          end else if (start_op) begin
-            work_slab <= op_slab;
-            work_from <= op_slot;
-            work_bit <= op_slot[7:0];
-            work_row <= op_slot[9:8];
-            if (op_kind == OP_SCAN) begin
-              work <= TASK_SCAN;
-              work_line <= op_occ[3:0];
-              mem_ce_q <= 1'b1;
-              step <= STEP_READ;
-            end else if (op_kind == OP_CLOSE) begin
-              op_ready <= 1'b1;
-            end else if (op_resident) begin
-              work <= TASK_CLEAR;
-              work_line <= op_line;
-              mem_ce_q <= 1'b1;
-              step <= STEP_READ;
-            end else begin
-              byte_valid <= 1'b1;
-              op_ready <= 1'b1;
-            end
+            step <= 8'd1 << STEP_RECORD;
           end
-        end
-
-        STEP_READ: begin
-          step <= STEP_CAPTURE;
-        end
-
-        STEP_CAPTURE: begin
-          if (work == TASK_ROW_READ) begin
-            row_read_valid <= 1'b1;
-            step <= STEP_RETURN;
+        end else if (last_row) begin
+          if (work[TASK_SCAN]) begin
+            scan_done <= 1'b1;
+            op_ready <= 1'b1;
           end else begin
-            step <= STEP_USE;
+            reserve_done <= 1'b1;
           end
+          step <= 8'd1 << STEP_RETURN;
+        end else begin
+          work_row <= work_row + 2'd1;
+          mem_ce_q <= 1'b1;
+          step <= 8'd1 << STEP_READ;
         end
+      end
 
-        STEP_USE: begin
-          if (work == TASK_CLEAR) begin
-            mem_ce_q <= 1'b1;
-            mem_we_q <= 1'b1;
-            step <= STEP_RECORD;
-          end else begin
-            step <= STEP_SEARCH;
-          end
-        end
+      if (step[STEP_RECORD] && rec_free) begin
+        if (work[TASK_RESERVE])
+          reserve_done <= 1'b1;
+        else
+          op_ready <= 1'b1;
+        step <= 8'd1 << STEP_RETURN;
+      end
 
-        STEP_SEARCH: begin
-          step <= STEP_FOUND;
-        end
-
-        STEP_FOUND: begin
-          if (ff_valid) begin
-            result_found <= ff_found;
-            if (ff_found) begin
-              work_bit <= ff_index;
-              if (work == TASK_SCAN) begin
-                scan_done <= 1'b1;
-                op_ready <= 1'b1;
-                step <= STEP_RETURN;
-              end else begin
-                mem_ce_q <= 1'b1;
-                mem_we_q <= 1'b1;
-                step <= STEP_RECORD;
-              end
-            end else if (last_row) begin
-              if (work == TASK_SCAN) begin
-                scan_done <= 1'b1;
-                op_ready <= 1'b1;
-              end else begin
-                reserve_done <= 1'b1;
-              end
-              step <= STEP_RETURN;
-            end else begin
-              work_row <= work_row + 2'd1;
-              mem_ce_q <= 1'b1;
-              step <= STEP_READ;
-            end
-          end
-        end
-
-        STEP_RECORD: begin
-          if (rec_free) begin
-            if (work == TASK_RESERVE)
-              reserve_done <= 1'b1;
-            else
-              op_ready <= 1'b1;
-            step <= STEP_RETURN;
-          end
-        end
-
-        STEP_RETURN: begin
-          step <= STEP_IDLE;
-        end
-
-        default: begin
-          step <= STEP_IDLE;
-        end
-      endcase
+      if (step[STEP_RETURN])
+        step <= 8'd1 << STEP_IDLE;
     end
 
-    if (start_row_write) begin
-      mem_addr_q <= {row_write_line, row_write_row};
-      mem_wdata_q <= row_write_data;
-    end else if (start_row_read) begin
-      mem_addr_q <= {row_read_line, row_read_row};
-    end else if (start_reserve) begin
-      mem_addr_q <= {reserve_line, 2'd0};
-    end else if (start_op) begin
-      mem_addr_q <= {op_line, op_slot[9:8]};
-      if (op_kind == OP_SCAN)
+    // TASK CONTEXT
+    // While idle, the context of the request that would start is loaded every cycle, so none of it
+    // waits for the slab lookup. It is used only after a start, which leaves the idle step.
+    if (step[STEP_IDLE]) begin
+      work_from <= op_slot;
+      if (row_read_pending) begin
+        work <= 4'd1 << TASK_ROW_READ;
+      end else if (reserve_pending) begin
+        work <= 4'd1 << TASK_RESERVE;
+        work_line <= reserve_line;
+        work_slab <= line_slab[reserve_line];
+      end else begin
+        work <= (op_kind == OP_SCAN) ? 4'd1 << TASK_SCAN : 4'd1 << TASK_CLEAR;
+        work_line <= (op_kind == OP_SCAN) ? op_occ[3:0] : op_line;
+        work_slab <= op_slab;
+      end
+    end
+
+    // WINDOW ADDRESS
+    if (step[STEP_IDLE]) begin
+      if (row_write_pending)
+        mem_addr_q <= {row_write_line, row_write_row};
+      else if (row_read_pending)
+        mem_addr_q <= {row_read_line, row_read_row};
+      else if (reserve_pending)
+        mem_addr_q <= {reserve_line, 2'd0};
+      else if (op_kind == OP_SCAN)
         mem_addr_q <= {op_occ[3:0], op_slot[9:8]};
-    end else if (step == STEP_USE) begin
-      mem_wdata_q <= row_q;
-      mem_wdata_q[work_bit] <= 1'b0;
-    end else if (step == STEP_FOUND && ff_valid) begin
+      else
+        mem_addr_q <= {op_line, op_slot[9:8]};
+    end else if (step[STEP_FOUND] && ff_valid) begin
       mem_addr_q <= {work_line, work_row + {1'b0, ~ff_found}};
-      mem_wdata_q <= row_q;
-      mem_wdata_q[ff_index] <= 1'b1;
+    end
+
+    // WINDOW WRITE DATA
+    // Loaded every cycle, as the write enable of the next cycle qualifies it.
+    for (int i = 0; i < 256; i++) begin
+      if (step[STEP_IDLE])
+        mem_wdata_q[i] <= row_write_data[i];
+      else if (step[STEP_USE])
+        mem_wdata_q[i] <= row_q[i] & (work_bit != 8'(i));
+      else
+        mem_wdata_q[i] <= row_q[i] | (ff_index == 8'(i));
     end
 
     if (capture_q)
@@ -448,30 +475,26 @@ module slc_bitmap (
   assign reserve_found = result_found;
   assign reserve_slot = {work_row, work_bit};
   assign row_read_data = row_q;
+
   // RECORD AND BYTE OUTPUTS
+  assign rec_load = rec_free & (step[STEP_RECORD] | (op_pending & (op_kind == OP_CLOSE)) | op_clear_bypass);
+
   always_comb begin
-    rec_load = 1'b0;
     rec_load_kind = REC_DEC;
-    if (start_op && op_kind == OP_CLOSE) begin
-      rec_load = 1'b1;
+    if (step[STEP_RECORD])
+      rec_load_kind = work[TASK_RESERVE] ? REC_INC : REC_DEC;
+    else if (op_kind == OP_CLOSE)
       rec_load_kind = REC_CLOSE;
-    end else if (start_op && op_kind == OP_CLEAR && !op_resident) begin
-      rec_load = 1'b1;
-    end else if (step == STEP_RECORD && rec_free) begin
-      rec_load = 1'b1;
-      if (work == TASK_RESERVE)
-        rec_load_kind = REC_INC;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (rec_load) begin
       rec_kind <= rec_load_kind;
-      rec_slab <= (step == STEP_RECORD) ? work_slab : op_slab;
+      rec_slab <= step[STEP_RECORD] ? work_slab : op_slab;
       rec_class <= op_class;
       rec_occ <= op_occ;
     end
-    if (start_op && op_kind == OP_CLEAR && !op_resident) begin
+    if (op_clear_bypass) begin
       byte_slab <= op_slab;
       byte_slot <= op_slot;
     end
