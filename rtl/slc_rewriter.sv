@@ -292,10 +292,6 @@ module slc_rewriter #(
   logic        hit_committed;
   logic        hit_retarget;
   logic        hit_cancel;
-  logic [12:0] hit_src_slab;
-  logic [9:0]  hit_src_slot;
-  logic [12:0] hit_dst_slab;
-  logic [9:0]  hit_dst_slot;
   logic [2:0]  hit_stage;
 
   assign decide_opcode = decide_q[62:59];
@@ -317,18 +313,9 @@ module slc_rewriter #(
   assign match_now = (decide_match_q & ~changed_q) | born_hit_q;
 
   always_comb begin
-    hit_src_slab = '0;
-    hit_src_slot = '0;
-    hit_dst_slab = '0;
-    hit_dst_slot = '0;
     hit_stage = '0;
-    for (int e = 0; e < PMT_ENTRIES; e++) begin
-      hit_src_slab = hit_src_slab | ({13{match_now[e]}} & entry_src_slab[e]);
-      hit_src_slot = hit_src_slot | ({10{match_now[e]}} & entry_src_slot[e]);
-      hit_dst_slab = hit_dst_slab | ({13{match_now[e]}} & entry_dst_slab[e]);
-      hit_dst_slot = hit_dst_slot | ({10{match_now[e]}} & entry_dst_slot[e]);
+    for (int e = 0; e < PMT_ENTRIES; e++)
       hit_stage = hit_stage | ({3{match_now[e]}} & entry_stage[e]);
-    end
   end
 
   assign hit_any = |match_now;
@@ -346,18 +333,24 @@ module slc_rewriter #(
   assign op_room = (op_fill != 3'd4);
 
   // SERIALIZATION POINT
-  typedef enum logic [2:0] {
-    SERIAL_NONE,
-    SERIAL_DECIDE,
-    SERIAL_MOVE,
-    SERIAL_RETURN,
-    SERIAL_RELEASE,
-    SERIAL_INSERT,
-    SERIAL_SCAN,
-    SERIAL_RETIRE
-  } serial_t;
+  logic        take_decide;
+  logic        take_release;
+  logic        take_move;
+  logic        take_return;
+  logic        take_insert;
+  logic        take_scan;
+  logic        take_retire;
+  logic        take_free;
+  logic        take_close;
+  logic        take_close_release;
+  logic        take_close_op;
+  logic        take_kill;
 
-  serial_t serial;
+  logic        want_move;
+  logic        want_return;
+  logic        want_release;
+  logic        want_insert;
+  logic        want_scan;
 
   logic        decide_needs_commit;
   logic        decide_needs_op;
@@ -365,6 +358,9 @@ module slc_rewriter #(
 
   logic [EW-1:0] move_entry;
   logic          move_ok;
+  logic [PMT_ENTRIES-1:0] move_select;
+  logic [PMT_ENTRIES-1:0] stage_select [8];
+  logic [7:0]    stage_ready;
   logic [EW-1:0] ret_entry;
   logic          ret_bound;
 
@@ -408,10 +404,22 @@ module slc_rewriter #(
   assign query_decide_slab = decide_slab;
   assign decide_free = ~decide_valid_q | decide_go;
 
+  // Stage decode from registers
+  // The entry behind each stage is decoded and checked from registers alone, so move_stage from the mover only
+  // picks one of eight finished results instead of addressing the entry table through stage_entry.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      stage_select[s] = '0;
+      stage_select[s][stage_entry[s]] = 1'b1;
+      stage_ready[s] = stage_bound[s] & entry_moving[stage_entry[s]];
+    end
+  end
+
   assign move_entry = stage_entry[move_stage];
-  assign move_ok = move_valid & stage_bound[move_stage] & (entry_state[move_entry] == ENTRY_MOVING);
+  assign move_select = stage_select[move_stage];
+  assign move_ok = move_valid & stage_ready[move_stage];
   assign ret_entry = stage_entry[ret_stage];
-  assign ret_bound = stage_bound[ret_stage] & (entry_state[ret_entry] == ENTRY_MOVING);
+  assign ret_bound = stage_ready[ret_stage];
 
   always_comb begin
     free_found = 1'b0;
@@ -441,28 +449,31 @@ module slc_rewriter #(
 
   assign insert_ready = cand_valid & (cand_age == 2'd2) & (insert_kill | (~conflict_q & free_found));
 
-  always_comb begin
-    serial = SERIAL_NONE;
-    if (decide_valid_q) begin
-      // A RELEASE may pass a decision that waits, because the record manager can hold the operation queue until
-      // its release queue drains, and that queue drains only here. No release touches the pending-move table.
-      if (decide_go)
-        serial = SERIAL_DECIDE;
-      else if (release_valid && !release_grant && commit_room)
-        serial = SERIAL_RELEASE;
-    end else if (move_ok && commit_room && op_room)
-      serial = SERIAL_MOVE;
-    else if (ret_valid && !ret_grant && op_room)
-      serial = SERIAL_RETURN;
-    else if (release_valid && !release_grant && commit_room)
-      serial = SERIAL_RELEASE;
-    else if (insert_ready && !ins_done && op_room)
-      serial = SERIAL_INSERT;
-    else if (scan_req && !scan_grant && op_room)
-      serial = SERIAL_SCAN;
-    else if (retire_found)
-      serial = SERIAL_RETIRE;
-  end
+  // Each winner has its own select, decoded only from the requests above it. An encoded winner made every select
+  // wait for the lowest request, so the insertion check reached the commit link.
+  assign want_move = move_ok & commit_room & op_room;
+  assign want_return = ret_valid & ~ret_grant & op_room;
+  assign want_release = release_valid & ~release_grant & commit_room;
+  assign want_insert = insert_ready & ~ins_done & op_room;
+  assign want_scan = scan_req & ~scan_grant & op_room;
+
+  // A RELEASE may pass a decision that waits, because the record manager can hold the operation queue until
+  // its release queue drains, and that queue drains only here. No release touches the pending-move table.
+  assign take_decide = decide_go;
+  assign take_release = want_release & (decide_valid_q ? ~decide_go : ~want_move & ~want_return);
+  assign take_move = ~decide_valid_q & want_move;
+  assign take_return = ~decide_valid_q & ~want_move & want_return;
+  assign take_insert = ~decide_valid_q & ~want_move & ~want_return & ~want_release & want_insert;
+  assign take_scan = ~decide_valid_q & ~want_move & ~want_return & ~want_release & ~want_insert & want_scan;
+  assign take_retire = ~decide_valid_q & ~want_move & ~want_return & ~want_release & ~want_insert & ~want_scan
+                       & retire_found;
+
+  // Decision kinds
+  assign take_free = take_decide & (decide_opcode == MSG_FREE);
+  assign take_close = take_decide & (decide_opcode == MSG_CLOSE) & decide_fits_q;
+  assign take_close_release = take_close & (decide_occ == 11'd0);
+  assign take_close_op = take_close & (decide_occ != 11'd0);
+  assign take_kill = take_insert & insert_kill;
 
   // Entry events of this cycle
   logic [PMT_ENTRIES-1:0] set_free;
@@ -483,19 +494,19 @@ module slc_rewriter #(
     set_insert = '0;
     set_sent = '0;
     set_accept = '0;
-    if (serial == SERIAL_DECIDE && decide_opcode == MSG_FREE) begin
+    if (take_free) begin
       if (hit_cancel)
         set_free = match_now;
       else
         set_retire = match_now;
     end
-    if (serial == SERIAL_MOVE)
-      set_sent[move_entry] = 1'b1;
-    if (serial == SERIAL_RETURN && ret_bound)
+    if (take_move)
+      set_sent = move_select;
+    if (take_return && ret_bound)
       set_free[ret_entry] = 1'b1;
-    if (serial == SERIAL_INSERT && !insert_kill)
+    if (take_insert && !insert_kill)
       set_insert[free_entry] = 1'b1;
-    if (serial == SERIAL_RETIRE)
+    if (take_retire)
       set_free[retire_entry] = 1'b1;
     if (commit_transfer && out_is_move_q)
       set_accept[out_entry_q] = 1'b1;
@@ -504,6 +515,7 @@ module slc_rewriter #(
   // New messages and operations
   logic        new_msg_valid;
   logic [63:0] new_msg;
+  logic [63:0] queued_msg;
   logic        new_is_move;
   logic [EW-1:0] new_entry;
   logic        new_op_valid;
@@ -513,79 +525,65 @@ module slc_rewriter #(
   logic [2:0]  new_op_class;
   logic [10:0] new_op_occ;
   logic        new_op_from_free;
+  logic        new_op_default;
+
+  logic [PMT_ENTRIES-1:0] cancel_hit;
+  logic [PMT_ENTRIES-1:0] retarget_hit;
+  logic [12:0] free_slab;
+  logic [9:0]  free_slot;
+  logic [12:0] move_dst_slab;
+  logic [9:0]  move_dst_slot;
+  logic [21:0] move_handle;
+  logic [12:0] move_src_slab;
+  logic [9:0]  move_src_slot;
+
+  // Each entry's fields are selected by its own hit, so the wide data does not wait for the hit reductions.
+  // Only one matching entry can hold a handle, so a cancel hit and a retarget hit never meet.
+  assign cancel_hit = match_now & ~entry_committed;
+  assign retarget_hit = match_now & entry_committed & decide_place_q;
 
   always_comb begin
-    new_msg_valid = 1'b0;
-    new_msg = '0;
-    new_is_move = 1'b0;
-    new_entry = move_entry;
-    new_op_valid = 1'b0;
-    new_op_kind = OP_CLEAR;
-    new_op_slab = decide_slab;
-    new_op_slot = decide_slot;
-    new_op_class = decide_class;
-    new_op_occ = decide_occ;
-    new_op_from_free = 1'b0;
-    case (serial)
-      SERIAL_DECIDE: begin
-        if (decide_opcode == MSG_FREE) begin
-          new_msg_valid = 1'b1;
-          new_op_valid = 1'b1;
-          new_op_from_free = 1'b1;
-          if (hit_cancel) begin
-            new_op_slab = hit_src_slab;
-            new_op_slot = hit_src_slot;
-          end else if (hit_retarget) begin
-            new_op_slab = hit_dst_slab;
-            new_op_slot = hit_dst_slot;
-          end
-          new_msg = {MSG_FREE_ACK, 10'd0, hit_cancel, hit_retarget, 3'd0, new_op_slab, new_op_slot, decide_handle};
-        end else if (decide_opcode == MSG_CLOSE && decide_fits_q) begin
-          if (decide_occ == 11'd0) begin
-            new_msg_valid = 1'b1;
-            new_msg = {MSG_RELEASE, 15'd0, decide_slab, 32'd0};
-          end else begin
-            new_op_valid = 1'b1;
-            new_op_kind = OP_CLOSE;
-          end
-        end
-      end
-      SERIAL_MOVE: begin
-        new_msg_valid = 1'b1;
-        new_is_move = 1'b1;
-        new_msg = {MSG_MOVE, 15'd0, entry_dst_slab[move_entry], entry_dst_slot[move_entry], entry_handle[move_entry]};
-        new_op_valid = 1'b1;
-        new_op_slab = entry_src_slab[move_entry];
-        new_op_slot = entry_src_slot[move_entry];
-      end
-      SERIAL_RETURN: begin
-        new_op_valid = 1'b1;
-        new_op_slab = ret_slab;
-        new_op_slot = ret_slot;
-      end
-      SERIAL_RELEASE: begin
-        new_msg_valid = 1'b1;
-        new_msg = {MSG_RELEASE, 15'd0, release_slab, 32'd0};
-      end
-      SERIAL_INSERT: begin
-        if (insert_kill) begin
-          new_op_valid = 1'b1;
-          new_op_slab = cand_dst_slab;
-          new_op_slot = cand_dst_slot;
-        end
-      end
-      SERIAL_SCAN: begin
-        new_op_valid = 1'b1;
-        new_op_kind = OP_SCAN;
-        new_op_slab = src_slab;
-        new_op_slot = scan_from;
-        new_op_class = 3'd0;
-        new_op_occ = {7'd0, scan_line};
-      end
-      default: begin
-      end
-    endcase
+    free_slab = {13{~hit_cancel & ~hit_retarget}} & decide_slab;
+    free_slot = {10{~hit_cancel & ~hit_retarget}} & decide_slot;
+    move_dst_slab = '0;
+    move_dst_slot = '0;
+    move_handle = '0;
+    move_src_slab = '0;
+    move_src_slot = '0;
+    for (int e = 0; e < PMT_ENTRIES; e++) begin
+      free_slab = free_slab | ({13{cancel_hit[e]}} & entry_src_slab[e]) | ({13{retarget_hit[e]}} & entry_dst_slab[e]);
+      free_slot = free_slot | ({10{cancel_hit[e]}} & entry_src_slot[e]) | ({10{retarget_hit[e]}} & entry_dst_slot[e]);
+      move_dst_slab = move_dst_slab | ({13{move_select[e]}} & entry_dst_slab[e]);
+      move_dst_slot = move_dst_slot | ({10{move_select[e]}} & entry_dst_slot[e]);
+      move_handle = move_handle | ({22{move_select[e]}} & entry_handle[e]);
+      move_src_slab = move_src_slab | ({13{move_select[e]}} & entry_src_slab[e]);
+      move_src_slot = move_src_slot | ({10{move_select[e]}} & entry_src_slot[e]);
+    end
   end
+
+  // Commit messages
+  assign new_msg_valid = take_free | take_close_release | take_move | take_release;
+  assign new_is_move = take_move;
+  assign new_entry = move_entry;
+  assign queued_msg = ({64{take_free}} & {MSG_FREE_ACK, 10'd0, hit_cancel, hit_retarget, 3'd0, free_slab, free_slot,
+                                           decide_handle})
+                      | ({64{take_close_release}} & {MSG_RELEASE, 15'd0, decide_slab, 32'd0})
+                      | ({64{take_release}} & {MSG_RELEASE, 15'd0, release_slab, 32'd0});
+  assign new_msg = queued_msg | ({64{take_move}} & {MSG_MOVE, 15'd0, move_dst_slab, move_dst_slot, move_handle});
+
+  // Operations
+  assign new_op_valid = take_free | take_close_op | take_move | take_return | take_kill | take_scan;
+  assign new_op_kind = ({2{take_close_op}} & OP_CLOSE) | ({2{take_scan}} & OP_SCAN);
+  assign new_op_from_free = take_free;
+  assign new_op_default = ~(take_free | take_move | take_return | take_kill | take_scan);
+  assign new_op_slab = ({13{take_free}} & free_slab) | ({13{take_move}} & move_src_slab) | ({13{take_return}} & ret_slab)
+                       | ({13{take_kill}} & cand_dst_slab) | ({13{take_scan}} & src_slab)
+                       | ({13{new_op_default}} & decide_slab);
+  assign new_op_slot = ({10{take_free}} & free_slot) | ({10{take_move}} & move_src_slot) | ({10{take_return}} & ret_slot)
+                       | ({10{take_kill}} & cand_dst_slot) | ({10{take_scan}} & scan_from)
+                       | ({10{new_op_default}} & decide_slot);
+  assign new_op_class = take_scan ? 3'd0 : decide_class;
+  assign new_op_occ = take_scan ? {7'd0, scan_line} : decide_occ;
 
   // PIPELINE REGISTERS
   always_ff @(posedge clk) begin
@@ -599,7 +597,7 @@ module slc_rewriter #(
         decide_valid_q <= match_valid_q;
       changed_q <= set_free | set_retire | set_insert;
       born_hit_q <= '0;
-      if (match_advance && serial == SERIAL_INSERT && cand_copy_q[0] == match_handle_q[0])
+      if (match_advance && take_insert && cand_copy_q[0] == match_handle_q[0])
         born_hit_q <= set_insert;
       if (decide_go)
         decided_count <= decided_count + 10'd1;
@@ -643,27 +641,33 @@ module slc_rewriter #(
           entry_state[e] <= ENTRY_SENT;
         else if (set_accept[e])
           entry_state[e] <= (entry_state[e] == ENTRY_SENT) ? ENTRY_DRAINING : ENTRY_FREE;
-        if (set_accept[e]) begin
+        if (set_accept[e])
           entry_expired[e] <= 1'b0;
-          entry_deadline[e] <= drain_time + {15'd0, free_ready_q} + drain_cycles;
-        end else if (entry_draining[e] && !entry_expired[e] && drain_time == entry_deadline[e]) begin
+        else if (entry_draining[e] && !entry_expired[e] && drain_time == entry_deadline[e])
           entry_expired[e] <= 1'b1;
-          entry_barrier[e] <= accepted_count + {9'd0, in_valid_q};
-        end
         retire_ready_q[e] <= entry_draining[e] & entry_expired[e] & ~decided_count_behind(decided_count, entry_barrier[e]);
       end
-      if (serial == SERIAL_INSERT && !insert_kill)
+      if (take_insert && !insert_kill)
         stage_bound[cand_stage] <= 1'b1;
-      if (serial == SERIAL_MOVE)
+      if (take_move)
         stage_bound[move_stage] <= 1'b0;
-      if (serial == SERIAL_RETURN)
+      if (take_return)
         stage_bound[ret_stage] <= 1'b0;
-      if (serial == SERIAL_DECIDE && decide_opcode == MSG_FREE && hit_cancel)
+      if (take_free && hit_cancel)
         stage_bound[hit_stage] <= 1'b0;
     end
-    if (serial == SERIAL_INSERT && !insert_kill) begin
+    if (take_insert && !insert_kill) begin
       stage_entry[cand_stage] <= free_entry;
       entry_stage[free_entry] <= cand_stage;
+    end
+
+    // The deadline loads until the entry drains and the barrier until it expires, which gives both the value
+    // of the accepting or expiring cycle. Their enables then stay clear of commit_ready.
+    for (int e = 0; e < PMT_ENTRIES; e++) begin
+      if (!entry_draining[e])
+        entry_deadline[e] <= drain_time + {15'd0, free_ready_q} + drain_cycles;
+      if (!entry_expired[e])
+        entry_barrier[e] <= accepted_count + {9'd0, in_valid_q};
     end
   end
 
@@ -716,7 +720,7 @@ module slc_rewriter #(
       cand_age <= '0;
       conflict_q <= 1'b0;
     end else begin
-      if (!cand_valid || serial == SERIAL_INSERT)
+      if (!cand_valid || take_insert)
         cand_age <= '0;
       else if (cand_age != 2'd2)
         cand_age <= cand_age + 2'd1;
@@ -734,7 +738,7 @@ module slc_rewriter #(
       last_clear_q <= 1'b0;
     end else begin
       last_clear_q <= new_op_valid & new_op_from_free;
-      if (serial == SERIAL_SCAN) begin
+      if (take_scan) begin
         log_count <= '0;
         log_over <= 1'b0;
       end else if (last_clear_q && src_valid && last_clear_slab_q == src_slab) begin
@@ -759,6 +763,16 @@ module slc_rewriter #(
   logic          out_load;
   logic          commit_pop;
   logic          commit_push;
+  logic [EW-1:0] head_entry;
+  logic [63:0]   head_msg;
+
+  // A queued MOVE keeps only its entry, and its words are read from the entry as it leaves the queue. The entry
+  // cannot be freed or reloaded before its MOVE is accepted, so the words are unchanged. The queue write then
+  // does not wait for the stage lookup.
+  assign head_entry = commit_fifo_entry[commit_head];
+  assign head_msg = commit_fifo_move[commit_head]
+                    ? {MSG_MOVE, 15'd0, entry_dst_slab[head_entry], entry_dst_slot[head_entry], entry_handle[head_entry]}
+                    : commit_fifo[commit_head];
 
   assign out_load = ~commit_valid | commit_ready;
   assign commit_pop = out_load & (commit_fill != 3'd0);
@@ -781,7 +795,7 @@ module slc_rewriter #(
     end
     if (out_load) begin
       if (commit_fill != 3'd0) begin
-        commit_data <= commit_fifo[commit_head];
+        commit_data <= head_msg;
         out_is_move_q <= commit_fifo_move[commit_head];
         out_entry_q <= commit_fifo_entry[commit_head];
       end else begin
@@ -792,7 +806,7 @@ module slc_rewriter #(
     end
     // The free place at the tail is written every cycle, so that only the pointer waits for the arbitration.
     if (commit_room) begin
-      commit_fifo[commit_tail] <= new_msg;
+      commit_fifo[commit_tail] <= queued_msg;
       commit_fifo_move[commit_tail] <= new_is_move;
       commit_fifo_entry[commit_tail] <= new_entry;
     end
@@ -877,20 +891,20 @@ module slc_rewriter #(
       ev_reserved <= 1'b0;
       ev_close <= 1'b0;
     end else begin
-      scan_grant <= (serial == SERIAL_SCAN);
-      ins_done <= (serial == SERIAL_INSERT);
-      move_grant <= (serial == SERIAL_MOVE);
-      ret_grant <= (serial == SERIAL_RETURN);
-      release_grant <= (serial == SERIAL_RELEASE);
-      abort_valid <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE) & hit_cancel;
-      source_free <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE) & src_valid & free_in_source;
-      ev_move <= (serial == SERIAL_MOVE);
-      ev_free_ack <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE);
-      ev_cancel <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE) & hit_cancel;
-      ev_retarget <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_FREE) & hit_retarget;
-      ev_release <= (serial == SERIAL_RELEASE) | ((serial == SERIAL_DECIDE) & (decide_opcode == MSG_CLOSE) & (decide_occ == 11'd0) & decide_fits_q);
-      ev_reserved <= (serial == SERIAL_DECIDE) & ((decide_opcode != MSG_FREE & decide_opcode != MSG_CLOSE) | (decide_opcode == MSG_CLOSE & ~decide_fits_q));
-      ev_close <= (serial == SERIAL_DECIDE) & (decide_opcode == MSG_CLOSE) & decide_fits_q;
+      scan_grant <= take_scan;
+      ins_done <= take_insert;
+      move_grant <= take_move;
+      ret_grant <= take_return;
+      release_grant <= take_release;
+      abort_valid <= take_free & hit_cancel;
+      source_free <= take_free & src_valid & free_in_source;
+      ev_move <= take_move;
+      ev_free_ack <= take_free;
+      ev_cancel <= take_free & hit_cancel;
+      ev_retarget <= take_free & hit_retarget;
+      ev_release <= take_release | take_close_release;
+      ev_reserved <= take_decide & ((decide_opcode != MSG_FREE & decide_opcode != MSG_CLOSE) | (decide_opcode == MSG_CLOSE & ~decide_fits_q));
+      ev_close <= take_close;
     end
     ins_ok <= ~insert_kill;
     abort_stage <= hit_stage;
