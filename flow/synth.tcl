@@ -38,10 +38,20 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design_name
 
+# REGISTER ARRAYS
+# Arrays become flops word by word before synthesis can pack parallel words into wide memories, and state machines
+# keep their RTL encoding, so that every flop keeps the name of its RTL register. Without this, words packed under
+# the names of other words left 5,233 registers of run F unmatched or differing in the comparison with the RTL.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+
 # GENERIC SYNTHESIS
 # Adders and comparators are mapped to Kogge-Stone carry trees. Yosys's default ripple carry left chains of 16 MAJ
 # cells on the drain deadline, the slot products and the list-engine counts, about 700 ps at the slow corner.
-synth -top $design_name -flatten -noabc -extra-map +/choices/kogge-stone.v
+synth -top $design_name -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
 opt -purge
 splitnets
 yosys rename -wire t:*DFF*

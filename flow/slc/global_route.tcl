@@ -63,10 +63,12 @@ report_stage global_route_first
 # REPAIR ON ROUTED PARASITICS
 global_route -start_incremental
 repair_design
-# Sizing and pin swaps only, in a bounded number of moves. The full move set spent over 25 minutes in its first pass
-# on the built tree, held by clock-gate enable paths that only the RTL can shorten.
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_last_gasp -skip_gate_cloning \
-  -repair_tns $repair_tns_percent -max_iterations $setup_repair_moves
+# Vt swaps, sizing, pin swaps and buffer removal on every failing endpoint, in a bounded number of moves, toward a
+# margin that covers the loss from routed estimates to extracted wires. New buffers stay out: the full move set spent
+# over 25 minutes in its first pass on the built tree. Run F repaired a quarter of the endpoints in 400 moves and
+# reached -66.8 ps here and -100.7 ps on extracted wires.
+repair_timing -setup -setup_margin $route_setup_margin -sequence "unbuffer,vt_swap,sizeup,swap" -skip_last_gasp \
+  -skip_gate_cloning -max_iterations $setup_repair_moves
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   utl::warn FLW 32 "hold repair stopped: $message"
 }

@@ -58,7 +58,7 @@ set clock_line_spacing 95              ;# um between line repeaters
 set clock_levels {{} {} {} {} {} {} BUFx24_ASAP7_75t_SL} ;# cell at each halving depth, empty for a plain branch
 set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
 set clock_leaf_size 24                 ;# flops under one leaf buffer, unless the cap below binds
-set clock_leaf_depth 4                 ;# at most 2^4 leaf buffers under one net of the last level
+set clock_leaf_depth 5                 ;# at most 2^5 leaf buffers under one net of the last level
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_gated_leaf BUFx12f_ASAP7_75t_SL
 set clock_gates_per_tap 8              ;# clock gates on one line
@@ -72,8 +72,8 @@ set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set hold_cells {HB*xp67_ASAP7_75t_R}
 set hold_margin 15
 set hold_buffer_percent 10
-set repair_tns_percent 25              ;# share of failing endpoints that repair_timing works on
-set setup_repair_moves 400
+set route_setup_margin 30              ;# ps kept at global route for the loss to extracted wires (run F: 33 ps)
+set setup_repair_moves 3000
 
 # ROUTING AND FILL
 set m6_adjustment 0.05
