@@ -40,3 +40,4 @@ clock-f,commit 2a11b23,clock (tap lines; insertion 375.7 ps at SS estimated),-86
 global-route-f,commit f0f3709 (chain removal added to the global-route stage of 2a11b23),global route,-67.5,-34.79,8.4,0,,12453
 route-f,commit f0f3709 flow (RTL of fa2e8ae),detailed route,,,,0,0,
 signoff-f,commit 2ce6a40 (flow of f0f3709; views from the route; no ECO),sign-off (not signed off: slack, electrical, clocks, rtl, mutants),-100.7,-18.38,-9.1,0,0,12453
+eco-f,commit e675942 on the route of run F (detailed route stopped; not extracted),ECO repair before routing,0.1,0.00,,,,

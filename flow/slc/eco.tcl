@@ -90,6 +90,15 @@ foreach net [dict values $changed] {
 }
 utl::info FLW 40 "rerouting [dict size $changed] nets"
 global_route -end_incremental
+
+# Routed from its old wires, run F's ECO lost connectivity on 10,598 nets in the router's first pass
+# (checkConnectivity break), most of them untouched. Every signal wire is taken out, and the router works from the
+# updated guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 
 # FILL
