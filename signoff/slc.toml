@@ -92,16 +92,6 @@ reason = "no register has a writable bit above bit 26 (CLASS_CFG's SLOTS ends th
 
 # COVERAGE
 [[coverage.exclude]]
-module = "slc_bitmap"
-text = ["default: begin"]
-reason = "the step register is reset and only takes the eight named codes, each with its own case item"
-
-[[coverage.exclude]]
-module = "slc_bitmap"
-text = ["if (ff_valid) begin"]
-reason = "the search answers exactly two cycles after STEP_USE, which is when the sequencer is in STEP_FOUND, so ff_valid is never low there"
-
-[[coverage.exclude]]
 module = "slc_mover"
 text = ["default: begin"]
 reason = "the job, candidate and staging-slot registers are reset and only take named codes with case items of their own (JOB_NEXT_DEST is never assigned)"
