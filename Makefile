@@ -10,7 +10,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/slc.toml --only lock,design,bench,mutants
+	signoff run signoff/slc.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) model-check
 	$(MAKE) flow-ci
 	signoff run signoff/slc.toml --early build/slc/global_place.odb

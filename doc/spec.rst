@@ -338,6 +338,10 @@ The floorplan script places every macro by master name and instance pattern and
 checks each gap and overlap. The figures of each run are in *Physical design
 notes*.
 
+The frozen RTL synthesized to 10,588 um2 of cells (run G, commit ``ecbb14d``),
+which gives a core of 339.8 x 226.5 um (76,979 um2) and, with the 2.16 um
+margin on each side, a die of 344.1 x 230.9 um (79,445 um2).
+
 Clock
 -----
 
@@ -375,6 +379,13 @@ The macro power of the specification is 4 x 4.0 + 10 x 2.5 + 2.5 + 1.5 + 1.5 =
 about 140 mA at 0.7 V. The static drop limit is 3% per rail. The chip's grid above
 the block's pins takes part of that, so we aim for 1.5% inside the block and
 leave the rest to the grid above it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``08cf085``, the last of the timing changes that
+run F's setup report called for. From then on an RTL change needs a reason
+from a report, a review or a failing test, and its commit names that reason.
 
 Verification
 ------------

@@ -95,7 +95,7 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench and mutants, the model self-test, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants, the model self-test, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | builds and runs every bench run |
 | `make model` | the Murphi models (outside CI, about 7 minutes) |
 | `make synth` ... `make route`, `make eco`, `make final`, `make gds` | flow stages, each saving a database under `build/slc` |
