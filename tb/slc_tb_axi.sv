@@ -78,6 +78,9 @@ module slc_tb_axi
   logic [39:0] last_aw_address = '0;
   longint last_wlast_cycle = 0;
   logic [3:0] last_wlast_id = '0;
+  bit log_reads = 0;
+  longint read_log_cycle [$];
+  logic [39:0] read_log_address [$];
   logic [39:0] id_read_address [16];
   logic [39:0] watch_address = '1;   // AR bursts that start here are counted
   int watch_reads = 0;
@@ -206,6 +209,10 @@ module slc_tb_axi
 
     ar_count++;
     last_ar_address = araddr;
+    if (log_reads) begin
+      read_log_cycle.push_back(cycle);
+      read_log_address.push_back(araddr);
+    end
     if (araddr == watch_address) watch_reads++;
     if (area == AREA_DATA) id_read_address[arid] = araddr;
   endtask

@@ -90,6 +90,8 @@ module slc_tb_front
   logic [63:0] move_log [$];
   longint move_cycles [$];
   int release_log [$];
+  bit log_ready = 0;
+  longint ready_log [$];            // cycles with free_ready high
 
   logic commit_waiting = 0;
   logic [63:0] commit_held = '0;
@@ -565,6 +567,7 @@ module slc_tb_front
       commit_held = commit_data;
       if (commit_valid && commit_ready) take_commit(commit_data);
 
+      if (log_ready && free_ready) ready_log.push_back(cycle);
       if (free_valid && free_ready) take_free();
       if (link_queue.size() == 0 && free_gap_percent > 0 && int'($urandom_range(99, 0)) < free_gap_percent) begin
         free_valid <= 1'b0;

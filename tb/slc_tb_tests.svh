@@ -1419,6 +1419,152 @@
 
   // DRAIN WINDOW
   // Entries drain for 20,000 cycles, so the first moves keep their entries and the later ones take the high entries.
+  // DRAIN TIMING
+  localparam int DRAIN_EARLY = 2;
+  localparam int DRAIN_LATE = 1000;
+
+  // Sixteen MOVEs fill the pending-move table, the first eight at one DRAIN_CYCLES value and the rest at
+  // another, then the destination becomes the next source. Its scan meets each moved handle while the entry
+  // still drains, so every object is read again only when its own drain count runs out.
+  task automatic drain_timing(int first_drain, int second_drain, int low_cycles);
+    int source;
+    int middle;
+    int destination;
+    int ballast [$];
+    int slots [$];
+    int handles [$];
+    int moved_slot [$];
+    int drain [$];
+    longint accepted [$];
+    longint settled;
+    int low;
+    int waited;
+    int earliest;
+    int latest;
+
+    set_class(4, 8, 128);
+    source = 32'h0900;
+    middle = 32'h0901;
+    destination = 32'h0902;
+    for (int index = 0; index < 2; index++) begin
+      ballast.push_back(32'h0910 + index);
+      close_new(ballast[index], 5, 300, 0);
+    end
+    for (int slot = 0; slot < 16; slot++) slots.push_back(slot);
+    close_slots(source, 4, slots, 1);
+    slots.delete();
+    for (int slot = 16; slot < 40; slot++) slots.push_back(slot);
+    close_slots(middle, 4, slots, 1);
+    wait_quiet(3000);
+
+    reg_write(REG_DRAIN_CYCLES, 32'(first_drain));
+    front.ready_log.delete();
+    axi.read_log_cycle.delete();
+    axi.read_log_address.delete();
+    front.log_ready = 1;
+    axi.log_reads = 1;
+    front.hold_moves = 1;
+    enable(32'h10);
+
+    // MOVEs into the middle slab, spaced out, with the new value written while the ninth waits
+    for (int index = 0; index < 16; index++) begin
+      int seen;
+      logic [63:0] word;
+      wait_commit(OP_MOVE, 20000);
+      if (!(commit_valid && commit_data[63:60] == OP_MOVE)) break;
+      if (index == 8) reg_write(REG_DRAIN_CYCLES, 32'(second_drain));
+      seen = front.moves;
+      front.move_go = 1;
+      while (front.moves == seen) @(posedge clk);
+      word = last_move();
+      handles.push_back(int'(word[21:0]));
+      moved_slot.push_back(int'(word[31:22]));
+      accepted.push_back(front.move_cycles[front.move_cycles.size() - 1]);
+      drain.push_back(index < 8 ? first_drain : second_drain);
+      cycles(30);
+    end
+    front.hold_moves = 0;
+    if (handles.size() != 16) fail($sformatf("drain timing: %0d of 16 MOVEs seen", handles.size()));
+
+    // Entries already in the table keep their values.
+    reg_write(REG_DRAIN_CYCLES, 32'd64);
+    wait_released(source, 4000, "drain timing source");
+    close_new(destination, 4, 80, 1);
+
+    // free_ready held low by a full free queue while the commit link is held
+    front.link_depth = 64;
+    front.commit_hold = 1;
+    low = 0;
+    waited = 0;
+    while (low < low_cycles && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      if (!free_ready) low++;
+      if (front.backlog.size() < 16) begin
+        for (int index = 0; index < 8; index++) begin
+          int other;
+          other = random_live(ballast);
+          if (other >= 0) front.request_free(other);
+        end
+      end
+    end
+    if (low < low_cycles) fail($sformatf("drain timing: free_ready low for %0d cycles, expected %0d", low, low_cycles));
+    front.commit_hold = 0;
+    while (front.backlog.size() > 0 || front.link_queue.size() > 0 || front.pending.size() > 0) @(posedge clk);
+    settled = front.cycle;
+    front.link_depth = 4;
+
+    wait_released(middle, 40000, "drain timing middle slab");
+    disable_jobs();
+    wait_idle(20000);
+    front.log_ready = 0;
+    axi.log_reads = 0;
+
+    // Each object must be read again in the cycle its drain count runs out, or a few cycles later.
+    earliest = 1 << 30;
+    latest = -(1 << 30);
+    foreach (handles[index]) begin
+      longint due;
+      longint read_at;
+      int count;
+      due = -1;
+      count = 0;
+      foreach (front.ready_log[position]) begin
+        if (front.ready_log[position] <= accepted[index]) continue;
+        count++;
+        if (count == drain[index]) begin
+          due = front.ready_log[position];
+          break;
+        end
+      end
+      read_at = -1;
+      foreach (axi.read_log_cycle[position]) begin
+        logic [39:0] address;
+        address = axi.read_log_address[position];
+        if (area_of(address) == AREA_DATA && slab_of(address) == middle && offset_of(address) / 256 == moved_slot[index]) begin
+          read_at = axi.read_log_cycle[position];
+          break;
+        end
+      end
+      if (due < 0 || read_at < 0) begin
+        fail($sformatf("drain timing: handle %h has no end of drain (%0d) or no second read (%0d)", handles[index], due, read_at));
+        continue;
+      end
+      if (settled >= due) fail($sformatf("drain timing: FREEs still undecided in cycle %0d, when handle %h finishes draining", settled, handles[index]));
+      if (int'(read_at - due) < earliest) earliest = int'(read_at - due);
+      if (int'(read_at - due) > latest) latest = int'(read_at - due);
+      if (read_at < due - DRAIN_EARLY || read_at > due + DRAIN_LATE) begin
+        fail($sformatf("drain timing: handle %h (MOVE in cycle %0d, DRAIN_CYCLES %0d) read again in cycle %0d, its drain count ends in cycle %0d",
+                       handles[index], accepted[index], drain[index], read_at, due));
+      end
+    end
+    $display("drain timing at %0d and %0d: reads %0d to %0d cycles after the end of drain", first_drain, second_drain, earliest, latest);
+    front.ready_log.delete();
+    axi.read_log_cycle.delete();
+    axi.read_log_address.delete();
+    check_counters();
+  endtask
+
   task automatic test_drain();
     int source;
     int destination;
@@ -1429,6 +1575,7 @@
 
     bring_up();
     set_axi(100, 12);
+    drain_timing(2500, 4000, 400);
     set_class(0, 32, 256);
     for (int index = 0; index < 2; index++) begin
       ballast.push_back(new_slab());
