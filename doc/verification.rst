@@ -192,10 +192,10 @@ Runs
        burst
      - group selection, R9
    * - ``+test=drain``
-     - ``DRAIN_CYCLES`` at 20,000, seven MOVEs left to drain so that the later
-       ones take the high entries of the table, then for each later MOVE a
-       stale FREE behind 40 others or more, presented at least 80 cycles after
-       the MOVE and retargeted
+     - drain timing (below), then ``DRAIN_CYCLES`` at 20,000, seven MOVEs left
+       to drain so that the later ones take the high entries of the table, then
+       for each later MOVE a stale FREE behind 40 others or more, presented at
+       least 80 cycles after the MOVE and retargeted
      - R3, drain window
 
 We checked that the checks can fail. With one expected MOVE of ``one_group``
@@ -206,10 +206,39 @@ in the mutant check of ``build/signoff-v-mut5``: ``edges`` on the window search
 at bit 145, on the RELEASE hold for a resident slab and on two faults of the
 group lists, ``drain`` on 22 mutants that it met first, and ``select`` on the
 highest-group select of class 3. ``select`` also failed on the RTL before commit
-``3a58bf9`` (see Results). The cases added for the mutant survivors were run
-against the mutated netlist of the first mutant run below, rebuilt with the new
-bench and started with the plusargs of each mutant's ``.cmd`` file. Each failed
-with its mutant on and passed with none (see Mutants).
+``3a58bf9`` (see Results). The cases added for the survivors of the mutant
+run on ``2a11b23`` were run against the mutated netlist of that run, rebuilt
+with the new bench and started with the plusargs of each mutant's ``.cmd``
+file. Each failed with its mutant on and passed with none. The drain timing
+case was judged by the mutant run on ``7b535f5`` itself (see Mutants).
+
+Drain timing
+~~~~~~~~~~~~
+
+A committed entry stays in the pending-move table for ``DRAIN_CYCLES`` cycles
+with ``free_ready`` high, and the source scan waits at a live object whose handle
+is still in the table (*Interface of slc*, Outcome of a FREE). The drain run
+uses this to see the end of each entry's window at the ports.
+
+* Class 4 is set to 8 beats and 128 slots. The source holds 16 objects in slots
+  0 to 15, and the middle slab holds 24 objects in slots 16 to 39, so the job
+  moves all 16 into slots 0 to 15 of the middle slab.
+* Each MOVE is held at the head of the commit link and let pass 30 cycles after
+  the one before. The first eight are accepted with ``DRAIN_CYCLES`` at 2,500.
+  The register is written to 4,000 while the ninth waits, and to 64 after the
+  sixteenth. Sixteen MOVEs with no retirement between them take every entry of
+  the table, whatever order the engine allocates them in.
+* After the source is released, a third slab of 80 objects is closed, so the
+  middle slab becomes the next source. The commit link is then held and FREEs
+  of two other slabs fill the free queue until ``free_ready`` has been low for
+  400 cycles. Every one of those FREEs is decided before the first window ends.
+* The bench counts the cycles with ``free_ready`` high after each MOVE and
+  takes the cycle in which the count reaches the entry's value as the end of
+  its window. The next job's AR for that object must come no earlier than two
+  cycles before that end and at most 1,000 cycles after it.
+
+On the RTL the reads came 8 to 43 cycles after the end of each window. The case
+adds 8 us of simulated time to the run.
 
 Lone failed slab
 ~~~~~~~~~~~~~~~~
@@ -238,11 +267,11 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/slc.toml --only
-design,bench,coverage,mutants --out /var/cache/verif/mut2`` on commit
-``5e3261f``, which holds the rewritten record manager (``fee54e9``) and the
-registered rewriter arbitration (``fa2e8ae``). All twelve runs pass. The first
-run of the same command on commit ``2a11b23``, before the new cases (``--out
-/var/cache/verif/mut1``), gave the same four figures.
+design,bench,coverage,mutants --out /var/cache/verif-drain/mut`` on commit
+``7b535f5``, which holds the RTL restructured for timing (``c75d6a7``,
+``d9f0e9a``, ``dfee412``, ``1adb294``, ``08cf085``) and the drain timing case.
+All twelve runs pass. The same command on commit ``ecbb14d``, before the case
+(``--out /var/cache/verif-g/out``), gave the same four figures.
 
 .. list-table::
    :header-rows: 1
@@ -286,13 +315,13 @@ Four runs failed on earlier RTL and were mended as follows:
   become active into a group, and let a FREE be acknowledged during the
   write-back of its map. Both were fixed in the RTL.
 
-The runs must stay under 40 seconds together. The second run reported 51 s
-(``note: the runs took 51 s in all``), but the machine then carried a load
-average of about 19 on 15 cores, and the unchanged ``select`` run took 26.6 s
-against 17.3 s in the first run, where all runs took 33.7 s. The new cases
-lengthen ``groups`` from 20 to 41 us of simulated time and ``races`` from 25 to
-31 us. At the first run's speed of those two runs that adds about 1.8 s, for
-about 35.5 s in all. We did not repeat the timing on an idle machine.
+The runs must stay under 40 seconds together, and they do not. The sign-off
+run on ``7b535f5`` reported 42 s (``note: the runs took 42 s in all``), and the
+run on ``ecbb14d`` reported 46 s. The ``select`` run alone takes most of it
+(30.9 s of about 51 s in ``make bench`` on ``7b535f5``, with the machine
+loaded). The drain timing case lengthens ``drain`` from 5 to 13 us of simulated
+time, about 1 s. We did not repeat the timing on an idle machine, and we have
+not shortened ``select``.
 
 Coverage
 ~~~~~~~~
@@ -303,16 +332,16 @@ Line and branch coverage over all twelve runs, from the same two runs:
    :header-rows: 1
 
    * - measure
-     - before (``mut1``, ``2a11b23``)
-     - after (``mut2``, ``5e3261f``)
+     - before (``ecbb14d``)
+     - after (``7b535f5``)
      - bar
    * - lines
-     - 99.14 % (2,303 of 2,323)
-     - 99.23 % (2,305 of 2,323)
+     - 99.221 % (2,293 of 2,311)
+     - 99.221 % (2,293 of 2,311)
      - 90 %
    * - branches
-     - 98.35 % (1,070 of 1,088)
-     - 98.44 % (1,071 of 1,088)
+     - 98.413 % (1,054 of 1,071)
+     - 98.413 % (1,054 of 1,071)
      - 90 %
 
 The exclusions in ``signoff/slc.toml`` cover code that no input reaches:
@@ -323,26 +352,22 @@ The exclusions in ``signoff/slc.toml`` cover code that no input reaches:
    * - module
      - code
      - reason
-   * - ``slc_bitmap``, ``slc_mover``, ``slc_seq``
+   * - ``slc_mover``, ``slc_seq``
      - the ``default`` arm of the state machines
      - each state register is reset and only takes named codes, each with its
        own case item (``JOB_NEXT_DEST`` is never assigned)
-   * - ``slc_bitmap``
-     - the hold arm of ``if (ff_valid)`` in ``STEP_FOUND``
-     - the search answers exactly two cycles after ``STEP_USE``, which is when
-       the sequencer is in ``STEP_FOUND``
 
-The remaining 18 lines and 17 branches are listed in
-``coverage/uncovered.txt`` of the second run. They sit in the bitmap's record
-step, in the mover's metadata steps when AR or AW is not granted at once, in a
-staging slot aborted while its MOVE waits, in a scan that finds no live slot,
-in the drain and close steps of a job whose destination or source is no longer
-active, in the list engine and TAKE of ``slc_records``, in a return from
-set-aside that is not granted at once, and in the rewriter's insert compare and
-two arms of the pending-move entry state. We have not shown which of them can
-be reached, so none is excluded, and no run aims at them yet. The new cases
-reached the FREE of a set-aside slab (``slc_records.sv`` line 1249), which
-accounts for the gain.
+They leave out 5 points in ``slc_mover`` and 1 in ``slc_seq``. The remaining 18
+lines and 17 branches are listed in ``coverage/uncovered.txt`` of the run on
+``7b535f5``, and they are the same lines as on ``ecbb14d``. They sit in the
+bitmap's scan task, in the mover's metadata steps when AR or AW is not granted
+at once, in a staging slot aborted while its MOVE waits, in a scan that finds no
+live slot, in the drain and close steps of a job whose destination or source is
+no longer active, in the list engine, TAKE and return of ``slc_records``, in the
+rewriter's insert compare and two arms of the pending-move entry state, and in
+one carry arm of the sequencer. We have not shown which of them can be reached,
+so none is excluded, and no run aims at them yet. The drain timing case reaches
+none of them.
 
 Mutants
 ~~~~~~~
@@ -354,24 +379,20 @@ them, so both runs drew the same mutants and the numbers compare directly.
    :header-rows: 1
 
    * - draw
-     - before (``mut1``, ``2a11b23``)
-     - after (``mut2``, ``5e3261f``)
+     - before (``ecbb14d``)
+     - after (``7b535f5``)
      - bar
    * - all modules
-     - 23 of 30
-     - 25 of 30
+     - 27 of 30 (1 set aside)
+     - 27 of 30 (1 set aside)
      - 26 of 30
    * - control logic
-     - 15 of 20
+     - 14 of 20
      - 16 of 20
      - 14 of 20
 
-The control bar is met. The bar over all modules is not met, and better tests
-cannot meet it with this draw. Five of the 30 mutants drawn over all modules
-change nothing that the ports can show (below), which allows at most 25 of 30,
-one short of the bar. The mutant check stays open for that reason.
-
-Three survivors of the first run are caught by the new cases:
+Both bars are met. The drain timing case answers the two new survivors, which
+sit in the drain deadline of the pending-move table:
 
 .. list-table::
    :header-rows: 1
@@ -379,26 +400,30 @@ Three survivors of the first run are caught by the new cases:
    * - mutant
      - change
      - caught by
-   * - 19 (all)
-     - ``slc_records``: bit 12 of the next pointer stuck at 1 where the READ's
-       pointers come straight from the modify stage
-     - ``groups``, group head emptied by FREEs: the group's new head became
-       slab 0x1187 in place of 0x0187, and the next job read the map of a slab
-       that the engine does not own
-   * - 26 (all)
-     - ``slc_rewriter``: bit 5 of entry 12's destination slab stuck at 1 in the
-       compare with the job's source
-     - ``races``, held stale FREEs: the retarget into slab 0x0C00 counted as a
-       free in source 0x0C20, whose job then ended with one of its ten objects
-       left and the source not released
    * - 104 (control)
-     - ``slc_records``: the class of the slab to return never loaded
-     - ``groups``, lone failed slab: the class kept its set-aside flag after the
-       return, so the failed slab went back to its group and was read 8 times
-       beside three slabs in groups where once is expected
+     - ``slc_rewriter``: the deadline of a draining entry loaded inverted
+     - ``drain``, drain timing: two of the sixteen moved objects (handles
+       0x1D352F and 0x388F6C) were not read again within 40,000 cycles, so the middle
+       slab was never released
+   * - 108 (control)
+     - ``slc_rewriter``: the deadline of entry 13 never loaded
+     - ``drain``, drain timing: three of the sixteen moved objects (0x01DAF2
+       and the two above) were not read again within 40,000 cycles, because
+       the scan waits at the first of them for an entry that never retires
 
-The nine survivors of the second run are listed below. Each reason is a reading
-of the RTL, not a proof. The tool left each of them undecided.
+Each was run with the plusargs of its ``.cmd`` file in the run on ``7b535f5``
+and failed in ``drain`` with BENCH FAIL. All twelve runs pass with no mutant.
+
+With the longer ``drain`` run, 13 mutants that failed in ``drain`` before
+(5, 6, 7, 9, 18, 24, 26, 29, 30, 96, 97, 100 and 103) now reach the CPU limit of
+the mutant runs (12 s) and are marked hung. Mutant 5, run again with no limit,
+ended in BENCH FAIL after 128 us of simulated time. The check counts a hang as
+caught, so the figures do not change.
+
+The seven survivors are listed below. They are the same changes as in the run
+on ``5e3261f``, and survivors 18 and 23 of that run are not in this draw. Each
+reason is a reading of the RTL, not a proof. The tool left each of them
+undecided.
 
 .. list-table::
    :header-rows: 1
@@ -421,14 +446,6 @@ of the RTL, not a proof. The tool left each of them undecided.
      - first stage of the register-side reset synchronizer stuck at 1
      - the register side leaves reset one ``reg_clk`` edge sooner, and no rule
        at the ports fixes that time
-   * - 18 (all)
-     - ``op_hit`` of window line 15 with bit 1 of its slab stuck at 1
-     - a job holds at most two lines (source and destination) and releases each
-       before it takes the next, and allocation takes the lowest empty line, so
-       line 15 is never valid
-   * - 23 (all)
-     - hold arm of ``work_bit`` in ``STEP_FOUND`` with bit 2 stuck at 0
-     - that arm is never taken (see the coverage exclusion)
    * - 92 (control)
      - the core copy of the write data loaded in every cycle but the start
      - the held data changes only when a request is accepted, and the toggle
@@ -472,7 +489,13 @@ Not checked
   it only as about one update per four cycles.
 * A write that ``reg_rst_n`` cut off is accepted as done or not done. The bench
   cannot tell the two apart at the port.
-* Mutant 104 freezes the class register of a return at its start value, and the
-  lone-slab case runs in class 1. The case catches the mutant only when that
-  start value is another class, as it was in the random start of the mutant
-  run. Set-aside and return are checked in class 1 and class 4 only.
+* A mutant drawn on ``5e3261f`` froze the class register of a return at its
+  start value, and the lone-slab case runs in class 1. The case catches such a
+  fault only when that start value is another class. Set-aside and return are
+  checked in class 1 and class 4 only.
+* The drain timing case bounds the next read of a moved object at 1,000 cycles
+  after the end of its window, because the specification gives no time from
+  the retirement of an entry to the scan's next AR. The reads came 8 to 43
+  cycles after it, so a retirement up to about 950 cycles late would pass. A
+  read more than two cycles before the end fails, which catches a retirement
+  more than about 10 cycles early.
