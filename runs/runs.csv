@@ -1,43 +1,46 @@
-run,state,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2
-trial-1,uncommitted RTL at 24 PMT entries (elaborated with --allow-use-before-declare),place,-36.8,-25.5,,,,10869
-place-2,commit 24880c0 at 16 PMT entries,place,-38.3,-9.43,,,,11055
-clock-first,trial 1 netlist,clock (stopped in setup repair),-239.4,-273.8,,,,
-clock-trial-D,trial 1 netlist,clock (tree only),-200.7,-197.5,-77.3,,,
-clock-trial-A,trial 1 netlist,clock (tree only),-222.5,-164.5,-96.2,,,
-clock-trial-B,trial 1 netlist,clock (tree only),-186.3,-137.2,-92.7,,,
-clock-trial-C,trial 1 netlist,clock (tree only),-219.2,-186.5,-104.6,,,
-clock-trial-E,trial 1 netlist,clock (tree only),-186.2,-144.3,-90.5,,,
-clock-trial-F,trial 1 netlist,clock (tree only),-181.2,-133.4,-74.6,,,
-clock-trial-G,trial 1 netlist,clock (tree only),-241.1,-293.3,-80.4,,,
-clock-trial-H,trial 1 netlist,clock (tree only),-197.2,-144.4,-113.7,,,
-clock-C,trial 1 netlist,clock,-184.9,-143.9,14.9,,,12382.0
-clock-D,trial 1 netlist,clock,-407.0,-326.9,,,,
-clock-E,trial 1 netlist,clock,-184.9,-145.2,14.2,,,12347.5
-global-route-C,trial 1 netlist,global route (stopped),,,,2674,,
-global-route-E,trial 1 netlist,global route,-174.3,-126.9,15.1,0,,
-signoff-flow-clock,working tree (69731 synthesized cells),clock,-243.7,-277.0,2.0,,,11672.6
-signoff-flow-global-route,working tree (69731 synthesized cells),global route,-108.0,-143.2,15.1,0,,
-signoff-flow-detailed-route,working tree (69731 synthesized cells),detailed route (lost at filler placement),,,,,4,
-place-a,RTL of 36e6fd5 with the staging gap of d8c5199,place,-62.7,-43.60,-17.0,,,11025
-clock-a,RTL of 36e6fd5 with the staging gap of d8c5199,clock,-221.8,-206.34,12.1,,,12076
-global-route-a,RTL of 36e6fd5 with the staging gap of d8c5199,global route (ideal clocks),-62.0,-73.71,15.0,0,,12112
-place-b,commit d8c5199,place,-138.8,-241.23,-17.0,,,11021
-clock-b,commit d8c5199,clock,-191.2,-363.57,9.1,,,11988
-global-route-b,commit d8c5199,global route (ideal clocks),-153.7,-234.93,15.0,0,,12041
-clock-trunk-stock,run A placement (69502 synthesized cells),clock (stock builder),-221.8,-206.30,12.1,,,11726
-clock-trunk,run A placement (69502 synthesized cells),clock (tap lines),-124.6,-181.00,15.0,,,11654
-route-a,RTL of 36e6fd5 with the flow of d8c5199,detailed route,,,,0,0,
-signoff-a,RTL of 36e6fd5 with the flow of d8c5199,sign-off (SIGNOFF FAIL),-211.4,,-62.9,0,0,11763
-place-c,commit cebe4cd,place,-53.4,-21.92,-14.7,,,10869
-clock-c,commit cebe4cd,clock (stock builder),-94.9,-57.41,13.5,,,11843
-global-route-c,commit cebe4cd,global route (ideal clocks),-75.7,-36.12,15.0,0,,11872
-place-d,commit 3a58bf9,place,-59.3,-9.75,-15.1,,,10941
-clock-d,commit 0dc535c on the placement of 3a58bf9,clock (tap lines),-102.5,-63.14,13.7,,,11843
-global-route-d-ideal,commit 0dc535c on the placement of 3a58bf9,global route (ideal clocks),-70.0,-29.21,15.1,0,,11854
-global-route-d,commit 5f8da45 on the tree of 0dc535c,global route,-125.3,-104.61,14.9,0,,11992
-place-f,commit 2a11b23,place,-32.2,-0.06,,,,11292
-clock-f,commit 2a11b23,clock (tap lines; insertion 375.7 ps at SS estimated),-86.5,-27.08,,,,12270
-global-route-f,commit f0f3709 (chain removal added to the global-route stage of 2a11b23),global route,-67.5,-34.79,8.4,0,,12453
-route-f,commit f0f3709 flow (RTL of fa2e8ae),detailed route,,,,0,0,
-signoff-f,commit 2ce6a40 (flow of f0f3709; views from the route; no ECO),sign-off (not signed off: slack, electrical, clocks, rtl, mutants),-100.7,-18.38,-9.1,0,0,12453
-eco-f,commit e675942 on the route of run F (detailed route stopped; not extracted),ECO repair before routing,0.1,0.00,,,,
+run,state,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,die_area_um2,core_area_um2
+trial-1,uncommitted RTL at 24 PMT entries (elaborated with --allow-use-before-declare),place,-36.8,-25.5,,,,10869,,
+place-2,commit 24880c0 at 16 PMT entries,place,-38.3,-9.43,,,,11055,,
+clock-first,trial 1 netlist,clock (stopped in setup repair),-239.4,-273.8,,,,,,
+clock-trial-D,trial 1 netlist,clock (tree only),-200.7,-197.5,-77.3,,,,,
+clock-trial-A,trial 1 netlist,clock (tree only),-222.5,-164.5,-96.2,,,,,
+clock-trial-B,trial 1 netlist,clock (tree only),-186.3,-137.2,-92.7,,,,,
+clock-trial-C,trial 1 netlist,clock (tree only),-219.2,-186.5,-104.6,,,,,
+clock-trial-E,trial 1 netlist,clock (tree only),-186.2,-144.3,-90.5,,,,,
+clock-trial-F,trial 1 netlist,clock (tree only),-181.2,-133.4,-74.6,,,,,
+clock-trial-G,trial 1 netlist,clock (tree only),-241.1,-293.3,-80.4,,,,,
+clock-trial-H,trial 1 netlist,clock (tree only),-197.2,-144.4,-113.7,,,,,
+clock-C,trial 1 netlist,clock,-184.9,-143.9,14.9,,,12382.0,,
+clock-D,trial 1 netlist,clock,-407.0,-326.9,,,,,,
+clock-E,trial 1 netlist,clock,-184.9,-145.2,14.2,,,12347.5,,
+global-route-C,trial 1 netlist,global route (stopped),,,,2674,,,,
+global-route-E,trial 1 netlist,global route,-174.3,-126.9,15.1,0,,,,
+signoff-flow-clock,working tree (69731 synthesized cells),clock,-243.7,-277.0,2.0,,,11672.6,,
+signoff-flow-global-route,working tree (69731 synthesized cells),global route,-108.0,-143.2,15.1,0,,,,
+signoff-flow-detailed-route,working tree (69731 synthesized cells),detailed route (lost at filler placement),,,,,4,,,
+place-a,RTL of 36e6fd5 with the staging gap of d8c5199,place,-62.7,-43.60,-17.0,,,11025,,
+clock-a,RTL of 36e6fd5 with the staging gap of d8c5199,clock,-221.8,-206.34,12.1,,,12076,,
+global-route-a,RTL of 36e6fd5 with the staging gap of d8c5199,global route (ideal clocks),-62.0,-73.71,15.0,0,,12112,,
+place-b,commit d8c5199,place,-138.8,-241.23,-17.0,,,11021,,
+clock-b,commit d8c5199,clock,-191.2,-363.57,9.1,,,11988,,
+global-route-b,commit d8c5199,global route (ideal clocks),-153.7,-234.93,15.0,0,,12041,,
+clock-trunk-stock,run A placement (69502 synthesized cells),clock (stock builder),-221.8,-206.30,12.1,,,11726,,
+clock-trunk,run A placement (69502 synthesized cells),clock (tap lines),-124.6,-181.00,15.0,,,11654,,
+route-a,RTL of 36e6fd5 with the flow of d8c5199,detailed route,,,,0,0,,,
+signoff-a,RTL of 36e6fd5 with the flow of d8c5199,sign-off (SIGNOFF FAIL),-211.4,,-62.9,0,0,11763,,
+place-c,commit cebe4cd,place,-53.4,-21.92,-14.7,,,10869,,
+clock-c,commit cebe4cd,clock (stock builder),-94.9,-57.41,13.5,,,11843,,
+global-route-c,commit cebe4cd,global route (ideal clocks),-75.7,-36.12,15.0,0,,11872,,
+place-d,commit 3a58bf9,place,-59.3,-9.75,-15.1,,,10941,,
+clock-d,commit 0dc535c on the placement of 3a58bf9,clock (tap lines),-102.5,-63.14,13.7,,,11843,,
+global-route-d-ideal,commit 0dc535c on the placement of 3a58bf9,global route (ideal clocks),-70.0,-29.21,15.1,0,,11854,,
+global-route-d,commit 5f8da45 on the tree of 0dc535c,global route,-125.3,-104.61,14.9,0,,11992,,
+place-f,commit 2a11b23,place,-32.2,-0.06,,,,11292,,
+clock-f,commit 2a11b23,clock (tap lines; insertion 375.7 ps at SS estimated),-86.5,-27.08,,,,12270,,
+global-route-f,commit f0f3709 (chain removal added to the global-route stage of 2a11b23),global route,-67.5,-34.79,8.4,0,,12453,,
+route-f,commit f0f3709 flow (RTL of fa2e8ae),detailed route,,,,0,0,,,
+signoff-f,commit 2ce6a40 (flow of f0f3709; views from the route; no ECO),sign-off (not signed off: slack, electrical, clocks, rtl, mutants),-100.7,-18.38,-9.1,0,0,12453,,
+eco-f,commit e675942 on the route of run F (detailed route stopped; not extracted),ECO repair before routing,0.1,0.00,,,,,,
+place-g,commit ecbb14d (RTL frozen at 08cf085),place,-4.9,-0.05,,,,11193,79445,76979
+clock-g,commit ecbb14d (RTL frozen at 08cf085),clock (tap lines; insertion 374.6 ps at SS estimated),-74.5,-34.49,,,,12278,79445,76979
+global-route-g,commit ecbb14d (RTL frozen at 08cf085),global route,-50.1,-0.40,-5.0,0,,12448,79445,76979
