@@ -15,8 +15,15 @@ The block is **not signed off**. Run F took the RTL of commit `fa2e8ae` with
 the flow of `f0f3709` from a clean work tree through synthesis, placement, the
 clock tree, global and detailed routing, GDS and the hand-off views, and ran
 `make signoff` on it (sign-off command in full at SS, TT and FF, both modes,
-and the project's own checks). Setup timing and the clock insertion limit are
-the main open items.
+and the project's own checks). Its figures below are still the sign-off
+figures of the block.
+
+The RTL is frozen at commit `08cf085` (specification, RTL freeze), after a
+round of timing changes that run F's setup report called for. Run G takes the
+frozen RTL with the flow of `ecbb14d`: it reached -50.1 ps and -0.40 ns of TNS
+at global route, against run F's -67.5 ps and -34.8 ns, with eight endpoints
+left (`runs/global-route-g.rst`). Its detailed route was running when this
+was committed, and nothing after global route of run G has been checked.
 
 ## Targets
 
@@ -40,14 +47,14 @@ fakeram views, derated by 10%, so every slack is an estimate.
 | SLVT cells | at most 28% | 6.35% | `make layout-checks`, run F | met |
 | clock slew | 60 ps (sign-off) | 67.2 ps at TT on 18 W FIFO clock pins | sign-off `clocks`, run F | open |
 | slew | Liberty and constraint limits | 36 scan-enable pins at 0.3279 ns against 0.32 ns | sign-off, run F | open |
-| netlist against RTL | final netlist's registers follow the RTL | 5,233 of 13,377 registers differ (equivalence of the synthesized netlist passes) | sign-off `rtl`, run F | open, cause not analysed |
+| netlist against RTL | final netlist's registers follow the RTL | run F: 5,233 of 13,377 registers unmatched or differing. Cause found in synthesis (array words packed under other words' names, recoded state machines); the synthesis of `ecbb14d` passes the comparison on a floorplan netlist | sign-off `rtl`, run F; `--only rtl` on a floorplan | open until a run of `ecbb14d` or later is signed off |
 | DRC, LVS | no class of error beyond a stock block's | 0 router violations, drc and lvs pass | sign-off, run F | met |
 | power grid | grid, power and IR checks of the sign-off command | grid, power and ir pass | sign-off, run F | met |
 | scan | chains of at most 1,000 flops | 16 chains, at most 885 flops, `reg_clk` on chain 0, shift simulation of the final netlist passes | `make layout-checks`, run F | met |
 | object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off run F | met |
 | record throughput | 2 cycles per update | 2.0 | bench `workload`, sign-off run F | met |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | mutant check of `5e3261f` | met |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | mutant check of `5e3261f` | open (all modules) |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | mutant check of `7b535f5` | met |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | mutant check of `7b535f5` | met |
 
 ## What is closed and what is open
 
@@ -61,29 +68,33 @@ Closed:
   views, and the CI checks of floorplan, constraints and placement.
 - Detailed routing: run F converged to no router and no antenna violations
   with the clock lines at double spacing only (`runs/route-f.rst`).
+- RTL freeze at `08cf085`, with the die (79,445 um2) and core (76,979 um2)
+  of its synthesis in the specification and `runs/runs.csv`; coverage and
+  mutants run in CI and meet their bars.
 
 Open (in `signoff/pending`):
 
 - Setup timing: -100.7 ps at SS on run F's route, with 1,118 failing
-  endpoints. The placed design was at -3.3 ps on ideal clocks once a chain of
-  35 repair buffers was removed (`runs/runs.csv`), so most of the miss comes
-  with the tree's skew and the routed wires. The ECO stage was not run on this
-  route. The worst paths start at recoded state flops of the mover and at the
-  rewriter's registered MOVE stage.
+  endpoints. The ECO stage's Vt swaps and sizing took run F's extracted design
+  to +0.08 ps before its incremental detailed route broke 10,598 nets and
+  stopped (`runs/eco-f.rst`); the stage now routes every signal net again from
+  the updated guides, which has not been run. Run G is at -50.1 ps at global
+  route on three groups of paths (`runs/global-route-g.rst`).
 - Hold: one functional endpoint at FF by 1.4 ps and four scan-input
-  endpoints in shift mode by up to 9.1 ps, which the ECO stage's hold repair
-  is meant to take.
+  endpoints in shift mode by up to 9.1 ps on run F.
 - Slew: 36 scan-enable pins in the mover, 8 ps over the limit, and 18 clock
-  pins of the W FIFO at 67.2 ps against 60 ps at TT.
-- The sign-off `rtl` comparison of the final netlist with the RTL fails on
-  5,233 registers while equivalence of the synthesized netlist passes. The
-  changes made after synthesis (scan stitching, clock-gate upsizing, buffer
-  removal) have not been checked one by one.
-- Mutants: 25 of 30 over all modules. Five survivors change nothing visible at
-  the ports by a reading of the RTL, which is no proof.
-- The clock insertion met the limit on the flow's extraction only after the
+  pins of the W FIFO at 67.2 ps against 60 ps at TT, on run F. Run G's tree
+  allows 32 leaves under one net, so that no leaf drives 51 flops again, and the
+  ECO halves any leaf of over 44 flops.
+- The sign-off `rtl` comparison fails on run F. The cause was in synthesis,
+  and the synthesis of `ecbb14d` passes the comparison on a floorplan netlist
+  of the same RTL (`signoff/pending`); no routed run of it is signed off yet.
+- The clock insertion met the limit on run F's extraction only after the
   tree's estimate read 375.7 ps (`runs/clock-f.rst`), so the margin is 11 ps.
-- RTL freeze is not declared, and coverage is not yet part of CI.
+  Run G's tree estimate reads 374.6 ps.
+- The bench runs take 42 s together in sign-off, over the 40 s the sign-off
+  command advises, and 13 mutants are caught only by the run time limit of the
+  mutant runs (*Verification of slc*).
 
 ## Building
 
