@@ -44,3 +44,5 @@ eco-f,commit e675942 on the route of run F (detailed route stopped; not extracte
 place-g,commit ecbb14d (RTL frozen at 08cf085),place,-4.9,-0.05,,,,11193,79445,76979
 clock-g,commit ecbb14d (RTL frozen at 08cf085),clock (tap lines; insertion 374.6 ps at SS estimated),-74.5,-34.49,,,,12278,79445,76979
 global-route-g,commit ecbb14d (RTL frozen at 08cf085),global route,-50.1,-0.40,-5.0,0,,12448,79445,76979
+route-g,commit ecbb14d flow (RTL frozen at 08cf085),detailed route,,,,0,0,,79445,76979
+final-g,commit 02a2f35 (flow of ecbb14d; views from the route; no ECO),final (flow extraction),-32.3,-0.08,-22.4,,,12448,79445,76979

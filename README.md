@@ -22,8 +22,10 @@ The RTL is frozen at commit `08cf085` (specification, RTL freeze), after a
 round of timing changes that run F's setup report called for. Run G takes the
 frozen RTL with the flow of `ecbb14d`: it reached -50.1 ps and -0.40 ns of TNS
 at global route, against run F's -67.5 ps and -34.8 ns, with eight endpoints
-left (`runs/global-route-g.rst`). Its detailed route was running when this
-was committed, and nothing after global route of run G has been checked.
+left (`runs/global-route-g.rst`). Its detailed route converged to no
+violations, and on the flow's extraction it reads -32.3 ps of setup on four
+AXI write endpoints and -22.4 ps of hold at FF (`runs/route-g.rst`). Run G's
+ECO, GDS and sign-off have not been run.
 
 ## Targets
 
@@ -78,8 +80,8 @@ Open (in `signoff/pending`):
   endpoints. The ECO stage's Vt swaps and sizing took run F's extracted design
   to +0.08 ps before its incremental detailed route broke 10,598 nets and
   stopped (`runs/eco-f.rst`); the stage now routes every signal net again from
-  the updated guides, which has not been run. Run G is at -50.1 ps at global
-  route on three groups of paths (`runs/global-route-g.rst`).
+  the updated guides, which has not been run. Run G reads -32.3 ps on four
+  endpoints after detailed routing, on the flow's extraction (`runs/route-g.rst`).
 - Hold: one functional endpoint at FF by 1.4 ps and four scan-input
   endpoints in shift mode by up to 9.1 ps on run F.
 - Slew: 36 scan-enable pins in the mover, 8 ps over the limit, and 18 clock
