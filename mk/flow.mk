@@ -10,7 +10,7 @@ OPENROAD_RUN = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_TH
 FLOW_LIB = flow/lib/platform.tcl flow/lib/stage.tcl flow/slc/setup.tcl
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLC_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan pdn global-place place clock global-route route eco final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
+.PHONY: synth floorplan pdn global-place place clock global-route route eco-repair eco final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
 
 # STAGES
 $(SLC_BUILD)/synth.v: $(SLC_DESIGN) $(RTL_FILES) flow/synth.tcl flow/lib/platform.tcl flow/slc/setup.tcl
@@ -39,7 +39,14 @@ $(SLC_BUILD)/global_route.odb: $(SLC_BUILD)/clock.odb flow/slc/global_route.tcl 
 $(SLC_BUILD)/route.odb: $(SLC_BUILD)/global_route.odb flow/slc/route.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/route.log flow/slc/route.tcl
 
-$(SLC_BUILD)/eco.odb: $(SLC_BUILD)/route.odb flow/slc/eco.tcl
+# The ECO repairs on the extracted wires of the route, saves a legal database with guides, and routes what changed.
+$(SLC_BUILD)/route.spef: $(SLC_BUILD)/route.odb flow/slc/extract.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/extract.log flow/slc/extract.tcl
+
+$(SLC_BUILD)/eco_repair.odb: $(SLC_BUILD)/route.odb $(SLC_BUILD)/route.spef $(FLOW_LIB) flow/lib/eco.tcl flow/lib/clock_tree.tcl flow/slc/eco_repair.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/eco_repair.log flow/slc/eco_repair.tcl
+
+$(SLC_BUILD)/eco.odb: $(SLC_BUILD)/eco_repair.odb flow/slc/eco.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/eco.log flow/slc/eco.tcl
 
 # The final views come from the ECO's database unless FINAL_FROM names another stage (route, to leave the ECO out).
@@ -79,6 +86,7 @@ place: $(SLC_BUILD)/place.odb $(SLC_BUILD)/place.png
 clock: $(SLC_BUILD)/clock.odb
 global-route: $(SLC_BUILD)/global_route.odb
 route: $(SLC_BUILD)/route.odb
+eco-repair: $(SLC_BUILD)/eco_repair.odb
 eco: $(SLC_BUILD)/eco.odb
 final: $(SLC_BUILD)/final.odb
 gds: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png

@@ -98,7 +98,7 @@ proc open_stage {previous} {
   global build_dir
   read_views
   read_db $build_dir/$previous.odb
-  if {$previous in {clock global_route route eco final}} {
+  if {$previous in {clock global_route route eco_repair eco final}} {
     set ::clock_tree_built 1
   }
   read_constraints

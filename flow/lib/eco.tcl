@@ -1,0 +1,70 @@
+# SNAPSHOTS
+# Pins of every signal net, as one sorted list a net.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Place, orientation and footprint of a cell. The Vt flavours of a cell share one layout, so a Vt swap keeps the
+# footprint and needs no new wires.
+proc cell_place {inst vt_tags} {
+  regsub "_([join $vt_tags |])\$" [[$inst getMaster] getName] {} footprint
+  return [list {*}[$inst getLocation] [$inst getOrient] $footprint]
+}
+
+proc cell_places {block vt_tags} {
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set places [$inst getName] [cell_place $inst $vt_tags]
+  }
+  return $places
+}
+
+# Guides of every signal net, as lines of a guide file.
+proc net_guides {block} {
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set lines {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend lines "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    dict set guides [$net getName] $lines
+  }
+  return $guides
+}
+
+# Cells that share a row with a listed cell and lie within the gap of it (in database units) on either side.
+proc row_neighbours {block names gap} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set neighbours {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    foreach cell [dict get $rows [$box yMin]] {
+      lassign $cell xmin xmax other
+      if {$other ne $name && $xmax >= [$box xMin] - $gap && $xmin <= [$box xMax] + $gap} {
+        dict set neighbours $other 1
+      }
+    }
+  }
+  return [dict keys $neighbours]
+}

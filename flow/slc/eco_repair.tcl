@@ -1,0 +1,148 @@
+source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
+source $flow_dir/lib/clock_tree.tcl
+source $flow_dir/lib/eco.tcl
+open_stage route
+unset_dont_use $hold_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# EXTRACTED PARASITICS
+# The routed wires are read for both corners from the extraction stage's SPEF. Repair estimates the nets that it
+# changes from the layer RC.
+read_spef $build_dir/route.spef
+source $setrc_tcl
+set_wire_rc -clock -layer M5
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 41 "routed: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+
+# SNAPSHOT
+set block [ord::get_db_block]
+remove_fillers
+set pins_before [net_pins $block]
+set places_before [cell_places $block $vt_tags]
+set guides_before [net_guides $block]
+global_route -start_incremental
+
+# CLOCK LEAVES
+# A leaf buffer whose sinks exceed the split size is halved at the median sink, and the far half gets a buffer of
+# its own beside it on the same input net. Run F's 51-flop leaves in the W FIFO reached 67 ps of clock slew at TT.
+set clock_leaf_count 0
+foreach net [$block getNets] {
+  if {![string match clock_*leaf*_net [$net getName]]} continue
+  set sinks [clock_loads $net]
+  if {[llength $sinks] <= $clock_leaf_split} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set source_net [[$driver findITerm A] getNet]
+  lassign [bisect_sinks $sinks] near far
+  lassign [sink_center $far] x y
+  set name [string range [$net getName] 0 end-4]_split
+  move_sinks $far [add_clock_buffer [[$driver getMaster] getName] $name $x $y $source_net]
+  incr clock_leaf_count
+}
+utl::info FLW 44 "split $clock_leaf_count clock leaves of over $clock_leaf_split sinks"
+
+# FUNCTIONAL REPAIR
+# Setup is mended first by Vt swaps, which keep every wire, and hold by delay cells.
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin 0 -sequence $eco_setup_sequence -skip_gate_cloning \
+    -max_iterations $eco_setup_moves
+}
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 42 "hold repair stopped: $message"
+}
+
+# SCAN PATHS
+# Hold on the scan inputs and the shift paths between flops. repair_design is left out here, because on a routed
+# database in an incremental global route it fails on the nets of new delay cells (RSZ-0074, no global route).
+open_scan_paths
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 43 "scan hold repair stopped: $message"
+}
+read_constraints
+
+# LEGALIZATION
+# Cells that the repair left in place with their footprint are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
+  if {[dict get $places_before $name] eq [cell_place $inst $vt_tags]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 46 "legalization with the unchanged cells locked failed, so every cell may move: $message"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net loses its wires when its pins changed (new buffers, pin swaps, moved clock sinks) or when one of its cells is
+# new, moved or resized, and so do the nets of cells beside such a cell in its row, whose pin access may change.
+set places_after [cell_places $block $vt_tags]
+set moved {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    lappend moved $name
+  }
+}
+set neighbours [row_neighbours $block $moved [expr {round($eco_neighbour_gap * [$block getDbUnitsPerMicron])}]]
+set changed {}
+foreach name [concat $moved $neighbours] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set changed $name 1
+  }
+}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 40 "rerouting [dict size $changed] nets: [llength $moved] cells new, moved or resized, [llength $neighbours] beside them"
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+
+# GUIDES
+# A net that keeps its wires keeps the guides that the detailed router left with it. The incremental global route
+# may route such a net again, and wires outside their guides are lost by the router.
+set guides_after [net_guides $block]
+set kept 0
+set handle [open $build_dir/eco.guide w]
+dict for {name lines} $guides_after {
+  if {![dict exists $changed $name] && [dict exists $guides_before $name]} {
+    if {[dict get $guides_before $name] ne $lines} {
+      incr kept
+    }
+    set lines [dict get $guides_before $name]
+  }
+  if {![llength $lines]} continue
+  puts $handle $name
+  puts $handle "("
+  puts $handle [join $lines \n]
+  puts $handle ")"
+}
+close $handle
+utl::info FLW 45 "guides of $kept unchanged nets restored after the incremental global route"
+
+save_stage eco_repair
+report_stage eco_repair
