@@ -320,13 +320,26 @@ clear, where ``rd_out[0]`` of the upper macro sits on its bottom edge. With the
 gap the detailed route of run A converged to none (*First route to GDS and
 sign-off, run A*).
 
-``flow/slc/eco.tcl`` works on the routed database with extracted parasitics.
-It sizes and swaps cells on failing setup paths, repairs hold with delay cells,
-then repairs design and hold once more with the scan paths open, because the
-functional constraints hold ``scan_en`` at 0 and drop hold from the scan
-inputs. The nets of every new, moved or resized cell are rerouted. The
-global-route stage makes the same scan-path repair before detailed routing and
-buffers each scan input that the chain stitching left driving a flop directly.
+The ECO runs in three sessions on the routed database. ``flow/slc/extract.tcl``
+extracts the routed wires into ``route.spef`` in a session that saves no
+database, because extraction drops the router's patches from the database in
+memory. ``flow/slc/eco_repair.tcl`` reads that SPEF for both corners, halves
+any clock leaf of over 44 flops, repairs setup with Vt swaps first, then sizing
+and pin swaps, and repairs hold with delay cells, once under the functional
+constraints and once with the scan paths open. Before the repair it records
+every net's pins, every cell's place and footprint and every net's guides.
+Cells that kept their place and footprint (a Vt swap keeps the layout) are
+locked while the new and resized cells are legalized. A net loses its wires
+when its pins changed or one of its cells is new, moved or resized, and so do
+the nets of the cells beside such a cell in its row, whose pin access may
+change. The incremental global route gives those nets guides, and every other
+net keeps the guides that the detailed router left with its wires.
+``flow/slc/eco.tcl`` then routes the nets without wires, checks antennas and
+fills. ``repair_design`` is not part of the ECO, because on a routed database
+in an incremental global route it stops on the nets of new delay cells
+(RSZ-0074). The global-route stage makes the slew and scan-path repair before
+detailed routing and buffers each scan input that the chain stitching left
+driving a flop directly.
 
 ``flow/slc/final.tcl`` writes ``final.odb``, the DEF and the netlists before
 extraction, because extraction drops the router's patches, then extracts with
