@@ -68,3 +68,26 @@ proc row_neighbours {block names gap} {
   }
   return [dict keys $neighbours]
 }
+
+# HOLD DELAY CELLS
+# Each endpoint that still misses hold by the margin, and has the setup reserve to spare, gets one delay cell in
+# front of its pin. Returns the number of cells added.
+proc add_hold_cells {cell margin setup_reserve prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $margin] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set count 0
+  foreach name [lsort -unique $ends] {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < $setup_reserve} continue
+    lassign [[$block findITerm $name] getAvgXY] found x y
+    set index [incr ::hold_cell_index]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    incr count
+  }
+  return $count
+}

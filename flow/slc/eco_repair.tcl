@@ -3,14 +3,12 @@ source $flow_dir/lib/clock_tree.tcl
 source $flow_dir/lib/eco.tcl
 open_stage route
 unset_dont_use $hold_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # EXTRACTED PARASITICS
-# The routed wires are read for both corners from the extraction stage's SPEF. Repair estimates the nets that it
-# changes from the layer RC.
-read_spef $build_dir/route.spef
+# The routed wires are read for both corners from the extraction stage's SPEF.
 source $setrc_tcl
 set_wire_rc -clock -layer M5
+read_spef $build_dir/route.spef
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 41 "routed: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
@@ -21,6 +19,17 @@ remove_fillers
 set pins_before [net_pins $block]
 set places_before [cell_places $block $vt_tags]
 set guides_before [net_guides $block]
+set ::env(MIN_ROUTING_LAYER) $min_routing_layer
+set ::env(MAX_ROUTING_LAYER) $max_routing_layer
+set ::env(MIN_CLK_ROUTING_LAYER) $clock_min_layer
+source $platform_dir/fastroute.tcl
+set_global_routing_layer_adjustment M6 $m6_adjustment
+
+# REPAIR MOVES
+# In an incremental global route, repair estimates a changed net from its global route, and any move that needs
+# the routes of a net changed earlier in the session stops (RSZ-0074): buffering, and repair_design on new delay
+# cells. Without the incremental route a pin swap crashes in the router's net bookkeeping. The ECO therefore keeps
+# to Vt swaps, sizing and pin swaps for setup, and delay cells for hold.
 global_route -start_incremental
 
 # CLOCK LEAVES
@@ -56,11 +65,20 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
 }
 
 # SCAN PATHS
-# Hold on the scan inputs and the shift paths between flops. repair_design is left out here, because on a routed
-# database in an incremental global route it fails on the nets of new delay cells (RSZ-0074, no global route).
+# Hold on the scan inputs and the shift paths between flops.
 open_scan_paths
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   utl::warn FLW 43 "scan hold repair stopped: $message"
+}
+
+# LAST HOLD ENDPOINTS
+# On run G's route, repair_timing left the scan inputs of the W FIFO and m_axi_wdata flops 31 ps short at FF
+# (RSZ-0064), though their setup slack is about 800 ps. Delay cells go straight in front of such pins.
+set hold_cell_index 0
+for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
+  set added [add_hold_cells $eco_hold_cell $eco_hold_margin $eco_hold_setup_reserve eco_hold]
+  utl::info FLW 47 "hold pass $pass: $added delay cells, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  if {$added == 0} break
 }
 read_constraints
 
@@ -120,11 +138,11 @@ foreach name [dict keys $changed] {
   }
 }
 utl::info FLW 40 "rerouting [dict size $changed] nets: [llength $moved] cells new, moved or resized, [llength $neighbours] beside them"
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 
 # GUIDES
-# A net that keeps its wires keeps the guides that the detailed router left with it. The incremental global route
-# may route such a net again, and wires outside their guides are lost by the router.
+# The incremental global route gives the changed nets their guides. Every net that keeps its wires keeps the guides
+# that the detailed router left with it, because the router drops wires that lie outside their guides.
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 set guides_after [net_guides $block]
 set kept 0
 set handle [open $build_dir/eco.guide w]
