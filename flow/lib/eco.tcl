@@ -83,7 +83,7 @@ proc add_hold_cells {cell margin setup_reserve prefix} {
   foreach name [lsort -unique $ends] {
     set pin [get_pins $name]
     if {[get_property $pin slack_max] < $setup_reserve} continue
-    lassign [[$block findITerm $name] getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set index [incr ::hold_cell_index]
     insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
