@@ -82,7 +82,11 @@ proc add_hold_cells {cell margin setup_reserve prefix} {
   set count 0
   foreach name [lsort -unique $ends] {
     set pin [get_pins $name]
-    if {[get_property $pin slack_max] < $setup_reserve} continue
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < $setup_reserve} {
+      utl::info FLW 48 "no delay cell in front of $name, with [format %.1f $setup_slack] ps of setup slack"
+      continue
+    }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set index [incr ::hold_cell_index]
     insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

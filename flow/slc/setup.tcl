@@ -87,7 +87,7 @@ set eco_setup_moves 1000
 set eco_setup_sequence "vt_swap,sizeup,swap"
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_hold_passes 4
-set eco_hold_setup_reserve 100          ;# ps of setup slack that a pin must have to take a delay cell
+set eco_hold_setup_reserve 50           ;# ps of setup slack that a pin must have to take a delay cell
 set eco_neighbour_gap 0.1                 ;# um beside a new or moved cell within which a neighbour's nets are routed again
 set clock_leaf_split 44                  ;# sinks above which the ECO halves a clock leaf
 set scan_input_buffer BUFx4_ASAP7_75t_R
