@@ -46,3 +46,7 @@ clock-g,commit ecbb14d (RTL frozen at 08cf085),clock (tap lines; insertion 374.6
 global-route-g,commit ecbb14d (RTL frozen at 08cf085),global route,-50.1,-0.40,-5.0,0,,12448,79445,76979
 route-g,commit ecbb14d flow (RTL frozen at 08cf085),detailed route,,,,0,0,,79445,76979
 final-g,commit 02a2f35 (flow of ecbb14d; views from the route; no ECO),final (flow extraction),-32.3,-0.08,-22.4,,,12448,79445,76979
+route-g-rebuild,commit 4aadfef (run G rebuilt on a new machine; flow of ecbb14d),detailed route (12 threads: 1 h 01 min),,,,0,0,,79445,76979
+eco-repair-g,commit b927ba1 (ECO repair on run G's extracted route),ECO repair (SPEF of the route; changed nets estimated),-8.0,-0.01,-0.8,,,12466,79445,76979
+eco-g,commit b1c866a (ECO route of every signal net),ECO detailed route (0 violations in 7 iterations; 55 min),,,,0,0,,79445,76979
+final-g-eco,commit b1c866a (views from the ECO),final (flow extraction),-32.8,-0.07,-0.5,,0,12466,79445,76979
