@@ -101,11 +101,22 @@ fanout net fits such a resize, but the cell's master before the ECO was not
 kept, so this is not proven. The scan-enable pins of the mover's back-pointer
 and W-data registers reach 0.343 ns, as on run F.
 
-Not run
--------
+Project checks
+--------------
 
-The project's own layout checks (``make layout-checks``: clock insertion and
-skew per corner, hold-buffer and SLVT shares, port latency, four-state and
-scan-shift simulation of the final netlist) started after the sign-off command
-and had not finished when this record was written. The README keeps run F's
-figures for them.
+``make layout-checks`` ran after the sign-off command. The clock report
+failed at SS by 1.0 ps, which stopped the target, and the remaining checks were
+then run with ``make -k``:
+
+.. code-block:: text
+
+   FAIL: insertion 351.0 ps at u_mover.u_stage0_lo.u_ram/clk, over 350.0 ps
+   clock SS: insertion 351.0 ps, skew 65.3 ps over 13391 sinks
+   clock TT: insertion 297.8 ps, skew 57.9 ps over 13391 sinks
+   clock FF: insertion 280.4 ps, skew 61.0 ps over 13391 sinks
+   cells 83305: hold buffers 7.34% of cell area, SLVT 7.14% of cells, utilization 55.44%
+
+The SRAM clock pins arrive from 296.2 to 351.0 ps at SS and the earliest flop
+at 285.7 ps (the W FIFO). The port-latency, four-state and scan-shift checks
+had not finished when this record was written, and the README keeps run F's
+figure for the scan shift.

@@ -28,9 +28,8 @@ judges passes, the netlist-to-RTL comparison included.
 Figures name the run that made them (`runs/runs.csv` and the records in
 `runs/`). Sign-off figures come from the sign-off command on run G after its
 ECO (`runs/signoff-g.rst`, with its figures in `runs/signoff.csv`), on the SPEF
-that the command extracted itself. Figures marked run F come from the
-project's own layout checks on run F (`runs/signoff-f.rst`), which have not yet
-been run on run G. All SRAM timing rests on the typical-only fakeram views,
+that the command extracted itself. The project's own layout checks ran on run G
+after the ECO, and rows marked run F give figures that were not yet renewed. All SRAM timing rests on the typical-only fakeram views,
 derated by 10%, so every slack is an estimate.
 
 | target (specification) | limit | measured | run | state |
@@ -40,10 +39,10 @@ derated by 10%, so every slack is an estimate.
 | size | about 50,000 cells, at most 100,050 logic cells | 65,111 logic cells (71,124 in all) at `PMT_ENTRIES` 16 | synthesis, run G | above the plan, reported as measured |
 | outline | rectangle 1.5:1, east-west, 53% | 339.8 x 226.5 um core, 53.0% at set-up, 55.4% after the ECO (cells and macros) | run G | met |
 | pin edges | AXI south, links north, register and scan west | placed so, each channel's pins grouped | run G | met, checked in CI |
-| clock insertion | at most 350 ps to every flop and SRAM pin, SS | 339.3 ps SS, 285.7 ps TT, 262.5 ps FF over 13,286 sinks (flow extraction) | `make layout-checks`, run F | met on run F |
-| clock skew | at most 80 ps | 61.3 ps SS, 51.4 ps TT, 47.5 ps FF | `make layout-checks`, run F | met on run F |
-| hold buffers | under 10% of cell area | 6.62% | `make layout-checks`, run F | met on run F |
-| SLVT cells | at most 28% | 6.35% | `make layout-checks`, run F | met on run F |
+| clock insertion | at most 350 ps to every flop and SRAM pin, SS | 351.0 ps SS (`u_stage0_lo` SRAM clock pin), 297.8 ps TT, 280.4 ps FF over 13,391 sinks (flow extraction) | `make layout-checks`, run G after the ECO | open, 1.0 ps over |
+| clock skew | at most 80 ps | 65.3 ps SS, 57.9 ps TT, 61.0 ps FF | `make layout-checks`, run G after the ECO | met |
+| hold buffers | under 10% of cell area | 7.34% | `make layout-checks`, run G after the ECO | met |
+| SLVT cells | at most 28% | 7.14% of 83,305 cells | `make layout-checks`, run G after the ECO | met |
 | clock slew | 60 ps (sign-off) | within the limit | sign-off `clocks`, run G after the ECO | met |
 | slew | Liberty and constraint limits | 72 pins at SS, worst 0.4155 ns against 0.32 ns (one net behind an RVT INVx1, and scan-enable pins at up to 0.343 ns) | sign-off, run G after the ECO | open |
 | netlist against RTL | final netlist's registers follow the RTL | passes | sign-off `rtl` and `equiv`, run G after the ECO | met |
@@ -89,12 +88,11 @@ Open (in `signoff/pending`):
   endpoint 8.6 ps worse), and scan-enable pins in the mover reach 0.343 ns.
   The ECO stage has no slew repair, because `repair_design` stops there
   (RSZ-0074).
-- The project's own layout checks (clock insertion and skew, hold-buffer and
-  SLVT shares, scan shift and four-state simulation of the final netlist, port
-  latency) have not been run on run G; the table gives run F's figures.
-- The clock insertion met the limit on run F's extraction only after the
-  tree's estimate read 375.7 ps (`runs/clock-f.rst`), so the margin is 11 ps.
-  Run G's tree estimate reads 374.6 ps.
+- Clock insertion: 351.0 ps at SS to the clock pin of the SRAM
+  `u_mover.u_stage0_lo.u_ram`, 1.0 ps over the limit, on the flow's
+  extraction. Run F read 339.3 ps after the tree's estimate of 375.7 ps; run G's
+  estimate was 374.6 ps. The route of run G before the ECO was not measured,
+  so where the 11.7 ps over run F came from has not been traced.
 - The bench runs take 42 s together in sign-off, over the 40 s the sign-off
   command advises, and 13 mutants are caught only by the run time limit of the
   mutant runs (*Verification of slc*).
