@@ -117,6 +117,7 @@ then run with ``make -k``:
    cells 83305: hold buffers 7.34% of cell area, SLVT 7.14% of cells, utilization 55.44%
 
 The SRAM clock pins arrive from 296.2 to 351.0 ps at SS and the earliest flop
-at 285.7 ps (the W FIFO). The port-latency, four-state and scan-shift checks
-had not finished when this record was written, and the README keeps run F's
-figure for the scan shift.
+at 285.7 ps (the W FIFO). The port latency was measured at all three corners (1,329 AXI port registers,
+none missing), the four-state check passed on the synthesized and final
+netlists, and the scan shift of the final netlist passed on all 16 chains
+(at most 892 flops, chain 0 on ``reg_clk`` with 74).

@@ -29,8 +29,8 @@ Figures name the run that made them (`runs/runs.csv` and the records in
 `runs/`). Sign-off figures come from the sign-off command on run G after its
 ECO (`runs/signoff-g.rst`, with its figures in `runs/signoff.csv`), on the SPEF
 that the command extracted itself. The project's own layout checks ran on run G
-after the ECO, and rows marked run F give figures that were not yet renewed. All SRAM timing rests on the typical-only fakeram views,
-derated by 10%, so every slack is an estimate.
+after the ECO as well. All SRAM timing rests on the typical-only fakeram
+views, derated by 10%, so every slack is an estimate.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
@@ -48,7 +48,7 @@ derated by 10%, so every slack is an estimate.
 | netlist against RTL | final netlist's registers follow the RTL | passes | sign-off `rtl` and `equiv`, run G after the ECO | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 router violations, drc and lvs pass | sign-off, run G after the ECO | met |
 | power grid | grid, power and IR checks of the sign-off command | grid, power and ir pass | sign-off, run G after the ECO | met |
-| scan | chains of at most 1,000 flops | 16 chains, at most 885 flops, `reg_clk` on chain 0, shift simulation of the final netlist passes | `make layout-checks`, run F | met on run F |
+| scan | chains of at most 1,000 flops | 16 chains, at most 892 flops, `reg_clk` on chain 0, shift simulation of the final netlist passes on every chain | `make layout-checks`, run G after the ECO | met |
 | object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off run G | met |
 | record throughput | 2 cycles per update | 2.0 | bench `workload`, sign-off run G | met |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | mutant check of `7b535f5` | met |
