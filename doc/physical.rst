@@ -334,9 +334,12 @@ when its pins changed or one of its cells is new, moved or resized, and so do
 the nets of the cells beside such a cell in its row, whose pin access may
 change. The incremental global route gives those nets guides, and every other
 net keeps the guides that the detailed router left with its wires.
-``flow/slc/eco.tcl`` then routes the nets without wires, checks antennas and
-fills. ``repair_design`` is not part of the ECO, because on a routed database
-in an incremental global route it stops on the nets of new delay cells
+Pins that still miss hold after ``repair_timing`` get a delay cell straight in
+front of them when their setup slack allows. ``flow/slc/eco.tcl`` then routes
+every signal net again within those guides, checks antennas and fills. Routed
+from the kept wires, run G's ECO stopped with DRT-1231 on an untouched pin in
+the router's third iteration. ``repair_design`` and buffering moves are not part of the ECO, because in an
+incremental global route they stop on nets changed earlier in the session
 (RSZ-0074). The global-route stage makes the slew and scan-path repair before
 detailed routing and buffers each scan input that the chain stitching left
 driving a flop directly.
