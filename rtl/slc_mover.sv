@@ -204,7 +204,10 @@ module slc_mover (
   logic [14:0] slot_read_offset [8];          // beat offset of the next read burst
   logic [7:0]  slot_read_len [8];             // ARLEN of the next read burst
   logic [7:0]  slot_second_len [8];           // ARLEN of the burst after the 4 KB line
-  logic [14:0] slot_dst_offset [8];
+  logic [14:0] slot_dst_offset [8];          // beat offset of the next write burst
+  logic [7:0]  slot_write_len [8];            // AWLEN of the next write burst
+  logic [7:0]  slot_write_beats [8];
+  logic [6:0]  slot_write_start [8];          // first staged beat of the next write burst
   logic [6:0]  slot_beats [8];
   logic [1:0]  slot_reads [8];
   logic [6:0]  slot_burst_end [8];           // last beat of the first read burst
@@ -1036,9 +1039,6 @@ module slc_mover (
   logic        aw_meta_pick;
   logic        aw_byte_pick;
   logic        aw_object_pick;
-  logic [14:0] aw_offset;
-  logic [7:0]  aw_first;
-  logic        aw_second;
   logic [39:0] aw_meta_addr;
   logic [7:0]  aw_meta_len;
   logic [1:0]  aw_meta_kind;
@@ -1048,9 +1048,6 @@ module slc_mover (
     aw_object_req = writer_waiting & (slot_state[writer] == SLOT_WRITE) & (slot_writes[writer] != 2'd0) & ~slot_aborted[writer];
   end
 
-  assign aw_offset = slot_dst_offset[aw_stage];
-  assign aw_first = first_beats(aw_offset[6:0], job_size);
-  assign aw_second = (slot_writes[aw_stage] == 2'd1) & (aw_first != job_size);
   assign aw_byte_req = (byte_tail != byte_head);
   assign aw_load = ~m_axi_awvalid | m_axi_awready;
   assign aw_room = (order_fill < 3'd3);
@@ -1065,7 +1062,7 @@ module slc_mover (
     else if (aw_byte_req)
       order_entry = {WORK_BYTE, 1'b0, byte_head, 7'd0, 8'd1};
     else
-      order_entry = {WORK_OBJECT, aw_stage, aw_second ? aw_first[6:0] : 7'd0, aw_second ? job_size - aw_first : aw_first};
+      order_entry = {WORK_OBJECT, aw_stage, slot_write_start[aw_stage], slot_write_beats[aw_stage]};
   end
 
   always_ff @(posedge clk) begin
@@ -1085,13 +1082,8 @@ module slc_mover (
         m_axi_awlen <= 8'd0;
       end else begin
         m_axi_awid <= {1'b0, aw_stage};
-        if (!aw_second) begin
-          m_axi_awaddr <= {slab_base, dst_slab, aw_offset, 5'd0};
-          m_axi_awlen <= aw_first - 8'd1;
-        end else begin
-          m_axi_awaddr <= {slab_base, dst_slab, aw_offset + {7'd0, aw_first}, 5'd0};
-          m_axi_awlen <= job_size - aw_first - 8'd1;
-        end
+        m_axi_awaddr <= {slab_base, dst_slab, slot_dst_offset[aw_stage], 5'd0};
+        m_axi_awlen <= slot_write_len[aw_stage];
       end
     end
   end
@@ -1202,13 +1194,22 @@ module slc_mover (
               end else begin
                 slot_state[j] <= SLOT_WRITE;
                 slot_writes[j] <= (first_beats(slot_dst_offset[j][6:0], job_size) == job_size) ? 2'd1 : 2'd2;
+                slot_write_len[j] <= first_beats(slot_dst_offset[j][6:0], job_size) - 8'd1;
+                slot_write_beats[j] <= first_beats(slot_dst_offset[j][6:0], job_size);
+                slot_write_start[j] <= '0;
                 slot_responses[j] <= '0;
               end
             end
           end
           SLOT_WRITE: begin
-            if (aw_object_pick && aw_stage == 3'(j))
+            // The second burst is set up as the first one leaves, so the AW registers take ready values.
+            if (aw_object_pick && aw_stage == 3'(j)) begin
               slot_writes[j] <= slot_writes[j] - 2'd1;
+              slot_dst_offset[j] <= {slot_dst_offset[j][14:7] + 8'd1, 7'd0};
+              slot_write_len[j] <= job_size - first_beats(slot_dst_offset[j][6:0], job_size) - 8'd1;
+              slot_write_beats[j] <= job_size - first_beats(slot_dst_offset[j][6:0], job_size);
+              slot_write_start[j] <= 7'(first_beats(slot_dst_offset[j][6:0], job_size));
+            end
             if (bin_valid_q && bin_id_q == {1'b0, 3'(j)} && bin_error_q)
               slot_error[j] <= 1'b1;
             slot_responses[j] <= slot_responses[j] + {1'b0, aw_object_pick && aw_stage == 3'(j)}
