@@ -54,31 +54,28 @@ foreach net [$block getNets] {
 }
 utl::info FLW 44 "split $clock_leaf_count clock leaves of over $clock_leaf_split sinks"
 
-# FUNCTIONAL REPAIR
-# Setup is mended first by Vt swaps, which keep every wire, and hold by delay cells.
+# SETUP
+# Vt swaps first, which keep every wire.
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0 -sequence $eco_setup_sequence -skip_gate_cloning \
     -max_iterations $eco_setup_moves
 }
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-  utl::warn FLW 42 "hold repair stopped: $message"
-}
 
-# SCAN PATHS
-# Hold on the scan inputs and the shift paths between flops.
-open_scan_paths
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-  utl::warn FLW 43 "scan hold repair stopped: $message"
-}
-
-# LAST HOLD ENDPOINTS
-# On run G's route, repair_timing left the scan inputs of the W FIFO and m_axi_wdata flops 31 ps short at FF
-# (RSZ-0064), though their setup slack is about 800 ps. Delay cells go straight in front of such pins.
+# HOLD
+# On run G's route, repair_timing -hold resized 53 cells, took the worst endpoint from -22.4 to -31.0 ps (RSZ-0064)
+# and left an RVT INVx1 on a net that then missed the slew limit by 0.096 ns. Delay cells therefore go straight in
+# front of the failing pins that have setup slack to spare, in the functional mode and then on the scan inputs and
+# shift paths.
 set hold_cell_index 0
-for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
-  set added [add_hold_cells $eco_hold_cell $eco_hold_margin $eco_hold_setup_reserve eco_hold]
-  utl::info FLW 47 "hold pass $pass: $added delay cells, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
-  if {$added == 0} break
+foreach mode {func shift} {
+  if {$mode eq "shift"} {
+    open_scan_paths
+  }
+  for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
+    set added [add_hold_cells $eco_hold_cell $eco_hold_margin $eco_hold_setup_reserve eco_hold]
+    utl::info FLW 47 "$mode hold pass $pass: $added delay cells, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    if {$added == 0} break
+  }
 }
 read_constraints
 

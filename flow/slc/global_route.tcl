@@ -61,8 +61,11 @@ estimate_parasitics -global_routing
 report_stage global_route_first
 
 # REPAIR ON ROUTED PARASITICS
+# Slew and load are repaired 20% inside the limits. On run G the extracted slews came out up to 7% over the limit
+# on scan-enable leaves that the global-route estimate had passed.
+set design_margin 20
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 # Vt swaps, sizing, pin swaps and buffer removal on every failing endpoint, in a bounded number of moves, toward a
 # margin that covers the loss from routed estimates to extracted wires. New buffers stay out: the full move set spent
 # over 25 minutes in its first pass on the built tree. Run F repaired a quarter of the endpoints in 400 moves and
@@ -76,7 +79,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
 # SCAN PATHS
 # Slew on the scan-enable trees, and hold on the scan inputs and the shift paths between flops.
 open_scan_paths
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   utl::warn FLW 33 "scan hold repair stopped: $message"
 }
