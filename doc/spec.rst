@@ -387,6 +387,23 @@ The RTL is frozen at commit ``08cf085``, the last of the timing changes that
 run F's setup report called for. From then on an RTL change needs a reason
 from a report, a review or a failing test, and its commit names that reason.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``2124ee5``
+     - each staging slot holds its next write burst's AWLEN, beat count, first
+       staged beat and offset, set when the check passes and again as the
+       first burst of a split leaves
+     - sign-off of run G after its ECO: setup -32.8 ps at SS from
+       ``u_mover.write_cursor[0]`` to ``m_axi_awlen[5]`` to ``[7]``, through
+       27 cells that were all SLVT. The AXI traffic is the same cycle for
+       cycle.
+
 Verification
 ------------
 

@@ -62,10 +62,9 @@ if {$setup_before < 0} {
 }
 
 # HOLD
-# On run G's route, repair_timing -hold resized 53 cells, took the worst endpoint from -22.4 to -31.0 ps (RSZ-0064)
-# and left an RVT INVx1 on a net that then missed the slew limit by 0.096 ns. Delay cells therefore go straight in
-# front of the failing pins that have setup slack to spare, in the functional mode and then on the scan inputs and
-# shift paths.
+# On run G's route, repair_timing -hold resized 53 cells and took the worst endpoint from -22.4 to -31.0 ps
+# (RSZ-0064). Delay cells therefore go straight in front of the failing pins that have setup slack to spare, in the
+# functional mode and then on the scan inputs and shift paths.
 set hold_cell_index 0
 foreach mode {func shift} {
   if {$mode eq "shift"} {
