@@ -95,3 +95,63 @@ proc add_hold_cells {cell margin setup_reserve prefix} {
   }
   return $count
 }
+
+# SLEW DRIVERS
+# The driver of each pin over its slew limit goes one size up within its function and Vt, by area. A driver with no
+# larger size gets a buffer beside it that takes over its loads, once. Slew on ports is reported and left. Returns
+# the number of cells resized or added.
+proc upsize_slew_drivers {buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      utl::info FLW 49 "slew on port $name is left as it is"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$net getName]
+      }
+    }
+  }
+  set count 0
+  dict for {name net_name} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set best ""
+    if {[regexp {^([A-Za-z0-9]+?)x[p0-9]+f?_(ASAP7_75t_[A-Z]+)$} $master -> function vt] && ![string match HB* $function]} {
+      set area [get_property [lindex [get_lib_cells */$master] 0] area]
+      foreach cell [get_lib_cells */${function}x*_$vt] {
+        set cell_name [get_name $cell]
+        if {![regexp "^${function}x\[p0-9\]+f?_$vt\$" $cell_name] || [get_property $cell dont_use]} continue
+        set cell_area [get_property $cell area]
+        if {$cell_area > $area && ($best eq "" || $cell_area < $best_area)} {
+          set best $cell_name
+          set best_area $cell_area
+        }
+      }
+    }
+    if {$best ne ""} {
+      replace_cell $name $best
+    } elseif {[dict exists $::slew_buffered $name]} {
+      utl::info FLW 49 "$name ($master) has a slew buffer already"
+      continue
+    } else {
+      dict set ::slew_buffered $name 1
+      lassign [$inst getLocation] x y
+      set index [incr ::slew_buffer_index]
+      insert_buffer -net $net_name -buffer_cell $buffer_cell -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+      utl::info FLW 49 "$name ($master) has no larger size and drives ${prefix}_$index"
+    }
+    incr count
+  }
+  return $count
+}

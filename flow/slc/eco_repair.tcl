@@ -61,6 +61,18 @@ if {$setup_before < 0} {
     -max_iterations $eco_setup_moves
 }
 
+# SLEW
+# The routed wires of run G put 41 pins over the slew limit, behind weak drivers of long nets and on scan-enable
+# leaves. Each such driver is sized up, or buffered where it is the largest of its kind, before the hold repair.
+set slew_buffer BUFx4_ASAP7_75t_R
+set ::slew_buffer_index 0
+set ::slew_buffered {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed_drivers [upsize_slew_drivers $slew_buffer eco_slew]
+  utl::info FLW 50 "slew pass $pass: $changed_drivers drivers sized up or buffered, [sta::max_slew_violation_count] pins over"
+  if {$changed_drivers == 0} break
+}
+
 # HOLD
 # On run G's route, repair_timing -hold resized 53 cells and took the worst endpoint from -22.4 to -31.0 ps
 # (RSZ-0064). Delay cells therefore go straight in front of the failing pins that have setup slack to spare, in the
