@@ -155,3 +155,41 @@ proc upsize_slew_drivers {buffer_cell prefix} {
   }
   return $count
 }
+
+# CLOCK CONES
+# Clock pins below one tree cell, through every cell of the tree (named clock_*) and every clock gate.
+proc clock_cone_sinks {inst} {
+  set sinks {}
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isOutputSignal]} continue
+          set load_inst [$load getInst]
+          if {[string match clock_* [$load_inst getName]] || [string match ICG* [[$load_inst getMaster] getName]]} {
+            lappend next $load_inst
+          } else {
+            lappend sinks [get_pins [$load_inst getName]/[[$load getMTerm] getName]]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+# Latest and earliest late arrival over a list of clock pins.
+proc late_arrival_range {pins} {
+  set latest -1e9
+  set earliest 1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  return [list $latest $earliest]
+}

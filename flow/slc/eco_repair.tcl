@@ -54,9 +54,68 @@ foreach net [$block getNets] {
 }
 utl::info FLW 44 "split $clock_leaf_count clock leaves of over $clock_leaf_split sinks"
 
+# CLOCK INSERTION
+# The clock stage pads the tap lines on estimated wires. On run G's extracted wires the padded lines came out up to
+# 7 ps later than the latest line without a pad, and the latest sink reached 351.0 ps at SS against 350 ps. While the
+# latest line is above the trim level and has a pad in front of its last repeater, that pad is taken out, as long as
+# the spread of late arrivals over all sinks, reckoned with the pad's own delay, stays within the skew bound.
+set insertion_trim 345.0               ;# ps at SS, 5 ps inside the limit
+set skew_bound 70.0                    ;# ps, 10 ps inside the limit
+set line_last {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_line_(\d+)_(\d+)$} [$inst getName] -> line stage]} continue
+  if {![dict exists $line_last $line] || $stage > [lindex [dict get $line_last $line] 0]} {
+    dict set line_last $line [list $stage $inst]
+  }
+}
+set line_sinks {}
+dict for {line entry} $line_last {
+  dict set line_sinks $line [clock_cone_sinks [lindex $entry 1]]
+}
+set pads_removed 0
+while {1} {
+  set ranges {}
+  dict for {line sinks} $line_sinks {
+    dict set ranges $line [late_arrival_range $sinks]
+  }
+  set late_line ""
+  dict for {line range} $ranges {
+    if {$late_line eq "" || [lindex $range 0] > [lindex [dict get $ranges $late_line] 0]} {
+      set late_line $line
+    }
+  }
+  lassign [dict get $ranges $late_line] line_latest line_earliest
+  if {$line_latest <= $insertion_trim} break
+  set repeater_input [[lindex [dict get $line_last $late_line] 1] findITerm A]
+  set pad [net_driver [$repeater_input getNet]]
+  if {![string match clock_pad_* [$pad getName]]} {
+    utl::info FLW 51 "line $late_line reaches [format %.1f $line_latest] ps and has no pad"
+    break
+  }
+  set pad_delay [expr {[get_property [get_pins [$pad getName]/Y] arrival_max_rise]
+                       - [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
+  set others_latest [expr {$line_latest - $pad_delay}]
+  set others_earliest [expr {$line_earliest - $pad_delay}]
+  dict for {line range} $ranges {
+    if {$line == $late_line} continue
+    set others_latest [expr {max($others_latest, [lindex $range 0])}]
+    set others_earliest [expr {min($others_earliest, [lindex $range 1])}]
+  }
+  if {$others_latest - $others_earliest > $skew_bound} {
+    utl::info FLW 51 "line $late_line keeps its pad: without it the spread would be\
+      [format %.1f [expr {$others_latest - $others_earliest}]] ps"
+    break
+  }
+  utl::info FLW 51 "line $late_line reaches [format %.1f $line_latest] ps: pad [$pad getName] of\
+    [format %.1f $pad_delay] ps taken out"
+  remove_padding $repeater_input
+  incr pads_removed
+}
+utl::info FLW 52 "$pads_removed clock pads taken out"
+
 # SETUP
 # Vt swaps first, which keep every wire.
-if {$setup_before < 0} {
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -setup_margin 0 -sequence $eco_setup_sequence -skip_gate_cloning \
     -max_iterations $eco_setup_moves
 }
