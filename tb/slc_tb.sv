@@ -250,7 +250,9 @@ module slc_tb;
     reg_command_data = data;
     reg_sequence++;
     ticket = reg_sequence;
-    wait (reg_served == ticket);
+    // Each call of this task is inlined, and a wait on the local ticket gave every call a trigger of its own,
+    // all of them evaluated in every time step. An event control on reg_served is one trigger for all calls.
+    while (reg_served != ticket) @(reg_served);
     value = reg_result;
   endtask
 
