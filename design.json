@@ -72,7 +72,7 @@
       "+test=review",
       "+test=models",
       "+test=edges",
-      "+test=select +watchdog_us=800",
+      "+test=select",
       "+test=drain"
     ]
   },

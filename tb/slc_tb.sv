@@ -660,14 +660,35 @@ module slc_tb;
   `include "slc_tb_tests.svh"
 
   // WATCHDOG
+  // Each test stops at two to three times its simulated length on the RTL, so that a stalled design ends in
+  // BENCH FAIL well inside the processor limit of a mutant run. +watchdog_us overrides the limit.
   int watchdog_us = 400;
   bit test_chosen = 0;
+
+  function automatic int watchdog_limit(string name);
+    case (name)
+      "models":       return 40;   // 13 us on the RTL
+      "drain":        return 40;   // 13 us
+      "active":       return 60;   // 20 us
+      "errors":       return 70;   // 22 us
+      "edges":        return 90;   // 29 us
+      "backpressure": return 90;   // 29 us
+      "workload":     return 90;   // 29 to 31 us
+      "races":        return 90;   // 31 us
+      "resets":       return 110;  // 37 to 38 us
+      "review":       return 110;  // 38 us
+      "groups":       return 120;  // 40 to 41 us
+      "select":       return 800;  // 387 us
+      default:        return 400;
+    endcase
+  endfunction
 
   initial begin
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test));
+    watchdog_us = watchdog_limit(test);
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($urandom(seed));
     reserve_case_handles("workload_job");
