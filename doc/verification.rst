@@ -185,7 +185,7 @@ Runs
        slot, at slots 145 and 145, 1023 and 0, 0 and 1023, 401 and 658, with
        the MOVE into that slot
      - window search, group lists, address ends
-   * - ``+test=select +watchdog_us=800``
+   * - ``+test=select``
      - every class with 32 slots, one round for each destination group 1 to 15
        of each class, the MOVE into the round's destination; the destinations
        freed one at a time, then the same rounds with all eight freed in one
@@ -263,6 +263,84 @@ in every job (*Interface of slc*, Errors). The groups run checks it in class 1
 Both parts pass on the current RTL. The second part also reaches the FREE of a
 slab that is set aside, which no run reached before.
 
+Watchdog
+~~~~~~~~
+
+Each test has a limit on its simulated time, and a run still going at that
+time ends with BENCH FAIL (``watchdog: test NAME still running after N us``).
+``+watchdog_us`` overrides the limit. A design that stalls in one of the
+bench's waits thus fails by the bench's own check within a few times the run's
+normal processor time, well inside the limit of the mutant runs (10 s plus five
+times the run's processor time on the RTL). Before, every run but ``select``
+stopped at 400 us, so a stall in the 13 us ``models`` run reached that
+processor limit first.
+
+The lengths below are the simulated times of the runs on the RTL with
+``+seed`` and ``+verilator+seed`` at 1, 2 and 3 (four seeds for ``select``),
+as Verilator prints them in whole microseconds. No run varied by more than
+2 us. Every limit is at least twice the longest length seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - length (us)
+     - limit (us)
+     - ratio
+   * - ``models``
+     - 13
+     - 40
+     - 3.1
+   * - ``drain``
+     - 13
+     - 40
+     - 3.1
+   * - ``active``
+     - 20
+     - 60
+     - 3.0
+   * - ``errors``
+     - 22
+     - 70
+     - 3.2
+   * - ``edges``
+     - 28 to 29
+     - 90
+     - 3.1
+   * - ``backpressure``
+     - 29
+     - 90
+     - 3.1
+   * - ``workload``
+     - 29 to 31
+     - 90
+     - 2.9
+   * - ``races``
+     - 31
+     - 90
+     - 2.9
+   * - ``resets``
+     - 37 to 38
+     - 110
+     - 2.9
+   * - ``review``
+     - 38
+     - 110
+     - 2.9
+   * - ``groups``
+     - 40 to 41
+     - 120
+     - 2.9
+   * - ``select``
+     - 387
+     - 800
+     - 2.1
+
+``select`` keeps the 800 us that its plusargs gave it before. The limits hold
+for the RTL at the first clock's period of 1 ns. The gate simulations of the
+sign-off command run the same plusargs on the netlists, from random and
+all-ones starts, and were not run with these limits.
+
 Results
 -------
 
@@ -315,13 +393,25 @@ Four runs failed on earlier RTL and were mended as follows:
   become active into a group, and let a FREE be acknowledged during the
   write-back of its map. Both were fixed in the RTL.
 
-The runs must stay under 40 seconds together, and they do not. The sign-off
-run on ``7b535f5`` reported 42 s (``note: the runs took 42 s in all``), and the
-run on ``ecbb14d`` reported 46 s. The ``select`` run alone takes most of it
-(30.9 s of about 51 s in ``make bench`` on ``7b535f5``, with the machine
-loaded). The drain timing case lengthens ``drain`` from 5 to 13 us of simulated
-time, about 1 s. We did not repeat the timing on an idle machine, and we have
-not shortened ``select``.
+The runs must stay under 40 seconds together. The sign-off run on ``7b535f5``
+reported 42 s (``note: the runs took 42 s in all``), and the run on ``ecbb14d``
+reported 46 s, with ``select`` the largest part. Most of that time went to the
+simulator's scheduling, not to the design. The register access task is inlined
+at each of its calls, and each call waited on its own ticket, which gave the
+model 507 triggers that were all evaluated in every time step (``perf`` put
+about 40% of the processor time of ``select`` in the trigger scheduler and 17%
+more in the evaluation of triggers). The task now waits on an event control of
+``reg_served``, one trigger for all calls (commit ``ac6c9a0``).
+
+The simulation is the same cycle for cycle. A copy of ``select`` that printed
+the cycle of every step of every round, and every AXI address and commit
+message of one round, printed the same lines before and after the change, and
+every run printed the same lines and ended at the same time. On the same
+machine, the sign-off bench check gave 20.2 s before the change and 7.3 s
+after it (``select`` 10.1 s and 3.3 s). The run of lock, design, bench,
+coverage and mutants on commit ``0d153d1`` reported ``rtl_simulation_s`` 7.24,
+with ``select`` at 3.2 s of processor time for 387 us of simulated time. No
+run was shortened, and ``select`` keeps both passes of 15 rounds.
 
 Coverage
 ~~~~~~~~
@@ -415,10 +505,22 @@ Each was run with the plusargs of its ``.cmd`` file in the run on ``7b535f5``
 and failed in ``drain`` with BENCH FAIL. All twelve runs pass with no mutant.
 
 With the longer ``drain`` run, 13 mutants that failed in ``drain`` before
-(5, 6, 7, 9, 18, 24, 26, 29, 30, 96, 97, 100 and 103) now reach the CPU limit of
-the mutant runs (12 s) and are marked hung. Mutant 5, run again with no limit,
+(5, 6, 7, 9, 18, 24, 26, 29, 30, 96, 97, 100 and 103) reached the CPU limit of
+the mutant runs (12 s) and were marked hung. Mutant 5, run again with no limit,
 ended in BENCH FAIL after 128 us of simulated time. The check counts a hang as
-caught, so the figures do not change.
+caught, so the figures did not change. A later mutant check on the RTL of
+commit ``2124ee5`` (``--out /var/cache/h-verif``) marked 15 hung, all in
+``models`` (5, 6, 7, 9, 15, 18, 19, 24, 26, 29, 30, 97, 98, 101 and 104).
+
+With a watchdog for each run (see Watchdog), the mutant check of commit
+``0d153d1`` drew the same mutants and marks none hung. Each of the 15 ends
+in ``models`` with BENCH FAIL at 40 us, after 0.39 to 0.87 s of processor
+time. Mutant 5, started with the plusargs of its ``.cmd`` file,
+printed ``watchdog: test models still running after 40 us`` and ``BENCH FAIL:
+4 checks failed in test models``. The scores stay at 27 of 30 (1 set aside)
+and 16 of 20, and the seven survivors (11, 13, 14, 93, 95, 96 and 99 of this
+draw) are the same. Lines stay at 99.222% (2,296 of 2,314) and branches at
+98.41% (1,052 of 1,069), with the same uncovered points as in that check.
 
 The seven survivors are listed below. They are the same changes as in the run
 on ``5e3261f``, and survivors 18 and 23 of that run are not in this draw. Each

@@ -51,8 +51,8 @@ views, derated by 10%, so every slack is an estimate.
 | scan | chains of at most 1,000 flops | 16 chains, at most 892 flops, `reg_clk` on chain 0, shift simulation of the final netlist passes on every chain | `make layout-checks`, run G after the ECO | met |
 | object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off run G | met |
 | record throughput | 2 cycles per update | 2.0 | bench `workload`, sign-off run G | met |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | mutant check of `7b535f5` | met |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | mutant check of `7b535f5` | met |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | mutant check of `0d153d1` | met |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | mutant check of `0d153d1` | met |
 
 ## What is closed and what is open
 
@@ -62,6 +62,11 @@ Closed:
   (`doc/design_review.rst`) and the two protocol models (`make model`).
 - The RTL at full size and the self-checking testbench: all runs pass on the
   RTL and on both netlists, with line and branch coverage above the bars.
+  The runs take 7.2 s of processor time together in sign-off, under the 40 s
+  that the sign-off command advises, and each has a watchdog at two to three
+  times its length, so no mutant is left hung (*Verification of slc*,
+  Watchdog and Results). The gate simulations have not been run on the bench
+  with these watchdogs.
 - Constraints for both modes, the flow from synthesis to GDS with the ECO
   stages and the hand-off views, and the CI checks of floorplan, constraints
   and placement.
@@ -93,9 +98,6 @@ Open (in `signoff/pending`):
   extraction. Run F read 339.3 ps after the tree's estimate of 375.7 ps; run G's
   estimate was 374.6 ps. The route of run G before the ECO was not measured,
   so where the 11.7 ps over run F came from has not been traced.
-- The bench runs take 42 s together in sign-off, over the 40 s the sign-off
-  command advises, and 13 mutants are caught only by the run time limit of the
-  mutant runs (*Verification of slc*).
 
 ## Building
 
