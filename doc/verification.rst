@@ -401,7 +401,7 @@ at each of its calls, and each call waited on its own ticket, which gave the
 model 507 triggers that were all evaluated in every time step (``perf`` put
 about 40% of the processor time of ``select`` in the trigger scheduler and 17%
 more in the evaluation of triggers). The task now waits on an event control of
-``reg_served``, one trigger for all calls (commit ``ac6c9a0``).
+``reg_served``, one trigger for all calls (commit ``7519e81``).
 
 The simulation is the same cycle for cycle. A copy of ``select`` that printed
 the cycle of every step of every round, and every AXI address and commit
@@ -409,7 +409,7 @@ message of one round, printed the same lines before and after the change, and
 every run printed the same lines and ended at the same time. On the same
 machine, the sign-off bench check gave 20.2 s before the change and 7.3 s
 after it (``select`` 10.1 s and 3.3 s). The run of lock, design, bench,
-coverage and mutants on commit ``0d153d1`` reported ``rtl_simulation_s`` 7.24,
+coverage and mutants on commit ``888ebac`` reported ``rtl_simulation_s`` 7.24,
 with ``select`` at 3.2 s of processor time for 387 us of simulated time. No
 run was shortened, and ``select`` keeps both passes of 15 rounds.
 
@@ -513,7 +513,7 @@ commit ``2124ee5`` (``--out /var/cache/h-verif``) marked 15 hung, all in
 ``models`` (5, 6, 7, 9, 15, 18, 19, 24, 26, 29, 30, 97, 98, 101 and 104).
 
 With a watchdog for each run (see Watchdog), the mutant check of commit
-``0d153d1`` drew the same mutants and marks none hung. Each of the 15 ends
+``888ebac`` drew the same mutants and marks none hung. Each of the 15 ends
 in ``models`` with BENCH FAIL at 40 us, after 0.39 to 0.87 s of processor
 time. Mutant 5, started with the plusargs of its ``.cmd`` file,
 printed ``watchdog: test models still running after 40 us`` and ``BENCH FAIL:

@@ -51,8 +51,8 @@ views, derated by 10%, so every slack is an estimate.
 | scan | chains of at most 1,000 flops | 16 chains, at most 892 flops, `reg_clk` on chain 0, shift simulation of the final netlist passes on every chain | `make layout-checks`, run G after the ECO | met |
 | object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off run G | met |
 | record throughput | 2 cycles per update | 2.0 | bench `workload`, sign-off run G | met |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | mutant check of `0d153d1` | met |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | mutant check of `0d153d1` | met |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | mutant check of `888ebac` | met |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | mutant check of `888ebac` | met |
 
 ## What is closed and what is open
 
