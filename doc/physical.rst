@@ -290,6 +290,16 @@ delay cells, capped at 10% of the instances.
      - 7,126, 6.20%
      - 6,155, 5.39%
 
+The pads are set on estimated wires, and on extracted wires they come out
+longer than planned. On run G's final wires the padded lines reached 341 to
+351 ps at SS, up to 7 ps later than the latest line without a pad (343.5 ps),
+and the pads measured 30 to 35 ps each against the 21.5 ps estimated in the
+clock stage. The ECO repair therefore takes the pad in front of the last
+repeater of the latest line out, one at a time, while that line's latest sink
+is above 345 ps at SS and the spread of late arrivals, reckoned with the pad's
+measured delay, stays within 70 ps. On run H's route it took one pad out of
+line 9, which had reached 353.0 ps.
+
 The figures on routed and extracted wires are those of the sign-off run in
 ``runs/``.
 
@@ -302,9 +312,12 @@ M6, which is derated by 5%. Over the staging columns the macros block M1 to
 M4, so M6 is the only horizontal layer for the east-west traffic between the
 AXI pins, the staging banks and the mover's control. At 25% it overflowed by
 one or two tracks in 2,530 cells, all over the staging columns (*Global route
-on trial 1*). After the global route the flow repairs slew, setup (sizing and
-pin swaps only, bounded) and hold on the routed parasitics, routes the changes
-incrementally and writes the guides that the detailed router reads.
+on trial 1*). After the global route the flow repairs slew and load 20% inside
+their limits, setup (sizing and pin swaps only, bounded) and hold on the routed
+parasitics, routes the changes incrementally and writes the guides that the
+detailed router reads. The 20% covers the step from the global-route estimate
+to extracted wires: at no margin, run G's extracted route had an INVx1 net of
+100 um and scan-enable leaves up to 7% over the slew limit.
 
 The technology LEF has no antenna rules, so ``check_antennas`` runs after both
 routes and has nothing to repair. The routed database is written as
@@ -324,9 +337,14 @@ The ECO runs in three sessions on the routed database. ``flow/slc/extract.tcl``
 extracts the routed wires into ``route.spef`` in a session that saves no
 database, because extraction drops the router's patches from the database in
 memory. ``flow/slc/eco_repair.tcl`` reads that SPEF for both corners, halves
-any clock leaf of over 44 flops, repairs setup with Vt swaps first, then sizing
-and pin swaps, and repairs hold with delay cells, once under the functional
-constraints and once with the scan paths open. Before the repair it records
+any clock leaf of over 44 flops, and takes clock pads out of the latest tap
+lines (below). It then repairs setup with Vt swaps first, then sizing and pin
+swaps, sizes up the driver of every pin over its slew limit (or buffers it where
+the driver is already the largest of its kind), and puts delay cells in front of
+the pins that miss hold, once under the functional constraints and once with
+the scan paths open. ``repair_timing -hold`` is not used there: on run G's
+extracted wires it resized 53 cells and made the worst endpoint 8.6 ps worse
+(RSZ-0064). Before the repair it records
 every net's pins, every cell's place and footprint and every net's guides.
 Cells that kept their place and footprint (a Vt swap keeps the layout) are
 locked while the new and resized cells are legalized. A net loses its wires
@@ -334,8 +352,9 @@ when its pins changed or one of its cells is new, moved or resized, and so do
 the nets of the cells beside such a cell in its row, whose pin access may
 change. The incremental global route gives those nets guides, and every other
 net keeps the guides that the detailed router left with its wires.
-Pins that still miss hold after ``repair_timing`` get a delay cell straight in
-front of them when their setup slack allows. ``flow/slc/eco.tcl`` then routes
+A pin gets a delay cell only with 50 ps of setup slack to spare, so the
+free-link data flops, whose input budget leaves them 17 to 48 ps, keep their
+small hold misses in the ECO's estimate. ``flow/slc/eco.tcl`` then routes
 every signal net again within those guides, checks antennas and fills. Routed
 from the kept wires, run G's ECO stopped with DRT-1231 on an untouched pin in
 the router's third iteration. ``repair_design`` and buffering moves are not part of the ECO, because in an
