@@ -189,3 +189,26 @@ The fault cases in ``tests/cases`` plant one fault in a copy of a netlist:
   inputs on one net. The shift runs the broken netlist against the chains of
   the unchanged database, and chain 3 gives 65 wrong bits out of 128 while the
   other 15 chains stay clean.
+
+On the final database of run H after its ECO, ``make signoff`` (commit
+``8a04db3``) ran every check with these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``clock-report``
+     - pass: insertion 341.3 ps at SS, 288.9 ps at TT and 267.2 ps at FF, skew
+       63.7, 57.5 and 56.2 ps, over 13,575 sinks
+   * - ``cell-shares``
+     - pass: hold buffers 6.82% of cell area, SLVT 6.99% of 85,045 cells,
+       utilization 55.42%
+   * - ``port-latency``
+     - 1,633 AXI port registers, none missing: 260.0 to 298.1 ps at SS (mean
+       279.2 ps), mean 235.4 ps at TT and 216.3 ps at FF
+   * - ``four-state``
+     - pass on ``synth.v`` (13 s) and ``final.v`` (30 s)
+   * - ``scan-shift``
+     - pass on all 16 chains of the final netlist, at most 904 flops a chain,
+       13,626 scan flops and 10 synchronizer flops in no chain (244 s)

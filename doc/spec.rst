@@ -340,7 +340,10 @@ notes*.
 
 The frozen RTL synthesized to 10,588 um2 of cells (run G, commit ``ecbb14d``),
 which gives a core of 339.8 x 226.5 um (76,979 um2) and, with the 2.16 um
-margin on each side, a die of 344.1 x 230.9 um (79,445 um2).
+margin on each side, a die of 344.1 x 230.9 um (79,445 um2). With the change
+of ``2124ee5`` after the freeze, the RTL synthesizes to 10,827 um2 of cells
+(run H), which gives a core of 341.0 x 227.1 um (77,433 um2) and a die of
+345.3 x 231.4 um (79,906 um2).
 
 Clock
 -----

@@ -509,7 +509,7 @@ With the longer ``drain`` run, 13 mutants that failed in ``drain`` before
 the mutant runs (12 s) and were marked hung. Mutant 5, run again with no limit,
 ended in BENCH FAIL after 128 us of simulated time. The check counts a hang as
 caught, so the figures did not change. A later mutant check on the RTL of
-commit ``2124ee5`` (``--out /var/cache/h-verif``) marked 15 hung, all in
+commit ``2124ee5`` marked 15 hung, all in
 ``models`` (5, 6, 7, 9, 15, 18, 19, 24, 26, 29, 30, 97, 98, 101 and 104).
 
 With a watchdog for each run (see Watchdog), the mutant check of commit
@@ -522,8 +522,11 @@ and 16 of 20, and the seven survivors (11, 13, 14, 93, 95, 96 and 99 of this
 draw) are the same. Lines stay at 99.222% (2,296 of 2,314) and branches at
 98.41% (1,052 of 1,069), with the same uncovered points as in that check.
 
-The seven survivors are listed below. They are the same changes as in the run
-on ``5e3261f``, and survivors 18 and 23 of that run are not in this draw. Each
+The seven survivors are listed below with their numbers in the draw of
+``888ebac``, where the control survivors are 93, 95, 96 and 99 (92, 94, 95 and
+98 in the draw of ``7b535f5``, before the RTL change of ``2124ee5`` shifted the
+numbering). They are the same changes as in the run on ``5e3261f``, and
+survivors 18 and 23 of that run are not in this draw. Each
 reason is a reading of the RTL, not a proof. The tool left each of them
 undecided.
 
@@ -548,22 +551,22 @@ undecided.
      - first stage of the register-side reset synchronizer stuck at 1
      - the register side leaves reset one ``reg_clk`` edge sooner, and no rule
        at the ports fixes that time
-   * - 92 (control)
+   * - 93 (control)
      - the core copy of the write data loaded in every cycle but the start
      - the held data changes only when a request is accepted, and the toggle
        synchronizer puts at least two ``clk`` edges between that and the start,
        so the copy loaded one edge early is the same
-   * - 94 (control)
+   * - 95 (control)
      - RETURN state match of staging slot 5 stuck at 1 in its return-grant
        transition
      - a return grant names the oldest slot only after a request made from
        that slot's RETURN state, and the slot leaves RETURN only on that grant,
        so slot 5 is in RETURN whenever the forced term acts
-   * - 95 (control)
+   * - 96 (control)
      - lost reset of the source back-pointer RAM enable
      - at most an extra read of that RAM while reset is asserted, and the
        capture flag, which keeps its reset, never takes that data
-   * - 98 (control)
+   * - 99 (control)
      - IDLE state match of staging slot 6 stuck at 1 in the load of its source
        slot
      - a candidate takes an idle staging slot, which stays idle until the

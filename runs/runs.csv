@@ -50,3 +50,12 @@ route-g-rebuild,commit 4aadfef (run G rebuilt on a new machine; flow of ecbb14d)
 eco-repair-g,commit b927ba1 (ECO repair on run G's extracted route),ECO repair (SPEF of the route; changed nets estimated),-8.0,-0.01,-0.8,,,12466,79445,76979
 eco-g,commit b1c866a (ECO route of every signal net),ECO detailed route (0 violations in 7 iterations; 55 min),,,,0,0,,79445,76979
 final-g-eco,commit b1c866a (views from the ECO),final (flow extraction),-32.8,-0.07,-0.5,,0,12466,79445,76979
+place-h,commit 2124ee5 (RTL change after the freeze: write bursts set up in the staging slots),place,-3.6,-0.03,,,,11179,79906,77433
+clock-h,commit 2124ee5 (tap target 374.8 ps at SS estimated),clock,-85.0,-34.31,,,,12249,79906,77433
+global-route-h,commit fdfd2a2 (repair_design 20% inside the slew and load limits),global route,7.9,0.00,-5.0,0,,12426,79906,77433
+route-h,commit fdfd2a2 flow (RTL of 2124ee5),detailed route (12 threads: 57 min; 0 violations in 7 iterations),,,,0,0,,79906,77433
+route-h-extracted,commit fdfd2a2 flow (read by the ECO repair from the route's SPEF),extracted route,21.2,0.00,-11.4,,,12426,79906,77433
+eco-repair-h,commit 8a04db3 (one clock pad out; 0 slew pins; delay cells only),ECO repair (SPEF of the route; changed nets estimated),18.5,0.00,7.2,,,12450,79906,77433
+eco-h,commit 8a04db3 (ECO route of every signal net),ECO detailed route (0 violations in 8 iterations; 54 min),,,,0,0,,79906,77433
+final-h-eco,commit 8a04db3 (views from the ECO),final (flow extraction),18.8,0.00,3.0,,0,12450,79906,77433
+signoff-h,commit 1a7853f (sign-off command on run H after the ECO),sign-off (own extraction; all corners and modes),18.8,0.00,1.5,,0,12346,79906,77433
