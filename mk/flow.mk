@@ -3,10 +3,14 @@ SLC_DESIGN ?= design.json
 SLC_BUILD ?= build/slc
 SLC_SDC ?= constraints/slc_func.sdc
 FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 12
 DESIGN_TOP := slc
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) BUILD_DIR=$(SLC_BUILD) DESIGN_JSON=$(SLC_DESIGN) SDC_FILE=$(SLC_SDC)
 OPENROAD_RUN = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+# Both detailed routes run at twelve threads (about 37 GB at peak), the other stages at eight.
+ROUTE_RUN = $(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 FLOW_LIB = flow/lib/platform.tcl flow/lib/stage.tcl flow/slc/setup.tcl
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLC_DESIGN)"))["files"]))' 2>/dev/null)
 
@@ -37,7 +41,7 @@ $(SLC_BUILD)/global_route.odb: $(SLC_BUILD)/clock.odb flow/slc/global_route.tcl 
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/global_route.log flow/slc/global_route.tcl
 
 $(SLC_BUILD)/route.odb: $(SLC_BUILD)/global_route.odb flow/slc/route.tcl
-	$(OPENROAD_RUN) -log $(SLC_BUILD)/route.log flow/slc/route.tcl
+	$(ROUTE_RUN) -log $(SLC_BUILD)/route.log flow/slc/route.tcl
 
 # The ECO repairs on the extracted wires of the route, saves a legal database with guides, and routes what changed.
 $(SLC_BUILD)/route.spef: $(SLC_BUILD)/route.odb flow/slc/extract.tcl
@@ -47,7 +51,7 @@ $(SLC_BUILD)/eco_repair.odb: $(SLC_BUILD)/route.odb $(SLC_BUILD)/route.spef $(FL
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/eco_repair.log flow/slc/eco_repair.tcl
 
 $(SLC_BUILD)/eco.odb: $(SLC_BUILD)/eco_repair.odb flow/slc/eco.tcl
-	$(OPENROAD_RUN) -log $(SLC_BUILD)/eco.log flow/slc/eco.tcl
+	$(ROUTE_RUN) -log $(SLC_BUILD)/eco.log flow/slc/eco.tcl
 
 # The final views come from the ECO's database unless FINAL_FROM names another stage (route, to leave the ECO out).
 FINAL_FROM ?= eco
