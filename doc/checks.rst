@@ -191,7 +191,8 @@ The fault cases in ``tests/cases`` plant one fault in a copy of a netlist:
   other 15 chains stay clean.
 
 On the final database of run H after its ECO, ``make signoff`` (commit
-``8a04db3``) ran every check with these results:
+``8a04db3``, and again from a clean checkout of ``bcc9c22``) ran every check
+with these results, the same in both runs:
 
 .. list-table::
    :header-rows: 1

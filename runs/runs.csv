@@ -59,3 +59,4 @@ eco-repair-h,commit 8a04db3 (one clock pad out; 0 slew pins; delay cells only),E
 eco-h,commit 8a04db3 (ECO route of every signal net),ECO detailed route (0 violations in 8 iterations; 54 min),,,,0,0,,79906,77433
 final-h-eco,commit 8a04db3 (views from the ECO),final (flow extraction),18.8,0.00,3.0,,0,12450,79906,77433
 signoff-h,commit 1a7853f (sign-off command on run H after the ECO),sign-off (own extraction; all corners and modes),18.8,0.00,1.5,,0,12346,79906,77433
+signoff-h-clean,commit bcc9c22 (make signoff from a clean checkout; every database the same as run H's),sign-off (own extraction; all corners and modes),18.8,0.00,1.5,,0,12346,79906,77433

@@ -113,6 +113,35 @@ Both runs wrote the same figures (``runs/signoff.csv``):
    drop/VSS | 2.3001 % (at most 3), 16.1 mV at clock_region_2_6_7 (154.71, 44.82)
    total | 130.6 mW on the run test=workload, mode func, corner TT
 
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran on a fresh clone of
+``bcc9c22`` with an empty build folder. That commit pins the thread counts in
+make (eight for every stage, twelve for both detailed routes), as run H had
+been run by hand; its flow files are otherwise those of ``8a04db3``. Each
+saved database of the rebuild, from ``place.odb`` through ``route.odb``,
+``eco_repair.odb`` and ``eco.odb``, and the final netlist, have the same MD5
+sum as in run H's first build, so run H's flow figures stand for the rebuild.
+The route's SPEF differs only in its date line and the GDS only in its time
+stamps (KLayout's layout comparison of the two GDS files finds no difference).
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 960 s
+   PASS  clocks       16 of 16 items passed, 1656 s
+   PASS  routing      6 of 6 items passed, 2430 s
+   SIGNOFF PASS slc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock group had no locked copy of the limits to compare against beside the
+fresh clone, so the command marked it not applicable there. It passed in CI on the same commit, where that copy
+is present. The command wrote the same ``runs/signoff.csv`` as the passing run
+above, and the project's own checks wrote the same reports (clock, cell
+shares, port latency) and passed again. The whole target took 4 h 03 min on
+this machine: synthesis to the global route 45 min, the detailed route
+68 min, the ECO stages 71 min, the final views and hand-off 7 min, the
+sign-off command 41 min and the project's checks 11 min.
+
 Against run G
 -------------
 

@@ -11,16 +11,18 @@ clock.
 
 ![slc after the ECO route, run H](doc/images/route.png)
 
-Run H is **signed off**: the sign-off command gave SIGNOFF PASS on it at SS,
-TT and FF in both modes, and the project's own layout, four-state and scan
-checks pass (`runs/signoff-h.rst`). Run H takes the RTL frozen at `08cf085`
-with one change after the freeze (`2124ee5`, the write-burst set-up in the
-mover, whose reason is run G's setup report), the flow of `fdfd2a2` through
-synthesis, placement, the clock tree and global and detailed routing, and the
-ECO stages of `8a04db3` on its routed database: extraction, repair on the
-extracted wires, and a detailed route of the result. The final views, GDS and
-hand-off views come from the ECO's database. The passing run of the command
-is the one on commit `1a7853f`, whose flow files are those of `8a04db3`.
+Run H is **signed off**: `make signoff` on a clean checkout of `bcc9c22`
+rebuilt it from synthesis to GDS and the hand-off views, the sign-off command
+gave SIGNOFF PASS on it at SS, TT and FF in both modes, and the project's own
+layout, four-state and scan checks pass (`runs/signoff-h.rst`). Run H takes the
+RTL frozen at `08cf085` with one change after the freeze (`2124ee5`, the
+write-burst set-up in the mover, whose reason is run G's setup report), the
+flow of `fdfd2a2` through synthesis, placement, the clock tree and global and
+detailed routing, and the ECO stages of `8a04db3` on its routed database:
+extraction, repair on the extracted wires, and a detailed route of the result.
+The final views, GDS and hand-off views come from the ECO's database. Every
+database of the clean rebuild, from placement to the ECO route, is the same
+file byte for byte as in run H's first build.
 
 ## Targets
 
@@ -73,8 +75,9 @@ Closed:
   reason in the specification). The die (79,906 um2) and core (77,433 um2) of
   the changed RTL are in the specification and `runs/runs.csv`; coverage and
   mutants run in CI and meet their bars.
-- Sign-off of run H after the ECO: SIGNOFF PASS, and every project check
-  passes. `signoff/pending` is empty.
+- Sign-off of run H after the ECO, rebuilt by `make signoff` from a clean
+  checkout: SIGNOFF PASS, and every project check passes. `signoff/pending` is
+  empty.
 
 Open and thin:
 
@@ -82,9 +85,8 @@ Open and thin:
   a block a few ps worse than the block alone, so the chip should time this
   block flat rather than rely on its Liberty views.
 - Worst slew at SS is 0.3148 ns against 0.32 ns.
-- `make signoff` from a clean checkout rebuilds everything in about three hours
-  on this machine. The passing sign-off ran on run H's build from `8a04db3` and
-  `1a7853f`; the later commits change documents only.
+- The SRAM macros have typical-only timing views (derated by 10%), so
+  every slack and the clock latency at the SRAM pins are estimates.
 
 ## Building
 
@@ -105,8 +107,10 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 | `make four-state`, `make scan-shift`, `make layout-checks` | the project's own checks |
 | `make check-flow-faults`, `make check-floorplan-fault`, `make check-layout-faults`, `make four-state-fault`, `make scan-shift-fault` | plant faults to show that each own check fails |
 
-`make signoff FINAL_FROM=route` takes the final views from the detailed route
-and leaves the ECO stage out. `build/` is a scratch folder. CI runs `.ci/run`
+Stages run at eight threads and both detailed routes at twelve (about 37 GB
+at peak), so that a run repeats exactly. `make signoff` from an empty build
+folder took 4 h 03 min on this machine. `make signoff FINAL_FROM=route` takes
+the final views from the detailed route and leaves the ECO stage out. `build/` is a scratch folder. CI runs `.ci/run`
 on a clean checkout.
 
 ## Documents
