@@ -110,8 +110,8 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 Stages run at eight threads and both detailed routes at twelve (about 37 GB
 at peak), so that a run repeats exactly. `make signoff` from an empty build
 folder took 4 h 03 min on this machine. `make signoff FINAL_FROM=route` takes
-the final views from the detailed route and leaves the ECO stage out. `build/` is a scratch folder. CI runs `.ci/run`
-on a clean checkout.
+the final views from the detailed route and leaves the ECO stage out.
+`build/` is a scratch folder. CI runs `.ci/run` on a clean checkout.
 
 ## Documents
 
