@@ -190,6 +190,44 @@ The fault cases in ``tests/cases`` plant one fault in a copy of a netlist:
   the unchanged database, and chain 3 gives 65 wrong bits out of 128 while the
   other 15 chains stay clean.
 
+Layout checks
+-------------
+
+``make layout-checks`` runs the targets that the sign-off command does not
+measure, each on the final database with the flow's own extraction:
+
+- ``clock-report`` gives insertion and skew over every flop and SRAM clock pin
+  at SS, TT and FF, against 350 ps and 80 ps.
+- ``cell-shares`` counts standard cells without fill and taps. A hold buffer is
+  every cell that a hold repair inserted at any stage. ``repair_timing -hold``
+  at the clock and global-route stages names its buffers ``hold<N>``, and the
+  ECO names its delay cells ``eco_hold_<N>``. Both prefixes are counted against
+  the 10% of cell area. A delay cell (``HB*``) under any other name fails the
+  check, because the rule would miss it.
+- ``port-latency`` writes the clock latency at every register behind an AXI
+  port, at each corner. The table goes into the hand-off views.
+- ``clock-edge-hold`` times the functional mode at FF with the ``clk`` edge at
+  10 ps and at 60 ps, the fastest and slowest transition that the integration
+  notes allow the chip to give, and fails on negative hold. The port budgets are
+  anchored to a register at the mean clock arrival of the block's registers, so
+  they move with the edge.
+
+``make check-floorplan`` holds the placed database to the frozen outline (core
+341.01 x 227.07 um, die 345.33 x 231.39 um) and to the macro, channel, keep-out
+and pin rules.
+
+``tests/cases/layout_check_faults.sh`` plants one fault in a copy of the final
+database for each check and expects the check to fail. A flop clocked four
+delay cells late fails ``clock-report`` on skew and ``clock-edge-hold`` on hold
+(-135.6 ps at FF). A third of the cells moved to SLVT and 11% of the cell area in
+unconnected delay cells named ``eco_hold_planted_*`` fail ``cell-shares``
+(38.00% SLVT, 17.20% hold). A register behind ``m_axi_rvalid`` without a clock
+fails ``port-latency``. ``tests/cases/floorplan_faults.sh`` plants a macro in its
+pin channel and a die grown by one row. The same plants, together with the
+unreset reset synchronizer of the four-state check, are listed as faults in the
+sign-off configuration, so that a release run of the sign-off command plants
+each in a copy of the project and sees the check fail.
+
 On the final database of run H after its ECO, ``make signoff`` (commit
 ``8a04db3``, and again from a clean checkout of ``bcc9c22``) ran every check
 with these results, the same in both runs:
@@ -204,7 +242,9 @@ with these results, the same in both runs:
        63.7, 57.5 and 56.2 ps, over 13,575 sinks
    * - ``cell-shares``
      - pass: hold buffers 6.82% of cell area, SLVT 6.99% of 85,045 cells,
-       utilization 55.42%
+       utilization 55.42%. That count left out the ECO's 307 delay cells
+       (``eco_hold_*``, 17.9 um2). With them, on the same database, hold
+       buffers are 8,574 cells and 6.97% of cell area.
    * - ``port-latency``
      - 1,633 AXI port registers, none missing: 260.0 to 298.1 ps at SS (mean
        279.2 ps), mean 235.4 ps at TT and 216.3 ps at FF

@@ -163,9 +163,19 @@ Second review
      - A job that ends with objects left in its source sets the source aside
        in no group, until a FREE changes its occupancy or its class has fewer
        than two other slabs in groups (*Interface of slc*, Errors). A class
-       left with the failed slab and one other still retries it every job.
-     - bench ``groups`` (two slabs in one group) and ``errors``, and the lone case in ``groups``
-       has no test yet (listed open)
+       left with the failed slab and one other slab in a higher group still
+       takes the failed slab as source in every job (*Microarchitecture of
+       slc*, Known weaknesses).
+     - bench ``groups`` and ``errors``. In ``groups`` the other one-object
+       slab of the failed source's group must be released within 20,000
+       cycles of the CRC error, and a FREE of the bad object then releases
+       the failed slab. With one other slab in the class the bad object must
+       be read at least four times within 40,000 cycles while only the two
+       good objects move, and after two more slabs are closed above
+       ``SRC_MAX_GROUP`` it must be read exactly once more before a FREE
+       releases the slab (*Verification of slc*, Lone failed slab). In
+       ``errors`` a source whose own or whose destination's map read fails
+       is emptied by a later job of its two-slab class.
    * - S6
      - A core reset in mid-burst leaves the controller waiting for the rest of a
        write burst and the front end holding stale state.

@@ -77,33 +77,49 @@ under the build folder and expects the stage to stop.
 Outline
 -------
 
-The core is sized from the cell area after the scan flop swap, measured on the
-LEF footprints, plus the macro area:
+The outline was derived from the cell area after the scan flop swap, measured
+on the LEF footprints, plus the macro area:
 
 ``core area = (cell area + 30,212 um2) / 0.53``, with height
 ``sqrt(core area / 1.5)`` rounded to the 0.27 um row and width rounded to the
 0.054 um site. The die adds a margin of 2.16 um (eight rows) on every side.
+
+The outline was frozen with the RTL. The derivation on the frozen RTL's
+synthesis (run H) gave a core of 341.01 x 227.07 um and a die of 345.33 x
+231.39 um (79,906 um2). These numbers are now set in the block's setup, and the
+floorplan stage no longer derives them, so a later RTL or synthesis change
+cannot move the die, the pins or the LEF. Such a change must fit inside the
+frozen outline. The floorplan check holds the database to the frozen core and
+die and fails on any other outline.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - trial 1
+     - frozen (run H)
    * - synthesized cells (all, and without buffers and ties)
      - 73,677 and 67,720
+     - 73,095 and 66,887
    * - flops swapped to scan flops
      - 13,578
+     - 13,626
    * - cell area at set-up
      - 10,869 um2
+     - 10,827 um2
    * - macro area
+     - 30,212 um2
      - 30,212 um2
    * - core
      - 341.0 x 227.3 um
+     - 341.01 x 227.07 um
    * - utilization at set-up
+     - 53.0%
      - 53.0%
 
 The plan's first estimate of 6,000 um2 of cells gave 320 x 213 um. The cell
-count is well above the planned 50,000, so the core grew by about 7% each way.
+count is well above the 50,000 first planned, so the core grew by about 7% each
+way.
 
 Macro placement
 ---------------

@@ -9,8 +9,8 @@ emptiest slab of a class into the fullest, tells the front end where each moved
 object now lives, and returns emptied slabs to the free pool. The chip has four
 instances, one per DDR5-8000 channel, each managing 8 GB (8,192 slabs).
 
-The block is ``slc``, implemented flat in ASAP7 at 1.0 GHz with about 50,000
-cells and 17 SRAM macros. Everything seen at its ports (ports, messages,
+The block is ``slc``, implemented flat in ASAP7 at 1.0 GHz with about 67,000
+logic cells and 17 SRAM macros. Everything seen at its ports (ports, messages,
 registers, memory layout, outcomes and resets) is specified in *Interface of
 slc*, and this note does not repeat it. The units, their pipelines and internal
 interfaces are described in *Microarchitecture of slc*.
@@ -92,9 +92,9 @@ never needs to be stored. The group table holds head, tail and length for 16
 fullness groups of each of the eight classes.
 
 The pending-move table holds ``PMT_ENTRIES`` entries, 24 planned and 16 to 32
-allowed. It is the sizing parameter, and it is set after the first synthesis to
-bring the cell count nearest 50,000. The trial syntheses counted the cells as
-sign-off does (logic cells, buffers and ties aside):
+allowed. It was the sizing parameter, set after the first synthesis to bring the
+cell count nearest the first plan of 50,000 cells. The trial syntheses counted
+the cells as sign-off does (logic cells, buffers and ties aside):
 
 .. list-table::
    :header-rows: 1
@@ -112,11 +112,74 @@ sign-off does (logic cells, buffers and ties aside):
      - 72,298
      - 78,794
 
-Every setting lies above the planned 50,000, so ``PMT_ENTRIES`` is 16. The
-count is that of the RTL as it stood on the day of these runs (``make synth``
-with ``-G PMT_ENTRIES=N``). About a fifth of the cells are flops, most of them
-in the 256-bit beat registers of the mover and the window, the eight CRC states
-and the PMT. The 1.5 times ceiling of the specification (100,050 cells) is kept.
+Every setting lay above 50,000, so ``PMT_ENTRIES`` is 16. The trial counts are
+those of the RTL as it stood on the day of these runs (``make synth`` with
+``-G PMT_ENTRIES=N``), and they are kept as history.
+
+The planned size is that of the frozen RTL at ``PMT_ENTRIES`` 16, which
+synthesizes flat to 66,887 logic cells and 73,095 in all (run H's synthesis,
+``make synth``). About a fifth of the cells are flops, most of them in the
+256-bit beat registers of the mover and the window, the eight CRC states and the
+PMT. The ceiling of 100,050 logic cells is kept.
+
+The size of each unit is given by ``make unit-sizes``, which synthesizes the
+same RTL with the same library and mapping but keeps the hierarchy at the
+instances of the top. The table is from its run on the frozen RTL, whose flat
+synthesis in the same run gave run H's counts exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - flops
+     - logic cells
+   * - reset synchronizer
+     - ``u_rst_sync``
+     - 2
+     - 4
+   * - register front
+     - ``u_reg_port``
+     - 170
+     - 669
+   * - sequencer
+     - ``u_seq``
+     - 606
+     - 2,850
+   * - candidate selector
+     - ``u_select``
+     - 72
+     - 843
+   * - slab-record manager
+     - ``u_records``
+     - 2,255
+     - 10,479
+   * - bitmap window
+     - ``u_bitmap``
+     - 1,224
+     - 8,279
+   * - object mover
+     - ``u_mover``
+     - 6,575
+     - 31,894
+   * - handle rewriter
+     - ``u_rewriter``
+     - 2,746
+     - 14,012
+   * - top level
+     - ``slc``
+     - 0
+     - 2
+   * - total
+     -
+     - 13,650
+     - 69,032
+
+The total is 2,145 logic cells (3.2%) above the flat synthesis, and 14 flops
+above its 13,636. The difference is the optimization lost at the unit
+boundaries, where constants and unread outputs stay at the ports and ABC cannot
+merge logic across them. The flat netlist's logic
+cannot be split by unit exactly, because ABC's cells keep no source location.
 
 Data flow
 ---------
@@ -224,7 +287,8 @@ fakeram views have a typical corner only, so sign-off derates them by 10%: a
 macro read then takes 240 ps from its clock pin and its setup is 50 ps.
 
 Port paths, with the port delays of the specification counted from the mean
-clock arrival at the port registers:
+clock arrival at the block's registers (the register nearest that mean is the
+reference):
 
 .. list-table::
    :header-rows: 1

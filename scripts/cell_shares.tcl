@@ -15,8 +15,11 @@ proc fail {message} {
 }
 
 # CELL CENSUS
-# Cell area counts standard cells without fill and taps, as sign-off does. Hold buffers are the cells that
-# repair_timing -hold names hold*, whatever their master.
+# Cell area counts standard cells without fill and taps, as sign-off does. A hold buffer is every cell that a hold
+# repair inserted at any stage, whatever its master: repair_timing -hold at the clock and global-route stages names
+# them hold<N>, and the ECO names its delay cells eco_hold_<N>. A delay cell (HB*) under any other name is reported,
+# because the rule would then miss it.
+set hold_prefixes {hold eco_hold_}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cells 0
@@ -48,9 +51,17 @@ foreach inst [$block getInsts] {
   if {$vt eq "SL"} {
     incr slvt_cells
   }
-  if {[string match hold* [$inst getName]]} {
+  set inserted 0
+  foreach prefix $hold_prefixes {
+    if {[string match $prefix* [$inst getName]]} {
+      set inserted 1
+    }
+  }
+  if {$inserted} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
+  } elseif {[string match HB* $name]} {
+    fail "delay cell [$inst getName] ($name) is not named by a hold repair"
   }
 }
 if {$cells == 0} {

@@ -18,10 +18,22 @@ proc expect {condition message} {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [core_box] core_x1 core_y1 core_x2 core_y2
-set core_width [expr {$core_x2 - $core_x1}]
-set core_height [expr {$core_y2 - $core_y1}]
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set die_box [lmap value $die_box {expr {double($value) / $dbu}}]
 
 # OUTLINE AND UTILIZATION
+# The outline is frozen in the block's setup, so the database must hold exactly those numbers.
+set frozen_core [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+set frozen_die [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+set core_error [tcl::mathfunc::max {*}[lmap a [list $core_x1 $core_y1 $core_x2 $core_y2] b $frozen_core {expr {abs($a - $b)}}]]
+set die_error [tcl::mathfunc::max {*}[lmap a $die_box b $frozen_die {expr {abs($a - $b)}}]]
+expect {$core_error < 0.0005} "core ([format %.3f $core_x1] [format %.3f $core_y1]) to ([format %.3f $core_x2] [format %.3f $core_y2]) is the frozen\
+ [format %.2f $core_width] x [format %.2f $core_height] um"
+expect {$die_error < 0.0005} "die [join [lmap value $die_box {format %.3f $value}]] is the frozen\
+ [format %.2f [lindex $frozen_die 2]] x [format %.2f [lindex $frozen_die 3]] um"
+set core_width [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
 expect {$core_utilization == 0.53} "outline set at 53% utilization (setting $core_utilization)"
 expect {$aspect_ratio == 1.5} "outline aspect 1.5:1 (setting $aspect_ratio)"
 set ratio [expr {$core_width / $core_height}]
@@ -32,7 +44,7 @@ close $handle
 regexp {cell_area_um2 (\S+)} $outline -> setup_cell_area
 regexp {macro_area_um2 (\S+)} $outline -> setup_macro_area
 set setup_utilization [expr {($setup_cell_area + $setup_macro_area) / ($core_width * $core_height)}]
-expect {abs($setup_utilization - 0.53) < 0.005} "utilization at set-up [format %.2f [expr {100 * $setup_utilization}]]%"
+expect {$setup_utilization < 0.535} "utilization at set-up [format %.2f [expr {100 * $setup_utilization}]]%, inside the outline frozen at 53%"
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -36,6 +36,29 @@ proc scan_sinks {net inversions} {
   return $sinks
 }
 
+# CLOCK OF A FLOP
+# The clock pin's net is followed back through buffers, inverters and clock gates to the port that drives it.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
 # SCAN FLOPS
 set scan_flops {}
 set async_flops 0
@@ -59,6 +82,13 @@ if {$chain_count == 0} {
 
 set report [open $::env(SCAN_REPORT) w]
 set table [open $::env(SCAN_TABLE) w]
+set order ""
+if {[info exists ::env(SCAN_ORDER)]} {
+  set order [open $::env(SCAN_ORDER) w]
+  puts $order "# Scan chains of slc, written by scripts/scan_chains.tcl from the final database (make handoff)."
+  puts $order "# Each chain lists its flops from scan_in to scan_out. Parity 1 means that scan_out gives the shifted"
+  puts $order "# data inverted, because the chain leaves some flops by QN."
+}
 puts $report [format "%-5s %6s %6s  %-40s %s" chain flops parity first last]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -109,6 +139,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
+  set clock [expr {$length ? [clock_port [$block findInst [lindex $flops 0]]] : ""}]
+  foreach name $flops {
+    if {[clock_port [$block findInst $name]] ne $clock} {
+      fail "chain $chain mixes the clocks $clock and [clock_port [$block findInst $name]] at $name"
+      break
+    }
+  }
+  if {$order ne ""} {
+    puts $order ""
+    puts $order "chain $chain scan_in\[$chain\] scan_out\[$chain\] clock $clock length $length parity $parity"
+    foreach name $flops {
+      puts $order "  [string map {\\ ""} $name]"
+    }
+  }
+
   set first [string map {\\ ""} [lindex $flops 0]]
   set last [string map {\\ ""} [lindex $flops end]]
   puts $report [format "%-5d %6d %6d  %-40s %s" $chain $length $parity $first $last]
@@ -123,6 +168,9 @@ if {$unchained > 0} {
 puts $report "scan flops [dict size $scan_flops], in no chain $unchained, flops with asynchronous reset (not scanned) $async_flops"
 close $report
 close $table
+if {$order ne ""} {
+  close $order
+}
 
 if {$failures > 0} {
   puts "SCAN-CHAINS FAIL $failures problems"

@@ -80,3 +80,10 @@ max = 128
 [[goal]]
 figure = "bench_record_cycles"     # FIGURE record_cycles: cycles per slab-record update, sustained
 max = 2
+
+# OUTLINE
+# Set at RTL freeze: 53% utilization of the frozen RTL's synthesis with its one reasoned change,
+# core 341.01 x 227.07 um and die 345.33 x 231.39 um (1.5:1, east-west long). Later changes fit inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 79906

@@ -100,3 +100,89 @@ reason = "the job, candidate and staging-slot registers are reset and only take 
 module = "slc_seq"
 text = ["default: begin"]
 reason = "the job control register is reset and only takes the eight named codes, each with its own case item"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/slc.lef"
+built = "$build/handoff/slc.lef"
+
+[[rebuilt]]
+committed = "handoff/slc_*.lib"
+built = "$build/handoff/slc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/slc_*.sdc"
+built = "$build/handoff/slc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/slc_scan_chains.txt"
+built = "$build/handoff/slc_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/slc_clock_latency.txt"
+built = "$build/handoff/slc_clock_latency.txt"
+
+# PROJECT CHECKS
+# Each plants its fault into the copied build's own database, netlist or view, and runs the check without a rebuild.
+[[fault]]
+name = "outline_not_frozen"
+build = "FLOW_HOME=/opt/orfs/flow BUILD_DIR=build/slc DESIGN_JSON=design.json SDC_FILE=constraints/slc_func.sdc FAULT_SOURCE=build/slc/place.odb FAULT_TARGET=build/slc/place.odb openroad -no_init -no_splash -exit tests/cases/grow_die.tcl"
+command = "make -o build/slc/place.odb check-floorplan"
+says = "FAIL: die"
+needs = ["build/slc/place.odb"]
+release = true
+
+[[fault]]
+name = "macro_in_pin_channel"
+build = "FLOW_HOME=/opt/orfs/flow BUILD_DIR=build/slc DESIGN_JSON=design.json SDC_FILE=constraints/slc_func.sdc FAULT_SOURCE=build/slc/place.odb FAULT_TARGET=build/slc/place.odb openroad -no_init -no_splash -exit tests/cases/move_macro.tcl"
+command = "make -o build/slc/place.odb check-floorplan"
+says = "has its pins on the west side facing"
+needs = ["build/slc/place.odb"]
+release = true
+
+[[fault]]
+name = "hold_cells_over_share"
+build = "FLOW_HOME=/opt/orfs/flow BUILD_DIR=build/slc DESIGN_JSON=design.json SDC_FILE=constraints/slc_func.sdc FAULT=hold_share FAULT_SOURCE=build/slc/final.odb FAULT_TARGET=build/slc/final.odb openroad -no_init -no_splash -exit tests/cases/plant_layout_fault.tcl"
+command = "make -o build/slc/final.odb cell-shares"
+says = "hold buffers take"
+needs = ["build/slc/final.odb"]
+release = true
+
+[[fault]]
+name = "slvt_over_share"
+build = "FLOW_HOME=/opt/orfs/flow BUILD_DIR=build/slc DESIGN_JSON=design.json SDC_FILE=constraints/slc_func.sdc FAULT=slvt_cells FAULT_SOURCE=build/slc/final.odb FAULT_TARGET=build/slc/final.odb openroad -no_init -no_splash -exit tests/cases/plant_layout_fault.tcl"
+command = "make -o build/slc/final.odb cell-shares"
+says = "SLVT is"
+needs = ["build/slc/final.odb"]
+release = true
+
+[[fault]]
+name = "late_flop_skew"
+build = "FLOW_HOME=/opt/orfs/flow BUILD_DIR=build/slc DESIGN_JSON=design.json SDC_FILE=constraints/slc_func.sdc FAULT=late_flop FAULT_SOURCE=build/slc/final.odb FAULT_TARGET=build/slc/final.odb openroad -no_init -no_splash -exit tests/cases/plant_layout_fault.tcl"
+command = "make -o build/slc/final.odb clock-report CHECK_CORNERS=SS"
+says = "FAIL: skew"
+needs = ["build/slc/final.odb", "build/slc/final.spef"]
+release = true
+
+[[fault]]
+name = "late_flop_hold_at_clock_edges"
+build = "FLOW_HOME=/opt/orfs/flow BUILD_DIR=build/slc DESIGN_JSON=design.json SDC_FILE=constraints/slc_func.sdc FAULT=late_flop FAULT_SOURCE=build/slc/final.odb FAULT_TARGET=build/slc/final.odb openroad -no_init -no_splash -exit tests/cases/plant_layout_fault.tcl"
+command = "make -o build/slc/final.odb clock-edge-hold"
+says = "hold misses by"
+needs = ["build/slc/final.odb", "build/slc/final.spef"]
+release = true
+
+[[fault]]
+name = "unclocked_port_register"
+build = "FLOW_HOME=/opt/orfs/flow BUILD_DIR=build/slc DESIGN_JSON=design.json SDC_FILE=constraints/slc_func.sdc FAULT=unclocked_port_register FAULT_SOURCE=build/slc/final.odb FAULT_TARGET=build/slc/final.odb openroad -no_init -no_splash -exit tests/cases/plant_layout_fault.tcl && rm -f build/slc/port_latency.txt"
+command = "make -o build/slc/final.odb port-latency CHECK_CORNERS=SS"
+says = "is not reached by a clock"
+needs = ["build/slc/final.odb", "build/slc/final.spef"]
+release = true
+
+[[fault]]
+name = "unreset_synchronizer"
+build = "sh tests/cases/plant_unreset_sync.sh build/slc/synth.v build/slc/synth.v && rm -f build/slc/final.v"
+command = "make -o build/slc/synth.v four-state"
+says = "FOUR-STATE FAIL"
+release = true

@@ -20,9 +20,13 @@ set slow_corner SS
 set fast_corner FF
 
 # FLOORPLAN
+# The outline was frozen with the RTL. It is the 53% outline of the frozen RTL's synthesis, derived in the physical
+# design notes, and later RTL or synthesis changes must fit inside it rather than move the die and the pins.
 set core_utilization 0.53
 set aspect_ratio 1.5
-set core_margin 2.16
+set core_width 341.010
+set core_height 227.070
+set core_margin 2.16                   ;# die 345.33 x 231.39 um
 set channel_width 14.0
 set stack_gap 1.08                      ;# um, between the two macros of a staging bank
 set record_channel 16.0

@@ -5,17 +5,7 @@ netlist=$fault_dir/unreset_sync.v
 mkdir -p "$fault_dir"
 
 # PLANT
-# Both stages of u_rst_sync have their reset pins tied high. Resetting the last stage alone would not do, because
-# it loads the reset first stage on the next clock edge.
-awk -v tie="1'b1" '
-  /\.RESETN\(\\u_rst_sync\.arst_n \)/ { sub(/\.RESETN\([^)]*\)/, ".RESETN(" tie ")"); planted++ }
-  { print }
-  END { exit planted == 2 ? 0 : 1 }
-' "$NETLIST" > "$netlist"
-if [ $? -ne 0 ]; then
-  echo "the two u_rst_sync stages were not found in $NETLIST"
-  exit 1
-fi
+sh tests/cases/plant_unreset_sync.sh "$NETLIST" "$netlist" || exit 1
 
 # CHECK
 scripts/four_state.sh "$fault_dir" "$netlist" > "$fault_dir/check.log" 2>&1

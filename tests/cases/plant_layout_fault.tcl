@@ -38,6 +38,17 @@ switch $::env(FAULT) {
     }
     puts "planted: $swapped cells swapped to SLVT"
   }
+  hold_share {
+    # Unconnected delay cells named as the ECO names its own, until they hold 11% of the cell area.
+    set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set count [expr {int(0.11 * 12346.4 / $area / 0.89) + 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      odb::dbInst_create $block $master eco_hold_planted_$index
+    }
+    puts "planted: $count delay cells named eco_hold_planted_*"
+  }
   unclocked_port_register {
     # The register behind m_axi_rvalid loses its clock.
     set net [[$block findBTerm m_axi_rvalid] getNet]

@@ -9,7 +9,11 @@ returns emptied slabs to the free pool. The block is `slc`, flat in ASAP7 at
 demand link for frees, a commit link for moves, and a register port on its own
 clock.
 
-![slc after the ECO route, run H](doc/images/route.png)
+<img src="doc/images/place.png" alt="slc placed, run H" width="49%"> <img src="doc/images/route.png" alt="slc after the ECO route, run H: macros named, power grid on M7 to M9, signal routing in grey" width="49%">
+
+Placement (left) and the routed block after the ECO (right) of run H. The
+routed picture names the 17 SRAM macros and draws the M7 to M9 power grid over
+the signal routing on M2 to M7.
 
 Run H is **signed off**: `make signoff` on a clean checkout of `bcc9c22`
 rebuilt it from synthesis to GDS and the hand-off views, the sign-off command
@@ -36,13 +40,13 @@ typical-only fakeram views, derated by 10%, so every slack is an estimate.
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
 | core clock | 1.0 GHz, setup WNS >= 0 at SS, 5% OCV, 30 ps uncertainty | +18.8 ps | sign-off, run H after the ECO | met |
-| hold | >= 0 at SS, TT and FF, 10 ps uncertainty | +1.5 ps at FF in both modes | sign-off, run H after the ECO | met, thin |
-| size | about 50,000 cells, at most 100,050 logic cells | 66,887 logic cells (73,095 in all) at `PMT_ENTRIES` 16 | synthesis, run H | above the plan, reported as measured |
-| outline | rectangle 1.5:1, east-west, 53% | 341.0 x 227.1 um core, 53.0% at set-up, 55.4% after the ECO (cells and macros) | run H | met |
+| hold | >= 0 at SS, TT and FF, 10 ps uncertainty | +1.5 ps at FF in both modes, and +1.5 ps at FF with a 10 ps and a 60 ps `clk` edge | sign-off and `make clock-edge-hold`, run H after the ECO | met, thin |
+| size | about 67,000 logic cells planned (first planned 50,000), at most 100,050 | 66,887 logic cells (73,095 in all) at `PMT_ENTRIES` 16, by unit in the specification | synthesis and `make unit-sizes`, run H | met |
+| outline | rectangle 1.5:1, east-west, 53%, frozen at RTL freeze: die at most 79,906 um2 | die 345.33 x 231.39 um (79,906 um2), core 341.01 x 227.07 um, 53.0% at set-up, 55.4% after the ECO (cells and macros) | sign-off `goals` and `make check-floorplan`, run H | met |
 | pin edges | AXI south, links north, register and scan west | placed so, each channel's pins grouped | run H | met, checked in CI |
 | clock insertion | at most 350 ps to every flop and SRAM pin, SS | 341.3 ps SS, 288.9 ps TT, 267.2 ps FF over 13,575 sinks (flow extraction) | `make layout-checks`, run H after the ECO | met |
 | clock skew | at most 80 ps | 63.7 ps SS, 57.5 ps TT, 56.2 ps FF | `make layout-checks`, run H after the ECO | met |
-| hold buffers | under 10% of cell area | 6.82% | `make layout-checks`, run H after the ECO | met |
+| hold buffers | under 10% of cell area | 6.97% (8,574 cells inserted for hold, the ECO's 307 delay cells included) | `make cell-shares`, run H after the ECO | met |
 | SLVT cells | at most 28% | 6.99% of 85,045 cells | `make layout-checks`, run H after the ECO | met |
 | clock slew | 60 ps (sign-off) | 56.1 ps at TT | sign-off `clocks`, run H after the ECO | met |
 | slew | Liberty and constraint limits | 0 pins over, worst 0.3148 ns against 0.32 ns at SS | sign-off, run H after the ECO | met |
@@ -81,12 +85,47 @@ Closed:
 
 Open and thin:
 
-- Hold at FF is met by 1.5 ps. Flat timing at the chip level reads hold inside
-  a block a few ps worse than the block alone, so the chip should time this
-  block flat rather than rely on its Liberty views.
+- Hold at FF is met by 1.5 ps, and stays at 1.5 ps with the `clk` edge at 10
+  ps and at 60 ps. Flat timing at the chip level can read hold inside a block a
+  few ps worse than the block alone, so the chip should time this block flat
+  rather than rely on its Liberty views (*Integration notes*).
 - Worst slew at SS is 0.3148 ns against 0.32 ns.
 - The SRAM macros have typical-only timing views (derated by 10%), so
   every slack and the clock latency at the SRAM pins are estimates.
+- The hand-off constraints tie every port budget to one register near the mean
+  clock arrival of all the block's registers, which is 5.1 ps later at SS than
+  the mean of the AXI port registers in the latency table.
+
+Known limitations:
+
+- A class that is left with a slab whose move failed (a CRC mismatch or an
+  error response on the object) and one other slab in a higher group retries
+  the failed slab in every job. The failed slab is set aside and given back at
+  once, because the class has no other slab in groups. Each job reloads both
+  maps, reads the bad object again and writes the maps back, about 1,400 cycles
+  a retry in the bench's `groups` run. `ERR_CAUSE.CRC` is set again and
+  `ERRORS` counts each retry until a FREE empties the failed slab or software
+  clears the class's bit in `CTRL.CLASS_EN`.
+
+## Hand-off views
+
+`make handoff` writes the views that the chip needs to place and time four
+instances, from the final database. The small ones are committed in
+`handoff/`, and the sign-off command checks each against the one just built:
+
+| view | file | made by |
+|---|---|---|
+| abstract | `handoff/slc.lef` | `write_abstract_lef` at SS |
+| timing models | `handoff/slc_SS.lib`, `slc_TT.lib`, `slc_FF.lib` | `write_timing_model`, one corner a session, without input drivers |
+| constraints | `handoff/slc_func.sdc`, `slc_shift.sdc` | `write_sdc` after reading each mode's constraints with the SPEF at SS |
+| scan chains | `handoff/slc_scan_chains.txt` | `scripts/scan_chains.tcl`: ports, clock, length, parity and flop order of each chain |
+| AXI port clock latency | `handoff/slc_clock_latency.txt` | `scripts/port_latency.tcl` at SS, TT and FF |
+| layout | `build/slc/handoff/slc.gds` | the final GDS |
+| netlists | `build/slc/handoff/slc.v`, `slc_power.v` (with supply pins, for chip LVS) | `write_verilog` |
+| parasitics | `build/slc/handoff/slc.spef` | the flow's extraction of the final database |
+
+The GDS, netlists and SPEF are build products and are not committed. How the
+chip places, powers, clocks and times the block is in *Integration notes*.
 
 ## Building
 
@@ -102,9 +141,10 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 | `make bench` | builds and runs every bench run |
 | `make model` | the Murphi models (outside CI, about 7 minutes) |
 | `make synth` ... `make route`, `make eco-repair`, `make eco`, `make final`, `make gds` | flow stages, each saving a database under `build/slc` (`make eco-repair` extracts the route first) |
-| `make handoff` | LEF, netlist, SPEF, constraints, GDS and one Liberty view per corner under `build/slc/handoff` |
+| `make handoff` | the hand-off views under `build/slc/handoff` (see above) |
 | `make signoff` | rebuilds to GDS and the hand-off views, runs `signoff run signoff/slc.toml` in full and the project's own layout, four-state and scan checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make four-state`, `make scan-shift`, `make layout-checks` | the project's own checks |
+| `make four-state`, `make scan-shift`, `make layout-checks` | the project's own checks (`layout-checks` holds clock, cell shares, port latency, hold at the allowed `clk` edges and the Liberty models against flat timing) |
+| `make unit-sizes` | flops and logic cells of each unit, from a synthesis with the hierarchy kept |
 | `make check-flow-faults`, `make check-floorplan-fault`, `make check-layout-faults`, `make four-state-fault`, `make scan-shift-fault` | plant faults to show that each own check fails |
 
 Stages run at eight threads and both detailed routes at twelve (about 37 GB
@@ -122,4 +162,5 @@ the final views from the detailed route and leaves the ECO stage out.
 - `doc/models.rst`: the protocol models.
 - `doc/verification.rst`, `doc/checks.rst`: the bench and the project's own checks.
 - `doc/physical.rst`: floorplan, grid, clock, routing and hand-off notes.
+- `doc/integration.rst`: integration notes for the chip.
 - `runs/`: the runs table, the sign-off figures and a record of each run that decided something.
