@@ -10,7 +10,7 @@ CHECK_ENV = $(FLOW_ENV) CHECK_DB=$(SLC_BUILD)/final.odb CHECK_SPEF=$(SLC_BUILD)/
 signoff: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png handoff
 	status=0; \
 	signoff run signoff/slc.toml -D build=$(SLC_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) layout-checks || status=1; \
+	$(MAKE) -k layout-checks || status=1; \
 	exit $$status
 
 layout-checks: clock-report cell-shares port-latency clock-edge-hold liberty-check four-state scan-shift
