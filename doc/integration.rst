@@ -390,9 +390,13 @@ leave the wires unchanged. The Liberty models are for floorplanning and
 budgets.
 
 The project's Liberty check times each model against flat timing of run H in
-the same constraints, and fails at every corner against its 5 ps bound. The
-models are optimistic where it matters for hold: each output has one
-clock-to-output arc, the late one, so the model's earliest output change is 53
-to 97 ps later than flat timing gives, and setup and hold slack at the ``clk``
-inputs read up to 36 ps better in the model. The largest differences by
-interface and corner are in the run record of the Liberty check.
+the same constraints. ``write_timing_model`` writes the models nominal, without
+the 5% OCV and the SRAM derates of sign-off, so the check compares them with
+flat timing without derates. Setup and hold at the data inputs then agree
+within 5 ps, except at ``m_axi_arready`` (11.0 ps at SS). Each output has one
+clock-to-output arc, the late one, so the model's earliest output change is 20
+to 67 ps later than flat timing gives, which is optimistic for hold on the
+chip's side, and its latest is 11 to 24 ps later, which is pessimistic. The
+chip must add its own OCV margin to any timing that uses the models. The
+largest differences by interface and corner are in the run record of the
+Liberty check.

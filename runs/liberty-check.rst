@@ -9,13 +9,16 @@ constraints that the flat session writes. Each budget there is moved from the
 reference register onto the clock port by the clock arrival that the flat
 timer used for it. That is the late arrival for a ``-max`` delay and the early
 one for a ``-min`` delay, not the mean: at SS they are 314.4 ps and 254.1 ps
-at the reference register of ``clk``, against a mean of 284.3 ps. The view's
-instance is kept out of the derates, because its arcs were written with them.
+at the reference register of ``clk``, against a mean of 284.3 ps (with the
+derates; 298.6, 268.4 and 283.5 ps without them).
 
-Result
-------
+First comparison, with the sign-off derates
+-------------------------------------------
 
-The check fails at all three corners. Every figure is present on both sides,
+This is the check as it stands in the release commit ``20fad2d``, where the
+flat session keeps the constraints' derates (5% OCV, 10% on the SRAM views) and
+the view instance is kept out of them on the assumption that its arcs carry
+them. The check fails at all three corners. Every figure is present on both sides,
 but most of them differ from flat timing by more than the bound.
 
 .. code-block:: text
@@ -76,6 +79,74 @@ The causes, as far as the reports show them:
 * The clock-to-output max of the view is 2 to 14 ps early. Of 493 outputs,
   76 at SS, 201 at TT and 384 at FF fall outside 5 ps.
 
+Second comparison, nominal on both sides
+----------------------------------------
+
+The first comparison read setup and hold slack at the ``clk`` inputs as
+optimistic in the view by about the same amount on both sides, which no single
+shift of the capture clock explains. We wrote the SS view again from the same
+constraints without any ``set_timing_derate`` line, and it came out the same
+file byte for byte as the hand-off view. ``write_timing_model`` therefore leaves
+the derates out, and the views are nominal. The check now times the flat block
+under a copy of the constraints without the derates, so that both sides are
+nominal, and it fails if the constraints had no derate to leave out. The OCV
+that sign-off applies is in neither the views nor this comparison. It was run on
+run H's final database with the hand-off views of ``handoff/``.
+
+.. code-block:: text
+
+   liberty SS: 1766 figures compared, 1008 over their bound, 0 missing on one side
+   liberty TT: 1766 figures compared, 1006 over their bound, 0 missing on one side
+   liberty FF: 1766 figures compared, 1005 over their bound, 0 missing on one side
+
+==============  ====================  ======  ======  ======
+Interface       Figure                SS      TT      FF
+==============  ====================  ======  ======  ======
+AXI read        setup slack           -6.3    -5.7    -4.5
+AXI read        hold slack            +11.0   +9.0    +6.6
+AXI read        clock-to-output max   +23.2   +15.2   +11.0
+AXI read        clock-to-output min   +62.4   +48.4   +39.6
+AXI write       setup slack           +3.8    +1.4    +1.0
+AXI write       hold slack            -1.7    +1.4    +1.5
+AXI write       clock-to-output max   +23.1   +15.1   +10.7
+AXI write       clock-to-output min   +61.0   +47.4   +39.9
+free link       setup slack           +1.2    +0.8    +0.8
+free link       hold slack            +1.9    +1.0    +0.4
+free link       clock-to-output max   +23.5   +15.4   +10.7
+free link       clock-to-output min   +63.3   +49.2   +42.4
+commit link     setup slack           +1.8    +0.5    +0.2
+commit link     hold slack            +0.9    +0.8    +0.7
+commit link     clock-to-output max   +22.8   +15.1   +10.8
+commit link     clock-to-output min   +60.5   +46.0   +38.5
+register port   setup slack           +3.4    -3.3    -2.9
+register port   hold slack            +3.4    +3.8    +3.2
+register port   clock-to-output max   +20.7   +14.1   +10.5
+register port   clock-to-output min   +33.3   +24.5   +19.8
+resets          setup slack           +52.2   +41.3   +35.6
+scan            setup slack           +277.8  +231.3  +211.5
+scan            clock-to-output max   +23.7   +15.5   +10.8
+scan            clock-to-output min   +66.7   +50.8   +42.8
+==============  ====================  ======  ======  ======
+
+Without the derates, setup and hold at the inputs agree within 5 ps on every
+port of the free and commit links and the AXI write channel, and on all but
+one (setup) and three (hold) of the 265 AXI read inputs, all at
+``m_axi_arready``, whose driving cell is slower into the extracted port wire
+than into the view's lumped pin load. What stays over the bound:
+
+* Clock-to-output min, 20 to 67 ps later in the view than flat, because each
+  output has one arc, the late one. A chip that times hold on its side of an
+  output with the view is optimistic by that much.
+* Clock-to-output max, 11 to 24 ps later in the view (pessimistic for setup).
+  The difference scales with the corner's delays. We did not find its cause.
+* The reset and scan inputs, which the view turns into setup arcs with the
+  clock insertion subtracted (35 to 278 ps optimistic). Their flat bound is
+  ``set_max_delay -ignore_clock_latency``.
+
+The views are kept as written, since the tool gives no early arc and no OCV.
+The integration notes ask the chip to time the block flat for hold and at the
+ports, and to use the views for floorplanning and budgets.
+
 Bound
 -----
 
@@ -118,8 +189,10 @@ FF, SS view   78 s
 Not checked
 -----------
 
-* ``make liberty-check`` was not run, because its prerequisite would rebuild
-  the block. The sessions were started with the same variables by hand.
+* The first comparison's sessions were started by hand with the variables of
+  ``make liberty-check``. The target itself ran the first comparison on a
+  copy of run H's build folder with the new hand-off views, with the same
+  figures. The second comparison was run by hand with the same variables.
 * The ``clk`` and ``reg_clk`` pins are not compared. The view's clock tree
   arcs were not checked against the flat insertion.
 * ``scan_en`` and ``scan_mode`` show a slack of 0.0 ps on both sides under

@@ -98,8 +98,29 @@ if {[info exists ::env(LIBERTY_SESSION)]} {
 }
 
 # FLAT TIMING
+# write_timing_model leaves the derates out: a view written from the constraints without set_timing_derate is the
+# same file. The model is therefore nominal, and it is compared with flat timing under the same constraints without
+# the derates. The 5% OCV that sign-off applies is not in the model at all.
 source $root/flow/lib/stage.tcl
 file mkdir $work_dir
+set source [open $sdc_file]
+set text [read $source]
+close $source
+set nominal_sdc $work_dir/nominal.sdc
+set copy [open $nominal_sdc w]
+set derates 0
+foreach line [split $text \n] {
+  if {[string match "set_timing_derate *" [string trim $line]]} {
+    incr derates
+    continue
+  }
+  puts $copy $line
+}
+close $copy
+if {$derates == 0} {
+  fail "the constraints have no set_timing_derate to leave out"
+}
+set sdc_file $nominal_sdc
 open_check $corner
 report_worst_slack -max > /dev/null
 
@@ -152,10 +173,6 @@ foreach line [split $text \n] {
     puts $copy "set_${kind}_delay [format %.4f $delay] -clock \[get_clocks {$clock}\] $side -add_delay $ports"
   }
 }
-# The model's arcs were written with the derates applied, so the model instance is kept out of them. The drivers
-# in front of it keep theirs, as in flat timing.
-puts $copy "set_timing_derate -early -cell_delay 1.0 \[get_cells block\]"
-puts $copy "set_timing_derate -late -cell_delay 1.0 \[get_cells block\]"
 close $copy
 if {![dict size $references]} {
   fail "no port delay has a reference pin in the written constraints"
