@@ -170,7 +170,8 @@ failed as expected:
 
 The clean FF run also fails, so only the library message sets this case apart.
 The clock-to-output max difference is +218.3 ps here, against -9.4 ps on the
-right view.
+right view. With the nominal comparison the case failed again, with the same
+library message and +237.5 ps against +10.7 ps on the right view.
 
 Run times
 ---------

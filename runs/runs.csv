@@ -60,3 +60,4 @@ eco-h,commit 8a04db3 (ECO route of every signal net),ECO detailed route (0 viola
 final-h-eco,commit 8a04db3 (views from the ECO),final (flow extraction),18.8,0.00,3.0,,0,12450,79906,77433
 signoff-h,commit 1a7853f (sign-off command on run H after the ECO),sign-off (own extraction; all corners and modes),18.8,0.00,1.5,,0,12346,79906,77433
 signoff-h-clean,commit bcc9c22 (make signoff from a clean checkout; every database the same as run H's),sign-off (own extraction; all corners and modes),18.8,0.00,1.5,,0,12346,79906,77433
+release-1.0,commit 20fad2d (make signoff SIGNOFF_FLAGS=--release from a clean checkout; every database the same as run H's),sign-off with release bars (own extraction; all corners and modes),18.8,0.00,1.5,,0,12346,79906,77433

@@ -15,23 +15,26 @@ Placement (left) and the routed block after the ECO (right) of run H. The
 routed picture names the 17 SRAM macros and draws the M7 to M9 power grid over
 the signal routing on M2 to M7.
 
-Run H is **signed off**: `make signoff` on a clean checkout of `bcc9c22`
-rebuilt it from synthesis to GDS and the hand-off views, the sign-off command
-gave SIGNOFF PASS on it at SS, TT and FF in both modes, and the project's own
-layout, four-state and scan checks pass (`runs/signoff-h.rst`). Run H takes the
-RTL frozen at `08cf085` with one change after the freeze (`2124ee5`, the
+Release 1.0 is commit `20fad2d`, and it is **signed off**: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty build
+folder rebuilt run H from synthesis to GDS and the hand-off views, and the
+sign-off command ended in `SIGNOFF PASS slc: 31 passed; not applicable: frozen,
+antenna, levels`, with its release bars, the planted faults and the goal on the
+frozen die area (`runs/release-1.0.rst`, release notes in
+`doc/release_notes.rst`). The project's own layout, four-state and scan checks
+pass. The project's Liberty check fails and is listed open (below). Run H takes
+the RTL frozen at `08cf085` with one change after the freeze (`2124ee5`, the
 write-burst set-up in the mover, whose reason is run G's setup report), the
 flow of `fdfd2a2` through synthesis, placement, the clock tree and global and
-detailed routing, and the ECO stages of `8a04db3` on its routed database:
-extraction, repair on the extracted wires, and a detailed route of the result.
-The final views, GDS and hand-off views come from the ECO's database. Every
-database of the clean rebuild, from placement to the ECO route, is the same
-file byte for byte as in run H's first build.
+detailed routing, and the ECO stages of `8a04db3` on its routed database. Every
+database of the release rebuild, from the floorplan to the ECO route, and the
+final netlist are the same files byte for byte as in run H's first build
+(`runs/signoff-h.rst`).
 
 ## Targets
 
-Figures name the run that made them (`runs/runs.csv` and the records in
-`runs/`). Sign-off figures come from the sign-off command on run H after its
+Release 1.0 is `20fad2d`. Figures name the run that made them
+(`runs/runs.csv` and the records in `runs/`). Sign-off figures come from the sign-off command on run H after its
 ECO (`runs/signoff-h.rst`, with its figures in `runs/signoff.csv`), on the SPEF
 that the command extracted itself. The project's own layout checks ran on run H
 after the ECO as well, on the flow's extraction. All SRAM timing rests on the
@@ -52,6 +55,8 @@ typical-only fakeram views, derated by 10%, so every slack is an estimate.
 | slew | Liberty and constraint limits | 0 pins over, worst 0.3148 ns against 0.32 ns at SS | sign-off, run H after the ECO | met |
 | netlist against RTL | final netlist's registers follow the RTL | passes | sign-off `rtl` and `equiv`, run H after the ECO | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 router violations, drc and lvs pass | sign-off, run H after the ECO | met |
+| hand-off views | committed views equal the rebuilt ones | 8 of 8 (LEF, three Liberty models, two constraint files, scan chains, latency table) | sign-off `rebuilt`, release run of `20fad2d` | met |
+| Liberty views against flat timing | within 5 ps at every port (project check) | 1,008 of 1,766 figures over at SS against nominal flat timing, largest +277.8 ps (scan setup), +66.7 ps (clock-to-output min) | `make liberty-check` after the release, run H | open |
 | static IR drop | at most 3% per rail | 2.22% VDD, 2.30% VSS | sign-off `ir`, run H after the ECO | met |
 | scan | chains of at most 1,000 flops | 16 chains, at most 904 flops, shift simulation of the final netlist passes on every chain | `make layout-checks`, run H after the ECO | met |
 | AXI port clock latency | measured for the controller owner | 260.0 to 298.1 ps at SS (mean 279.2), 216.3 ps mean at FF, over 1,633 registers | `make layout-checks`, run H after the ECO | delivered |
@@ -79,17 +84,28 @@ Closed:
   reason in the specification). The die (79,906 um2) and core (77,433 um2) of
   the changed RTL are in the specification and `runs/runs.csv`; coverage and
   mutants run in CI and meet their bars.
-- Sign-off of run H after the ECO, rebuilt by `make signoff` from a clean
-  checkout: SIGNOFF PASS, and every project check passes. `signoff/pending` is
-  empty.
+- Release 1.0 (`20fad2d`): SIGNOFF PASS with the release bars on a clean
+  rebuild, and every project check but the Liberty check passes.
 
 Open and thin:
 
+- The hand-off Liberty models miss flat timing by more than the Liberty check's
+  5 ps bound (`liberty_check` in `signoff/pending`). `write_timing_model`
+  writes them nominal, without the sign-off derates, and with one
+  clock-to-output arc an output, so the earliest output change is up to 67 ps
+  late (optimistic for hold at the chip) and the reset and scan bounds turn
+  into loose setup arcs. Against nominal flat timing, setup and hold at the
+  data inputs agree within 5 ps except at `m_axi_arready`
+  (`runs/liberty-check.rst`). The release run ran the check's first form, with
+  the derates on the flat side only, which fails more widely.
 - Hold at FF is met by 1.5 ps, and stays at 1.5 ps with the `clk` edge at 10
   ps and at 60 ps. Flat timing at the chip level can read hold inside a block a
   few ps worse than the block alone, so the chip should time this block flat
   rather than rely on its Liberty views (*Integration notes*).
 - Worst slew at SS is 0.3148 ns against 0.32 ns.
+- Static IR drop inside the block is 2.22% (VDD) and 2.30% (VSS) against the
+  3% limit, so the chip's grid has 0.78% and 0.70% left to the block's M9
+  straps, less than the 1.5% that the specification planned for it.
 - The SRAM macros have typical-only timing views (derated by 10%), so
   every slack and the clock latency at the SRAM pins are estimates.
 - The hand-off constraints tie every port budget to one register near the mean
@@ -145,12 +161,15 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 | `make signoff` | rebuilds to GDS and the hand-off views, runs `signoff run signoff/slc.toml` in full and the project's own layout, four-state and scan checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make four-state`, `make scan-shift`, `make layout-checks` | the project's own checks (`layout-checks` holds clock, cell shares, port latency, hold at the allowed `clk` edges and the Liberty models against flat timing) |
 | `make unit-sizes` | flops and logic cells of each unit, from a synthesis with the hierarchy kept |
-| `make check-flow-faults`, `make check-floorplan-fault`, `make check-layout-faults`, `make four-state-fault`, `make scan-shift-fault` | plant faults to show that each own check fails |
+| `make liberty-check`, `make clock-edge-hold` | the Liberty models against flat timing at SS, TT and FF, and hold at FF at the allowed `clk` edges |
+| `make check-flow-faults`, `make check-floorplan-fault`, `make check-layout-faults`, `make four-state-fault`, `make scan-shift-fault`, `make check-liberty-fault`, `make unit-sizes-fault` | plant faults to show that each own check fails (the sign-off command plants eight of them itself with `--release`) |
 
 Stages run at eight threads and both detailed routes at twelve (about 37 GB
 at peak), so that a run repeats exactly. `make signoff` from an empty build
-folder took 4 h 03 min on this machine. `make signoff FINAL_FROM=route` takes
-the final views from the detailed route and leaves the ECO stage out.
+folder took 4 h 03 min on this machine, and 4 h 17 min for the release run
+with the planted faults and the new hand-off checks. `make signoff
+FINAL_FROM=route` takes the final views from the detailed route and leaves the
+ECO stage out.
 `build/` is a scratch folder. CI runs `.ci/run` on a clean checkout.
 
 ## Documents
@@ -163,4 +182,5 @@ the final views from the detailed route and leaves the ECO stage out.
 - `doc/verification.rst`, `doc/checks.rst`: the bench and the project's own checks.
 - `doc/physical.rst`: floorplan, grid, clock, routing and hand-off notes.
 - `doc/integration.rst`: integration notes for the chip.
+- `doc/release_notes.rst`: release notes.
 - `runs/`: the runs table, the sign-off figures and a record of each run that decided something.
