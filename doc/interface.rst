@@ -201,8 +201,9 @@ holds ``SLOTS[c]`` slots, which software sets to at most
 ``floor(32768 / SIZE[c])`` and at most 1,024.
 
 The block writes the map with the values 0 and 1 only. When it reads a map it
-takes any nonzero byte as live. It writes back-pointer words with bits 31:22 at
-zero.
+takes any nonzero byte as live. It writes the back-pointer word of each object
+that it moves in with bits 31:22 at zero, and writes every other word back as
+it read it, so the front end's own bits 31:22 are kept.
 
 Demand link
 -----------
@@ -290,7 +291,8 @@ data, map or back-pointers after it sends RELEASE.
   location.
 * A FREE of ``h`` that was sent before MOVE(``h``) was accepted must be
   presented on ``free_data`` within ``DRAIN_CYCLES`` cycles with ``free_ready``
-  high, counted from the acceptance of that MOVE.
+  high, counted from the cycle after the acceptance of that MOVE. The FREE may
+  be accepted in the last of them.
 * ``rst_n`` also resets the controller's AXI port and the front end's two
   links. After a core reset the front end owns every slab again. It rebuilds each
   slab's map and back-pointer array before it sends CLOSE again.
@@ -331,7 +333,7 @@ slot.
 
 A committed entry stays in the table until ``DRAIN_CYCLES`` cycles with
 ``free_ready`` high have passed since its MOVE was accepted and every FREE
-accepted before the last of those cycles has been decided.
+accepted up to the last of those cycles has been decided.
 
 A handle never has two entries. If the source scan finds a live object whose
 handle is still in the table, the scan waits at that slot until the entry
@@ -358,15 +360,18 @@ With ``CTRL.ENABLE`` set, the sequencer visits the classes enabled in
 * the class has at least two slabs in groups, and
 * the lowest occupied group is at most ``SRC_MAX_GROUP``.
 
+Which enabled class is visited first after ENABLE is not defined.
+
 A job takes the head of the lowest occupied group as its source and removes it
 from its list. It then takes the head of the highest occupied group as its
 destination and removes it too, so the source and the destination are never the
 same slab. The job moves every live object of the source, in ascending slot
 order, to the lowest free slot of the destination. When the destination is full
-it is written back and the next destination is taken the same way. The job ends
-when the source is empty or when no destination is left. At the end, each of
-its slabs that is neither empty nor full goes back to the tail of its group,
-except a source that is set aside (see Errors).
+it is written back and the next destination is taken the same way. A full
+destination is replaced only when the scan finds another object to move. The
+job ends when the source is empty or when no destination is left. At the end,
+each of its slabs that is neither empty nor full goes back to the tail of its
+group, in either order, except a source that is set aside (see Errors).
 
 For each object the engine reserves the destination slot, reads the object
 (AR), checks its CRC, writes it (AW and W), waits for the write response and
@@ -388,9 +393,10 @@ exclusive), or a read burst whose ``m_axi_rlast`` is not set on exactly its
 last beat. The reserved destination slot is returned, the source
 object stays where it was, no MOVE is sent, and the job skips the slot. The
 error is recorded in ``ERR_CAUSE`` and ``ERR_WHERE``. A response error on a map
-or back-pointer read ends the job and leaves both slabs as they were. A
-response error on a map or back-pointer write sets ``ERR_CAUSE.METADATA`` and
-nothing is undone.
+or back-pointer read sets ``ERR_CAUSE.READ``, ends the job and leaves both
+slabs as they were. A response error on a map or back-pointer write sets
+``ERR_CAUSE.METADATA`` and nothing is undone. An object error is recorded and
+counted also when a FREE has cancelled the move.
 
 Each map that the engine loads is counted. A source or destination map whose
 count of live slots differs from the slab's occupancy ends the job before any
@@ -431,6 +437,9 @@ The following requests meet on one slab and are ordered so:
      - the load waits for their write responses
    * - a FREE of a slab that is being written back
      - the FREE waits until the last write response of the write-back
+   * - a FREE retargeted to the moved copy in a slab whose write-back has started
+     - acknowledged at once. The write-back still shows the slot live, and the
+       clear follows it as a one-byte write
    * - a reload of a slab that is being written back
      - the reload waits until the last write response of the write-back
    * - two updates of one slab record
@@ -447,10 +456,10 @@ With the source and destination maps and back-pointers resident and every
 channel ready, the engine moves one 4 KB object per 128 cycles (one beat per
 cycle each way). A burst of FREEs runs at one record update per two cycles when
 group crossings come at their natural rate. When every update crosses a group
-boundary, a burst runs at about one update per five cycles: each crossing needs
-four record operations (the count update, a pointer read and two link writes)
-at one a cycle, and bank conflicts and the priority of count updates take the
-rest.
+boundary, a burst runs at about one update per five cycles if each crossing
+moves the head of its group (four record operations), and about one per six and
+a half if it unlinks a slab from the middle of its list (six operations, with
+the two neighbour writes).
 
 AXI IDs
 ~~~~~~~
@@ -466,7 +475,8 @@ Registers
 
 All registers are 32 bits, in the ``clk`` domain, and reset by ``rst_n``.
 A read of an address that is not listed returns zero, and a write to it does
-nothing.
+nothing. Bits outside a register's fields read as zero, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +540,7 @@ nothing.
      - ERR_WHERE
      - RO
      - 0
-     - 12:0 slab, 25:16 slot of the last object error
+     - 12:0 slab, 25:16 slot of the last object error (the object's source place)
    * - 0x060
      - MOVES
      - RO
@@ -569,6 +579,11 @@ nothing.
 
 The classes reset to sizes of 32, 40, 48, 64, 80, 96, 112 and 128 beats (1 KB to
 4 KB) with 1,024, 819, 682, 512, 409, 341, 292 and 256 slots. Counters wrap.
+MOVES, FREES and RELEASES count a message when it is decided and queued for the
+commit link, so they can run ahead of the link while ``commit_ready`` is low.
+
+SIZE is 1 to 128. CLASS_CFG[c] must not change while the engine manages a slab
+of class ``c``.
 
 A write to CLASS_CFG, SLAB_BASE, MAP_BASE, BPTR_BASE or SRC_MAX_GROUP while
 ``CTRL.ENABLE`` is set or a job is running is ignored, and the register keeps its
@@ -602,18 +617,21 @@ synchronizer and handshake in both domains.
      - clears all engine state, registers and counters. ``free_ready``, every AXI
        valid and ready output, and ``commit_valid`` are low from the first
        rising edge of ``clk`` after ``rst_n`` falls. The
-       register handshake is cleared on both sides and ``reg_ack`` stays low.
+       register handshake is cleared on both sides. ``reg_ack`` falls with the
+       second rising edge of ``reg_clk`` after ``rst_n`` falls (the third if
+       ``rst_n`` falls within the synchronizer's setup time) and stays low.
    * - ``reg_rst_n``
      - clears the register handshake on both sides and holds ``reg_ack`` low.
        Engine state and registers are kept.
    * - both
      - as ``rst_n``
 
-After ``rst_n`` rises the engine clears its group table, which takes 131
-cycles, and then sets STATUS.READY and raises ``free_ready``. Until then it
-accepts no FREE or CLOSE. The requester shares ``reg_rst_n``, so ``reg_req``
-is low while ``reg_rst_n`` is low. A request held across a core reset is served
-once both resets have been released. A write that was in flight when
+After ``rst_n`` rises the engine clears its group table. STATUS.READY and
+``free_ready`` rise with the 131st rising edge of ``clk`` after ``rst_n``
+rises. Until then it accepts no FREE or CLOSE. The requester shares
+``reg_rst_n``, so ``reg_req`` is low while ``reg_rst_n`` is low. A request held
+across a core reset is served once both resets have been released, within 12
+``reg_clk`` cycles of the later release. A write that was in flight when
 ``reg_rst_n`` fell takes effect once or not at all. ``reg_ack`` never rises
 without a request.
 

@@ -446,14 +446,13 @@ Known weaknesses
 
 These follow from reasoning and were not all exercised in simulation.
 
-* CLASS_CFG may be rewritten while slabs of the class are in lists. Their groups
-  were computed with the old SLOTS, so a later unlink would edit the wrong row.
-  The RTL does not guard against this.
-* SIZE above 128 beats does not fit a staging slot and is not checked.
-* A burst in which every update crosses needs four record micro-operations per
-  update at one per cycle, so about four cycles is its floor. The bench run
-  ``groups`` measures 4.8 (``FIGURE record_cycles_crossing``), because count
-  updates go first and bank conflicts delay some operations.
+* The RTL does not check the rules on CLASS_CFG (SIZE 1 to 128, no change while
+  slabs of the class are managed). A SIZE above 128 beats does not fit a staging
+  slot, and a class rewritten while its slabs are in lists would unlink them
+  from rows computed with the old SLOTS.
+* A burst in which every update crosses runs at the rates given in *Interface
+  of slc*, Throughput. The bench run ``groups`` measures 4.8
+  (``FIGURE record_cycles_crossing``) on crossings that move group heads.
 * A class that is left with a failed source and one other slab retries the
   failed object in every job. A map error on the destination sets the
   source aside, since the record manager cannot tell which map was rejected.

@@ -254,15 +254,17 @@ and back-to-back updates to one record are forwarded, not stalled. A crossing
 needs two reads and two writes of the single-port group table and updates of up
 to three neighbour records, so its group-table work overlaps the plain updates
 that follow it. One update per two cycles holds when crossings come at their
-natural rate (about one update in ``SLOTS / 16``). A burst in which every update
-crosses runs at about one update per four cycles.
+natural rate (about one update in ``SLOTS / 16``). The rate of a burst in which
+every update crosses is given in *Interface of slc*, Throughput.
 
 Throughput
 ~~~~~~~~~~
 
 At one 256-bit beat per cycle each way, a 4 KB object (128 beats) takes 128
-cycles, and eight objects in flight cover a read latency of up to about 900
-cycles. The bench measures both figures of the specification:
+cycles. A staging slot is held from the object's AR through its read, the CRC
+check, its write and its write response, so the eight slots keep 128 cycles per
+object up to a read latency of about 700 cycles (134 at 750 and 152.75 at 900,
+with every channel ready and write responses after 4 cycles). The bench measures both figures of the specification:
 
 .. list-table::
    :header-rows: 1
