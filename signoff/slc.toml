@@ -92,11 +92,6 @@ reason = "no register has a writable bit above bit 26 (CLASS_CFG's SLOTS ends th
 
 # COVERAGE
 [[coverage.exclude]]
-module = "slc_mover"
-text = ["default: begin"]
-reason = "the job, candidate and staging-slot registers are reset and only take named codes with case items of their own (JOB_NEXT_DEST is never assigned)"
-
-[[coverage.exclude]]
 module = "slc_seq"
 text = ["default: begin"]
 reason = "the job control register is reset and only takes the eight named codes, each with its own case item"
