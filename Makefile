@@ -13,6 +13,7 @@ ci:
 	signoff run signoff/slc.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) model-check
 	$(MAKE) flow-ci
+	$(MAKE) reset-paths reset-paths-fault
 	signoff run signoff/slc.toml --early build/slc/global_place.odb
 
 clean:

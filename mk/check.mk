@@ -25,3 +25,20 @@ scan-shift: $(SCAN_DB)
 
 scan-shift-fault: $(SCAN_DB)
 	SCAN_DB=$(SCAN_DB) FAULT_DIR=$(CHECK_DIR)/faults/scan_shift sh tests/cases/scan_shift_fault.sh
+
+# RESET PATHS
+# Each reset must reach the other clock domain only through a reset synchronizer. The placed database is checked
+# in CI, and the final one once the flow has written it.
+RESET_DB ?= $(lastword $(SLC_BUILD)/global_place.odb $(wildcard $(SLC_BUILD)/final.odb))
+
+.PHONY: reset-paths reset-paths-fault
+
+reset-paths: $(RESET_DB) scripts/reset_paths.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(RESET_DB) CHECK_REPORT=$(CHECK_DIR)/reset_paths.txt $(OPENROAD_RUN) -log $(CHECK_DIR)/reset_paths.log \
+	  scripts/reset_paths.tcl > /dev/null || (cat $(CHECK_DIR)/reset_paths.txt; exit 1)
+	grep -E "^(PASS|FAIL)" $(CHECK_DIR)/reset_paths.log
+	cat $(CHECK_DIR)/reset_paths.txt
+
+reset-paths-fault: $(RESET_DB) scripts/reset_paths.tcl tests/cases/plant_layout_fault.tcl
+	$(FLOW_ENV) CHECK_DB=$(RESET_DB) FAULT_DIR=$(CHECK_DIR)/faults/reset_paths sh tests/cases/reset_paths_fault.sh

@@ -13,7 +13,7 @@ signoff: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png handoff
 	$(MAKE) -k layout-checks || status=1; \
 	exit $$status
 
-layout-checks: clock-report cell-shares port-latency clock-edge-hold liberty-check four-state scan-shift
+layout-checks: clock-report cell-shares port-latency clock-edge-hold liberty-check four-state scan-shift reset-paths
 
 clock-report: $(SLC_BUILD)/final.odb scripts/clock_report.tcl
 	status=0; for corner in $(CHECK_CORNERS); do \

@@ -24,27 +24,26 @@ module slc_reg_port (
 );
 
   // HANDSHAKE RESETS
-  // Either raw reset clears the handshake in both domains, so that a toggle left on one side
-  // is not taken for a request or an acknowledge on the other.
-  logic either_rst_n;
+  // Each side is cleared at once by its own reset and by the other side's reset only through a
+  // synchronizer, so that the handshake flops change only at their own clock's edges. The core
+  // side is held until the register side has been through its reset, so that a request toggle
+  // left on the register side by a core reset is cleared before the core side looks at it.
   logic reg_side_rst_n;
   logic core_side_rst_n;
   logic reg_side_rst;
   logic core_side_rst;
 
-  assign either_rst_n = rst_n & reg_rst_n;
-
   slc_sync u_reg_reset_sync (
     .clk    (reg_clk),
-    .arst_n (either_rst_n),
-    .d      (1'b1),
+    .arst_n (reg_rst_n),
+    .d      (rst_n),
     .q      (reg_side_rst_n)
   );
 
   slc_sync u_core_reset_sync (
     .clk    (clk),
-    .arst_n (either_rst_n),
-    .d      (1'b1),
+    .arst_n (rst_n),
+    .d      (reg_side_rst_n),
     .q      (core_side_rst_n)
   );
 
@@ -94,9 +93,13 @@ module slc_reg_port (
   logic        acknowledge_toggle;
   logic [31:0] read_hold;
 
-  slc_sync u_acknowledge_sync (
+  // One stage more than the reset synchronizers, so that a reset from the other side arrives
+  // no later than the toggle change that it causes.
+  slc_sync #(
+    .STAGES (3)
+  ) u_acknowledge_sync (
     .clk    (reg_clk),
-    .arst_n (either_rst_n),
+    .arst_n (reg_rst_n),
     .d      (acknowledge_toggle),
     .q      (acknowledge_synced)
   );
@@ -111,8 +114,9 @@ module slc_reg_port (
     end
   end
 
-  // The synchronous reset clears acknowledged only at the next reg_clk edge, so the output
-  // is also gated by the synchronizer output, which falls as soon as a reset is asserted.
+  // The synchronous reset clears acknowledged only at the next reg_clk edge, so the output is
+  // also gated by the reset synchronizer, which falls at once on reg_rst_n and at a reg_clk edge
+  // after rst_n.
   assign reg_ack = acknowledged && !reg_side_rst;
 
   // read_hold crosses from clk here, qualified by u_acknowledge_sync.
@@ -128,9 +132,11 @@ module slc_reg_port (
   logic busy;
   logic start;
 
-  slc_sync u_request_sync (
+  slc_sync #(
+    .STAGES (3)
+  ) u_request_sync (
     .clk    (clk),
-    .arst_n (either_rst_n),
+    .arst_n (rst_n),
     .d      (request_toggle),
     .q      (request_synced)
   );

@@ -61,7 +61,13 @@ reason = "request and read data are held steady until the other side has seen th
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through two-flop reset synchronizers"
+reason = "asynchronous resets, released through two-flop reset synchronizers; each clears only its own domain's synchronizers and reaches the other domain as synchronizer data"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_port.reg_side_rst_n"]
+modes = ["func"]
+reason = "the register side's handshake reset holds the core side of the handshake through u_core_reset_sync"
 
 [[crossing]]
 scheme = "other"

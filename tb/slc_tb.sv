@@ -201,6 +201,8 @@ module slc_tb;
   logic reg_ack_before = 1'b0;
   logic reg_req_before = 1'b0;
   bit   reg_reset_acted = 1'b0;  // no output is judged before the first reset has acted
+  int   core_reset_reg_edges = 0;  // reg_clk edges since rst_n fell
+  int   release_reg_edges = 0;     // reg_clk edges since the later of the two releases
   always @(posedge reg_clk) begin
     if (!reg_rst_n && reg_reset_edges >= 2) reg_reset_acted <= 1'b1;
     reg_ack_before <= reg_ack;
@@ -210,8 +212,20 @@ module slc_tb;
     end else begin
       reg_reset_edges <= 0;
     end
+    if (!rst_n) begin
+      core_reset_reg_edges <= core_reset_reg_edges + 1;
+    end else begin
+      core_reset_reg_edges <= 0;
+    end
+    if (!rst_n || !reg_rst_n) begin
+      release_reg_edges <= 0;
+    end else if (release_reg_edges < 1000) begin
+      release_reg_edges <= release_reg_edges + 1;
+    end
     if (reg_reset_acted && reg_ack && !reg_ack_before && !reg_req && !reg_req_before) fail("reg_ack rose with no request");
-    if (reg_ack && ((!reg_rst_n && reg_reset_edges >= 2) || (!rst_n && core_reset_edges >= 40))) fail("reg_ack high during a reset");
+    if (reg_ack && ((!reg_rst_n && reg_reset_edges >= 2) || (!rst_n && core_reset_reg_edges >= 2))) begin
+      fail($sformatf("reg_ack high at reg_clk edge %0d of a reset", 1 + (!rst_n ? core_reset_reg_edges : reg_reset_edges)));
+    end
   end
 
   task automatic reset_pulse(bit core, bit register, real length);
@@ -261,6 +275,7 @@ module slc_tb;
       int waited;
       int resets_before;
       int reg_resets_before;
+      bit held_across;  // a core reset came while the request waited
       wait (reg_sequence != reg_served);
       aborted = 0;
       @(posedge reg_clk);
@@ -272,9 +287,11 @@ module slc_tb;
       reg_addr = reg_command_address;
       reg_wdata = reg_command_data;
       waited = 0;
+      held_across = 0;
       do begin
         @(posedge reg_clk);
         waited++;
+        if (!rst_n && !reg_ack) held_across = 1;
       end while (!reg_ack && waited < 3000 && reg_resets == reg_resets_before);
       reg_result = reg_rdata;
       if (reg_resets != reg_resets_before) begin
@@ -283,6 +300,9 @@ module slc_tb;
       end else begin
         if (!reg_ack) fail($sformatf("no reg_ack for %s of %h", reg_command_write ? "write" : "read", reg_command_address));
         else if (waited > 13 && resets_seen == resets_before) fail($sformatf("reg_ack after %0d reg_clk cycles for %h", waited, reg_command_address));
+        else if (held_across && release_reg_edges > 12) begin
+          fail($sformatf("reg_ack %0d reg_clk cycles after the later reset release for %h", release_reg_edges, reg_command_address));
+        end
         reg_req = 1'b0;
         waited = 0;
         do begin

@@ -38,6 +38,25 @@ switch $::env(FAULT) {
     }
     puts "planted: $swapped cells swapped to SLVT"
   }
+  reset_crossing {
+    # The register side's acknowledge synchronizer is cleared by rst_n again, as the reset of both domains did
+    # before, so its output changes between reg_clk edges.
+    set reset_net [$block findNet rst_n]
+    set planted 0
+    foreach inst [$block getInsts] {
+      if {![string match {u_reg_port.u_acknowledge_sync.chain*} [$inst getName]] &&
+          ![string match {u_reg_port.acknowledge_synced*} [$inst getName]]} continue
+      set pin [$inst findITerm RESETN]
+      $pin disconnect
+      $pin connect $reset_net
+      incr planted
+    }
+    if {$planted != 3} {
+      puts "the three acknowledge synchronizer stages were not found"
+      exit 1
+    }
+    puts "planted: rst_n clears the $planted acknowledge synchronizer stages"
+  }
   hold_share {
     # Unconnected delay cells named as the ECO names its own, until they hold 11% of the cell area.
     set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
