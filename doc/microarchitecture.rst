@@ -117,6 +117,9 @@ following, in this priority:
 #. a RELEASE,
 #. a candidate insert,
 #. a SCAN,
+#. the CLEAR of the source slot of a MOVE that has been accepted, except in the
+   cycle after a MOVE grant, which leaves the first turn to the SCAN of the
+   staging slot that the grant frees,
 #. the retirement of a drained entry.
 
 While the decide stage holds a message that cannot go on (a full commit or
@@ -158,16 +161,22 @@ whole serial arbitration and missed the gate's early clock by about 200 ps.
      - MOVE accepted, drain count running
      - yes, retargets or retires
    * - ZOMBIE
-     - retired by a FREE while its MOVE still waits in the commit FIFO
+     - retired by a FREE before its MOVE was accepted or before its source
+       CLEAR was queued
      - no
 
-A ZOMBIE entry is freed when its MOVE is accepted, so the acceptance can never
-start the drain count of a refilled entry. A DRAINING entry records a deadline on
-a counter that advances in cycles with ``free_ready`` high (R3). When the counter
-reaches the deadline the entry latches the number of messages accepted so far,
-and it retires once the decided count has reached that number. A cancel frees
-the entry at once, sends the abort to the mover and leaves the destination slot
-to the mover (R5).
+The acceptance of a MOVE marks its entry with a pending source CLEAR, which the
+serialization point queues on the operation stream. Until then the front end
+still points at the source slot, so the slot stays live in the window and in the
+count. An entry with a pending CLEAR keeps its fields: a FREE that retires it
+turns it into a ZOMBIE, and the drain retirement passes it by. A ZOMBIE entry is
+freed once its MOVE has been accepted and its CLEAR queued, so the acceptance
+can never start the drain count of a refilled entry. A DRAINING entry records a
+deadline on a counter that advances in cycles with ``free_ready`` high (R3).
+When the counter reaches the deadline the entry latches the number of messages
+accepted so far, and it retires once the decided count has reached that number.
+A cancel frees the entry at once, sends the abort to the mover and leaves the
+destination slot to the mover (R5).
 
 An insert first compares the candidate handle with every matching entry (a second
 set of comparators fed by their own handle copies). While one holds the handle
@@ -382,9 +391,13 @@ that slab, drops the line and sends DROP.
 
 A full destination (no free slot under SLOTS) or an empty one stops the
 candidate path. The job waits until every slot is idle, which includes every
-cancelled move's responses, then writes the destination's map and back-pointers
-back, puts it back and asks for the next destination (R13). At the end the source
-map is written back unless the source was emptied.
+cancelled move's responses, and until the rewriter reports no MOVE that is
+unaccepted or whose source CLEAR is still to be queued (``moves_open``). A slot
+is idle again as soon as its MOVE is issued, so the second condition is the one
+that keeps the write-backs, the put-backs and the end of the job behind the
+commit link. It then writes the destination's map and back-pointers back, puts
+it back and asks for the next destination (R13). At the end the source map is
+written back unless the source was emptied.
 
 The ready inputs of AW, W and AR load their output registers in the same cycle
 (R11). ``m_axi_rready`` comes from a flop with a two-entry buffer behind the

@@ -173,6 +173,7 @@ module slc #(
   logic        ret_grant;
   logic        abort_valid;
   logic [2:0]  abort_stage;
+  logic        moves_open;
   logic        source_free;
   logic [9:0]  source_free_slot;
 
@@ -481,6 +482,7 @@ module slc #(
     .source_free_slot (source_free_slot),
     .abort_valid     (abort_valid),
     .abort_stage     (abort_stage),
+    .moves_open      (moves_open),
     .alloc_req       (alloc_req),
     .alloc_slab      (alloc_slab),
     .alloc_block     (alloc_block),
@@ -565,6 +567,7 @@ module slc #(
     .source_free_slot (source_free_slot),
     .abort_valid    (abort_valid),
     .abort_stage    (abort_stage),
+    .moves_open     (moves_open),
     .release_valid  (release_valid),
     .release_slab   (release_slab),
     .release_grant  (release_grant),

@@ -83,6 +83,7 @@ module slc_mover (
   input  logic [9:0]   source_free_slot,
   input  logic         abort_valid,
   input  logic [2:0]   abort_stage,
+  input  logic         moves_open,
 
   output logic         alloc_req,
   output logic [12:0]  alloc_slab,
@@ -1586,8 +1587,10 @@ module slc_mover (
           end
         end
 
+        // A slot goes idle as its MOVE is issued, so the job also waits until the rewriter has seen every MOVE
+        // accepted and queued its source CLEAR.
         JOB_DRAIN: begin
-          if (slots_quiet && cand == CAND_IDLE) begin
+          if (slots_quiet && !moves_open && cand == CAND_IDLE) begin
             if (role && !dst_active)
               role <= 1'b0;
             else

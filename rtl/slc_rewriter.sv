@@ -50,6 +50,7 @@ module slc_rewriter #(
 
   output logic                         abort_valid,
   output logic [2:0]                   abort_stage,
+  output logic                         moves_open,
 
   input  logic                         release_valid,
   input  logic [12:0]                  release_slab,
@@ -216,7 +217,9 @@ module slc_rewriter #(
   logic [PMT_ENTRIES-1:0] entry_moving;
   logic [PMT_ENTRIES-1:0] entry_draining;
   logic [PMT_ENTRIES-1:0] entry_free;
+  logic [PMT_ENTRIES-1:0] entry_open;
   logic [PMT_ENTRIES-1:0] retire_ready_q;
+  logic [PMT_ENTRIES-1:0] clear_due;
 
   logic [EW-1:0] stage_entry [8];
   logic [7:0]    stage_bound;
@@ -231,6 +234,7 @@ module slc_rewriter #(
       entry_matching[e] = entry_moving[e] | entry_committed[e];
       entry_draining[e] = (entry_state[e] == ENTRY_DRAINING);
       entry_free[e] = (entry_state[e] == ENTRY_FREE);
+      entry_open[e] = (entry_state[e] == ENTRY_SENT) | (entry_state[e] == ENTRY_ZOMBIE) | clear_due[e];
     end
   end
 
@@ -337,6 +341,7 @@ module slc_rewriter #(
   logic        take_release;
   logic        take_move;
   logic        take_return;
+  logic        take_clear;
   logic        take_insert;
   logic        take_scan;
   logic        take_retire;
@@ -348,6 +353,7 @@ module slc_rewriter #(
 
   logic        want_move;
   logic        want_return;
+  logic        want_clear;
   logic        want_release;
   logic        want_insert;
   logic        want_scan;
@@ -363,6 +369,8 @@ module slc_rewriter #(
   logic [7:0]    stage_ready;
   logic [EW-1:0] ret_entry;
   logic          ret_bound;
+  logic [PMT_ENTRIES-1:0] clear_select;
+  logic                   scan_soon;
 
   logic [1:0]    cand_age;
   logic [21:0]   cand_copy_q [COPIES];
@@ -451,8 +459,9 @@ module slc_rewriter #(
 
   // Each winner has its own select, decoded only from the requests above it. An encoded winner made every select
   // wait for the lowest request, so the insertion check reached the commit link.
-  assign want_move = move_ok & commit_room & op_room;
+  assign want_move = move_ok & commit_room;
   assign want_return = ret_valid & ~ret_grant & op_room;
+  assign want_clear = (|clear_due) & op_room & ~scan_soon;
   assign want_release = release_valid & ~release_grant & commit_room;
   assign want_insert = insert_ready & ~ins_done & op_room;
   assign want_scan = scan_req & ~scan_grant & op_room;
@@ -465,8 +474,10 @@ module slc_rewriter #(
   assign take_return = ~decide_valid_q & ~want_move & want_return;
   assign take_insert = ~decide_valid_q & ~want_move & ~want_return & ~want_release & want_insert;
   assign take_scan = ~decide_valid_q & ~want_move & ~want_return & ~want_release & ~want_insert & want_scan;
+  assign take_clear = ~decide_valid_q & ~want_move & ~want_return & ~want_release & ~want_insert & ~want_scan
+                      & want_clear;
   assign take_retire = ~decide_valid_q & ~want_move & ~want_return & ~want_release & ~want_insert & ~want_scan
-                       & retire_found;
+                       & ~want_clear & retire_found;
 
   // Decision kinds
   assign take_free = take_decide & (decide_opcode == MSG_FREE);
@@ -508,6 +519,8 @@ module slc_rewriter #(
       set_insert[free_entry] = 1'b1;
     if (take_retire)
       set_free[retire_entry] = 1'b1;
+    if (take_clear)
+      set_free = set_free | (clear_select & ~entry_matching);
     if (commit_transfer && out_is_move_q)
       set_accept[out_entry_q] = 1'b1;
   end
@@ -534,8 +547,8 @@ module slc_rewriter #(
   logic [12:0] move_dst_slab;
   logic [9:0]  move_dst_slot;
   logic [21:0] move_handle;
-  logic [12:0] move_src_slab;
-  logic [9:0]  move_src_slot;
+  logic [12:0] clear_src_slab;
+  logic [9:0]  clear_src_slot;
 
   // Each entry's fields are selected by its own hit, so the wide data does not wait for the hit reductions.
   // Only one matching entry can hold a handle, so a cancel hit and a retarget hit never meet.
@@ -548,16 +561,16 @@ module slc_rewriter #(
     move_dst_slab = '0;
     move_dst_slot = '0;
     move_handle = '0;
-    move_src_slab = '0;
-    move_src_slot = '0;
+    clear_src_slab = '0;
+    clear_src_slot = '0;
     for (int e = 0; e < PMT_ENTRIES; e++) begin
       free_slab = free_slab | ({13{cancel_hit[e]}} & entry_src_slab[e]) | ({13{retarget_hit[e]}} & entry_dst_slab[e]);
       free_slot = free_slot | ({10{cancel_hit[e]}} & entry_src_slot[e]) | ({10{retarget_hit[e]}} & entry_dst_slot[e]);
       move_dst_slab = move_dst_slab | ({13{move_select[e]}} & entry_dst_slab[e]);
       move_dst_slot = move_dst_slot | ({10{move_select[e]}} & entry_dst_slot[e]);
       move_handle = move_handle | ({22{move_select[e]}} & entry_handle[e]);
-      move_src_slab = move_src_slab | ({13{move_select[e]}} & entry_src_slab[e]);
-      move_src_slot = move_src_slot | ({10{move_select[e]}} & entry_src_slot[e]);
+      clear_src_slab = clear_src_slab | ({13{clear_select[e]}} & entry_src_slab[e]);
+      clear_src_slot = clear_src_slot | ({10{clear_select[e]}} & entry_src_slot[e]);
     end
   end
 
@@ -572,14 +585,19 @@ module slc_rewriter #(
   assign new_msg = queued_msg | ({64{take_move}} & {MSG_MOVE, 15'd0, move_dst_slab, move_dst_slot, move_handle});
 
   // Operations
-  assign new_op_valid = take_free | take_close_op | take_move | take_return | take_kill | take_scan;
+  // The source slot of a move is cleared only once its MOVE has been accepted, since until then the front end
+  // still points at it. The CLEAR waits on its entry for a turn here.
+  // It also lets the SCAN of the staging slot freed by a MOVE grant go first: queued ahead of that SCAN, it held
+  // the candidate path in the window for two cycles per object and cost the object stream about one cycle in 128.
+  assign clear_select = clear_due & (~clear_due + 1'b1);
+  assign new_op_valid = take_free | take_close_op | take_clear | take_return | take_kill | take_scan;
   assign new_op_kind = ({2{take_close_op}} & OP_CLOSE) | ({2{take_scan}} & OP_SCAN);
   assign new_op_from_free = take_free;
-  assign new_op_default = ~(take_free | take_move | take_return | take_kill | take_scan);
-  assign new_op_slab = ({13{take_free}} & free_slab) | ({13{take_move}} & move_src_slab) | ({13{take_return}} & ret_slab)
+  assign new_op_default = ~(take_free | take_clear | take_return | take_kill | take_scan);
+  assign new_op_slab = ({13{take_free}} & free_slab) | ({13{take_clear}} & clear_src_slab) | ({13{take_return}} & ret_slab)
                        | ({13{take_kill}} & cand_dst_slab) | ({13{take_scan}} & src_slab)
                        | ({13{new_op_default}} & decide_slab);
-  assign new_op_slot = ({10{take_free}} & free_slot) | ({10{take_move}} & move_src_slot) | ({10{take_return}} & ret_slot)
+  assign new_op_slot = ({10{take_free}} & free_slot) | ({10{take_clear}} & clear_src_slot) | ({10{take_return}} & ret_slot)
                        | ({10{take_kill}} & cand_dst_slot) | ({10{take_scan}} & scan_from)
                        | ({10{new_op_default}} & decide_slot);
   assign new_op_class = take_scan ? 3'd0 : decide_class;
@@ -626,6 +644,9 @@ module slc_rewriter #(
       end
       stage_bound <= '0;
       retire_ready_q <= '0;
+      clear_due <= '0;
+      moves_open <= 1'b0;
+      scan_soon <= 1'b0;
       drain_time <= '0;
     end else begin
       if (free_ready_q)
@@ -634,19 +655,24 @@ module slc_rewriter #(
         if (set_free[e])
           entry_state[e] <= ENTRY_FREE;
         else if (set_retire[e])
-          entry_state[e] <= (entry_draining[e] | set_accept[e]) ? ENTRY_FREE : ENTRY_ZOMBIE;
+          entry_state[e] <= (entry_draining[e] & ~clear_due[e]) ? ENTRY_FREE : ENTRY_ZOMBIE;
         else if (set_insert[e])
           entry_state[e] <= ENTRY_MOVING;
         else if (set_sent[e])
           entry_state[e] <= ENTRY_SENT;
-        else if (set_accept[e])
-          entry_state[e] <= (entry_state[e] == ENTRY_SENT) ? ENTRY_DRAINING : ENTRY_FREE;
+        else if (set_accept[e] && entry_state[e] == ENTRY_SENT)
+          entry_state[e] <= ENTRY_DRAINING;
+        clear_due[e] <= (clear_due[e] & ~(take_clear & clear_select[e])) | set_accept[e];
         if (set_accept[e])
           entry_expired[e] <= 1'b0;
         else if (entry_draining[e] && !entry_expired[e] && drain_time == entry_deadline[e])
           entry_expired[e] <= 1'b1;
-        retire_ready_q[e] <= entry_draining[e] & entry_expired[e] & ~decided_count_behind(decided_count, entry_barrier[e]);
+        retire_ready_q[e] <= entry_draining[e] & entry_expired[e] & ~clear_due[e]
+                             & ~decided_count_behind(decided_count, entry_barrier[e]);
       end
+      // A MOVE issued now shows as SENT next cycle, before its staging slot can read idle in the mover.
+      moves_open <= |entry_open;
+      scan_soon <= move_grant;
       if (take_insert && !insert_kill)
         stage_bound[cand_stage] <= 1'b1;
       if (take_move)
