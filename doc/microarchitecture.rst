@@ -215,10 +215,11 @@ as for a line allocation, so every FREE decided earlier is in the rows written.
 
 A load must read a map that already holds every FREE decided before it. A line
 is therefore allocated only while no FREE of that slab sits in the match or
-decide stage or in the operation FIFO. From the allocation until the end of the
-load, the decide stage holds a FREE of that slab (a registered lookup of the
-LOADING tags), and the load waits until every metadata write counted at its
-allocation has its response.
+decide stage or in the operation FIFO, and no byte write of it waits in the
+byte-write register. From the allocation until the end of the load, the decide
+stage holds a FREE of that slab (a registered lookup of the LOADING tags), and
+the load waits until every metadata write counted at its allocation has its
+response.
 
 The sequencer of the window serves one operation at a time. A CLEAR of a slab
 outside the window takes one cycle, loads the byte-write and count registers and
@@ -327,9 +328,7 @@ clears the marker and queues a put-back link. A RETURN that finds the marker
 already cleared by a count update does nothing.
 
 Releases wait in a four-entry queue until the head slab holds no window line and
-every metadata write counted when it reached the head has its response. Metadata
-writes all use ID 8, whose responses return in order, so one pair of counters
-(issued, done) covers them.
+every metadata write counted when it reached the head has its response.
 
 Mover
 -----
@@ -385,6 +384,28 @@ candidate path. The job waits until every slot is idle, which includes every
 cancelled move's responses, then writes the destination's map and back-pointers
 back, puts it back and asks for the next destination (R13). At the end the source
 map is written back unless the source was emptied.
+
+Metadata write counts
+~~~~~~~~~~~~~~~~~~~~~
+
+The mover counts a byte write in the cycle that its FREE loads the byte-write
+register, which is the cycle that the FREE's count update leaves, and a map or
+back-pointer write-back when it is sent. Writes therefore leave on AW in another
+order than they are counted: a write-back can pass bytes that wait in the
+register or in the three-entry byte queue. The count ``meta_issued`` and the
+watermark ``meta_done`` hide this from the release queue and the job, which
+both wait until ``meta_done`` reaches the value of ``meta_issued`` at their mark.
+
+``meta_done`` moves in snapshots. A snapshot records ``meta_issued``, the
+number of counted bytes not yet sent and the number of ID 8 writes sent. It
+follows the sent count until those bytes have been sent, as the byte queue is
+first in, first out, and then holds it. Metadata writes all use ID 8, whose
+responses return in the order of AW, so once the count of ID 8 responses equals
+the held sent count, every write counted before the snapshot has its response;
+``meta_done`` takes the snapshot's ``meta_issued`` and the next snapshot
+starts. With no metadata write in flight ``meta_done`` trails ``meta_issued``
+by two cycles, and a wait ends a cycle or two later than a plain count of
+responses would end it.
 
 The ready inputs of AW, W and AR load their output registers in the same cycle
 (R11). ``m_axi_rready`` comes from a flop with a two-entry buffer behind the

@@ -91,7 +91,11 @@ module slc_bitmap (
   logic        empty_found;
   logic        alloc_grant;
 
-  assign alloc_grant = alloc_req & ~alloc_done & empty_found & ~alloc_block;
+  logic        alloc_byte_held;
+
+  // A byte write waiting in the register is past the rewriter's allocation block, so it holds the grant here.
+  assign alloc_byte_held = byte_valid & (byte_slab == alloc_slab);
+  assign alloc_grant = alloc_req & ~alloc_done & empty_found & ~alloc_block & ~alloc_byte_held;
 
   // A FREE waits at the decide stage while its slab's line loads or is written back, counted from
   // the cycle the write-back is requested, so its FREE_ACK never precedes a map that shows the slot live.

@@ -1116,14 +1116,61 @@ module slc_mover (
   end
 
   // METADATA WRITE COUNTS
+  // A byte write counts from the cycle its FREE puts it in the window's byte register, which is the
+  // cycle its count update leaves, and a write-back counts as it is sent, so the AW arbiter can send a
+  // write counted later ahead of bytes still queued. meta_done therefore steps through snapshots of
+  // meta_issued: a snapshot ends once the bytes that were waiting at its start have been sent and
+  // every ID 8 write sent up to then has its response. Responses of one ID return in AW order.
+  logic       byte_held;
+  logic       byte_new;
+  logic       meta_sent_q;
+  logic       byte_sent_q;
+  logic [2:0] bytes_waiting;
+  logic [7:0] meta_sent;
+  logic [7:0] meta_sent_next;
+  logic [7:0] meta_answered;
+  logic [7:0] snap_issued;
+  logic [2:0] snap_bytes;
+  logic [7:0] snap_sent;
+  logic       snap_done;
+
+  assign byte_new = byte_valid & ~byte_held;
+  assign meta_sent_next = meta_sent + {7'd0, meta_sent_q};
+  assign snap_done = (snap_bytes == 3'd0) & (meta_answered == snap_sent);
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      byte_held <= 1'b0;
+      meta_sent_q <= 1'b0;
+      byte_sent_q <= 1'b0;
+      bytes_waiting <= '0;
+      meta_sent <= '0;
+      meta_answered <= '0;
       meta_issued <= '0;
       meta_done <= '0;
+      snap_issued <= '0;
+      snap_bytes <= '0;
+      snap_sent <= '0;
     end else begin
-      meta_issued <= meta_issued + {7'd0, byte_accept} + {7'd0, aw_meta_pick};
+      byte_held <= byte_valid & ~byte_ready;
+      meta_sent_q <= aw_meta_pick | aw_byte_pick;
+      byte_sent_q <= aw_byte_pick;
+      bytes_waiting <= bytes_waiting + {2'd0, byte_new} - {2'd0, byte_sent_q};
+      meta_sent <= meta_sent_next;
+      meta_issued <= meta_issued + {7'd0, byte_new} + {7'd0, aw_meta_pick};
       if (bin_valid_q && bin_id_q == META_ID)
-        meta_done <= meta_done + 8'd1;
+        meta_answered <= meta_answered + 8'd1;
+
+      // Sends and responses are compared for equality, since no response precedes its send.
+      if (snap_done) begin
+        meta_done <= snap_issued;
+        snap_issued <= meta_issued;
+        snap_bytes <= bytes_waiting - {2'd0, byte_sent_q};
+        snap_sent <= meta_sent_next;
+      end else if (snap_bytes != 3'd0) begin
+        snap_bytes <= snap_bytes - {2'd0, byte_sent_q};
+        snap_sent <= meta_sent_next;
+      end
     end
   end
 
