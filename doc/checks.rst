@@ -212,6 +212,16 @@ measure, each on the final database with the flow's own extraction:
   anchored to a register at the mean clock arrival of the block's registers, so
   they move with the edge.
 
+``make reset-paths`` times, with the clear and preset arcs of the flops
+enabled, every path from each reset port into the other clock's registers and
+output ports, and fails on any that does not end at the first stage of a reset
+synchronizer. Such a path would let a reset of one domain change that domain's
+synchronizer outputs between the other clock's edges. It runs in ``make ci`` on
+the global-placement database and in ``make layout-checks`` on the final one.
+``tests/cases/reset_paths_fault.sh`` (``make reset-paths-fault``) clears the
+register side's acknowledge synchronizer by ``rst_n`` again in a copy of the
+database, and the check fails.
+
 ``make check-floorplan`` holds the placed database to the frozen outline (core
 341.01 x 227.07 um, die 345.33 x 231.39 um) and to the macro, channel, keep-out
 and pin rules.

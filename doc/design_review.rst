@@ -88,9 +88,10 @@ First review
      - ``reg_rst_n`` alone clears the request toggle, and the core runs a
        phantom request.
      - medium
-     - Either reset clears both sides of the handshake, and ``reg_ack`` stays
-       low until both resets are released.
-     - bench ``resets``
+     - Either reset clears both sides of the handshake, each through its own
+       synchronizer, and ``reg_ack`` stays low until both resets are released.
+     - bench ``resets``, and ``make reset-paths`` (each reset reaches the other
+       domain only through a reset synchronizer)
    * - R11
      - A ready input that only reaches a boundary flop sends beats twice or
        halves the rate.

@@ -48,7 +48,13 @@ synchronizer. The ``reg_clk`` flops form a chain of their own.
 
 The register port crosses into the core by a toggle handshake. Its address,
 write data and read data are held while the toggle crosses, and each side reads
-them only after its own synchronizer has seen the toggle.
+them only after its own synchronizer has seen the toggle. Either reset clears
+the handshake on both sides, but a reset clears only its own domain's flops
+asynchronously and reaches the other domain through a synchronizer, so every
+handshake flop changes only at its own clock's edges. The core side is held
+until the register side has been through its reset, and the toggle
+synchronizers have three stages against two for the reset synchronizers, so a
+reset always arrives before the toggle change that it causes.
 
 Units
 -----
