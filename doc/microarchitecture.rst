@@ -261,19 +261,38 @@ written value.
        the new count, off the forwarding loop
 
 The arbiter serves count updates first, then the mover's requests, then the list
-engine. Count updates arrive at most every second cycle, so the list engine
-always has the cycles between them, and its edits never delay a plain update
-unless the work queue is full.
+engine. Count updates arrive at most every second cycle, so the list engine has
+the cycles between them. A list operation issued in such a cycle can still block
+the update after next for the same-bank rule, and that update's bank is not
+known when the operation issues. Count updates therefore pass a two-entry queue
+in the record manager, whose head register feeds the arbiter: a blocked update
+waits there while the bitmap's next update is taken, and it issues in the cycle
+that the engine would have used. The queue adds one cycle to every count update.
+A request of the mover waits while an update of its bank is queued or offered,
+so a query, put-back or drop never overtakes a count change of its own slab.
 
 The record holds the count minus one, so zero cannot be stored. A slab that
 reaches zero while it is not active is unlinked and released at once. An active
 slab sits in no list, so its prev field is free, and its bit 0 marks a count of
-zero until the mover drops the slab.
+zero. The DEC that empties an active slab writes the marker and tells the mover
+in the next cycle; a reservation after it clears the marker again, and nothing
+else rewrites the count.
 
-A change of group, a zero count, a CLOSE and a put-back become work items of the
-list engine (eight-entry queue and one next-item register). Work items of slabs
-that became active after they were queued are skipped, and a skipped group
-change links the slab nowhere, since the TAKE has already unlinked it.
+A change of group, a zero of a slab that is not active, a CLOSE, a put-back and a
+drop become work items of the list engine (eight-entry queue and one next-item
+register). A put-back or drop releases the slab if its count is zero at the
+put-back and links it into the group of that count otherwise.
+
+The group and zero items of a slab follow its lists only until a TAKE unlinks it.
+The TAKE therefore kills every such item of its head that is still in the group
+stages, the queue or the next-item register, in the cycle after the TAKE_READ's
+modify stage; items made later see the slab active and are not queued. A killed
+item edits no row and releases nothing, even when it enters after the slab's
+put-back, and the put-back links the slab by the count it finds. A head whose
+zero item is killed this way reaches the TAKE_READ with a count of zero that the
+listed record could not show, so the TAKE_READ writes the zero marker. A source
+taken so has nothing to move and its put-back releases it; a destination taken
+so is filled like any other.
 
 An item passes two slots. The fetch slot reads the group rows that the item
 changes and, for an unlink, the slab's pointers with a READ micro-operation.
@@ -324,7 +343,9 @@ Each class keeps the number of its slab set aside in a register. While no list
 work, TAKE or job is under way and a class with a slab set aside has fewer than
 two slabs in groups, the engine issues a RETURN micro-operation for it, which
 clears the marker and queues a put-back link. A RETURN that finds the marker
-already cleared by a count update does nothing.
+already cleared by a count update does nothing. List work includes a row write
+still in the group table's input flops, since the row flags take it only at the
+next edge, and an item waiting in the next-item register.
 
 Releases wait in a four-entry queue until the head slab holds no window line and
 every metadata write counted when it reached the head has its response. Metadata

@@ -56,7 +56,6 @@ module slc_records (
     UOP_TAKE_READ,
     UOP_SET_NEXT,
     UOP_SET_PREV,
-    UOP_MARK,
     UOP_QUERY,
     UOP_RETURN
   } uop_t;
@@ -64,8 +63,7 @@ module slc_records (
   typedef enum logic [1:0] {
     LIST_MOVE,
     LIST_ZERO,
-    LIST_PUT,
-    LIST_DROP
+    LIST_PUT
   } list_t;
 
   // RECORD WORD
@@ -96,6 +94,22 @@ module slc_records (
   logic [12:0] return_slab_q;
   logic        return_grant;
   logic        pick_return;
+
+  // COUNT UPDATE INPUT
+  // Count updates wait in a two-entry queue whose head is a fixed register. A list operation
+  // issued in the cycle between two updates can block the update after next for the same-bank
+  // rule, and the bank of that update is not known yet. The queue takes the next update from the
+  // bitmap while the blocked one waits, so the refused cycle is made up instead of lost.
+  logic        upd_valid_q [2];
+  logic [1:0]  upd_kind_q [2];
+  logic [12:0] upd_slab_q [2];
+  logic [2:0]  upd_class_q [2];
+  logic [10:0] upd_occ_q [2];
+  logic        upd_accept;
+  logic        upd_load_head;
+  logic        upd_head_from_tail;
+  logic        upd_load_tail;
+  logic        upd_same_bank;
 
   // ISSUE ARBITER
   // One micro-operation may issue every cycle. An operation reads its bank in the cycle after
@@ -130,9 +144,16 @@ module slc_records (
 
   assign bank_blocked = issued_q[2] ? (4'd1 << issued_bank_q[2]) : 4'd0;
   assign list_room = (list_fill + pending_lists < 4'd8);
-  assign ext_pick = init_done & rec_valid & ~rec_ready & list_room & ~bank_blocked[rec_slab[1:0]];
+
+  // A request of the mover waits behind any update of its bank that the bitmap has sent, so a
+  // query or put-back never overtakes a count change of its own slab.
+  assign upd_same_bank = (upd_valid_q[0] & (upd_slab_q[0][1:0] == job_slab[1:0]))
+                         | (upd_valid_q[1] & (upd_slab_q[1][1:0] == job_slab[1:0]))
+                         | (rec_valid & ~rec_ready & (rec_slab[1:0] == job_slab[1:0]));
+
+  assign ext_pick = upd_valid_q[0] & list_room & ~bank_blocked[upd_slab_q[0][1:0]];
   assign job_pick = init_done & ~ext_pick & job_valid & ~job_ready & (job_query | list_room)
-                    & ~bank_blocked[job_slab[1:0]];
+                    & ~bank_blocked[job_slab[1:0]] & ~upd_same_bank;
   assign eng_grant = init_done & ~ext_pick & ~job_pick & eng_req & ~bank_blocked[eng_slab[1:0]]
                      & (~pick_return | list_room);
   assign issue = eng_grant | job_pick | ext_pick;
@@ -141,11 +162,11 @@ module slc_records (
     issue_kind = eng_kind;
     issue_slab = eng_slab;
     issue_value = eng_value;
-    issue_class = rec_class;
-    issue_occ = rec_occ;
+    issue_class = upd_class_q[0];
+    issue_occ = upd_occ_q[0];
     if (ext_pick) begin
-      issue_slab = rec_slab;
-      case (rec_kind)
+      issue_slab = upd_slab_q[0];
+      case (upd_kind_q[0])
         REC_INC: issue_kind = UOP_INC;
         REC_DEC: issue_kind = UOP_DEC;
         default: issue_kind = UOP_CLOSE;
@@ -241,8 +262,36 @@ module slc_records (
 
   // Same-slab tests against the two operations ahead are made for each requester and then
   // selected, so the compare does not wait for the engine's slab select.
-  assign issue_near = ext_pick ? (s1_slab_q == rec_slab) : job_pick ? (s1_slab_q == job_slab) : eng_near;
-  assign issue_far = ext_pick ? (s2_slab_q == rec_slab) : job_pick ? (s2_slab_q == job_slab) : eng_far;
+  assign issue_near = ext_pick ? (s1_slab_q == upd_slab_q[0]) : job_pick ? (s1_slab_q == job_slab) : eng_near;
+  assign issue_far = ext_pick ? (s2_slab_q == upd_slab_q[0]) : job_pick ? (s2_slab_q == job_slab) : eng_far;
+
+  // Update queue: the head issues, the tail moves up, and a new update fills the first free entry
+  assign upd_accept = init_done & rec_valid & ~rec_ready & (~upd_valid_q[1] | ext_pick);
+  assign upd_head_from_tail = ext_pick & upd_valid_q[1];
+  assign upd_load_head = upd_head_from_tail | (upd_accept & (ext_pick | ~upd_valid_q[0]));
+  assign upd_load_tail = upd_accept & (ext_pick ? upd_valid_q[1] : upd_valid_q[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upd_valid_q[0] <= 1'b0;
+      upd_valid_q[1] <= 1'b0;
+    end else begin
+      upd_valid_q[0] <= upd_load_head | (upd_valid_q[0] & ~ext_pick);
+      upd_valid_q[1] <= upd_load_tail | (upd_valid_q[1] & ~ext_pick);
+    end
+    if (upd_load_head) begin
+      upd_kind_q[0] <= upd_head_from_tail ? upd_kind_q[1] : rec_kind;
+      upd_slab_q[0] <= upd_head_from_tail ? upd_slab_q[1] : rec_slab;
+      upd_class_q[0] <= upd_head_from_tail ? upd_class_q[1] : rec_class;
+      upd_occ_q[0] <= upd_head_from_tail ? upd_occ_q[1] : rec_occ;
+    end
+    if (upd_load_tail) begin
+      upd_kind_q[1] <= rec_kind;
+      upd_slab_q[1] <= rec_slab;
+      upd_class_q[1] <= rec_class;
+      upd_occ_q[1] <= rec_occ;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -260,7 +309,7 @@ module slc_records (
       m_valid_q <= s2_valid_q;
       for (int b = 0; b < 4; b++)
         bank_capture_q[b] <= bank_ce_q[b] & ~bank_we_q[b];
-      rec_ready <= ext_pick;
+      rec_ready <= upd_accept;
       job_ready <= job_pick;
     end
     issued_bank_q[0] <= issue_slab[1:0];
@@ -311,6 +360,10 @@ module slc_records (
   logic [10:0] m_count;
   logic [10:0] m_after;
   logic        m_counts;
+  logic        m_zero_dec;                   // DEC that leaves the count at zero
+  logic        near_zero_q;                  // the operation one cycle ahead was such a DEC
+  logic        take_zero_q;                  // a zero of the TAKE's head waits in the list work
+  logic        take_zero;
 
   // Word select from one-hot flags decoded a stage early
   always_comb begin
@@ -322,6 +375,13 @@ module slc_records (
   assign m_active = m_source | (active_dst_valid & (active_dst == m_slab_q));
   assign m_count = (m_active & m_word[13]) ? 11'd0 : {1'b0, m_word[12:3]} + 11'd1;
   assign m_aside = ~m_active & (m_word[38:26] == m_slab_q);
+  assign m_zero_dec = (m_kind_q == UOP_DEC) & ((m_active & m_word[13]) | (m_word[12:3] == 10'd0));
+
+  // A head whose count reached zero before the TAKE still has its zero item queued, and the
+  // record cannot show that zero while the slab is listed. The TAKE_READ then writes the marker,
+  // and the item, killed by the TAKE, releases nothing. The DEC one cycle ahead is not in the
+  // list work yet and is taken from the forwarding flags.
+  assign take_zero = take_zero_q | (m_near_q & near_zero_q);
 
   // A source given back with objects left is set aside, unless its job ran out of destinations
   // or its class already has a slab set aside.
@@ -368,17 +428,13 @@ module slc_records (
           m_new[38:26] = ~m_slab_q;
       end
       UOP_TAKE_READ: begin
-        m_new[13] = 1'b0;
+        m_new[13] = take_zero;
       end
       UOP_SET_NEXT: begin
         m_new[38:26] = m_value_q;
       end
       UOP_SET_PREV: begin
         m_new[25:13] = m_value_q;
-      end
-      UOP_MARK: begin
-        m_new[13] = 1'b1;
-        m_new[12:3] = '0;
       end
       default: begin
       end
@@ -425,9 +481,13 @@ module slc_records (
       active_dst_valid <= 1'b0;
       read_done_q <= 1'b0;
       count_valid <= 1'b0;
+      emptied_valid <= 1'b0;
+      near_zero_q <= 1'b0;
     end else begin
       read_done_q <= m_valid_q & (m_kind_q == UOP_TAKE_READ);
       count_valid <= m_valid_q & (m_kind_q == UOP_QUERY);
+      emptied_valid <= m_valid_q & m_active & m_zero_dec;
+      near_zero_q <= m_valid_q & m_zero_dec;
       if (m_valid_q && m_kind_q == UOP_TAKE_READ) begin
         if (take_role_q) begin
           active_dst_valid <= 1'b1;
@@ -445,6 +505,7 @@ module slc_records (
       end
     end
     count_value <= m_count;
+    emptied_slab <= m_slab_q;
     read_next_q <= m_word[38:26];
   end
 
@@ -473,6 +534,9 @@ module slc_records (
   logic [14:0] d_rem_after_q [5];
   logic [3:0]  d_group_before_q [5];
   logic [3:0]  d_group_after_q [5];
+  logic        d_dead_q [5];                 // made before a TAKE of its slab
+  logic [4:0]  d_head_match;                 // slab is the head of the TAKE under way
+  logic        take_kill;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -496,6 +560,7 @@ module slc_records (
     d_rem_after_q[0] <= {m_after, 4'd0};
     d_group_before_q[0] <= '0;
     d_group_after_q[0] <= '0;
+    d_dead_q[0] <= 1'b0;
     for (int d = 1; d < 5; d++) begin
       logic [14:0] divisor;
       divisor = {4'd0, d_slots_q[d-1]} << (4 - d);
@@ -511,6 +576,7 @@ module slc_records (
       d_group_after_q[d] <= d_group_after_q[d-1];
       d_rem_before_q[d] <= d_rem_before_q[d-1];
       d_rem_after_q[d] <= d_rem_after_q[d-1];
+      d_dead_q[d] <= d_dead_q[d-1] | (take_kill & d_head_match[d-1]);
       if (d_rem_before_q[d-1] >= divisor) begin
         d_rem_before_q[d] <= d_rem_before_q[d-1] - divisor;
         d_group_before_q[d][4-d] <= 1'b1;
@@ -533,6 +599,9 @@ module slc_records (
   logic        list_pop;
 
   logic [30:0] list_fifo [8];
+  logic        list_live [8];
+  logic        list_dead [8];
+  logic        list_push_dead;
   logic [2:0]  list_head;
   logic [2:0]  list_tail;
 
@@ -564,7 +633,7 @@ module slc_records (
         end
         UOP_DROP: begin
           list_push = 1'b1;
-          list_push_kind = LIST_DROP;
+          list_push_kind = LIST_PUT;
         end
         UOP_RETURN: begin
           list_push = d_aside_q[4];
@@ -573,12 +642,16 @@ module slc_records (
         UOP_CLOSE: begin
           list_push = list_to_valid;
         end
+        // An active slab that reaches zero already holds the zero marker, and the mover has been
+        // told, so only an inactive one needs an item.
         default: begin
-          if (d_after_q[4] == 11'd0) begin
-            list_push = 1'b1;
-            list_push_kind = LIST_ZERO;
-          end else if (!d_active_q[4]) begin
-            list_push = (list_from_valid != list_to_valid) | (list_from_valid & (list_from_row != list_to_row));
+          if (!d_active_q[4]) begin
+            if (d_after_q[4] == 11'd0) begin
+              list_push = 1'b1;
+              list_push_kind = LIST_ZERO;
+            end else begin
+              list_push = (list_from_valid != list_to_valid) | (list_from_valid & (list_from_row != list_to_row));
+            end
           end
         end
       endcase
@@ -690,8 +763,6 @@ module slc_records (
   logic        take_start;
   logic        take_hold;
   logic        take_req_q;
-  logic        target_active;
-  logic        active_changed_q;
   logic        release_room;
   logic        release_push;
   logic [12:0] release_target;
@@ -706,13 +777,13 @@ module slc_records (
   logic [6:0]  n_to_row;
   logic        n_unlink;
   logic        n_link;
+  logic        n_dead;                       // killed by a TAKE
 
   // FETCH SLOT
   logic        f_valid;
   logic [12:0] f_slab;
   logic        f_unlink;
   logic        f_link;
-  logic        f_mark;
   logic        f_release;
   logic [6:0]  f_from_row;
   logic [6:0]  f_to_row;
@@ -742,7 +813,6 @@ module slc_records (
   logic        w_left_next_prev;
   logic        w_left_tail_next;
   logic        w_left_slab_prev;
-  logic        w_left_mark;
   logic        w_left_release;
   logic [6:0]  w_from_row;
   logic [6:0]  w_to_row;
@@ -755,7 +825,7 @@ module slc_records (
   logic        w_busy;
 
   assign w_busy = w_left_from | w_left_to | w_left_prev_next | w_left_next_prev | w_left_tail_next
-                  | w_left_slab_prev | w_left_mark | w_left_release;
+                  | w_left_slab_prev | w_left_release;
 
   // ARRIVALS
   logic        arrive_from;
@@ -789,30 +859,22 @@ module slc_records (
   assign take_hold = (take_state != TAKE_IDLE) | take_req_q;
   assign take_start = take_req_q & take_req & ~take_done & (take_state == TAKE_IDLE) & ~f_valid & ~w_busy;
 
-  // The next item's active check is registered, and no item enters in the cycle after the active
-  // slabs change, when that check is a cycle old.
-  assign enter = n_valid & ~take_hold & ~active_changed_q & (~f_valid | handoff);
+  assign enter = n_valid & ~take_hold & (~f_valid | handoff);
   assign list_pop = l_valid & (~n_valid | enter);
-  assign n_unlink = ((n_kind == LIST_MOVE) | (n_kind == LIST_ZERO)) & n_from_valid & ~target_active;
-  assign n_link = (((n_kind == LIST_MOVE) & ~target_active) | (n_kind == LIST_PUT)) & n_to_valid;
+  assign n_unlink = ((n_kind == LIST_MOVE) | (n_kind == LIST_ZERO)) & n_from_valid & ~n_dead;
+  assign n_link = (((n_kind == LIST_MOVE) & ~n_dead) | (n_kind == LIST_PUT)) & n_to_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       n_valid <= 1'b0;
       take_req_q <= 1'b0;
-      active_changed_q <= 1'b0;
     end else begin
       if (list_pop)
         n_valid <= 1'b1;
       else if (enter)
         n_valid <= 1'b0;
       take_req_q <= init_done & take_req & ~take_done;
-      active_changed_q <= m_valid_q & ((m_kind_q == UOP_TAKE_READ) | (m_kind_q == UOP_PUTBACK) | (m_kind_q == UOP_DROP));
     end
-    if (list_pop)
-      target_active <= (active_src_valid & (active_src == l_slab)) | (active_dst_valid & (active_dst == l_slab));
-    else
-      target_active <= (active_src_valid & (active_src == n_slab)) | (active_dst_valid & (active_dst == n_slab));
     if (list_pop) begin
       n_kind <= l_kind;
       n_slab <= l_slab;
@@ -821,6 +883,57 @@ module slc_records (
       n_to_valid <= l_to_valid;
       n_to_row <= l_to_row;
     end
+  end
+
+  // ITEMS KILLED BY A TAKE
+  // A group change or zero made while the slab was listed describes lists that the TAKE has
+  // since changed, so the TAKE kills every such item of its head, wherever it waits. The cycle
+  // after the TAKE_READ's modify stage sees all of them: later items of the slab are made while
+  // it is active. A killed item edits nothing when it enters, even after the slab's put-back, and
+  // the put-back links the slab by its count at that time.
+  logic [12:0] take_head;
+  logic [7:0]  l_head_match;
+  logic [4:0]  d_zero_seen;
+  logic [7:0]  l_zero_seen;
+
+  assign take_kill = read_done_q;
+  assign take_head = take_word[12:0];
+  assign list_push_dead = d_dead_q[4] | (take_kill & d_head_match[4]);
+
+  for (genvar d = 0; d < 5; d++) begin : g_d_match
+    assign d_head_match[d] = (d_slab_q[d] == take_head);
+    assign d_zero_seen[d] = d_valid_q[d] & (d_kind_q[d] == UOP_DEC) & (d_after_q[d] == 11'd0) & ~d_active_q[d]
+                            & ~d_dead_q[d] & d_head_match[d];
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_l_match
+    assign l_head_match[i] = (list_fifo[i][28:16] == take_head);
+    assign l_zero_seen[i] = list_live[i] & ~list_dead[i] & (list_fifo[i][30:29] == LIST_ZERO) & l_head_match[i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 8; i++)
+        list_live[i] <= 1'b0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (list_push && list_tail == 3'(i))
+          list_live[i] <= 1'b1;
+        else if (list_pop && list_head == 3'(i))
+          list_live[i] <= 1'b0;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (list_push && list_tail == 3'(i))
+        list_dead[i] <= list_push_dead;
+      else if (take_kill && l_head_match[i])
+        list_dead[i] <= 1'b1;
+    end
+    if (list_pop)
+      n_dead <= list_dead[list_head] | (take_kill & l_head_match[list_head]);
+    else if (take_kill && n_slab == take_head)
+      n_dead <= 1'b1;
+    take_zero_q <= (|d_zero_seen) | (|l_zero_seen) | (n_valid & (n_kind == LIST_ZERO) & ~n_dead & (n_slab == take_head));
   end
 
   // FETCH CORRECTION
@@ -885,7 +998,6 @@ module slc_records (
   logic        pick_next_prev;
   logic        pick_tail_next;
   logic        pick_slab_prev;
-  logic        pick_mark;
   logic        take_read_request;
   logic        read_pending;
   logic [12:0] read_slab;
@@ -907,8 +1019,6 @@ module slc_records (
   assign pick_tail_next = ~take_read_request & ~pick_slab & ~w_left_prev_next & ~w_left_next_prev & w_left_tail_next;
   assign pick_slab_prev = ~take_read_request & ~pick_slab & ~w_left_prev_next & ~w_left_next_prev & ~w_left_tail_next
                           & w_left_slab_prev;
-  assign pick_mark = ~take_read_request & ~pick_slab & ~w_left_prev_next & ~w_left_next_prev & ~w_left_tail_next
-                     & ~w_left_slab_prev & w_left_mark;
   assign pick_return = ~take_read_request & ~pick_slab & ~w_busy & return_valid_q;
 
   always_comb begin
@@ -938,9 +1048,6 @@ module slc_records (
       eng_kind = UOP_SET_PREV;
       eng_slab = w_slab;
       eng_value = w_tail;
-    end else if (pick_mark) begin
-      eng_kind = UOP_MARK;
-      eng_slab = w_slab;
     end else if (pick_return) begin
       eng_kind = UOP_RETURN;
       eng_slab = return_slab_q;
@@ -1033,36 +1140,16 @@ module slc_records (
       w_left_next_prev <= 1'b0;
       w_left_tail_next <= 1'b0;
       w_left_slab_prev <= 1'b0;
-      w_left_mark <= 1'b0;
       w_left_release <= 1'b0;
-      emptied_valid <= 1'b0;
     end else begin
-      emptied_valid <= 1'b0;
-
       if (enter) begin
         f_valid <= 1'b1;
         f_unlink <= n_unlink;
         f_link <= n_link;
-        f_mark <= 1'b0;
-        f_release <= 1'b0;
         case (n_kind)
-          LIST_MOVE: begin
-          end
-          LIST_ZERO: begin
-            if (target_active) begin
-              f_mark <= 1'b1;
-              emptied_valid <= 1'b1;
-              emptied_slab <= n_slab;
-            end else begin
-              f_release <= 1'b1;
-            end
-          end
-          LIST_PUT: begin
-            f_release <= ~n_to_valid & n_from_valid;
-          end
-          default: begin
-            f_release <= 1'b1;
-          end
+          LIST_ZERO: f_release <= ~n_dead;
+          LIST_PUT: f_release <= ~n_to_valid & n_from_valid;
+          default: f_release <= 1'b0;
         endcase
       end else if (handoff) begin
         f_valid <= 1'b0;
@@ -1081,7 +1168,6 @@ module slc_records (
         w_left_next_prev <= f_unlink & ~is_head & ~is_tail;
         w_left_tail_next <= f_link & ~to_empty;
         w_left_slab_prev <= f_link & ~to_empty;
-        w_left_mark <= f_mark;
         w_left_release <= f_release;
       end else begin
         if (take_start) begin
@@ -1104,8 +1190,6 @@ module slc_records (
           w_left_tail_next <= 1'b0;
         if (eng_grant && pick_slab_prev)
           w_left_slab_prev <= 1'b0;
-        if (eng_grant && pick_mark)
-          w_left_mark <= 1'b0;
         if (release_push)
           w_left_release <= 1'b0;
       end
@@ -1220,14 +1304,15 @@ module slc_records (
   // RETURN FROM SET-ASIDE
   // A slab set aside goes back to its group once its class has fewer than two slabs in groups.
   // The groups are judged only while no list work, TAKE or job is under way, because a slab that
-  // is active or on its way back to a list is missing from them.
+  // is active or on its way back to a list is missing from them. A row write still in the
+  // table's input flops counts as list work, since the flags take it only at the next edge.
   logic       engine_quiet;
   logic [7:0] class_short;
   logic [7:0] return_want;
   logic [2:0] return_class;
 
-  assign engine_quiet = (list_fill == 4'd0) & (pending_lists == 4'd0) & ~f_valid & ~w_busy & ~take_hold
-                        & ~active_src_valid & ~active_dst_valid;
+  assign engine_quiet = ~upd_valid_q[0] & (pending_lists == 4'd0) & (list_fill == 4'd0) & ~n_valid & ~f_valid
+                        & ~w_busy & ~(gt_ce_q & gt_we_q) & ~take_hold & ~active_src_valid & ~active_dst_valid;
   assign return_grant = eng_grant & pick_return;
 
   for (genvar c = 0; c < 8; c++) begin : g_short
