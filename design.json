@@ -73,7 +73,9 @@
       "+test=models",
       "+test=edges",
       "+test=select",
-      "+test=drain"
+      "+test=drain",
+      "+test=lists +seed=2",
+      "+test=recordrate"
     ]
   },
   "spec": "doc/spec.rst",

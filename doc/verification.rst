@@ -91,6 +91,12 @@ Every run applies these checks throughout:
   moved.
 * RELEASE names an owned slab with no live object, is offered only after the
   write responses of every write to that slab, and is sent once.
+* Release monitor: an AXI access to a slab's data, map or back-pointers from
+  its RELEASE until its next CLOSE fails with the cycles since that RELEASE, a
+  second RELEASE of a slab fails as such, and a RELEASE offered while the slab
+  holds an object whose FREE the engine has not taken, moved-in objects
+  included, fails when it is first offered.
+* List monitor: a MOVE whose source and destination are the same slab fails.
 * Every AXI access falls in the data, map or back-pointer area of a slab that
   the engine owns, uses ID 0 to 7 for objects and ID 8 otherwise, keeps
   ``AxADDR`` aligned for reads, stays within 4 KB and within one slot, and keeps
@@ -197,6 +203,16 @@ Runs
        for each later MOVE a stale FREE behind 40 others or more, presented at
        least 80 cycles after the MOVE and retargeted
      - R3, drain window
+   * - ``+test=lists``
+     - random FREEs and CLOSEs while jobs run, class 5 with 16 slots, then
+       classes 1, 3, 5 and 6 with 16 to 80 slots, 30,000 cycles each, seed 2
+     - group lists, zero counts
+   * - ``+test=recordrate``
+     - class 0 with 1,024 slots, four slabs of 1,000 objects, 600 FREEs of
+       random objects at the link's full rate in each of three fixed orders;
+       the cycles from FREE_ACK 100 to FREE_ACK 500 must be 800
+       (``record_cycles_natural``, the worst order)
+     - record rate
 
 We checked that the checks can fail. With one expected MOVE of ``one_group``
 changed, ``+test=groups`` printed BENCH FAIL and ``gen_cases.py --check``
@@ -574,6 +590,14 @@ undecided.
 
 Not checked
 -----------
+
+* ``+test=zeros`` sweeps FREEs over the TAKEs and the first reservation of a
+  job, for a source crossing two groups, a slab emptied as it is taken, and a
+  destination emptied as it is reserved. It passed on release 1.0, so it is
+  not shown to reach those races and is not in the bench's list of runs.
+* ``lists`` failed on release 1.0 only in its end check, with an emptied slab
+  never released. The release and list monitors did not fire in any run made
+  on that RTL.
 
 * Verilator is a two-state simulator, so the check for unknown outputs after
   reset cannot fail here. The random start state of the ``resets`` run stands in

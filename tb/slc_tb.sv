@@ -658,6 +658,7 @@ module slc_tb;
 
   // TESTS
   `include "slc_tb_tests.svh"
+  `include "slc_tb_lists.svh"
 
   // WATCHDOG
   // Each test stops at two to three times its simulated length on the RTL, so that a stalled design ends in
@@ -679,6 +680,8 @@ module slc_tb;
       "review":       return 110;  // 38 us
       "groups":       return 120;  // 40 to 41 us
       "select":       return 800;  // 387 us
+      "recordrate":   return 20;   // 5 us
+      "lists":        return 160;  // 63 us
       default:        return 400;
     endcase
   endfunction

@@ -52,6 +52,7 @@ module slc_tb_front
   int slab_class [int];
   int slab_live [int];
   int claim_live [int];             // map said live where no object is known, until a MOVE lands there
+  longint released_at [int];        // cycle of the last RELEASE, until the slab is closed again
   longint claim_cycle [int];
   bit claim_read [int];
   bit map_reading = 0;
@@ -280,6 +281,7 @@ module slc_tb_front
       end
     end else if (request.kind == KIND_CLOSE) begin
       slab_state[request.handle] = MANAGED;
+      released_at.delete(request.handle);
       closes_taken++;
     end
   endtask
@@ -317,7 +319,7 @@ module slc_tb_front
       return;
     end
     if (!slab_state.exists(slab) || slab_state[slab] != MANAGED) begin
-      slc_tb.fail($sformatf("%s at %h touches slab %h, which the engine does not own", is_write ? "AW" : "AR", address, slab));
+      release_access(is_write, address, slab);
       return;
     end
     if (area == AREA_DATA) begin
@@ -385,6 +387,63 @@ module slc_tb_front
     map_reading = 0;
   endtask
 
+  // RELEASE MONITORS
+  task automatic release_access(bit is_write, logic [39:0] address, int slab);
+    string what;
+    what = area_of(address) == AREA_DATA ? "data" : area_of(address) == AREA_MAP ? "map" : "back-pointers";
+    if (slab_state.exists(slab)) begin
+      slc_tb.fail($sformatf("%s at %h touches the %s of slab %h while its RELEASE is on the commit link", is_write ? "AW" : "AR", address, what, slab));
+    end else if (released_at.exists(slab)) begin
+      slc_tb.fail($sformatf("%s at %h touches the %s of slab %h, %0d cycles after its RELEASE", is_write ? "AW" : "AR", address, what, slab, cycle - released_at[slab]));
+    end else begin
+      slc_tb.fail($sformatf("%s at %h touches the %s of slab %h, which the engine does not own", is_write ? "AW" : "AR", address, what, slab));
+    end
+  endtask
+
+  // An object counts until the engine has taken its FREE. A FREE accepted but not yet answered may already
+  // have emptied the slab, so such objects do not count.
+  function automatic int held_objects(int slab, output int first_handle, output int first_slot);
+    int count;
+    count = 0;
+    first_handle = -1;
+    first_slot = -1;
+    for (int slot = 0; slot < 1024; slot++) begin
+      int handle;
+      bit held;
+      if (!slot_owner.exists(key(slab, slot))) continue;
+      handle = slot_owner[key(slab, slot)];
+      held = handle_state[handle] == LIVE;
+      if (handle_state[handle] == FREEING) begin
+        held = 1;
+        foreach (pending[index]) if (pending[index].handle == handle && pending[index].accepted) held = 0;
+      end
+      if (held) begin
+        if (count == 0) begin
+          first_handle = handle;
+          first_slot = slot;
+        end
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic check_release_offer(int slab);
+    int count;
+    int handle;
+    int slot;
+    count = held_objects(slab, handle, slot);
+    if (count > 0) begin
+      slc_tb.fail($sformatf("RELEASE of slab %h offered while it holds %0d objects, handle %h in slot %0d%s", slab, count, handle, slot,
+                            handle_moved(handle, slab) ? ", moved in" : ""));
+    end
+  endtask
+
+  function automatic bit handle_moved(int handle, int slab);
+    foreach (move_log[index]) if (int'(move_log[index][21:0]) == handle && int'(move_log[index][44:32]) == slab) return 1;
+    return 0;
+  endfunction
+
   // COMMIT LINK
   task automatic take_move(int handle, int slab, int slot);
     int old_slab;
@@ -402,6 +461,7 @@ module slc_tb_front
     end
     old_slab = handle_slab[handle];
     old_slot = handle_slot[handle];
+    if (old_slab == slab) slc_tb.fail($sformatf("MOVE of handle %h from slab %h slot %0d to slot %0d of the same slab", handle, slab, old_slot, slot));
     if (!slab_state.exists(old_slab)) slc_tb.fail($sformatf("MOVE of handle %h out of slab %h, which the engine does not own", handle, old_slab));
     if (slab_class[slab] != slab_class[old_slab]) slc_tb.fail($sformatf("MOVE of handle %h across classes", handle));
     if (slot >= class_slots[slab_class[slab]]) slc_tb.fail($sformatf("MOVE of handle %h to slot %0d beyond SLOTS", handle, slot));
@@ -479,11 +539,16 @@ module slc_tb_front
     releases++;
     release_log.push_back(slab);
     if (!slab_state.exists(slab)) begin
-      slc_tb.fail($sformatf("RELEASE of slab %h, which the engine does not own (released %0d times before)", slab, release_count(slab) - 1));
+      if (released_at.exists(slab)) begin
+        slc_tb.fail($sformatf("second RELEASE of slab %h, %0d cycles after the first", slab, cycle - released_at[slab]));
+      end else begin
+        slc_tb.fail($sformatf("RELEASE of slab %h, which the engine does not own (released %0d times before)", slab, release_count(slab) - 1));
+      end
       return;
     end
     if (slab_live[slab] != 0) slc_tb.fail($sformatf("RELEASE of slab %h, which holds %0d live objects", slab, slab_live[slab]));
     slab_state.delete(slab);
+    released_at[slab] = cycle;
   endtask
 
   task automatic take_commit(logic [63:0] word);
@@ -525,6 +590,7 @@ module slc_tb_front
     backlog.delete();
     link_queue.delete();
     slab_state.delete();
+    released_at.delete();
     claim_live.delete();
     commit_waiting = 0;
   endtask
@@ -560,6 +626,7 @@ module slc_tb_front
         if (slab_state[int'(commit_data[44:32])] == MANAGED && slc_tb.axi.slab_writes.exists(int'(commit_data[44:32]))) begin
           slc_tb.fail($sformatf("RELEASE of slab %h offered before the responses of its writes", commit_data[44:32]));
         end
+        if (slab_state[int'(commit_data[44:32])] == MANAGED) check_release_offer(int'(commit_data[44:32]));
         slab_state[int'(commit_data[44:32])] = RELEASING;
       end
       if (commit_waiting && (!commit_valid || commit_data != commit_held)) slc_tb.fail("commit_valid dropped or commit_data changed before the transfer");
