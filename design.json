@@ -74,7 +74,10 @@
       "+test=edges",
       "+test=select",
       "+test=drain",
-      "+test=lists +seed=2",
+      "+test=churn +seed=2",
+      "+test=crossings",
+      "+test=emptied",
+      "+test=reserve",
       "+test=recordrate"
     ]
   },

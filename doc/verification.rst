@@ -97,6 +97,12 @@ Every run applies these checks throughout:
   holds an object whose FREE the engine has not taken, moved-in objects
   included, fails when it is first offered.
 * List monitor: a MOVE whose source and destination are the same slab fails.
+* At the end of a run every slab that the engine still owns must hold a live
+  object, so a slab emptied by FREEs and never released fails, as does one
+  released with a live object.
+* Runs that wait for a slab's RELEASE fail when it does not come within the
+  wait, and a slab taken again after its RELEASE shows as a map read of that
+  slab under the release monitor.
 * Every AXI access falls in the data, map or back-pointer area of a slab that
   the engine owns, uses ID 0 to 7 for objects and ID 8 otherwise, keeps
   ``AxADDR`` aligned for reads, stays within 4 KB and within one slot, and keeps
@@ -203,10 +209,30 @@ Runs
        for each later MOVE a stale FREE behind 40 others or more, presented at
        least 80 cycles after the MOVE and retargeted
      - R3, drain window
-   * - ``+test=lists``
-     - random FREEs and CLOSEs while jobs run, class 5 with 16 slots, then
-       classes 1, 3, 5 and 6 with 16 to 80 slots, 30,000 cycles each, seed 2
+   * - ``+test=churn +seed=2``
+     - classes 1, 5 and 6 with 16, 24 and 20 slots, ``SRC_MAX_GROUP`` 15, 12,000
+       cycles of random FREEs (one in 12 cycles) while jobs run, six slabs a
+       class kept closed, each new slab one or two objects above a group
+       boundary
      - group lists, zero counts
+   * - ``+test=crossings``
+     - class 5 with 16 slots: a source of 5 objects and a destination of 8,
+       FREEs of one destination object, three objects of a slab of class 1
+       and two source objects, 0 to 12 cycles after the destination's CLOSE
+       is accepted; then two slabs of 12 and 13 objects and 3,000 cycles of
+       jobs, so that a slab left in a list after its RELEASE is taken again
+     - group lists (a source crossing groups while taken)
+   * - ``+test=emptied``
+     - class 6 with 16 slots: two slabs of one object each, the second's object,
+       three or six objects of a class 1 slab and the first's object freed 2 to
+       14 cycles after the second CLOSE is accepted; each slab must be released
+       within 2,000 cycles
+     - zero counts (a slab emptied as it is taken)
+   * - ``+test=reserve``
+     - class 7 with 16 slots: a source of 2 objects and a destination of 3; two
+       destination objects freed at its back-pointer read, six objects of a
+       class 1 slab and the last destination object 244 to 256 cycles after it
+     - zero counts (a destination emptied as a slot in it is reserved)
    * - ``+test=recordrate``
      - class 0 with 1,024 slots, four slabs of 1,000 objects, 600 FREEs of
        random objects at the link's full rate in each of three fixed orders;
@@ -351,7 +377,25 @@ as Verilator prints them in whole microseconds. No run varied by more than
      - 387
      - 800
      - 2.1
+   * - ``churn``
+     - 15
+     - 40
+     - 2.7
+   * - ``reserve``
+     - 20
+     - 50
+     - 2.5
+   * - ``emptied``
+     - 25
+     - 60
+     - 2.4
+   * - ``crossings``
+     - 33
+     - 80
+     - 2.4
 
+The lengths of ``churn``, ``crossings``, ``emptied`` and ``reserve`` are those
+of release 1.0 with seed 1 (2 for ``churn``), on which all four fail.
 ``select`` keeps the 800 us that its plusargs gave it before. The limits hold
 for the RTL at the first clock's period of 1 ns. The gate simulations of the
 sign-off command run the same plusargs on the netlists, from random and
@@ -591,13 +635,19 @@ undecided.
 Not checked
 -----------
 
-* ``+test=zeros`` sweeps FREEs over the TAKEs and the first reservation of a
-  job, for a source crossing two groups, a slab emptied as it is taken, and a
-  destination emptied as it is reserved. It passed on release 1.0, so it is
-  not shown to reach those races and is not in the bench's list of runs.
-* ``lists`` failed on release 1.0 only in its end check, with an emptied slab
-  never released. The release and list monitors did not fire in any run made
-  on that RTL.
+* ``churn``, ``crossings``, ``emptied`` and ``reserve`` fail on release 1.0
+  and are kept in the list of runs as misses of that RTL. A slab taken again
+  after its RELEASE is seen only when a job with a destination reads its map;
+  a job that finds no destination ends without any access, so such a TAKE
+  passes unseen until a later job reads the slab.
+* The offsets of ``crossings``, ``emptied`` and ``reserve`` were chosen on
+  release 1.0, where each run shows its race at one offset or more. They
+  depend on the cycle counts of the record pipeline and the sequencer, so an
+  RTL change can move the races out of the swept range without any check
+  failing.
+* The monitors cannot see a reservation made after a FREE emptied the
+  destination, as long as the slab is not released with the object in it:
+  the order of a FREE's decision and a reservation is not visible at the ports.
 
 * Verilator is a two-state simulator, so the check for unknown outputs after
   reset cannot fail here. The random start state of the ``resets`` run stands in

@@ -681,7 +681,10 @@ module slc_tb;
       "groups":       return 120;  // 40 to 41 us
       "select":       return 800;  // 387 us
       "recordrate":   return 20;   // 5 us
-      "lists":        return 160;  // 63 us
+      "churn":        return 40;   // 15 us on release 1.0
+      "crossings":    return 80;   // 33 us on release 1.0
+      "emptied":      return 60;   // 25 us on release 1.0
+      "reserve":      return 50;   // 20 us on release 1.0
       default:        return 400;
     endcase
   endfunction

@@ -1,17 +1,6 @@
 // Group lists, zero counts and the record rate, included in the body of slc_tb.
 
   // HELPERS
-  function automatic int objects_of(int slab);
-    int count;
-    count = 0;
-    for (int slot = 0; slot < 1024; slot++) begin
-      int index;
-      index = slab * 1024 + slot;
-      if (front.slot_owner.exists(index) && front.handle_state[front.slot_owner[index]] == 1 && !front.handle_doomed[front.slot_owner[index]]) count++;
-    end
-    return count;
-  endfunction
-
   task automatic wait_close_taken(int closes_before, int limit);
     int waited;
     waited = 0;
@@ -22,7 +11,7 @@
     if (front.closes_taken <= closes_before) fail($sformatf("CLOSE not taken after %0d cycles", limit));
   endtask
 
-  task automatic wait_map_read(int slab, int limit);
+  task automatic wait_area_read(int slab, int area, int limit);
     int waited;
     int seen;
     waited = 0;
@@ -32,10 +21,17 @@
       waited++;
       if (axi.ar_count != seen) begin
         seen = axi.ar_count;
-        if (area_of(axi.last_ar_address) == AREA_MAP && slab_of(axi.last_ar_address) == slab) return;
+        if (area_of(axi.last_ar_address) == area && slab_of(axi.last_ar_address) == slab) return;
       end
     end
-    fail($sformatf("no map read of slab %h within %0d cycles", slab, limit));
+    fail($sformatf("no read of area %0d of slab %h within %0d cycles", area, slab, limit));
+  endtask
+
+  task automatic close_counted(int slab);
+    int closes_before;
+    closes_before = front.closes_taken;
+    front.request_close(slab);
+    wait_close_taken(closes_before, 4000);
   endtask
 
   // Jobs are stopped and every object of the given slabs freed, so that each trial starts on empty lists.
@@ -47,176 +43,203 @@
     wait_quiet(8000);
   endtask
 
-  // RANDOM TRAFFIC ON SMALL SLABS
-  task automatic list_traffic(int classes [$], int duration, int target_live, int free_every);
-    int slabs [$];
-    int live;
+  // Class 1 is never enabled, so a slab of it stays in its group. Every FREE of it on SLOTS 16 crosses a
+  // group, and its list work queues ahead of the FREEs that follow.
+  task automatic close_filler(output int slab);
+    slab = new_slab();
+    front.create_slab(slab, 1, 15, 1);
+    close_counted(slab);
+  endtask
 
-    foreach (classes[index]) begin
-      for (int count = 0; count < 3; count++) begin
-        int slab;
-        slab = new_slab();
-        front.create_slab(slab, classes[index], $urandom_range(front.class_slots[classes[index]] - 1, 1), 1);
-        front.request_close(slab);
-        slabs.push_back(slab);
-      end
-    end
-    wait_sent(4000);
+  task automatic free_some(int slab, int count);
+    for (int index = 0; index < count; index++) front.request_free(next_live(slab, -1));
+  endtask
+
+  // CHURN ON GROUP BOUNDARIES
+  // Each new slab holds just enough objects to sit at the bottom of a group, so that its next FREE crosses
+  // to the group below while jobs of its class run back to back.
+  function automatic int boundary_count(int cls);
+    int count;
+    count = ($urandom_range(15, 1) * front.class_slots[cls] + 15) / 16 + $urandom_range(1, 0);
+    return count < front.class_slots[cls] ? count : front.class_slots[cls] - 1;
+  endfunction
+
+  task automatic churn_traffic(int classes [$], int slabs_wanted, int duration, int free_every);
+    int pool [$];
 
     for (int step = 0; step < duration; step++) begin
       @(posedge clk);
 
-      if ($urandom_range(free_every - 1, 0) == 0) begin
+      if ($urandom_range(free_every - 1, 0) == 0 && pool.size() > 0) begin
         int handle;
-        handle = random_live(slabs);
+        handle = random_live(pool);
         if (handle >= 0) front.request_free(handle);
       end
 
-      if (step % 64 == 0) begin
-        live = 0;
-        foreach (slabs[index]) live += front.slab_live[slabs[index]];
-        if (live < target_live) begin
+      // top up the pool
+      if (step % 16 == 0) begin
+        for (int index = pool.size() - 1; index >= 0; index--) begin
+          if (!front.slab_state.exists(pool[index]) || front.slab_live[pool[index]] == 0) pool.delete(index);
+        end
+        if (pool.size() < slabs_wanted * classes.size()) begin
           int slab;
           int cls;
           slab = new_slab();
           cls = classes[$urandom_range(classes.size() - 1, 0)];
-          front.create_slab(slab, cls, $urandom_range(front.class_slots[cls] - 1, 1), 1);
+          front.create_slab(slab, cls, boundary_count(cls), 1);
           front.request_close(slab);
-          slabs.push_back(slab);
-        end
-      end
-
-      // released slabs leave the pool
-      if (step % 512 == 0) begin
-        for (int index = slabs.size() - 1; index >= 0; index--) begin
-          if (!front.slab_state.exists(slabs[index]) && objects_of(slabs[index]) == 0 && front.slab_live[slabs[index]] == 0) slabs.delete(index);
+          pool.push_back(slab);
         end
       end
     end
   endtask
 
-  task automatic test_lists();
-    int duration;
-    int free_every;
-    duration = 30000;
-    free_every = 3;
-    void'($value$plusargs("list_cycles=%d", duration));
-    void'($value$plusargs("list_free_every=%d", free_every));
-
+  task automatic test_churn();
     bring_up();
-    set_axi(90, 8);
+    set_axi(100, 4);
     reg_write(REG_SRC_MAX_GROUP, 15);
-    front.link_depth = 8;
+    set_class(1, 1, 16);
+    set_class(5, 1, 24);
+    set_class(6, 1, 20);
+    enable(32'h62);
+    churn_traffic('{1, 5, 6}, 6, 12000, 12);
 
-    // one class
-    set_class(5, 1, 16);
-    enable(32'h20);
-    list_traffic('{5}, duration, 120, free_every);
     disable_jobs();
-    wait_idle(30000);
-    $display("lists, one class: %0d MOVEs, %0d RELEASEs, %0d CLOSEs", front.moves, front.releases, front.closes_taken);
-
-    // several classes
-    set_class(1, 1, 24);
-    set_class(3, 2, 48);
-    set_class(6, 3, 80);
-    enable(32'h6A);
-    list_traffic('{1, 3, 5, 6}, duration, 300, free_every);
-    disable_jobs();
-    wait_idle(30000);
-    front.link_depth = 4;
-    $display("lists, four classes: %0d MOVEs, %0d RELEASEs, %0d CLOSEs in all", front.moves, front.releases, front.closes_taken);
+    wait_idle(20000);
+    $display("churn: %0d MOVEs, %0d RELEASEs, %0d CLOSEs", front.moves, front.releases, front.closes_taken);
     check_counters();
   endtask
 
-  // DIRECTED LIST RACES
-  // A: FREEs that cross the source down two groups and the chosen destination down one, around the TAKEs
-  task automatic race_crossing(int offset, bit destination_first);
+  // TAKES UNDER FREES
+  // Offsets count from the acceptance of the CLOSE that makes the class eligible, or for the reservation
+  // case from the back-pointer read of the destination. FREEs of a slab whose map is loading wait for the
+  // load, so offsets 240 to 262 of the reservation case all give the same timing.
+
+  // A source that crosses two groups while it is taken, with the destination's group emptied under its TAKE
+  task automatic take_crossing(int offset, int others);
+    int other;
     int source;
     int destination;
-    int closes_before;
-    int handles [$];
+    int first;
 
+    close_filler(other);
     source = new_slab();
-    close_new(source, 5, 11, 1);
+    front.create_slab(source, 5, 5, 1);
     destination = new_slab();
-    front.create_slab(destination, 5, 12, 1);
+    front.create_slab(destination, 5, 8, 1);
+    close_counted(source);
     enable(32'h20);
-    closes_before = front.closes_taken;
-    front.request_close(destination);
-    wait_close_taken(closes_before, 4000);
+    close_counted(destination);
     cycles(offset);
 
-    if (destination_first) handles.push_back(random_live('{destination}));
-    handles.push_back(next_live(source, -1));
-    handles.push_back(next_live(source, handles[handles.size() - 1] >= 0 ? front.handle_slot[handles[handles.size() - 1]] : -1));
-    if (!destination_first) handles.push_back(random_live('{destination}));
-    foreach (handles[index]) if (handles[index] >= 0) front.request_free(handles[index]);
+    front.request_free(next_live(destination, -1));
+    free_some(other, others);
+    first = next_live(source, -1);
+    front.request_free(first);
+    front.request_free(next_live(source, front.handle_slot[first]));
 
-    cycles(300);
-    clear_slabs('{source, destination});
+    cycles(100);
+    clear_slabs('{source, destination, other});
   endtask
 
-  // B: a FREE that empties a slab about to be taken as a source
-  task automatic race_zero_take(int offset);
-    int lone;
-    int destination;
-    int closes_before;
-    int handle;
+  // Two lone objects, freed as the first of their slabs is taken as a source
+  task automatic take_emptied(int offset, int others);
+    int other;
+    int first;
+    int second;
 
-    destination = new_slab();
-    close_new(destination, 6, 10, 1);
-    lone = new_slab();
-    front.create_slab(lone, 6, 1, 1);
-    handle = next_live(lone, -1);
+    close_filler(other);
+    first = new_slab();
+    front.create_slab(first, 6, 1, 1);
+    second = new_slab();
+    front.create_slab(second, 6, 1, 1);
+    close_counted(first);
     enable(32'h40);
-    closes_before = front.closes_taken;
-    front.request_close(lone);
-    wait_close_taken(closes_before, 4000);
+    close_counted(second);
     cycles(offset);
-    front.request_free(handle);
 
-    wait_released(lone, 3000, $sformatf("zero closes_before TAKE, offset %0d", offset));
-    clear_slabs('{lone, destination});
+    front.request_free(next_live(second, -1));
+    free_some(other, others);
+    front.request_free(next_live(first, -1));
+
+    wait_released(first, 2000, $sformatf("lone object freed at a TAKE, offset %0d", offset));
+    wait_released(second, 2000, $sformatf("lone object freed at a TAKE, offset %0d", offset));
+    clear_slabs('{first, second, other});
   endtask
 
-  // C: FREEs that empty the destination around the mover's first reservation in it
-  task automatic race_zero_reserve(int offset);
+  // The destination emptied just before the mover reserves its first slot, with list work queued ahead
+  task automatic take_reserve(int offset, int others);
+    int other;
     int source;
     int destination;
-    int closes_before;
 
+    close_filler(other);
     source = new_slab();
-    close_new(source, 7, 2, 1);
+    front.create_slab(source, 7, 2, 1);
     destination = new_slab();
     front.create_slab(destination, 7, 3, 1);
-    closes_before = front.closes_taken;
-    front.request_close(destination);
-    wait_close_taken(closes_before, 4000);
+    close_counted(source);
+    close_counted(destination);
     enable(32'h80);
-    wait_map_read(destination, 4000);
+    wait_area_read(destination, AREA_BPTR, 4000);
+    free_some(destination, 2);
     cycles(offset);
-    free_all(destination);
 
-    cycles(300);
-    clear_slabs('{source, destination});
+    free_some(other, others);
+    front.request_free(next_live(destination, -1));
+
+    cycles(200);
+    clear_slabs('{source, destination, other});
   endtask
 
-  task automatic test_zeros();
+  // A slab left in a list of class 5 after its RELEASE is taken again by the next job there. Two full
+  // slabs in high groups give that job a destination, so it reads the slab's map.
+  task automatic lists_reused();
+    int high [2];
+    foreach (high[index]) begin
+      high[index] = new_slab();
+      front.create_slab(high[index], 5, 12 + index, 1);
+      close_counted(high[index]);
+    end
+    enable(32'h20);
+    cycles(3000);
+    clear_slabs('{high[0], high[1]});
+  endtask
+
+  task automatic takes_setup();
     bring_up();
-    set_axi(100, 8);
+    set_axi(100, 4);
     reg_write(REG_SRC_MAX_GROUP, 15);
-    set_class(5, 1, 24);
+    set_class(1, 1, 16);
+    set_class(5, 1, 16);
     set_class(6, 1, 16);
     set_class(7, 1, 16);
+  endtask
 
-    for (int offset = 0; offset < 16; offset++) race_crossing(offset, 1);
-    for (int offset = 0; offset < 16; offset++) race_crossing(offset, 0);
-    for (int offset = 0; offset < 24; offset++) race_zero_take(offset);
-    for (int offset = 0; offset < 40; offset++) race_zero_reserve(offset);
-
+  task automatic takes_finish(string name);
     wait_idle(20000);
+    $display("%s: %0d MOVEs, %0d RELEASEs, %0d CLOSEs", name, front.moves, front.releases, front.closes_taken);
     check_counters();
+  endtask
+
+  task automatic test_crossings();
+    takes_setup();
+    for (int offset = 0; offset <= 12; offset++) take_crossing(offset, 3);
+    lists_reused();
+    takes_finish("crossings");
+  endtask
+
+  task automatic test_emptied();
+    takes_setup();
+    for (int offset = 2; offset <= 8; offset++) take_emptied(offset, 3);
+    for (int offset = 8; offset <= 14; offset++) take_emptied(offset, 6);
+    takes_finish("emptied");
+  endtask
+
+  task automatic test_reserve();
+    takes_setup();
+    for (int offset = 244; offset <= 256; offset += 4) take_reserve(offset, 6);
+    takes_finish("reserve");
   endtask
 
   // RECORD RATE AT NATURAL CROSSINGS
@@ -304,16 +327,32 @@
   // RUNS
   initial begin
     wait (test_chosen);
-    if (test == "lists") begin
-      test_lists();
+    if (test == "churn") begin
+      test_churn();
       finish_run();
     end
   end
 
   initial begin
     wait (test_chosen);
-    if (test == "zeros") begin
-      test_zeros();
+    if (test == "crossings") begin
+      test_crossings();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "emptied") begin
+      test_emptied();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "reserve") begin
+      test_reserve();
       finish_run();
     end
   end

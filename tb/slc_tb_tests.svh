@@ -1727,7 +1727,7 @@
 
   initial begin
     wait (test_chosen);
-    if (!(test inside {"workload", "races", "active", "groups", "errors", "backpressure", "resets", "review", "models", "edges", "select", "drain", "lists", "zeros", "recordrate"})) begin
+    if (!(test inside {"workload", "races", "active", "groups", "errors", "backpressure", "resets", "review", "models", "edges", "select", "drain", "churn", "crossings", "emptied", "reserve", "recordrate"})) begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
