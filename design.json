@@ -73,7 +73,12 @@
       "+test=models",
       "+test=edges",
       "+test=select",
-      "+test=drain"
+      "+test=drain",
+      "+test=churn +seed=2",
+      "+test=crossings",
+      "+test=emptied",
+      "+test=reserve",
+      "+test=recordrate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -678,6 +678,7 @@ module slc_tb;
 
   // TESTS
   `include "slc_tb_tests.svh"
+  `include "slc_tb_lists.svh"
 
   // WATCHDOG
   // Each test stops at two to three times its simulated length on the RTL, so that a stalled design ends in
@@ -699,6 +700,11 @@ module slc_tb;
       "review":       return 110;  // 38 us
       "groups":       return 120;  // 40 to 41 us
       "select":       return 800;  // 387 us
+      "recordrate":   return 20;   // 5 us
+      "churn":        return 40;   // 15 us on release 1.0
+      "crossings":    return 80;   // 33 us on release 1.0
+      "emptied":      return 60;   // 25 us on release 1.0
+      "reserve":      return 50;   // 20 us on release 1.0
       default:        return 400;
     endcase
   endfunction
