@@ -73,7 +73,10 @@
       "+test=models",
       "+test=edges",
       "+test=select",
-      "+test=drain"
+      "+test=drain",
+      "+test=jobend",
+      "+test=writeorder",
+      "+test=aside"
     ]
   },
   "spec": "doc/spec.rst",

@@ -97,6 +97,8 @@ Every run applies these checks throughout:
   valid and payload steady until the transfer.
 * A read never touches a beat whose write has no response yet, and a write never
   overlaps an unanswered write of another ID.
+* RELEASE is accepted only when every write to the slab's data, map and
+  back-pointers has its response and no write to the slab waits on AW.
 * An object write never lands on a live object. Map bytes written are 0 or 1,
   back-pointer words have bits 31:22 clear and name the live handle of their
   slot.
@@ -197,6 +199,43 @@ Runs
        for each later MOVE a stale FREE behind 40 others or more, presented at
        least 80 cycles after the MOVE and retargeted
      - R3, drain window
+   * - ``+test=jobend``
+     - class 2 with 2 beats and 16 slots, ``SRC_MAX_GROUP`` 15, a source of 3
+       objects, a destination of 12 and a third slab of 4, ``commit_ready``
+       held low for 3,000 cycles from the first MOVE: ``STATUS.BUSY`` stays
+       set, neither map is written, the source map in memory keeps every
+       unaccepted slot live, the third map is not read and a write to
+       ``SRC_MAX_GROUP`` with ``ENABLE`` clear is ignored; then three MOVEs and
+       RELEASE of the source. Eight sources of 3 into one slab of 40 with
+       ``commit_ready`` low 200 to 1,000 cycles at a time: no map read while a
+       MOVE waits on the link
+     - job end on acceptance (*Interface of slc*, Moves and jobs)
+   * - ``+test=writeorder``
+     - class 1 jobs with ``m_axi_awready`` high 1 to 12 cycles and low 1 to 30,
+       90 rounds of FREEs at the link's rate to slabs outside the window, four
+       small slabs of class 5 emptied in each round
+     - metadata write order (*Interface of slc*, Window and frees outside it)
+   * - ``+test=aside``
+     - class 3 with 4 beats and 16 slots, ``SRC_MAX_GROUP`` 5, a source closed
+       with occupancy 3 over a map with one live byte cleared, slabs of 12 and
+       10: ``ERR_CAUSE.MAP``, the source map read once in 10,000 cycles, no
+       MOVE and no object read; the same in class 4 with DECERR on the source's
+       map read
+     - set-aside return (*Interface of slc*, Errors)
+
+The runs ``jobend``, ``writeorder`` and ``aside`` fail on the RTL of release
+1.0. With the MOVEs held, ``jobend`` read ``STATUS.BUSY`` clear, saw two map
+writes of the destination and a read of the third slab's map, whose write-back
+then showed a live slot free, and ended with four MOVEs; the source's map in
+memory kept its live bytes. With the short spells it saw three map reads
+behind a waiting MOVE. ``aside`` saw 27 loads of the failed source's map, and
+two loads and three MOVEs after the read error. ``writeorder`` saw a RELEASE
+accepted while a map byte write of its slab waited on AW. With ``+seed`` at 1
+to 4 it failed three times in four, each time on one RELEASE. It prints how
+many RELEASEs and map loads came within 60 cycles of a one-byte write response
+to their slab. No run on release 1.0 showed a map load with a byte write of
+the slab outstanding, so that case of the write order is not shown to be
+reached.
 
 We checked that the checks can fail. With one expected MOVE of ``one_group``
 changed, ``+test=groups`` printed BENCH FAIL and ``gen_cases.py --check``
@@ -335,8 +374,22 @@ as Verilator prints them in whole microseconds. No run varied by more than
      - 387
      - 800
      - 2.1
+   * - ``jobend``
+     - 19
+     - 60
+     - 3.2
+   * - ``writeorder``
+     - 19
+     - 60
+     - 3.2
+   * - ``aside``
+     - 23
+     - 70
+     - 3.0
 
-``select`` keeps the 800 us that its plusargs gave it before. The limits hold
+The lengths of ``jobend``, ``writeorder`` and ``aside`` are those of release
+1.0 with the first seed, on which all three fail. ``select`` keeps the 800 us
+that its plusargs gave it before. The limits hold
 for the RTL at the first clock's period of 1 ns. The gate simulations of the
 sign-off command run the same plusargs on the netlists, from random and
 all-ones starts, and were not run with these limits.

@@ -658,6 +658,7 @@ module slc_tb;
 
   // TESTS
   `include "slc_tb_tests.svh"
+  `include "slc_tb_ordering.svh"
 
   // WATCHDOG
   // Each test stops at two to three times its simulated length on the RTL, so that a stalled design ends in
@@ -679,6 +680,9 @@ module slc_tb;
       "review":       return 110;  // 38 us
       "groups":       return 120;  // 40 to 41 us
       "select":       return 800;  // 387 us
+      "jobend":       return 60;   // 19 us
+      "writeorder":   return 60;   // 19 us
+      "aside":        return 70;   // 23 us
       default:        return 400;
     endcase
   endfunction

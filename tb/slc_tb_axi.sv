@@ -84,6 +84,10 @@ module slc_tb_axi
   logic [39:0] id_read_address [16];
   logic [39:0] watch_address = '1;   // AR bursts that start here are counted
   int watch_reads = 0;
+  longint byte_answer_cycle [int];   // last response to a one-byte map write, by slab
+  int byte_answers = 0;
+  int near_releases = 0;             // RELEASEs and map loads within 60 cycles of such a response
+  int near_loads = 0;
 
   typedef struct {
     int tag;
@@ -162,6 +166,7 @@ module slc_tb_axi
     pending_write.delete();
     pending_id.delete();
     slab_writes.delete();
+    byte_answer_cycle.delete();
     r_tag = -1;
     b_tag = -1;
     aw_pending = 0;
@@ -214,6 +219,7 @@ module slc_tb_axi
       read_log_address.push_back(araddr);
     end
     if (araddr == watch_address) watch_reads++;
+    if (area == AREA_MAP && byte_answer_cycle.exists(slab_of(araddr)) && cycle - byte_answer_cycle[slab_of(araddr)] <= 60) near_loads++;
     if (area == AREA_DATA) id_read_address[arid] = araddr;
   endtask
 
@@ -350,6 +356,10 @@ module slc_tb_axi
       end
     end
     slab = slab_of(responses[index].address);
+    if (area_of(responses[index].address) == AREA_MAP && responses[index].length == 1) begin
+      byte_answer_cycle[slab] = cycle;
+      byte_answers++;
+    end
     if (slab_writes.exists(slab)) begin
       if (slab_writes[slab] <= 1) slab_writes.delete(slab);
       else slab_writes[slab] = slab_writes[slab] - 1;
@@ -424,6 +434,21 @@ module slc_tb_axi
     end
   endtask
 
+  // RELEASE ORDER
+  // Judged at the acceptance of RELEASE, before this edge's write response is taken, so that a response in the
+  // same cycle does not excuse it.
+  task automatic check_release();
+    int slab;
+    if (!(slc_tb.commit_valid && slc_tb.commit_ready && slc_tb.commit_data[63:60] == OP_RELEASE)) return;
+    slab = int'(slc_tb.commit_data[44:32]);
+    if (slab_writes.exists(slab)) begin
+      slc_tb.fail($sformatf("RELEASE of slab %h accepted with %0d of its writes unanswered", slab, slab_writes[slab]));
+    end else if (awvalid && area_of(awaddr) != AREA_NONE && slab_of(awaddr) == slab) begin
+      slc_tb.fail($sformatf("RELEASE of slab %h accepted while a write at %h waits on AW", slab, awaddr));
+    end
+    if (byte_answer_cycle.exists(slab) && cycle - byte_answer_cycle[slab] <= 60) near_releases++;
+  endtask
+
   // CHANNEL PROCESS
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -451,6 +476,7 @@ module slc_tb_axi
       ar_pending = arvalid && !arready;
       ar_held = {arid, araddr, arlen};
 
+      check_release();
       if (awvalid && awready) accept_aw();
       if (wvalid && wready) accept_w();
       if (arvalid && arready) accept_ar();

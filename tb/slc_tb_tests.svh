@@ -1727,7 +1727,8 @@
 
   initial begin
     wait (test_chosen);
-    if (!(test inside {"workload", "races", "active", "groups", "errors", "backpressure", "resets", "review", "models", "edges", "select", "drain"})) begin
+    if (!(test inside {"workload", "races", "active", "groups", "errors", "backpressure", "resets", "review", "models", "edges", "select", "drain",
+                    "jobend", "writeorder", "aside"})) begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
