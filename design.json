@@ -78,7 +78,10 @@
       "+test=crossings",
       "+test=emptied",
       "+test=reserve",
-      "+test=recordrate"
+      "+test=recordrate",
+      "+test=jobend",
+      "+test=writeorder",
+      "+test=aside"
     ]
   },
   "spec": "doc/spec.rst",

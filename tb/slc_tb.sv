@@ -679,6 +679,7 @@ module slc_tb;
   // TESTS
   `include "slc_tb_tests.svh"
   `include "slc_tb_lists.svh"
+  `include "slc_tb_ordering.svh"
 
   // WATCHDOG
   // Each test stops at two to three times its simulated length on the RTL, so that a stalled design ends in
@@ -705,6 +706,9 @@ module slc_tb;
       "crossings":    return 80;   // 33 us on release 1.0
       "emptied":      return 60;   // 25 us on release 1.0
       "reserve":      return 50;   // 20 us on release 1.0
+      "jobend":       return 60;   // 19 us
+      "writeorder":   return 60;   // 19 us
+      "aside":        return 70;   // 23 us
       default:        return 400;
     endcase
   endfunction
