@@ -478,6 +478,33 @@ Changes after the freeze:
        ``u_mover.write_cursor[0]`` to ``m_axi_awlen[5]`` to ``[7]``, through
        27 cells that were all SLVT. The AXI traffic is the same cycle for
        cycle.
+   * - ``19e575f``
+     - each reset clears only its own domain's handshake flops at once and
+       reaches the other domain through a synchronizer, and the toggle
+       synchronizers have three stages
+     - a reset of one domain changed the other domain's synchronizer outputs
+       between its clock edges, so ``core_req`` could take a stale address and
+       ``reg_ack`` could fall at any phase of ``reg_clk``
+   * - ``3db1cbd``
+     - a source slot is cleared when its MOVE is accepted, and a job ends only
+       when every MOVE that it issued has been accepted
+     - with ``commit_ready`` low a job ended, wrote back a map with the slot of
+       an unsent MOVE free and started the next job (bench ``jobend``)
+   * - ``10cbb45``
+     - a FREE's byte write counts from its decision, and a map load or RELEASE
+       waits until every write counted before it has its response, whatever
+       order AW sends them in
+     - a RELEASE went out with a byte write of its slab unanswered (bench
+       ``writeorder``)
+   * - ``fbb4896``
+     - a TAKE cancels the group and zero items of its slab that are still
+       queued, the zero marker is written only by the DEC that empties a slab,
+       count updates refused by the bank rule wait in a two-entry queue, and
+       the set-aside return reads settled group flags
+     - group lists corrupted and slabs released twice or with a live object
+       (bench ``churn``, ``crossings``, ``emptied``, ``reserve``), 2.01 cycles
+       per update at natural crossings (``recordrate``), a set-aside source
+       given back at once (``aside``)
 
 Verification
 ------------
