@@ -122,16 +122,16 @@ Every setting lay above 50,000, so ``PMT_ENTRIES`` is 16. The trial counts are
 those of the RTL as it stood on the day of these runs (``make synth`` with
 ``-G PMT_ENTRIES=N``), and they are kept as history.
 
-The planned size is that of the frozen RTL at ``PMT_ENTRIES`` 16, which
-synthesizes flat to 66,887 logic cells and 73,095 in all (run H's synthesis,
-``make synth``). About a fifth of the cells are flops, most of them in the
+The planned size is that of the RTL at ``PMT_ENTRIES`` 16, which synthesizes
+flat to 67,198 logic cells and 73,383 in all (run J's synthesis, ``make
+synth``). About a fifth of the cells are flops, most of them in the
 256-bit beat registers of the mover and the window, the eight CRC states and the
 PMT. The ceiling of 100,050 logic cells is kept.
 
 The size of each unit is given by ``make unit-sizes``, which synthesizes the
 same RTL with the same library and mapping but keeps the hierarchy at the
-instances of the top. The table is from its run on the frozen RTL, whose flat
-synthesis in the same run gave run H's counts exactly:
+instances of the top. The table is from its run on run J's RTL, whose flat
+synthesis in the same run gave run J's counts exactly:
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +146,8 @@ synthesis in the same run gave run H's counts exactly:
      - 4
    * - register front
      - ``u_reg_port``
-     - 170
-     - 669
+     - 172
+     - 673
    * - sequencer
      - ``u_seq``
      - 606
@@ -158,31 +158,31 @@ synthesis in the same run gave run H's counts exactly:
      - 843
    * - slab-record manager
      - ``u_records``
-     - 2,255
-     - 10,479
+     - 2,321
+     - 10,842
    * - bitmap window
      - ``u_bitmap``
      - 1,224
-     - 8,279
+     - 8,247
    * - object mover
      - ``u_mover``
-     - 6,575
-     - 31,894
+     - 6,616
+     - 32,048
    * - handle rewriter
      - ``u_rewriter``
-     - 2,746
-     - 14,012
+     - 2,764
+     - 14,151
    * - top level
      - ``slc``
      - 0
      - 2
    * - total
      -
-     - 13,650
-     - 69,032
+     - 13,777
+     - 69,660
 
-The total is 2,145 logic cells (3.2%) above the flat synthesis, and 14 flops
-above its 13,636. The difference is the optimization lost at the unit
+The total is 2,462 logic cells (3.7%) above the flat synthesis, and 14 flops
+above its 13,763. The difference is the optimization lost at the unit
 boundaries, where constants and unread outputs stay at the ports and ABC cannot
 merge logic across them. The flat netlist's logic
 cannot be split by unit exactly, because ABC's cells keep no source location.
