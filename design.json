@@ -73,15 +73,7 @@
       "+test=models",
       "+test=edges",
       "+test=select",
-      "+test=drain",
-      "+test=churn +seed=2",
-      "+test=crossings",
-      "+test=emptied",
-      "+test=reserve",
-      "+test=recordrate",
-      "+test=jobend",
-      "+test=writeorder",
-      "+test=aside"
+      "+test=drain"
     ]
   },
   "spec": "doc/spec.rst",

@@ -44,12 +44,13 @@ files are what the generator writes now.
 Testbench
 ---------
 
-The bench is ``tb/slc_tb.sv`` with its scenarios in ``tb/slc_tb_tests.svh``, a
-channel controller model in ``tb/slc_tb_axi.sv``, a front end model in
-``tb/slc_tb_front.sv`` and the message formats in ``tb/slc_tb_pkg.sv``. It
-drives ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 10 ns
-with an unrelated phase. ``make bench`` builds it with Verilator and runs every
-entry of the bench's plusargs in ``design.json``. That build takes the
+The bench is ``tb/slc_tb.sv`` with its scenarios in ``tb/slc_tb_tests.svh``,
+``tb/slc_tb_lists.svh`` and ``tb/slc_tb_ordering.svh``, a channel controller
+model in ``tb/slc_tb_axi.sv``, a front end model in ``tb/slc_tb_front.sv`` and
+the message formats in ``tb/slc_tb_pkg.sv``. It drives ``clk`` at the period
+given by ``+period_ns`` and ``reg_clk`` at 10 ns with an unrelated phase.
+``make bench`` builds it with Verilator and runs every entry of the bench's
+plusargs in ``design.json``. That build takes the
 clock-gating cell from ``tb/models/``, a behavioural stand-in, because the kit's
 model is written with primitives that Verilator does not take. The sign-off
 command supplies its own cell models.
@@ -148,31 +149,81 @@ Runs
        ``commit_ready`` low for 1,000 cycles, thirteen stale FREEs held on the
        link until a later job reads its first object, whose source (0x0C20)
        is one slab bit away from their destination (0x0C00), with all ten
-       objects of that source moved
-     - R1, R2, R3, R4, model cases 8 and 9
+       objects of that source moved; then the part
+
+       * ``churn`` (seed 2): classes 1, 5 and 6 with 16, 24 and 20 slots,
+         ``SRC_MAX_GROUP`` 15, 12,000 cycles of random FREEs (one in 12
+         cycles) while jobs run, six slabs a class kept closed, each new slab
+         one or two objects above a group boundary
+     - R1, R2, R3, R4, model cases 8 and 9; group lists, zero counts
    * - ``+test=active``
      - every object of an active source freed, every object of an active
        destination freed with writes held 300 cycles, a destination switch with
-       writes in flight, FREEs during map loads
-     - R5, R8, R13
+       writes in flight, FREEs during map loads; then the parts
+
+       * ``emptied``: class 6 with 16 slots, two slabs of one object each, the
+         second's object, three or six objects of a class 1 slab and the
+         first's object freed 2 to 14 cycles after the second CLOSE is
+         accepted; each slab must be released within 2,000 cycles
+       * ``reserve``: class 7 with 16 slots, a source of 2 objects and a
+         destination of 3; two destination objects freed at its back-pointer
+         read, six objects of a class 1 slab and the last destination object
+         244 to 256 cycles after it
+     - R5, R8, R13; zero counts (a slab emptied as it is taken, a destination
+       emptied as a slot in it is reserved)
    * - ``+test=groups``
      - the ``one_group`` case, an all-crossing burst with
        ``record_cycles_crossing``, CLOSE of an empty slab, CLOSE over SLOTS, a
        reserved opcode, ``SRC_MAX_GROUP``, a slab with one unreadable object
        going to the tail of its group, the lone failed slab (below), a group
        head emptied by FREEs with another slab behind it, which the next job
-       takes as source
-     - R7, R9, review case 5 with its lone slab
+       takes as source; then the parts
+
+       * ``recordrate``: class 0 with 1,024 slots, four slabs of 1,000 objects,
+         600 FREEs of random objects at the link's full rate in each of three
+         fixed orders; the cycles from FREE_ACK 100 to FREE_ACK 500 must be
+         800 (``record_cycles_natural``, the worst order)
+       * ``crossings``: class 5 with 16 slots, a source of 5 objects and a
+         destination of 8, FREEs of one destination object, three objects of
+         a slab of class 1 and two source objects, 0 to 12 cycles after the
+         destination's CLOSE is accepted; then two slabs of 12 and 13 objects
+         and 3,000 cycles of jobs, so that a slab left in a list after its
+         RELEASE is taken again
+     - R7, R9, review case 5 with its lone slab; record rate, group lists (a
+       source crossing groups while taken)
    * - ``+test=errors``
      - CRC mismatch, SLVERR on an object read, DECERR on an object write, DECERR
        on a map read, a CLOSE whose occupancy disagrees with the map, DECERR on
        a map byte write, ``ERR_CAUSE`` clear, DECERR on the destination's map
-       read, a destination whose occupancy disagrees with its map
-     - error rules
+       read, a destination whose occupancy disagrees with its map; then the
+       part
+
+       * ``aside``: class 3 with 4 beats and 16 slots, ``SRC_MAX_GROUP`` 5, a
+         source closed with occupancy 3 over a map with one live byte
+         cleared, slabs of 12 and 10: ``ERR_CAUSE.MAP``, the source map read
+         once in 10,000 cycles, no MOVE and no object read; the same in
+         class 4 with DECERR on the source's map read
+     - error rules, set-aside return (*Interface of slc*, Errors)
    * - ``+test=backpressure``
      - AW and W held while four 4 KB objects are read, then the rate, then a hold
-       of each channel in turn for 1,200 cycles under random traffic
-     - R6
+       of each channel in turn for 1,200 cycles under random traffic; then the
+       parts
+
+       * ``jobend``: class 2 with 2 beats and 16 slots, ``SRC_MAX_GROUP`` 15,
+         a source of 3 objects, a destination of 12 and a third slab of 4,
+         ``commit_ready`` held low for 3,000 cycles from the first MOVE:
+         ``STATUS.BUSY`` stays set, neither map is written, the source map in
+         memory keeps every unaccepted slot live, the third map is not read
+         and a write to ``SRC_MAX_GROUP`` with ``ENABLE`` clear is ignored;
+         then three MOVEs and RELEASE of the source. Eight sources of 3 into
+         one slab of 40 with ``commit_ready`` low 200 to 1,000 cycles at a
+         time: no map read while a MOVE waits on the link
+       * ``writeorder``: class 1 jobs with ``m_axi_awready`` high 1 to 12
+         cycles and low 1 to 30, 90 rounds of FREEs at the link's rate to
+         slabs outside the window, four small slabs of class 5 emptied in each
+         round
+     - R6; job end on acceptance (*Interface of slc*, Moves and jobs), metadata
+       write order (*Interface of slc*, Window and frees outside it)
    * - ``+test=resets``
      - random start state, both resets at 30 ns with an access at once, reset
        values and write rules of the registers, ``rst_n`` alone 40 beats into an
@@ -211,73 +262,6 @@ Runs
        for each later MOVE a stale FREE behind 40 others or more, presented at
        least 80 cycles after the MOVE and retargeted
      - R3, drain window
-   * - ``+test=churn +seed=2``
-     - classes 1, 5 and 6 with 16, 24 and 20 slots, ``SRC_MAX_GROUP`` 15, 12,000
-       cycles of random FREEs (one in 12 cycles) while jobs run, six slabs a
-       class kept closed, each new slab one or two objects above a group
-       boundary
-     - group lists, zero counts
-   * - ``+test=crossings``
-     - class 5 with 16 slots: a source of 5 objects and a destination of 8,
-       FREEs of one destination object, three objects of a slab of class 1
-       and two source objects, 0 to 12 cycles after the destination's CLOSE
-       is accepted; then two slabs of 12 and 13 objects and 3,000 cycles of
-       jobs, so that a slab left in a list after its RELEASE is taken again
-     - group lists (a source crossing groups while taken)
-   * - ``+test=emptied``
-     - class 6 with 16 slots: two slabs of one object each, the second's object,
-       three or six objects of a class 1 slab and the first's object freed 2 to
-       14 cycles after the second CLOSE is accepted; each slab must be released
-       within 2,000 cycles
-     - zero counts (a slab emptied as it is taken)
-   * - ``+test=reserve``
-     - class 7 with 16 slots: a source of 2 objects and a destination of 3; two
-       destination objects freed at its back-pointer read, six objects of a
-       class 1 slab and the last destination object 244 to 256 cycles after it
-     - zero counts (a destination emptied as a slot in it is reserved)
-   * - ``+test=recordrate``
-     - class 0 with 1,024 slots, four slabs of 1,000 objects, 600 FREEs of
-       random objects at the link's full rate in each of three fixed orders;
-       the cycles from FREE_ACK 100 to FREE_ACK 500 must be 800
-       (``record_cycles_natural``, the worst order)
-     - record rate
-   * - ``+test=jobend``
-     - class 2 with 2 beats and 16 slots, ``SRC_MAX_GROUP`` 15, a source of 3
-       objects, a destination of 12 and a third slab of 4, ``commit_ready``
-       held low for 3,000 cycles from the first MOVE: ``STATUS.BUSY`` stays
-       set, neither map is written, the source map in memory keeps every
-       unaccepted slot live, the third map is not read and a write to
-       ``SRC_MAX_GROUP`` with ``ENABLE`` clear is ignored; then three MOVEs and
-       RELEASE of the source. Eight sources of 3 into one slab of 40 with
-       ``commit_ready`` low 200 to 1,000 cycles at a time: no map read while a
-       MOVE waits on the link
-     - job end on acceptance (*Interface of slc*, Moves and jobs)
-   * - ``+test=writeorder``
-     - class 1 jobs with ``m_axi_awready`` high 1 to 12 cycles and low 1 to 30,
-       90 rounds of FREEs at the link's rate to slabs outside the window, four
-       small slabs of class 5 emptied in each round
-     - metadata write order (*Interface of slc*, Window and frees outside it)
-   * - ``+test=aside``
-     - class 3 with 4 beats and 16 slots, ``SRC_MAX_GROUP`` 5, a source closed
-       with occupancy 3 over a map with one live byte cleared, slabs of 12 and
-       10: ``ERR_CAUSE.MAP``, the source map read once in 10,000 cycles, no
-       MOVE and no object read; the same in class 4 with DECERR on the source's
-       map read
-     - set-aside return (*Interface of slc*, Errors)
-
-The runs ``jobend``, ``writeorder`` and ``aside`` fail on the RTL of release
-1.0. With the MOVEs held, ``jobend`` read ``STATUS.BUSY`` clear, saw two map
-writes of the destination and a read of the third slab's map, whose write-back
-then showed a live slot free, and ended with four MOVEs; the source's map in
-memory kept its live bytes. With the short spells it saw three map reads
-behind a waiting MOVE. ``aside`` saw 27 loads of the failed source's map, and
-two loads and three MOVEs after the read error. ``writeorder`` saw a RELEASE
-accepted while a map byte write of its slab waited on AW. With ``+seed`` at 1
-to 4 it failed three times in four, each time on one RELEASE. It prints how
-many RELEASEs and map loads came within 60 cycles of a one-byte write response
-to their slab. No run on release 1.0 showed a map load with a byte write of
-the slab outstanding, so that case of the write order is not shown to be
-reached.
 
 We checked that the checks can fail. With one expected MOVE of ``one_group``
 changed, ``+test=groups`` printed BENCH FAIL and ``gen_cases.py --check``
@@ -292,6 +276,53 @@ run on ``2a11b23`` were run against the mutated netlist of that run, rebuilt
 with the new bench and started with the plusargs of each mutant's ``.cmd``
 file. Each failed with its mutant on and passed with none. The drain timing
 case was judged by the mutant run on ``7b535f5`` itself (see Mutants).
+
+Parts of a run
+~~~~~~~~~~~~~~
+
+Five runs go on with further parts, each a scenario written to show one
+defect of release 1.0 at the ports. Between two parts the bench runs the
+end-of-run checks of the front end on the part just done, pulses both resets,
+empties the front end and the channel controller model (handles, slabs,
+memory, logs and counters) and puts every setting back to its value at time 0:
+holds, ready probabilities, latencies, error injections, link depth and class
+sizes. The next part then starts on a multiple of 10 ns, where ``clk`` at 1 ns
+and ``reg_clk`` stand in the same phase as at time 0, and reseeds the random
+generator with its own value, 2 for ``churn`` and 1 for the others, whatever
+the run's ``+seed``. A part so runs as it does alone, and ``+test=`` with a
+part's name runs it alone; those names are not in ``design.json``. The log
+names the core cycle at which each part starts.
+
+On the RTL of release 1.0, ``races``, ``active``, ``groups``, ``errors`` and
+``backpressure`` fail, each only after its first part, and every part fails
+with the check it was written for:
+
+* ``churn``: a second RELEASE of a slab 13 cycles after the first, and at the
+  end of the part a slab with no live object that was not released.
+* ``emptied``: a slab not released within 2,000 cycles after its lone object
+  was freed at a TAKE, at offset 5.
+* ``reserve``: a second RELEASE of a slab 6 cycles after the first, then map
+  and back-pointer reads of that slab after its RELEASE and of slabs that the
+  engine never owned.
+* ``recordrate``: 2.010, 2.007 and 2.013 cycles a FREE_ACK in the three
+  orders, where 800 cycles for 400 FREE_ACKs are required.
+* ``crossings``: an AR that touches the map of a slab 10,937 cycles after its
+  RELEASE, and map bytes read as live where no object went.
+* ``jobend``: with the MOVEs held, ``STATUS.BUSY`` read clear, two map writes
+  of the destination and a read of the third slab's map, whose write-back then
+  showed a live slot free, and four MOVEs in the end; the source's map in
+  memory kept its live bytes. With the short spells, three map reads behind a
+  waiting MOVE.
+* ``writeorder``: a RELEASE accepted while a map byte write of its slab waited
+  on AW. Run alone with ``+seed`` at 1 to 4, before it had a seed of its own,
+  it failed three times in four, each time on one RELEASE.
+* ``aside``: 27 loads of the failed source's map, and two loads and three
+  MOVEs after the read error.
+
+``writeorder`` prints how many RELEASEs and map loads came within 60 cycles of
+a one-byte write response to their slab. No run on release 1.0 showed a map
+load with a byte write of the slab outstanding, so that case of the write
+order is not shown to be reached.
 
 Drain timing
 ~~~~~~~~~~~~
@@ -376,28 +407,12 @@ as Verilator prints them in whole microseconds. No run varied by more than
      - 13
      - 40
      - 3.1
-   * - ``active``
-     - 20
-     - 60
-     - 3.0
-   * - ``errors``
-     - 22
-     - 70
-     - 3.2
    * - ``edges``
      - 28 to 29
      - 90
      - 3.1
-   * - ``backpressure``
-     - 29
-     - 90
-     - 3.1
    * - ``workload``
      - 29 to 31
-     - 90
-     - 2.9
-   * - ``races``
-     - 31
      - 90
      - 2.9
    * - ``resets``
@@ -408,47 +423,36 @@ as Verilator prints them in whole microseconds. No run varied by more than
      - 38
      - 110
      - 2.9
-   * - ``groups``
-     - 40 to 41
+   * - ``active``
+     - 42
+     - 110
+     - 2.6
+   * - ``errors``
+     - 47
      - 120
-     - 2.9
+     - 2.6
+   * - ``races``
+     - 47
+     - 120
+     - 2.6
+   * - ``backpressure``
+     - 71
+     - 180
+     - 2.5
+   * - ``groups``
+     - 80
+     - 200
+     - 2.5
    * - ``select``
      - 387
      - 800
      - 2.1
-   * - ``churn``
-     - 15
-     - 40
-     - 2.7
-   * - ``reserve``
-     - 20
-     - 50
-     - 2.5
-   * - ``emptied``
-     - 25
-     - 60
-     - 2.4
-   * - ``crossings``
-     - 33
-     - 80
-     - 2.4
-   * - ``jobend``
-     - 19
-     - 60
-     - 3.2
-   * - ``writeorder``
-     - 19
-     - 60
-     - 3.2
-   * - ``aside``
-     - 23
-     - 70
-     - 3.0
 
-The lengths of the seven newest runs are those of release 1.0 with seed 1 (2
-for ``churn``), on which all seven fail. ``select`` keeps the 800 us that its
-plusargs gave it before. The limits hold for the RTL at the first clock's
-period of 1 ns. The gate simulations of the
+The lengths of the five runs with parts were taken with seed 1 only, on the RTL
+of this tree. On release 1.0 the same runs end at 46 to 78 us, inside their
+limits. A part run alone under its own name has the default limit of 400 us.
+``select`` keeps the 800 us that its plusargs gave it before. The limits hold
+for the RTL at the first clock's period of 1 ns. The gate simulations of the
 sign-off command run the same plusargs on the netlists, from random and
 all-ones starts, and were not run with these limits.
 
@@ -523,6 +527,11 @@ after it (``select`` 10.1 s and 3.3 s). The run of lock, design, bench,
 coverage and mutants on commit ``888ebac`` reported ``rtl_simulation_s`` 7.24,
 with ``select`` at 3.2 s of processor time for 387 us of simulated time. No
 run was shortened, and ``select`` keeps both passes of 15 rounds.
+
+With the eight parts folded into five runs, ``make bench`` on another machine
+took 31.2 s of processor time for the twelve runs, ``select`` 12.7 s of it.
+The eight parts run alone on the same build took 5.1 s together. The
+sign-off command was not run on this bench.
 
 Coverage
 ~~~~~~~~
@@ -686,13 +695,13 @@ undecided.
 Not checked
 -----------
 
-* ``churn``, ``crossings``, ``emptied`` and ``reserve`` fail on release 1.0
-  and are kept in the list of runs as misses of that RTL. A slab taken again
-  after its RELEASE is seen only when a job with a destination reads its map;
-  a job that finds no destination ends without any access, so such a TAKE
+* The parts ``churn``, ``crossings``, ``emptied`` and ``reserve`` fail on
+  release 1.0, and with them the runs ``races``, ``active`` and ``groups``,
+  which are kept as misses of that RTL. A slab taken again after its RELEASE
+  is seen only when a job with a destination reads its map; a job that finds no destination ends without any access, so such a TAKE
   passes unseen until a later job reads the slab.
 * The offsets of ``crossings``, ``emptied`` and ``reserve`` were chosen on
-  release 1.0, where each run shows its race at one offset or more. They
+  release 1.0, where each part shows its race at one offset or more. They
   depend on the cycle counts of the record pipeline and the sequencer, so an
   RTL change can move the races out of the swept range without any check
   failing.

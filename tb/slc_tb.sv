@@ -676,10 +676,106 @@ module slc_tb;
     print_figure(figure, real'(last - first) / real'(sent - 1));
   endtask
 
+  // PARTS OF A RUN
+  // A run may go on with further scenarios, each in a process of its own that waits for its number in part.
+  // The numbers stand in for names because Verilator 5.046 cannot build a wait on a string compare.
+  localparam int PART_CHURN = 1;
+  localparam int PART_CROSSINGS = 2;
+  localparam int PART_EMPTIED = 3;
+  localparam int PART_RESERVE = 4;
+  localparam int PART_RECORDRATE = 5;
+  localparam int PART_JOBEND = 6;
+  localparam int PART_WRITEORDER = 7;
+  localparam int PART_ASIDE = 8;
+  int part = 0;
+  int parts_done = 0;
+
+  function automatic int part_number(string name);
+    case (name)
+      "churn":      return PART_CHURN;
+      "crossings":  return PART_CROSSINGS;
+      "emptied":    return PART_EMPTIED;
+      "reserve":    return PART_RESERVE;
+      "recordrate": return PART_RECORDRATE;
+      "jobend":     return PART_JOBEND;
+      "writeorder": return PART_WRITEORDER;
+      "aside":      return PART_ASIDE;
+      default:      return 0;
+    endcase
+  endfunction
+
+  // Each part reseeds with a fixed value, so that it does not follow the seed of the run it sits in. Churn
+  // meets its races with seed 2, the others were written against the default seed 1.
+  function automatic int part_seed(string name);
+    return name == "churn" ? 2 : 1;
+  endfunction
+
   // TESTS
   `include "slc_tb_tests.svh"
   `include "slc_tb_lists.svh"
   `include "slc_tb_ordering.svh"
+
+  // RESTART BETWEEN PARTS
+  // Both clocks repeat after the least common multiple of their periods. A part that starts on a multiple
+  // sees them in the same phase as a run that starts at time 0, and its directed offsets keep their meaning.
+  task automatic align_clocks();
+    longint clk_ps;
+    longint reg_ps;
+    longint divisor;
+    longint rest;
+    longint step;
+    longint now;
+    clk_ps = longint'(clk_period * 1000.0);
+    reg_ps = longint'(reg_period * 1000.0);
+    divisor = clk_ps;
+    rest = reg_ps;
+    while (rest != 0) begin
+      longint carry;
+      carry = divisor % rest;
+      divisor = rest;
+      rest = carry;
+    end
+    step = clk_ps / divisor * reg_ps;
+    now = longint'($realtime * 1000.0);
+    if (now % step != 0) #(real'(step - now % step) / 1000.0);
+  endtask
+
+  // The part just done is judged as at the end of a run. Then a core reset of both domains, and every model
+  // and bench setting back to its value at time 0, so that the next part starts as a run of its own.
+  task automatic restart();
+    front.final_checks();
+    reset_pulse(1'b1, 1'b1, 30.0);
+    reset_counts();
+    front.forget_all();
+    axi.restore_defaults();
+    order_watch = 0;
+    order_move_guard = 0;
+    order_map_reads.delete();
+    order_map_writes.delete();
+    ar_waiting = 0;
+    commit_spells = 0;
+    commit_spell_left = 0;
+    aw_bursts = 0;
+    aw_high_most = 40;
+    aw_burst_left = 0;
+    case_move_cycles.delete();
+    next_slab = 32'h0100;
+    align_clocks();
+  endtask
+
+  task automatic run_part(string name);
+    int done;
+    $display("part %s from core cycle %0d", name, axi.cycle);
+    void'($urandom(part_seed(name)));
+    done = parts_done;
+    part = part_number(name);
+    wait (parts_done != done);
+  endtask
+
+  task automatic next_part(string name);
+    restart();
+    run_part(name);
+  endtask
 
   // WATCHDOG
   // Each test stops at two to three times its simulated length on the RTL, so that a stalled design ends in
@@ -691,24 +787,16 @@ module slc_tb;
     case (name)
       "models":       return 40;   // 13 us on the RTL
       "drain":        return 40;   // 13 us
-      "active":       return 60;   // 20 us
-      "errors":       return 70;   // 22 us
       "edges":        return 90;   // 29 us
-      "backpressure": return 90;   // 29 us
       "workload":     return 90;   // 29 to 31 us
-      "races":        return 90;   // 31 us
+      "active":       return 110;  // 42 us
       "resets":       return 110;  // 37 to 38 us
       "review":       return 110;  // 38 us
-      "groups":       return 120;  // 40 to 41 us
+      "errors":       return 120;  // 47 us
+      "races":        return 120;  // 47 us
+      "backpressure": return 180;  // 71 us
+      "groups":       return 200;  // 80 us
       "select":       return 800;  // 387 us
-      "recordrate":   return 20;   // 5 us
-      "churn":        return 40;   // 15 us on release 1.0
-      "crossings":    return 80;   // 33 us on release 1.0
-      "emptied":      return 60;   // 25 us on release 1.0
-      "reserve":      return 50;   // 20 us on release 1.0
-      "jobend":       return 60;   // 19 us
-      "writeorder":   return 60;   // 19 us
-      "aside":        return 70;   // 23 us
       default:        return 400;
     endcase
   endfunction

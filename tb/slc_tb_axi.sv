@@ -174,6 +174,53 @@ module slc_tb_axi
     ar_pending = 0;
   endtask
 
+  // NEW PART
+  task automatic restore_defaults();
+    read_latency = 8;
+    write_latency = 8;
+    aw_percent = 100;
+    w_percent = 100;
+    ar_percent = 100;
+    r_percent = 100;
+    b_percent = 100;
+    hold_aw = 0;
+    hold_w = 0;
+    hold_ar = 0;
+    hold_r = 0;
+    hold_b = 0;
+    ar_pulse = 0;
+    shuffle = 1;
+    read_error_address = '1;
+    data_write_error_countdown = -1;
+    meta_read_error_countdown = -1;
+    meta_write_error_countdown = -1;
+    injected_read_errors = 0;
+    injected_write_errors = 0;
+    injected_meta_errors = 0;
+    write_error_source = '0;
+    memory.delete();
+    ar_count = 0;
+    last_ar_address = '0;
+    data_read_lasts = 0;
+    data_w_beats = 0;
+    data_aw_count = 0;
+    meta_aw_count = 0;
+    last_aw_address = '0;
+    last_wlast_cycle = 0;
+    last_wlast_id = '0;
+    foreach (id_read_address[id]) id_read_address[id] = '0;
+    log_reads = 0;
+    read_log_cycle.delete();
+    read_log_address.delete();
+    watch_address = '1;
+    watch_reads = 0;
+    byte_answers = 0;
+    near_releases = 0;
+    near_loads = 0;
+    next_tag = 0;
+    clear();
+  endtask
+
   // ADDRESS CHANNELS
   task automatic accept_ar();
     read_burst_t burst;

@@ -595,6 +595,44 @@ module slc_tb_front
     commit_waiting = 0;
   endtask
 
+  // NEW PART
+  // Between the parts of a run the front end drops every handle and slab and takes its default settings,
+  // so that the next part allocates the same handles as it would at time 0.
+  task automatic forget_all();
+    link_depth = 4;
+    commit_percent = 100;
+    commit_hold = 0;
+    hold_moves = 0;
+    move_go = 0;
+    free_gap_percent = 0;
+    free_hold = 0;
+    handle_state.delete();
+    handle_slab.delete();
+    handle_slot.delete();
+    handle_seed.delete();
+    handle_beats.delete();
+    handle_crc.delete();
+    handle_doomed.delete();
+    handle_corrupt.delete();
+    handle_data.delete();
+    idle_handles.delete();
+    handle_count = 0;
+    slot_owner.delete();
+    slab_state.delete();
+    slab_class.delete();
+    slab_live.delete();
+    claim_live.delete();
+    released_at.delete();
+    claim_cycle.delete();
+    claim_read.delete();
+    last_ack_latency = 0;
+    move_log.delete();
+    move_cycles.delete();
+    release_log.delete();
+    log_ready = 0;
+    ready_log.delete();
+  endtask
+
   // END OF TEST
   task automatic final_checks();
     if (!quiet()) slc_tb.fail($sformatf("link not quiet at the end: %0d requests, %0d on the link, %0d FREEs unanswered", backlog.size(), link_queue.size(), pending.size()));

@@ -324,43 +324,33 @@
     check_counters();
   endtask
 
-  // RUNS
+  // PARTS
   initial begin
-    wait (test_chosen);
-    if (test == "churn") begin
-      test_churn();
-      finish_run();
-    end
+    wait (part == PART_CHURN);
+    test_churn();
+    parts_done++;
   end
 
   initial begin
-    wait (test_chosen);
-    if (test == "crossings") begin
-      test_crossings();
-      finish_run();
-    end
+    wait (part == PART_CROSSINGS);
+    test_crossings();
+    parts_done++;
   end
 
   initial begin
-    wait (test_chosen);
-    if (test == "emptied") begin
-      test_emptied();
-      finish_run();
-    end
+    wait (part == PART_EMPTIED);
+    test_emptied();
+    parts_done++;
   end
 
   initial begin
-    wait (test_chosen);
-    if (test == "reserve") begin
-      test_reserve();
-      finish_run();
-    end
+    wait (part == PART_RESERVE);
+    test_reserve();
+    parts_done++;
   end
 
   initial begin
-    wait (test_chosen);
-    if (test == "recordrate") begin
-      test_recordrate();
-      finish_run();
-    end
+    wait (part == PART_RECORDRATE);
+    test_recordrate();
+    parts_done++;
   end

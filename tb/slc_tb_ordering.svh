@@ -315,26 +315,21 @@
     check_counters();
   endtask
 
+  // PARTS
   initial begin
-    wait (test_chosen);
-    if (test == "jobend") begin
-      test_jobend();
-      finish_run();
-    end
+    wait (part == PART_JOBEND);
+    test_jobend();
+    parts_done++;
   end
 
   initial begin
-    wait (test_chosen);
-    if (test == "writeorder") begin
-      test_writeorder();
-      finish_run();
-    end
+    wait (part == PART_WRITEORDER);
+    test_writeorder();
+    parts_done++;
   end
 
   initial begin
-    wait (test_chosen);
-    if (test == "aside") begin
-      test_aside();
-      finish_run();
-    end
+    wait (part == PART_ASIDE);
+    test_aside();
+    parts_done++;
   end

@@ -1641,6 +1641,7 @@
     wait (test_chosen);
     if (test == "races") begin
       test_races();
+      next_part("churn");
       finish_run();
     end
   end
@@ -1649,6 +1650,8 @@
     wait (test_chosen);
     if (test == "active") begin
       test_active();
+      next_part("emptied");
+      next_part("reserve");
       finish_run();
     end
   end
@@ -1657,6 +1660,8 @@
     wait (test_chosen);
     if (test == "groups") begin
       test_groups();
+      next_part("recordrate");
+      next_part("crossings");
       finish_run();
     end
   end
@@ -1665,6 +1670,7 @@
     wait (test_chosen);
     if (test == "errors") begin
       test_errors();
+      next_part("aside");
       finish_run();
     end
   end
@@ -1673,6 +1679,8 @@
     wait (test_chosen);
     if (test == "backpressure") begin
       test_backpressure();
+      next_part("jobend");
+      next_part("writeorder");
       finish_run();
     end
   end
@@ -1721,6 +1729,15 @@
     wait (test_chosen);
     if (test == "drain") begin
       test_drain();
+      finish_run();
+    end
+  end
+
+  // The folded scenarios also run alone under their own names.
+  initial begin
+    wait (test_chosen);
+    if (part_number(test) != 0) begin
+      run_part(test);
       finish_run();
     end
   end
