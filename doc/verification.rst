@@ -460,11 +460,8 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/slc.toml --only
-design,bench,coverage,mutants --out /var/cache/verif-drain/mut`` on commit
-``7b535f5``, which holds the RTL restructured for timing (``c75d6a7``,
-``d9f0e9a``, ``dfee412``, ``1adb294``, ``08cf085``) and the drain timing case.
-All twelve runs pass. The same command on commit ``ecbb14d``, before the case
-(``--out /var/cache/verif-g/out``), gave the same four figures.
+lock,design,bench,coverage,mutants`` on commit ``0ec024e``, which holds the RTL
+of run J and the twelve runs with their parts. All twelve runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -489,6 +486,10 @@ All twelve runs pass. The same command on commit ``ecbb14d``, before the case
      - ``+test=backpressure``
      - 128.0
      - at most 128 (checked in the run)
+   * - ``record_cycles_natural``
+     - ``+test=groups`` (part ``recordrate``)
+     - 2.000
+     - 2.0 (checked in the run)
 
 Four runs failed on earlier RTL and were mended as follows:
 
@@ -528,62 +529,62 @@ coverage and mutants on commit ``888ebac`` reported ``rtl_simulation_s`` 7.24,
 with ``select`` at 3.2 s of processor time for 387 us of simulated time. No
 run was shortened, and ``select`` keeps both passes of 15 rounds.
 
-With the eight parts folded into five runs, ``make bench`` on another machine
-took 31.2 s of processor time for the twelve runs, ``select`` 12.7 s of it.
-The eight parts run alone on the same build took 5.1 s together. The
-sign-off command was not run on this bench.
+With the eight parts folded into five runs, the sign-off run on ``0ec024e``
+reported ``rtl_simulation_s`` 34.1, while the layout flow ran beside it at
+eight threads. ``make bench`` on the same machine, also under load, took 31.2 s
+of processor time, ``select`` 12.7 s of it, and the eight parts run alone took
+5.1 s together.
 
 Coverage
 ~~~~~~~~
 
-Line and branch coverage over all twelve runs, from the same two runs:
+Line and branch coverage over all twelve runs, from the run on ``0ec024e``:
 
 .. list-table::
    :header-rows: 1
 
    * - measure
-     - before (``ecbb14d``)
-     - after (``7b535f5``)
+     - measured
      - bar
    * - lines
-     - 99.221 % (2,293 of 2,311)
-     - 99.221 % (2,293 of 2,311)
+     - 99.073 % (2,350 of 2,372)
      - 90 %
    * - branches
-     - 98.413 % (1,054 of 1,071)
-     - 98.413 % (1,054 of 1,071)
+     - 98.446 % (1,077 of 1,094)
      - 90 %
 
-The exclusions in ``signoff/slc.toml`` cover code that no input reaches:
+One exclusion in ``signoff/slc.toml`` covers code that no input reaches: the
+``default`` item of the sequencer's job control state, a reset register that
+only takes its eight named codes, each with its own case item. It leaves out 1
+point. The same text would also match live branches in ``slc_mover`` (the
+back-pointer write-back of the W producer, and the address decode of AR and
+AW), so the mover has no exclusion, and the ``default`` items of its job,
+candidate and staging-slot state registers count as uncovered.
 
-.. list-table::
-   :header-rows: 1
-
-   * - module
-     - code
-     - reason
-   * - ``slc_mover``, ``slc_seq``
-     - the ``default`` arm of the state machines
-     - each state register is reset and only takes named codes, each with its
-       own case item (``JOB_NEXT_DEST`` is never assigned)
-
-They leave out 5 points in ``slc_mover`` and 1 in ``slc_seq``. The remaining 18
-lines and 17 branches are listed in ``coverage/uncovered.txt`` of the run on
-``7b535f5``, and they are the same lines as on ``ecbb14d``. They sit in the
-bitmap's scan task, in the mover's metadata steps when AR or AW is not granted
-at once, in a staging slot aborted while its MOVE waits, in a scan that finds no
-live slot, in the drain and close steps of a job whose destination or source is
-no longer active, in the list engine, TAKE and return of ``slc_records``, in the
-rewriter's insert compare and two arms of the pending-move entry state, and in
+The remaining 22 lines and 17 branches are listed in ``coverage/uncovered.txt``
+of the run. Besides those three items and the ``default`` item of the record
+manager's TAKE state, they sit in the bitmap's scan task, in the mover's
+metadata steps when AR or AW is not granted at once, in a staging slot aborted
+while its MOVE waits, in a scan that finds no live slot, in the drain and close
+steps of a job whose destination or source is no longer active, in the list
+engine and return of ``slc_records``, in the rewriter's insert compare, and in
 one carry arm of the sequencer. We have not shown which of them can be reached,
-so none is excluded, and no run aims at them yet. The drain timing case reaches
-none of them.
+so none is excluded, and no run aims at them yet.
 
 Mutants
 ~~~~~~~
 
-The mutant figures come from the same two runs. The RTL did not change between
-them, so both runs drew the same mutants and the numbers compare directly.
+The run on ``0ec024e`` caught 28 of 30 mutants of the whole design (1 set
+aside) and 16 of 20 of the control logic, against bars of 26 and 14. Its
+survivors are 11, 13, 93, 95, 96 and 99, the same changes as in the draws
+below and listed at the end of this section. Mutant 14 of the earlier draws,
+the register-side reset synchronizer's first stage stuck at 1, is now caught
+by ``resets``: that synchronizer now takes ``rst_n`` as its data, so with the
+stage stuck a core reset no longer reaches the register side, and ``reg_ack``
+stays high past the second ``reg_clk`` edge of the reset.
+
+The two earlier runs below drew the same mutants, since the RTL did not change
+between them, so their numbers compare directly.
 
 .. list-table::
    :header-rows: 1
@@ -642,13 +643,11 @@ and 16 of 20, and the seven survivors (11, 13, 14, 93, 95, 96 and 99 of this
 draw) are the same. Lines stay at 99.222% (2,296 of 2,314) and branches at
 98.41% (1,052 of 1,069), with the same uncovered points as in that check.
 
-The seven survivors are listed below with their numbers in the draw of
-``888ebac``, where the control survivors are 93, 95, 96 and 99 (92, 94, 95 and
-98 in the draw of ``7b535f5``, before the RTL change of ``2124ee5`` shifted the
-numbering). They are the same changes as in the run on ``5e3261f``, and
-survivors 18 and 23 of that run are not in this draw. Each
-reason is a reading of the RTL, not a proof. The tool left each of them
-undecided.
+The survivors are listed below with their numbers in the draws of ``888ebac``
+and ``0ec024e``, where the control survivors are 93, 95, 96 and 99 (92, 94, 95
+and 98 in the draw of ``7b535f5``, before the RTL change of ``2124ee5`` shifted
+the numbering). Each reason is a reading of the RTL, not a proof. The tool left
+each of them undecided.
 
 .. list-table::
    :header-rows: 1
@@ -667,10 +666,6 @@ undecided.
      - every access moves half a cycle earlier with the same inputs, and the
        step sequencer never accesses the RAM in the cycle after a read, so
        every captured row is the same
-   * - 14 (all)
-     - first stage of the register-side reset synchronizer stuck at 1
-     - the register side leaves reset one ``reg_clk`` edge sooner, and no rule
-       at the ports fixes that time
    * - 93 (control)
      - the core copy of the write data loaded in every cycle but the start
      - the held data changes only when a request is accepted, and the toggle
