@@ -187,3 +187,11 @@ build = "sh tests/cases/plant_unreset_sync.sh build/slc/synth.v build/slc/synth.
 command = "make -o build/slc/synth.v four-state"
 says = "FOUR-STATE FAIL"
 release = true
+
+[[fault]]
+name = "reset_into_other_domain"
+build = "FLOW_HOME=/opt/orfs/flow BUILD_DIR=build/slc DESIGN_JSON=design.json SDC_FILE=constraints/slc_func.sdc FAULT=reset_crossing FAULT_SOURCE=build/slc/final.odb FAULT_TARGET=build/slc/final.odb openroad -no_init -no_splash -exit tests/cases/plant_layout_fault.tcl"
+command = "make -o build/slc/final.odb reset-paths RESET_DB=build/slc/final.odb"
+says = "reset paths into the other clock domain"
+needs = ["build/slc/final.odb"]
+release = true
