@@ -61,3 +61,6 @@ final-h-eco,commit 8a04db3 (views from the ECO),final (flow extraction),18.8,0.0
 signoff-h,commit 1a7853f (sign-off command on run H after the ECO),sign-off (own extraction; all corners and modes),18.8,0.00,1.5,,0,12346,79906,77433
 signoff-h-clean,commit bcc9c22 (make signoff from a clean checkout; every database the same as run H's),sign-off (own extraction; all corners and modes),18.8,0.00,1.5,,0,12346,79906,77433
 release-1.0,commit 20fad2d (make signoff SIGNOFF_FLAGS=--release from a clean checkout; every database the same as run H's),sign-off with release bars (own extraction; all corners and modes),18.8,0.00,1.5,,0,12346,79906,77433
+place-j,commit 4d4fd34 (RTL mended after release 1.0; flow and ECO stages of run H),place,-22.0,-0.28,,,,11515,79906,77433
+clock-j,commit 4d4fd34 (tap target 389.4 ps at SS estimated),clock,-93.5,-37.84,,,,12635,79906,77433
+global-route-j,commit 4d4fd34 (20 chained repair buffers taken out before the repair),global route,-18.4,-0.22,-4.6,0,,12864,79906,77433

@@ -31,10 +31,27 @@ database of the release rebuild, from the floorplan to the ECO route, and the
 final netlist are the same files byte for byte as in run H's first build
 (`runs/signoff-h.rst`).
 
+The RTL at the head of `main` is **not** release 1.0 and is **not yet signed
+off**. Six defects were found at release 1.0's ports and are mended in the RTL
+(the changes after the freeze in the specification): a job ended, and cleared
+its source slots, when its MOVEs were issued rather than accepted; list edits
+and zero counts of the record manager acted on stale decisions, so that slabs
+were released twice or with a live object and released slabs were taken
+again; a map load or RELEASE could pass a byte write that had no response yet;
+a source set aside after a map error was given back at once; the record rate
+fell to 2.01 cycles an update at natural crossings; and a reset of one
+register-port domain changed the other domain's synchronizer outputs between
+its clock edges. Each has a bench part that fails on release 1.0 and passes now,
+or, for the reset crossings, the reset path check (`make reset-paths`). Run J
+lays the mended RTL out from synthesis with the flow and ECO stages of run H
+(`runs/run-j.rst`); it has not reached sign-off yet, so the layout figures
+below are still those of run H and release 1.0.
+
 ## Targets
 
-Release 1.0 is `20fad2d`. Figures name the run that made them
-(`runs/runs.csv` and the records in `runs/`). Sign-off figures come from the sign-off command on run H after its
+Figures name the run that made them (`runs/runs.csv` and the records in
+`runs/`). The layout rows are those of release 1.0 (`20fad2d`), whose
+sign-off figures come from the sign-off command on run H after its
 ECO (`runs/signoff-h.rst`, with its figures in `runs/signoff.csv`), on the SPEF
 that the command extracted itself. The project's own layout checks ran on run H
 after the ECO as well, on the flow's extraction. All SRAM timing rests on the
@@ -44,7 +61,7 @@ typical-only fakeram views, derated by 10%, so every slack is an estimate.
 |---|---|---|---|---|
 | core clock | 1.0 GHz, setup WNS >= 0 at SS, 5% OCV, 30 ps uncertainty | +18.8 ps | sign-off, run H after the ECO | met |
 | hold | >= 0 at SS, TT and FF, 10 ps uncertainty | +1.5 ps at FF in both modes, and +1.5 ps at FF with a 10 ps and a 60 ps `clk` edge | sign-off and `make clock-edge-hold`, run H after the ECO | met, thin |
-| size | about 67,000 logic cells planned (first planned 50,000), at most 100,050 | 66,887 logic cells (73,095 in all) at `PMT_ENTRIES` 16, by unit in the specification | synthesis and `make unit-sizes`, run H | met |
+| size | about 67,000 logic cells planned (first planned 50,000), at most 100,050 | 67,198 logic cells (73,383 in all) at `PMT_ENTRIES` 16, by unit in the specification (run H: 66,887) | synthesis and `make unit-sizes`, run J | met |
 | outline | rectangle 1.5:1, east-west, 53%, frozen at RTL freeze: die at most 79,906 um2 | die 345.33 x 231.39 um (79,906 um2), core 341.01 x 227.07 um, 53.0% at set-up, 55.4% after the ECO (cells and macros) | sign-off `goals` and `make check-floorplan`, run H | met |
 | pin edges | AXI south, links north, register and scan west | placed so, each channel's pins grouped | run H | met, checked in CI |
 | clock insertion | at most 350 ps to every flop and SRAM pin, SS | 341.3 ps SS, 288.9 ps TT, 267.2 ps FF over 13,575 sinks (flow extraction) | `make layout-checks`, run H after the ECO | met |
@@ -60,10 +77,11 @@ typical-only fakeram views, derated by 10%, so every slack is an estimate.
 | static IR drop | at most 3% per rail | 2.22% VDD, 2.30% VSS | sign-off `ir`, run H after the ECO | met |
 | scan | chains of at most 1,000 flops | 16 chains, at most 904 flops, shift simulation of the final netlist passes on every chain | `make layout-checks`, run H after the ECO | met |
 | AXI port clock latency | measured for the controller owner | 260.0 to 298.1 ps at SS (mean 279.2), 216.3 ps mean at FF, over 1,633 registers | `make layout-checks`, run H after the ECO | delivered |
-| object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off run H | met |
-| record throughput | 2 cycles per update | 2.0 | bench `workload`, sign-off run H | met |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | mutant check of `888ebac` | met |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | mutant check of `888ebac` | met |
+| object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off function checks on `0ec024e` | met |
+| record throughput | 2 cycles per update | 2.0 in a sustained burst, 2.000 at natural crossings over 600 random FREEs | bench `workload` and `groups`, sign-off function checks on `0ec024e` | met |
+| register-port resets | a reset reaches the other clock domain only through a synchronizer | each reset reaches one reset synchronizer input of the other domain and nothing else | `make reset-paths`, run J's global placement | met |
+| coverage | 90% of lines and branches | 99.07% of lines, 98.45% of branches, with no exclusion in the mover | sign-off function checks on `0ec024e` | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off function checks on `0ec024e` | met |
 
 ## What is closed and what is open
 
@@ -71,24 +89,40 @@ Closed:
 
 - The specification (`doc/spec.rst`, `doc/interface.rst`), the review table
   (`doc/design_review.rst`) and the two protocol models (`make model`).
-- The RTL at full size and the self-checking testbench: all runs pass on the
-  RTL and on both netlists, with line and branch coverage above the bars.
-  The runs take 7.2 s of processor time together in sign-off, under the 40 s
-  that the sign-off command advises, and each has a watchdog at two to three
-  times its length, so no mutant is left hung (*Verification of slc*,
-  Watchdog and Results).
+- The RTL at full size and the self-checking testbench: all twelve runs pass
+  on the RTL of the head, with line and branch coverage and mutants above the
+  bars. Five runs carry parts that fail on release 1.0, one for each RTL
+  defect mended since (*Verification of slc*, Parts of a run). The runs took
+  34.1 s of processor time together in the sign-off function checks on
+  `0ec024e`, beside the layout flow at eight threads, under the 40 s that the
+  sign-off command advises, and each has a watchdog at about two and a half
+  times its length. The gate-level runs on run J's netlists belong to its
+  sign-off, which has not run.
 - Constraints for both modes, the flow from synthesis to GDS with the ECO
   stages and the hand-off views, and the CI checks of floorplan, constraints
   and placement.
-- RTL freeze at `08cf085`, with one change after it (`2124ee5`, listed with its
-  reason in the specification). The die (79,906 um2) and core (77,433 um2) of
-  the changed RTL are in the specification and `runs/runs.csv`; coverage and
+- RTL freeze at `08cf085`, with the changes after it listed with their
+  reasons in the specification (`2124ee5` for run H's timing, and the four
+  commits that mend the defects found at release 1.0's ports). The die (79,906
+  um2) and core (77,433 um2) are frozen in the block's setup; coverage and
   mutants run in CI and meet their bars.
+- The register-port reset crossings: each reset clears only its own domain's
+  handshake at once and reaches the other domain through a synchronizer, held
+  by the reset path check in CI and in the layout checks.
 - Release 1.0 (`20fad2d`): SIGNOFF PASS with the release bars on a clean
   rebuild, and every project check but the Liberty check passes.
 
 Open and thin:
 
+- Run J, the layout of the mended RTL, has not been signed off
+  (`runs/run-j.rst`). Until it is, the signed-off block is release 1.0, which
+  has the six defects above. Placement and global routing of run J have no
+  overflow. Global route left -18.4 ps of setup at SS on the `commit_ready`
+  paths, where a hold delay cell of the same stage sits on a shared net, and
+  the clock tree on estimated wires reaches 395 ps at SS in the record
+  manager, 15 ps later than run H at the same stage, against the 350 ps limit
+  that run H met by 8.7 ps on extracted wires. The items below are figures of
+  run H.
 - The hand-off Liberty models miss flat timing by more than the Liberty check's
   5 ps bound (`liberty_check` in `signoff/pending`). `write_timing_model`
   writes them nominal, without the sign-off derates, and with one
