@@ -81,9 +81,10 @@ While the detailed route ran, a ``make reset-paths`` in the same build folder
 found ``design.json`` newer than the synthesis (the bench's runs had changed in
 it) and rebuilt synthesis, floorplan, power grid and global placement, the last
 at two threads. The stages from placement on, and everything after them, come
-from the first build. The flow's inputs are unchanged, so synthesis to the
-power grid gave the same work again; the global placement database in the
-folder is no longer the one that run J's placement was made from.
+from the first build. The flow's inputs are unchanged, so synthesis should have
+given the same netlist again, but the two were not compared, and the global
+placement database in the folder is no longer the one that run J's placement
+was made from.
 
 Status
 ------

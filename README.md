@@ -118,11 +118,11 @@ Open and thin:
   (`runs/run-j.rst`). Until it is, the signed-off block is release 1.0, which
   has the six defects above. Placement and global routing of run J have no
   overflow. Global route left -18.4 ps of setup at SS on the `commit_ready`
-  paths, where a hold delay cell of the same stage sits on a shared net, and
-  the clock tree on estimated wires reaches 395 ps at SS in the record
-  manager, 15 ps later than run H at the same stage, against the 350 ps limit
-  that run H met by 8.7 ps on extracted wires. The items below are figures of
-  run H.
+  paths, where a hold delay cell of the same stage sits on a shared net. The
+  tap lines came out 15 ps later than run H's at the clock stage, and on the
+  global route's estimated wires the clock reaches 395 ps at SS in the record
+  manager, against the 350 ps limit that run H met by 8.7 ps on extracted
+  wires. The items below are figures of run H.
 - The hand-off Liberty models miss flat timing by more than the Liberty check's
   5 ps bound (`liberty_check` in `signoff/pending`). `write_timing_model`
   writes them nominal, without the sign-off derates, and with one
