@@ -187,23 +187,28 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants, the model self-test, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants, the model self-test, the flow through global placement with its checks, the reset path check and its planted fault, and `signoff run --early` on the placed database |
 | `make bench` | builds and runs every bench run |
 | `make model` | the Murphi models (outside CI, about 7 minutes) |
 | `make synth` ... `make route`, `make eco-repair`, `make eco`, `make final`, `make gds` | flow stages, each saving a database under `build/slc` (`make eco-repair` extracts the route first) |
 | `make handoff` | the hand-off views under `build/slc/handoff` (see above) |
 | `make signoff` | rebuilds to GDS and the hand-off views, runs `signoff run signoff/slc.toml` in full and the project's own layout, four-state and scan checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make four-state`, `make scan-shift`, `make layout-checks` | the project's own checks (`layout-checks` holds clock, cell shares, port latency, hold at the allowed `clk` edges and the Liberty models against flat timing) |
+| `make four-state`, `make scan-shift`, `make layout-checks` | the project's own checks (`layout-checks` holds clock, cell shares, port latency, hold at the allowed `clk` edges, the Liberty models against flat timing and the reset paths) |
+| `make reset-paths` | each reset reaches the other clock domain only at a reset synchronizer (global placement database, or the final one once it exists) |
 | `make unit-sizes` | flops and logic cells of each unit, from a synthesis with the hierarchy kept |
 | `make liberty-check`, `make clock-edge-hold` | the Liberty models against flat timing at SS, TT and FF, and hold at FF at the allowed `clk` edges |
-| `make check-flow-faults`, `make check-floorplan-fault`, `make check-layout-faults`, `make four-state-fault`, `make scan-shift-fault`, `make check-liberty-fault`, `make unit-sizes-fault` | plant faults to show that each own check fails (the sign-off command plants eight of them itself with `--release`) |
+| `make check-flow-faults`, `make check-floorplan-fault`, `make check-layout-faults`, `make four-state-fault`, `make scan-shift-fault`, `make check-liberty-fault`, `make unit-sizes-fault`, `make reset-paths-fault` | plant faults to show that each own check fails (the sign-off command plants nine of them itself with `--release`) |
 
 Stages run at eight threads and both detailed routes at twelve (about 37 GB
 at peak), so that a run repeats exactly. `make signoff` from an empty build
 folder took 4 h 03 min on this machine, and 4 h 17 min for the release run
 with the planted faults and the new hand-off checks. `make signoff
 FINAL_FROM=route` takes the final views from the detailed route and leaves the
-ECO stage out.
+ECO stage out. Every stage depends on `design.json`, the RTL and the flow
+files, so a check target started while the flow runs in the same folder can
+rebuild the early stages under it. Run such a check with `make -o` on the
+database that it reads, as the planted faults of the sign-off configuration
+do.
 `build/` is a scratch folder. CI runs `.ci/run` on a clean checkout.
 
 ## Documents
