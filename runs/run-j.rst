@@ -75,7 +75,27 @@ sign-off function runs, so their times are upper figures.
 
    stage                                           time
    synthesis to the global route                   110 min
-   detailed route, first iteration                  48 min (29,918 violations)
+   detailed route                                  140 min (12 threads)
+
+The detailed route converged to no violations in eight iterations and found no
+antenna violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29918.
+   [INFO DRT-0199]   Number of violations = 4169.
+   [INFO DRT-0199]   Number of violations = 2880.
+   [INFO DRT-0199]   Number of violations = 60.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 25:59:29, elapsed time = 02:20:18, memory = 32067.59 (MB), peak = 38131.52 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+It took 2 h 20 min against run H's 57 min, with the first iteration alone at
+48 min. For half an hour of it the machine also ran the rebuild of the early
+stages described below, at two threads, and some short checks.
 
 While the detailed route ran, a ``make reset-paths`` in the same build folder
 found ``design.json`` newer than the synthesis (the bench's runs had changed in
@@ -89,7 +109,6 @@ was made from.
 Status
 ------
 
-Run J has not reached its ECO, final views or sign-off in this work. The route,
-ECO, final views, hand-off views and sign-off remain to run, from
-``global_route.odb`` or the routed database if the build folder survives, or
-with ``make signoff`` from a clean checkout.
+Run J is routed. Its ECO, final views, hand-off views and sign-off remain to
+run, from the routed database if the build folder survives, or with ``make
+signoff`` from a clean checkout.
