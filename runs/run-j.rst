@@ -109,6 +109,14 @@ was made from.
 Status
 ------
 
-Run J is routed. Its ECO, final views, hand-off views and sign-off remain to
-run, from the routed database if the build folder survives, or with ``make
-signoff`` from a clean checkout.
+Run J is routed. The ECO repair read the route's extracted wires as:
+
+.. code-block:: text
+
+   [INFO FLW-0041] routed: setup -13.7 ps, hold -11.3 ps
+
+Run H read +21.2 ps and -11.4 ps at the same point, so run J starts its ECO
+35 ps worse in setup, and its worst paths were not read before this record was
+written. The ECO repair was running when the work stopped. Its ECO, final
+views, hand-off views and sign-off remain to run, from the routed database if
+the build folder survives, or with ``make signoff`` from a clean checkout.

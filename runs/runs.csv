@@ -65,3 +65,4 @@ place-j,commit 4d4fd34 (RTL mended after release 1.0; flow and ECO stages of run
 clock-j,commit 4d4fd34 (tap target 389.4 ps at SS estimated),clock,-93.5,-37.84,,,,12635,79906,77433
 global-route-j,commit 4d4fd34 (20 chained repair buffers taken out before the repair),global route,-18.4,-0.22,-4.6,0,,12864,79906,77433
 route-j,commit 4d4fd34 (flow of run H),detailed route (12 threads: 2 h 20 min; 0 violations in 8 iterations),,,,0,0,,79906,77433
+route-j-extracted,commit 4d4fd34 flow (read by the ECO repair from the route's SPEF),extracted route,-13.7,,-11.3,,,,79906,77433

@@ -117,7 +117,9 @@ Open and thin:
 - Run J, the layout of the mended RTL, has not been signed off
   (`runs/run-j.rst`). Until it is, the signed-off block is release 1.0, which
   has the six defects above. Run J is routed with no violations and no
-  overflow; its ECO, final views and sign-off have not run. Global route left
+  overflow, and its extracted route reads -13.7 ps of setup and -11.3 ps of
+  hold before the ECO (run H: +21.2 and -11.4 ps); its ECO, final views and
+  sign-off have not run. Global route left
   -18.4 ps of setup at SS on the `commit_ready`
   paths, where a hold delay cell of the same stage sits on a shared net. The
   tap lines came out 15 ps later than run H's at the clock stage, and on the
