@@ -117,6 +117,7 @@ Run J is routed. The ECO repair read the route's extracted wires as:
 
 Run H read +21.2 ps and -11.4 ps at the same point, so run J starts its ECO
 35 ps worse in setup, and its worst paths were not read before this record was
-written. The ECO repair was running when the work stopped. Its ECO, final
-views, hand-off views and sign-off remain to run, from the routed database if
-the build folder survives, or with ``make signoff`` from a clean checkout.
+written. The ECO repair was stopped unfinished, before it saved a database.
+The ECO, final views, hand-off views and sign-off remain to run, from the
+routed database if the build folder survives, or with ``make signoff`` from a
+clean checkout.
