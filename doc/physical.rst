@@ -306,15 +306,25 @@ delay cells, capped at 10% of the instances.
      - 7,126, 6.20%
      - 6,155, 5.39%
 
-The pads are set on estimated wires, and on extracted wires they come out
-longer than planned. On run G's final wires the padded lines reached 341 to
-351 ps at SS, up to 7 ps later than the latest line without a pad (343.5 ps),
-and the pads measured 30 to 35 ps each against the 21.5 ps estimated in the
-clock stage. The ECO repair therefore takes the pad in front of the last
-repeater of the latest line out, one at a time, while that line's latest sink
-is above 345 ps at SS and the spread of late arrivals, reckoned with the pad's
-measured delay, stays within 70 ps. On run H's route it took one pad out of
-line 9, which had reached 353.0 ps.
+The pads are set on estimated wires, before the SRAM clock pins are hung on
+the tree, and on extracted wires they come out longer than planned. A BUFx2 pad
+in front of a line's last repeater measured 30 to 46 ps on run J's route
+against the 20.4 ps that the clock stage estimated, most of it in driving the
+INVx11 repeater, and a BUFx6f there about 17 ps. The ECO repair therefore
+trims the latest padded lines while the latest sink is above 345 ps at SS: the
+pad in front of the last repeater of the latest line is sized up to BUFx6f, or
+taken out if it is one already. A change stands while the spread of late
+arrivals over all sinks stays within 70 ps or does not grow, and a line that
+must keep its pad does not end the step, because two lines can hold the two
+ends of the spread. On run H's route the step took one pad out of line 9; on
+run J's it sized up six pads and took two out, and brought the latest sink from
+369.4 ps to about 340 ps on the ECO's timing (*Run J*).
+
+Each pad taken out moves the line's registers earlier against the port
+budgets, which are tied to the mean clock arrival. Hold delay cells that the
+global-route stage put on paths that now have less than 20 ps of setup slack
+are then sized down, one step a pass, while every hold path through them keeps
+the ECO's 10 ps hold margin.
 
 The figures on routed and extracted wires are those of the sign-off run in
 ``runs/``.
@@ -353,8 +363,8 @@ The ECO runs in three sessions on the routed database. ``flow/slc/extract.tcl``
 extracts the routed wires into ``route.spef`` in a session that saves no
 database, because extraction drops the router's patches from the database in
 memory. ``flow/slc/eco_repair.tcl`` reads that SPEF for both corners, halves
-any clock leaf of over 44 flops, and takes clock pads out of the latest tap
-lines (below). It then repairs setup with Vt swaps first, then sizing and pin
+any clock leaf of over 44 flops, trims the pads of the latest tap lines and
+sizes down hold delay cells on tight setup paths (above). It then repairs setup with Vt swaps first, then sizing and pin
 swaps, sizes up the driver of every pin over its slew limit (or buffers it where
 the driver is already the largest of its kind), and puts delay cells in front of
 the pins that miss hold, once under the functional constraints and once with

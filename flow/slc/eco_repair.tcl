@@ -55,12 +55,17 @@ foreach net [$block getNets] {
 utl::info FLW 44 "split $clock_leaf_count clock leaves of over $clock_leaf_split sinks"
 
 # CLOCK INSERTION
-# The clock stage pads the tap lines on estimated wires. On run G's extracted wires the padded lines came out up to
-# 7 ps later than the latest line without a pad, and the latest sink reached 351.0 ps at SS against 350 ps. While the
-# latest line is above the trim level and has a pad in front of its last repeater, that pad is taken out, as long as
-# the spread of late arrivals over all sinks, reckoned with the pad's own delay, stays within the skew bound.
+# The clock stage pads the tap lines on estimated wires, before the SRAM clock pins are hung on the tree, so padded
+# lines can come out latest on the extracted wires (run J: three lines at 353 to 369 ps at SS). A BUFx2 pad in front
+# of a line's last repeater takes about 30 ps there, most of it in driving the repeater, and a BUFx6f about 17 ps.
+# A BUFx4 saved nothing, since its larger input slows the stage before. While the latest sink is above the trim
+# level, the pad in front of the last repeater of the latest padded line is sized up to BUFx6f, or taken out if it
+# is one. A change stands if the spread of late arrivals over all sinks stays within the skew bound or does not
+# grow. Every pad taken out moves the line's registers earlier against the port budgets, which are tied to the mean
+# clock arrival, so the smaller change comes first.
 set insertion_trim 345.0               ;# ps at SS, 5 ps inside the limit
 set skew_bound 70.0                    ;# ps, 10 ps inside the limit
+set pad_sizes {BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set line_last {}
 foreach inst [$block getInsts] {
   if {![regexp {^clock_line_(\d+)_(\d+)$} [$inst getName] -> line stage]} continue
@@ -72,46 +77,154 @@ set line_sinks {}
 dict for {line entry} $line_last {
   dict set line_sinks $line [clock_cone_sinks [lindex $entry 1]]
 }
-set pads_removed 0
-while {1} {
+proc line_ranges {line_sinks} {
   set ranges {}
   dict for {line sinks} $line_sinks {
     dict set ranges $line [late_arrival_range $sinks]
   }
-  set late_line ""
-  dict for {line range} $ranges {
-    if {$late_line eq "" || [lindex $range 0] > [lindex [dict get $ranges $late_line] 0]} {
-      set late_line $line
+  return $ranges
+}
+proc range_spread {ranges} {
+  set latest [tcl::mathfunc::max {*}[lmap {line range} $ranges {lindex $range 0}]]
+  set earliest [tcl::mathfunc::min {*}[lmap {line range} $ranges {lindex $range 1}]]
+  return [expr {$latest - $earliest}]
+}
+
+set pads_resized 0
+set pads_removed 0
+set fixed_lines {}
+while {1} {
+  set ranges [line_ranges $line_sinks]
+  set order [lsort -real -decreasing -stride 2 -index {1 0} $ranges]
+  set spread [range_spread $ranges]
+  if {[lindex $order 1 0] <= $insertion_trim} break
+  set changed 0
+  foreach {late_line range} $order {
+    set line_latest [lindex $range 0]
+    if {$line_latest <= $insertion_trim} break
+    if {[dict exists $fixed_lines $late_line]} continue
+    set repeater_input [[lindex [dict get $line_last $late_line] 1] findITerm A]
+    set pad [net_driver [$repeater_input getNet]]
+    if {![string match clock_pad_* [$pad getName]]} {
+      utl::info FLW 51 "line $late_line reaches [format %.1f $line_latest] ps and has no pad"
+      dict set fixed_lines $late_line 1
+      continue
+    }
+    set pad_name [$pad getName]
+    set master [[$pad getMaster] getName]
+    set size [lsearch $pad_sizes $master]
+    if {$size >= 0 && $size < [llength $pad_sizes] - 1} {
+      replace_cell $pad_name [lindex $pad_sizes [expr {$size + 1}]]
+      set after [line_ranges $line_sinks]
+      set new_spread [range_spread $after]
+      if {$new_spread > max($skew_bound, $spread)} {
+        replace_cell $pad_name $master
+        utl::info FLW 51 "line $late_line keeps pad $pad_name at $master: sized up, the spread would be\
+          [format %.1f $new_spread] ps"
+        dict set fixed_lines $late_line 1
+        continue
+      }
+      utl::info FLW 51 "line $late_line reaches [format %.1f $line_latest] ps: pad $pad_name sized up to\
+        [lindex $pad_sizes [expr {$size + 1}]], line now [format %.1f [lindex [dict get $after $late_line] 0]] ps,\
+        spread [format %.1f $new_spread] ps"
+      incr pads_resized
+      set changed 1
+      break
+    }
+
+    # No larger size: the pad's delay is read from its pins, and the spread without it is reckoned from that.
+    set pad_delay [expr {[get_property [get_pins $pad_name/Y] arrival_max_rise]
+                         - [get_property [get_pins $pad_name/A] arrival_max_rise]}]
+    lassign $range line_latest line_earliest
+    set new_ranges [dict replace $ranges $late_line \
+      [list [expr {$line_latest - $pad_delay}] [expr {$line_earliest - $pad_delay}]]]
+    set new_spread [range_spread $new_ranges]
+    if {$new_spread > max($skew_bound, $spread)} {
+      utl::info FLW 51 "line $late_line keeps pad $pad_name: without it the spread would be [format %.1f $new_spread] ps"
+      dict set fixed_lines $late_line 1
+      continue
+    }
+    utl::info FLW 51 "line $late_line reaches [format %.1f $line_latest] ps: pad $pad_name of\
+      [format %.1f $pad_delay] ps taken out, spread [format %.1f $new_spread] ps"
+    remove_padding $repeater_input
+    incr pads_removed
+    set changed 1
+    break
+  }
+  if {!$changed} break
+}
+utl::info FLW 52 "$pads_resized clock pads sized up, $pads_removed taken out"
+
+# Delays and arrivals are computed afresh after the tree's changes and after each delay cell change. Incremental
+# timing after replace_cell read -1198 ps of setup on run J, and repair_timing then found no violation.
+sta::delays_invalid
+utl::info FLW 55 "after the clock changes: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+report_checks -path_delay max -format full_clock_expanded -digits 1
+
+# DELAY CELLS ON SETUP PATHS
+# The earlier stages put hold delay cells in on estimated wires and on the tree as it was before the changes above,
+# and some now sit on paths that miss setup (run J's route: an HB4xp67 of 106 ps at the D pin of the AXI write data
+# registers, on the path from m_axi_wready). Each delay cell on a path with less setup slack than the margin is
+# sized down one step, or taken out below the smallest size, as long as every hold path through it keeps the ECO's
+# hold margin. The setup margin covers the nets that the ECO reroutes, whose estimates read up to 17 ps worse than
+# the extraction before them on run J.
+set delay_setup_margin 20.0            ;# ps
+set delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set delay_cells_resized 0
+set delay_cells_removed 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                 -slack_max $delay_setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[lsearch $delay_sizes [get_property $cell ref_name]] >= 0} {
+        dict set candidates [get_full_name $cell] 1
+      }
     }
   }
-  lassign [dict get $ranges $late_line] line_latest line_earliest
-  if {$line_latest <= $insertion_trim} break
-  set repeater_input [[lindex [dict get $line_last $late_line] 1] findITerm A]
-  set pad [net_driver [$repeater_input getNet]]
-  if {![string match clock_pad_* [$pad getName]]} {
-    utl::info FLW 51 "line $late_line reaches [format %.1f $line_latest] ps and has no pad"
-    break
+  set changed 0
+  foreach name [dict keys $candidates] {
+    set master [get_property [get_cells $name] ref_name]
+    set size [lsearch $delay_sizes $master]
+    if {$size > 0} {
+      replace_cell $name [lindex $delay_sizes [expr {$size - 1}]]
+      sta::delays_invalid
+      if {[get_property [get_pins $name/Y] slack_min] < $eco_hold_margin} {
+        replace_cell $name $master
+        sta::delays_invalid
+        continue
+      }
+      incr delay_cells_resized
+      incr changed
+      continue
+    }
+    set cell_delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+    if {[get_property [get_pins $name/Y] slack_min] - $cell_delay < $eco_hold_margin} continue
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {[llength [$output_net getBTerms]]} continue
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    sta::delays_invalid
+    incr delay_cells_removed
+    incr changed
   }
-  set pad_delay [expr {[get_property [get_pins [$pad getName]/Y] arrival_max_rise]
-                       - [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
-  set others_latest [expr {$line_latest - $pad_delay}]
-  set others_earliest [expr {$line_earliest - $pad_delay}]
-  dict for {line range} $ranges {
-    if {$line == $late_line} continue
-    set others_latest [expr {max($others_latest, [lindex $range 0])}]
-    set others_earliest [expr {min($others_earliest, [lindex $range 1])}]
-  }
-  if {$others_latest - $others_earliest > $skew_bound} {
-    utl::info FLW 51 "line $late_line keeps its pad: without it the spread would be\
-      [format %.1f [expr {$others_latest - $others_earliest}]] ps"
-    break
-  }
-  utl::info FLW 51 "line $late_line reaches [format %.1f $line_latest] ps: pad [$pad getName] of\
-    [format %.1f $pad_delay] ps taken out"
-  remove_padding $repeater_input
-  incr pads_removed
+  utl::info FLW 53 "delay cells on setup paths, pass $pass: $changed changed, setup\
+    [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  if {$changed == 0} break
 }
-utl::info FLW 52 "$pads_removed clock pads taken out"
+utl::info FLW 54 "$delay_cells_resized delay cells sized down, $delay_cells_removed taken out"
 
 # SETUP
 # Vt swaps first, which keep every wire.
