@@ -14,7 +14,7 @@ ROUTE_RUN = $(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_spla
 FLOW_LIB = flow/lib/platform.tcl flow/lib/stage.tcl flow/slc/setup.tcl
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLC_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan pdn global-place place clock global-route route eco-repair eco final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
+.PHONY: synth floorplan pdn global-place place clock global-route route eco-repair eco eco-swap final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
 
 # STAGES
 $(SLC_BUILD)/synth.v: $(SLC_DESIGN) $(RTL_FILES) flow/synth.tcl flow/lib/platform.tcl flow/slc/setup.tcl
@@ -53,10 +53,15 @@ $(SLC_BUILD)/eco_repair.odb: $(SLC_BUILD)/route.odb $(SLC_BUILD)/route.spef $(FL
 $(SLC_BUILD)/eco.odb: $(SLC_BUILD)/eco_repair.odb flow/slc/eco.tcl
 	$(ROUTE_RUN) -log $(SLC_BUILD)/eco.log flow/slc/eco.tcl
 
+# The last setup misses of the ECO route are mended by Vt swaps, chosen on its extraction and applied by the final
+# stage, so that no wire changes.
+$(SLC_BUILD)/eco_swaps.txt: $(SLC_BUILD)/eco.odb flow/slc/eco_swap.tcl
+	$(OPENROAD_RUN) -log $(SLC_BUILD)/eco_swap.log flow/slc/eco_swap.tcl
+
 # The final views come from the ECO's database unless FINAL_FROM names another stage (route, to leave the ECO out).
 FINAL_FROM ?= eco
 
-$(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb flow/slc/final.tcl
+$(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb $(if $(filter eco,$(FINAL_FROM)),$(SLC_BUILD)/eco_swaps.txt) flow/slc/final.tcl
 	FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl
 
 $(SLC_BUILD)/final.gds: $(SLC_BUILD)/final.odb flow/lib/stream.py
@@ -111,6 +116,7 @@ global-route: $(SLC_BUILD)/global_route.odb
 route: $(SLC_BUILD)/route.odb
 eco-repair: $(SLC_BUILD)/eco_repair.odb
 eco: $(SLC_BUILD)/eco.odb
+eco-swap: $(SLC_BUILD)/eco_swaps.txt
 final: $(SLC_BUILD)/final.odb
 gds: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png
 handoff: $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_TOP)_clock_latency.txt

@@ -106,18 +106,145 @@ given the same netlist again, but the two were not compared, and the global
 placement database in the folder is no longer the one that run J's placement
 was made from.
 
-Status
-------
+ECO
+---
 
-Run J is routed. The ECO repair read the route's extracted wires as:
+The session that resumed run J found the routed database and its SPEF in the
+build folder and went on from them. The extracted route read -13.7 ps of setup
+and -11.3 ps of hold, and the clock check (``scripts/clock_report.tcl`` on the
+route and its SPEF) read 369.4 ps of insertion and 83.1 ps of skew at SS,
+against the 350 ps and 80 ps limits. The first ECO repair
+on it took no clock pad out and ended at -6.2 ps on its estimates, and it was
+stopped in its route.
 
 .. code-block:: text
 
-   [INFO FLW-0041] routed: setup -13.7 ps, hold -11.3 ps
+   [INFO FLW-0051] line 1 keeps its pad: without it the spread would be 83.0 ps
+   [INFO FLW-0052] 0 clock pads taken out
 
-Run H read +21.2 ps and -11.4 ps at the same point, so run J starts its ECO
-35 ps worse in setup, and its worst paths were not read before this record was
-written. The ECO repair was stopped unfinished, before it saved a database.
-The ECO, final views, hand-off views and sign-off remain to run, from the
-routed database if the build folder survives, or with ``make signoff`` from a
-clean checkout.
+Three padded lines were late. Line 1 carries two BUFx2 pads and the clock pin
+of ``u_mover.u_stage0_lo``, whose clock buffer hangs on a tree net 54 um away,
+and reached 369.4 ps; line 3, with one pad, reached 369.3 ps;
+line 6 reached 353.4 ps. The earliest sinks, 286.3 ps, sit on line 7, which
+has no pad. A pad in front of a line's last repeater measured 30 to 46 ps on
+the extracted wires, against the 20.4 ps that the clock stage estimated, most
+of it in driving the INVx11 repeater. The pads were set before the SRAM clock
+pins were hung on the tree, and the regions' flops alone decided them.
+
+The step that takes pads out stopped at line 1. Without line 1's pad the spread
+stayed at 83 ps, because line 3 held the late end of it, and the step ended
+there instead of going on to line 3. Three changes followed, each read on the
+extracted route before the next ECO:
+
+* The step goes on to the next late line when one must keep its pad, and a
+  change stands if the spread stays within 70 ps or does not grow.
+* A pad is first sized up to BUFx6f (about 17 ps against 30 ps), and taken
+  out only once it is one. A BUFx4 was tried first and saved nothing on lines
+  6, 8 and 13 (+0.1 to +0.5 ps), since its larger input slows the line's stage
+  before it. Taking both of line 1's pads out, as the second ECO did, moved
+  its registers 65 ps earlier against port budgets that are tied to the mean
+  clock arrival, and the AXI write data paths fell to -37.9 ps.
+* Hold delay cells from the global-route stage that now sit on paths with less
+  than 20 ps of setup slack are sized down, one step a pass, while every hold
+  path through them keeps the ECO's 10 ps hold margin. An HB4xp67 of 106 ps at
+  the D pin of ``m_axi_wdata[117]``, on the path from ``m_axi_wready``, had
+  57.8 ps of hold slack at its output.
+
+Incremental timing after ``replace_cell`` on the tree read -1198.5 ps of setup
+in two of these ECOs, and ``repair_timing`` then reported no violation; a full
+report in between gave +2.6 ps on the same database. The ECO now has delays and
+arrivals computed afresh (``sta::delays_invalid``) after the tree's changes and
+after each delay cell change.
+
+.. code-block:: text
+
+   [INFO FLW-0051] line 1 reaches 369.4 ps: pad clock_pad_1_0_1 sized up to BUFx6f_ASAP7_75t_SL, line now 357.5 ps, spread 83.0 ps
+   [INFO FLW-0051] line 3 reaches 369.3 ps: pad clock_pad_3_0_0 sized up to BUFx6f_ASAP7_75t_SL, line now 355.8 ps, spread 71.3 ps
+   [INFO FLW-0051] line 1 reaches 357.5 ps: pad clock_pad_1_0_1 of 19.1 ps taken out, spread 69.5 ps
+   [INFO FLW-0051] line 3 reaches 355.8 ps: pad clock_pad_3_0_0 of 23.8 ps taken out, spread 67.1 ps
+   [INFO FLW-0051] line 6 reaches 353.4 ps: pad clock_pad_6_0_0 sized up to BUFx6f_ASAP7_75t_SL, line now 340.5 ps, spread 65.2 ps
+   [INFO FLW-0051] line 1 reaches 351.5 ps: pad clock_pad_1_0_0 sized up to BUFx6f_ASAP7_75t_SL, line now 339.1 ps, spread 61.4 ps
+   [INFO FLW-0051] line 8 reaches 347.7 ps: pad clock_pad_8_0_0 sized up to BUFx6f_ASAP7_75t_SL, line now 334.5 ps, spread 61.4 ps
+   [INFO FLW-0051] line 13 reaches 347.7 ps: pad clock_pad_13_0_1 sized up to BUFx6f_ASAP7_75t_SL, line now 334.9 ps, spread 57.2 ps
+   [INFO FLW-0052] 6 clock pads sized up, 2 taken out
+   [INFO FLW-0055] after the clock changes: setup -10.0 ps, hold -17.1 ps
+   [INFO FLW-0053] delay cells on setup paths, pass 1: 14 changed, setup 16.9 ps, hold -17.1 ps
+   [INFO FLW-0053] delay cells on setup paths, pass 2: 1 changed, setup 19.9 ps, hold -17.1 ps
+   [INFO FLW-0054] 15 delay cells sized down, 0 taken out
+   [INFO FLW-0047] func hold pass 4: 1 delay cells, hold 7.4 ps
+   [INFO FLW-0047] shift hold pass 4: 2 delay cells, hold 7.4 ps
+   [INFO FLW-0040] rerouting 1519 nets: 403 cells new, moved or resized, 391 beside them
+
+The worst path of the ECO repair's own report, on the global-route estimates
+of the 1,519 rerouted nets, is ``m_axi_wready`` to ``m_axi_wstrb[5]`` at +2.8
+ps. Six ECO repairs ran on the route in this session. The first five were
+stopped in their ECO route once their reports had been read, and only the sixth
+went on. Its script differs from ``1fcac3b`` only in comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO repair
+     - clock step
+     - setup at the end (estimate)
+     - state
+   * - 1
+     - no pad changed
+     - -6.2 ps
+     - stopped in its route: insertion 369.4 ps
+   * - 2
+     - 6 pads taken out, line 1 both
+     - -37.9 ps
+     - stopped in its route
+   * - 3
+     - BUFx4 then BUFx6f, lines 1 and 3 left
+     - -17.1 ps
+     - stopped in its route; timing read -1198 ps
+   * - 4
+     - BUFx6f, 6 sized up, 2 taken out
+     - -14.7 ps
+     - stopped in its route; timing read -1198 ps
+   * - 5
+     - as 4, timing computed afresh
+     - -14.5 ps
+     - stopped: delay cells looked at only below 0 ps
+   * - 6
+     - as 4, delay cells below 20 ps
+     - +2.8 ps
+     - routed
+
+
+Vt swaps on the ECO route
+-------------------------
+
+The final stage extracted the ECO route at -11.9 ps of setup at SS, with hold
+at +5.9 ps (TNS -43.0 ps, five endpoints):
+
+.. code-block:: text
+
+   free_data[31]  -> u_rewriter.in_data_q[31]   -11.9 ps   HB4xp67 114.4 ps, HB4xp67 106.0 ps, HB1xp67 35.9 ps on the path
+   commit_ready   -> commit_data[23]             -7.3 ps   HB4xp67 127.7 ps
+   m_axi_wready   -> m_axi_wdata[52]             -5.7 ps   HB4xp67 108.8 ps
+
+Each is an input port path that carries the hold delay cells that its
+zero minimum budget needs, against a register whose clock the pad changes
+moved. A second ECO round would cost another 2 h 25 min of routing, so the
+last misses are mended by Vt swaps, which keep every footprint and wire. A new
+stage, ``make eco-swap`` (``flow/slc/eco_swap.tcl``), extracts the ECO route,
+moves each cell on a path with less than 5 ps of setup slack one Vt faster (R
+to L to SL), delay cells included, while every hold path through its outputs
+keeps the 10 ps hold margin, and writes the list of swaps. The final stage
+applies the list to the ECO's database.
+
+.. code-block:: text
+
+   [INFO FLW-0060] ECO route: setup -11.9 ps, hold 5.9 ps
+   [INFO FLW-0061] Vt swap pass 1: 118 cells, setup 5.4 ps, hold 5.9 ps
+   [INFO FLW-0061] Vt swap pass 2: 0 cells, setup 5.4 ps, hold 5.9 ps
+   [INFO FLW-0062] 118 Vt swaps written
+
+Of the 118 swaps, 102 go to L and 16 to SL, and 56 are delay cells. The worst
+path after them is ``free_data[55]`` to ``u_rewriter.in_data_q[55]`` at +5.4
+ps. A first form of the stage computed delays afresh after every swap and had
+not finished its first pass after 20 minutes. It was stopped, and the stage now
+computes them afresh once a pass.

@@ -66,3 +66,6 @@ clock-j,commit 4d4fd34 (tap target 389.4 ps at SS estimated),clock,-93.5,-37.84,
 global-route-j,commit 4d4fd34 (20 chained repair buffers taken out before the repair),global route,-18.4,-0.22,-4.6,0,,12864,79906,77433
 route-j,commit 4d4fd34 (flow of run H),detailed route (12 threads: 2 h 20 min; 0 violations in 8 iterations),,,,0,0,,79906,77433
 route-j-extracted,commit 4d4fd34 flow (read by the ECO repair from the route's SPEF),extracted route,-13.7,,-11.3,,,,79906,77433
+eco-repair-j,commit 1fcac3b (pads sized up before they are taken out; delay cells on setup paths below 20 ps sized down),ECO repair (estimates on the rerouted nets),2.8,0.00,7.4,,,,79906,77433
+eco-j,commit 1fcac3b (ECO route of every signal net),ECO detailed route (12 threads: 2 h 25 min; 0 violations in 7 iterations),,,,0,0,,79906,77433
+eco-j-extracted,commit 1fcac3b flow (ECO route extracted by the Vt swap stage),extracted ECO route,-11.9,-0.04,5.9,,,,79906,77433
