@@ -238,9 +238,9 @@ unreset reset synchronizer of the four-state check, are listed as faults in the
 sign-off configuration, so that a release run of the sign-off command plants
 each in a copy of the project and sees the check fail.
 
-On the final database of run H after its ECO, ``make signoff`` (commit
-``8a04db3``, and again from a clean checkout of ``bcc9c22``) ran every check
-with these results, the same in both runs:
+On the final database of run J after its ECO and Vt swaps (commit
+``5a45467``), the layout checks of ``make signoff`` ran by hand with ``make -k
+layout-checks``, beside the sign-off command, with these results:
 
 .. list-table::
    :header-rows: 1
@@ -248,18 +248,25 @@ with these results, the same in both runs:
    * - check
      - result
    * - ``clock-report``
-     - pass: insertion 341.3 ps at SS, 288.9 ps at TT and 267.2 ps at FF, skew
-       63.7, 57.5 and 56.2 ps, over 13,575 sinks
+     - pass: insertion 347.8 ps at SS, 298.6 ps at TT and 277.8 ps at FF, skew
+       60.9, 55.5 and 56.6 ps, over 13,701 sinks
    * - ``cell-shares``
-     - pass: hold buffers 6.82% of cell area, SLVT 6.99% of 85,045 cells,
-       utilization 55.42%. That count left out the ECO's 307 delay cells
-       (``eco_hold_*``, 17.9 um2). With them, on the same database, hold
-       buffers are 8,574 cells and 6.97% of cell area.
+     - pass: hold buffers 7.63% of cell area (9,574 cells), SLVT 6.53% of 86,455
+       cells, utilization 55.66%
    * - ``port-latency``
-     - 1,633 AXI port registers, none missing: 260.0 to 298.1 ps at SS (mean
-       279.2 ps), mean 235.4 ps at TT and 216.3 ps at FF
+     - 1,635 AXI port registers, none missing: 272.6 to 309.8 ps at SS (mean
+       287.7 ps), mean 240.8 ps at TT and 219.9 ps at FF
+   * - ``clock-edge-hold``
+     - pass: hold +3.2 ps with a 10 ps ``clk`` edge and +3.1 ps with a 60 ps
+       edge at FF in function
+   * - ``liberty-check``
+     - fail, listed in ``signoff/pending``: 1,006 of 1,766 figures over 5 ps at
+       SS, 1,004 at TT and at FF
    * - ``four-state``
-     - pass on ``synth.v`` (13 s) and ``final.v`` (30 s)
+     - pass on ``synth.v`` and ``final.v``
    * - ``scan-shift``
-     - pass on all 16 chains of the final netlist, at most 904 flops a chain,
-       13,626 scan flops and 10 synchronizer flops in no chain (244 s)
+     - pass on all 16 chains of the final netlist, at most 912 flops a chain,
+       13,751 scan flops and 12 synchronizer flops in no chain
+   * - ``reset-paths``
+     - pass on ``final.odb``: each reset reaches only the first stage of the
+       other domain's reset synchronizer

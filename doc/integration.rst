@@ -60,7 +60,7 @@ numbers, so later changes must fit inside it.
    :header-rows: 1
 
    * - figure
-     - run H
+     - run J
    * - die
      - 345.33 x 231.39 um (79,906 um2), origin at its south-west corner
    * - core
@@ -68,7 +68,7 @@ numbers, so later changes must fit inside it.
    * - placement grid
      - 0.054 x 0.27 um sites, 6,395 sites wide and 857 rows high over the die
    * - utilization after the ECO
-     - 55.4% of the core (cells and macros)
+     - 55.7% of the core (cells and macros)
 
 We allow R0 and MY. Both keep the AXI pins on the south edge, facing the
 channel controller, and ``clk`` at the south end of its edge, beside the
@@ -190,73 +190,72 @@ Clock
 
 ``clk`` enters on the west edge at its south end, on M4, with its pin at x 0
 to 0.084 um and y 6.144 to 6.168 um (4.0 um above the core's south edge). A
-port buffer (``clk_port_buffer15942``, BUFx24_ASAP7_75t_SL) stands about 3 um
+port buffer (``clk_port_buffer16212``, BUFx24_ASAP7_75t_SL) stands about 3 um
 from the pin and drives the 16 tap lines of the tree (*Physical design
 notes*, section Clock). ``reg_clk`` enters at y 186.492 um on the same edge
 and drives a BUFx16f_ASAP7_75t_SL at (26.3, 173.6) um, the root of a tree from
 the stock builder.
 
-The clock check (``make layout-checks``) measured ``clk`` over 13,575 sinks
-(13,558 flops and 17 SRAM clock pins), one corner a session. The ``reg_clk``
-figures come from the same timing of run H's final database and SPEF, over its
-78 registers. Latest and earliest are late arrivals, skew is their spread,
-and the mean is the mean arrival (midway between early and late) that the
-port budgets count from.
+The clock check (``make layout-checks``) measured ``clk`` over 13,701 sinks
+(13,684 flops and 17 SRAM clock pins), one corner a session. The means and
+the ``reg_clk`` figures were read in a timing session of each corner on the
+same final database and SPEF of run J, over its 13,684 ``clk`` and 79
+``reg_clk`` registers. Latest and earliest are late arrivals, skew is their
+spread, and the mean is the mean arrival (midway between early and late) that
+the port budgets count from.
 
-==================  ===========================  =============  =========  ==========
-clock and corner    latest (ps)                  earliest (ps)  skew (ps)  mean (ps)
-==================  ===========================  =============  =========  ==========
-``clk`` SS          341.3 (SRAM pin, estimate)   277.6          63.7       284.3
-``clk`` TT          288.9 (SRAM pin, estimate)   231.3          57.5       238.8
-``clk`` FF          267.2                        211.0          56.2       218.8
-``reg_clk`` SS      72.9                         69.3           3.5        65.0
-``reg_clk`` TT      56.1                         52.4           3.6        49.8
-``reg_clk`` FF      48.0                         44.0           4.0        42.4
-==================  ===========================  =============  =========  ==========
+==================  ============  =============  =========  ==========
+clock and corner    latest (ps)   earliest (ps)  skew (ps)  mean (ps)
+==================  ============  =============  =========  ==========
+``clk`` SS          347.8         286.9          60.9       292.3
+``clk`` TT          298.6         243.1          55.5       244.8
+``clk`` FF          277.8         221.3          56.6       223.5
+``reg_clk`` SS      63.7          58.8           4.9        55.9
+``reg_clk`` TT      49.0          43.9           5.1        42.4
+``reg_clk`` FF      41.8          36.4           5.4        35.8
+==================  ============  =============  =========  ==========
 
-The SRAM clock pins see 297.2 to 341.3 ps at SS, 250.8 to 288.9 ps at TT and
-230.5 to 266.9 ps at FF, all estimates.
+The latest ``clk`` sink is a flop of the mover's write FIFO at every corner.
+The SRAM clock pins see 301.1 to 344.1 ps at SS, 255.3 to 290.4 ps at TT and
+235.1 to 268.4 ps at FF, all estimates.
 
 The chip must drive ``clk`` with a transition between 10 ps and 60 ps at the
 pin. Sign-off drove it from the constraints' BUFx4, which gives 9.7 ps at FF.
-``make clock-edge-hold`` (``scripts/clock_edge_hold.tcl``) times run H at FF
+``make clock-edge-hold`` (``scripts/clock_edge_hold.tcl``) times run J at FF
 in the functional mode with the clock edge set in place of the driver. The
 port budgets still count from the mean arrival, so they move with the edge as
-the chip's own flops would. The same script was also run with the shift
-constraints. The results are:
+the chip's own flops would. The results are:
 
 ===========  ============  ====================  =====================
 mode at FF   ``clk`` edge  hold (ps, estimate)   setup (ps, estimate)
 ===========  ============  ====================  =====================
-function     10 ps         +1.5                  197.5
-function     60 ps         +1.5                  196.9
-shift        10 ps         +1.5                  725.0
-shift        60 ps         +1.5                  718.8
+function     10 ps         +3.2                  188.9
+function     60 ps         +3.1                  188.3
 ===========  ============  ====================  =====================
 
 Clock latency at the AXI ports
 ------------------------------
 
 ``scripts/port_latency.tcl`` finds the registers behind every AXI port and
-takes the mean of early and late clock arrival at each. There are 1,633
+takes the mean of early and late clock arrival at each. There are 1,635
 entries, and a register that serves several ports counts once for each.
 ``slc_clock_latency.txt`` lists them port by port, and the summary is:
 
 ======  ========  =========  ========
 corner  min (ps)  mean (ps)  max (ps)
 ======  ========  =========  ========
-SS      260.0     279.2      298.1
-TT      217.1     235.4      256.4
-FF      198.0     216.3      239.7
+SS      272.6     287.7      309.8
+TT      226.7     240.8      259.0
+FF      203.8     219.9      239.2
 ======  ========  =========  ========
 
 The chip should balance its clock to the block's mean AXI-port-register
 arrival. The controller's flops on the AXI channels should then see ``clk`` at
-the block's pin plus the mean latency of the corner, 279.2 ps at SS. The
+the block's pin plus the mean latency of the corner, 287.7 ps at SS. The
 spread around that mean lies inside the block and was timed at sign-off.
 Note that the port budgets count from the mean over all the block's ``clk``
-registers (284.3 ps at SS, 238.8 ps at TT, 218.8 ps at FF), which is
-5.1, 3.4 and 2.5 ps later than the AXI registers' mean. The chip's own timing
+registers (292.3 ps at SS, 244.8 ps at TT, 223.5 ps at FF), which is
+4.6, 4.0 and 3.6 ps later than the AXI registers' mean. The chip's own timing
 of the controller side must use the arrival that it balances to.
 
 Port budgets
@@ -267,8 +266,8 @@ each counted from the mean clock arrival at the block's registers of its
 clock. The block's constraints source a helper that anchors them to the
 register nearest that mean at every corner. The hand-off constraints are
 written from that session, so each port delay appears with that register's
-clock pin as its ``-reference_pin``, chosen at SS (``u_records.f_from_word[11]``
-in run H).
+clock pin as its ``-reference_pin``, chosen at SS (``u_rewriter.entry_handle[157]``
+in run J).
 
 ====================================================  ===========  =========  ======  ===
 ports                                                 clock        direction  max     min
@@ -297,8 +296,9 @@ assume of the chip:
   the block bounded at 1 ns and no hold check
 - ``scan_mode`` and ``scan_en`` held at 0 in function
 
-At sign-off setup was met by +18.8 ps at SS and hold by +1.5 ps at FF in both
-modes (estimates).
+On run J the sign-off command met setup by +13.0 ps at SS and hold by +3.2 ps
+at FF in both modes (estimates). Its electrical group failed on slew on one
+net (*Run J*), so run J is not signed off.
 
 Resets
 ------
@@ -342,16 +342,17 @@ Scan
 
 The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds
 the registers of ``reg_clk`` and shifts on that clock, and chains 1 to 15 hold
-those of ``clk``. The 13,626 scan flops are all in a chain, and the 10
-synchronizer flops are in none. Every flop inverts, because SDFH has only a QN
-output, and every chain has an even length, so no chain inverts.
+those of ``clk``. The 13,751 scan flops are all in a chain, and the 12
+synchronizer flops, which have asynchronous resets, are in none. Every flop
+inverts, because SDFH has only a QN output, so a chain of odd length inverts
+from ``scan_in`` to ``scan_out``. Chain 15 is the only one.
 
 =======  ===========  ==========  ======
 chains   clock        flops each  parity
 =======  ===========  ==========  ======
 0        ``reg_clk``  74          even
-1 to 14  ``clk``      904         even
-15       ``clk``      896         even
+1 to 14  ``clk``      912         even
+15       ``clk``      909         odd
 =======  ===========  ==========  ======
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
@@ -360,7 +361,7 @@ released inside the block. The shift constraints give ``scan_in``,
 ``scan_out``, ``scan_en`` and ``scan_mode`` budgets of 4 ns in and out, to
 ``clk`` for chains 1 to 15 and to ``reg_clk`` for chain 0, with the other
 port budgets as in function. Sign-off of the shift mode met setup by
-+613.7 ps at SS and hold by +1.5 ps at FF (estimates). The shift simulation
++605.6 ps at SS and hold by +3.2 ps at FF on run J (estimates). The shift simulation
 of the final netlist passes on all 16 chains (*Netlist checks*, section
 Results). Capture, at-speed test and fault coverage have not been analysed.
 
@@ -379,7 +380,7 @@ treat the 17 macros as black boxes, as the block's own sign-off did.
 What the chip must time flat
 ----------------------------
 
-Hold at FF is met by 1.5 ps in the block's own context, which is thin. Flat
+Hold at FF is met by 3.2 ps in the block's own context, which is thin. Flat
 timing at the chip level can read hold inside a block a few ps worse than the
 block timed alone, which may be more than that margin. The Liberty models also
 leave out every path inside the block, and their setup and hold arcs at the
@@ -389,14 +390,14 @@ and at SS for setup. One SPEF serves all four instances, since R0 and MY
 leave the wires unchanged. The Liberty models are for floorplanning and
 budgets.
 
-The project's Liberty check times each model against flat timing of run H in
+The project's Liberty check times each model against flat timing of run J in
 the same constraints. ``write_timing_model`` writes the models nominal, without
 the 5% OCV and the SRAM derates of sign-off, so the check compares them with
 flat timing without derates. Setup and hold at the data inputs then agree
-within 5 ps, except at ``m_axi_arready`` (11.0 ps at SS). Each output has one
-clock-to-output arc, the late one, so the model's earliest output change is 20
+within 5 ps, except at ``m_axi_rdata[207]`` (5.5 ps at SS). Each output has one
+clock-to-output arc, the late one, so the model's earliest output change is up
 to 67 ps later than flat timing gives, which is optimistic for hold on the
-chip's side, and its latest is 11 to 24 ps later, which is pessimistic. The
+chip's side, and its latest is up to 24 ps later, which is pessimistic. The
 chip must add its own OCV margin to any timing that uses the models. The
 largest differences by interface and corner are in the run record of the
 Liberty check.

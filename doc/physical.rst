@@ -317,8 +317,8 @@ taken out if it is one already. A change stands while the spread of late
 arrivals over all sinks stays within 70 ps or does not grow, and a line that
 must keep its pad does not end the step, because two lines can hold the two
 ends of the spread. On run H's route the step took one pad out of line 9; on
-run J's it sized up six pads and took two out, and brought the latest sink from
-369.4 ps to about 340 ps on the ECO's timing (*Run J*).
+run J's it sized up six pads and took two out, and the latest sink went from
+369.4 ps on the route to 347.8 ps on the final extraction (*Run J*).
 
 Each pad taken out moves the line's registers earlier against the port
 budgets, which are tied to the mean clock arrival. Hold delay cells that the
@@ -388,6 +388,14 @@ incremental global route they stop on nets changed earlier in the session
 (RSZ-0074). The global-route stage makes the slew and scan-path repair before
 detailed routing and buffers each scan input that the chain stitching left
 driving a flop directly.
+
+``flow/slc/eco_swap.tcl`` (``make eco-swap``) extracts the ECO route and
+moves each cell on a path with less than 5 ps of setup slack at SS one Vt
+faster, R to L to SL, while every hold path through its outputs keeps the 10
+ps hold margin. It writes the list of swaps, and the final stage applies it to
+the ECO's database. A swap keeps the footprint, so no wire changes. On run J
+it swapped 118 cells, 56 of them hold delay cells on input port paths, and
+took setup from -11.9 to +5.4 ps on the flow's extraction.
 
 ``flow/slc/final.tcl`` writes ``final.odb``, the DEF and the netlists before
 extraction, because extraction drops the router's patches, then extracts with

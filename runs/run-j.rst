@@ -218,7 +218,7 @@ Vt swaps on the ECO route
 -------------------------
 
 The final stage extracted the ECO route at -11.9 ps of setup at SS, with hold
-at +5.9 ps (TNS -43.0 ps, five endpoints):
+at +5.9 ps (TNS -43.0 ps). The three worst:
 
 .. code-block:: text
 
@@ -248,3 +248,86 @@ path after them is ``free_data[55]`` to ``u_rewriter.in_data_q[55]`` at +5.4
 ps. A first form of the stage computed delays afresh after every swap and had
 not finished its first pass after 20 minutes. It was stopped, and the stage now
 computes them afresh once a pass.
+
+Sign-off
+--------
+
+The final stage read +5.4 ps of setup on the flow's extraction. The hand-off
+views were built and copied into ``handoff/``, and the sign-off command ran
+on the build folder (``signoff run signoff/slc.toml -D build=build/slc
+--record -j 9``, 50 minutes) beside ``make -k layout-checks``, by hand rather
+than through ``make signoff``. A first sign-off run had been started before the
+hand-off views existed and stopped, and one before the Vt swaps was stopped
+once its slack group had failed.
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 1732 s
+           fail slew/func/TT: 9 pins over; worst _104607_/A2 0.3218 ns (at most 0.32), _104604_/A2 0.3217 ns (at most 0.32)
+           fail slew/func/FF: 21 pins over; worst _104607_/A2 0.339 ns (at most 0.32), _104604_/A2 0.339 ns (at most 0.32)
+           fail slew/shift/TT: 9 pins over; worst _104607_/A2 0.3218 ns (at most 0.32), _104604_/A2 0.3217 ns (at most 0.32)
+           fail slew/shift/FF: 21 pins over; worst _104607_/A2 0.339 ns (at most 0.32), _104604_/A2 0.339 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 1743 s
+   PASS  clocks       16 of 16 items passed, 2770 s
+   PASS  drc          3 of 3 items passed, 2136 s
+   PASS  lvs          7 of 7 items passed, 964 s
+   PASS  ir           2 of 2 items passed, 2895 s
+   figures: ... synth_cells=73383 cell_area_um2=12535 wire_length_um=7.6051e+05 power_mw=130.89 setup_slack_ns=0.013028 hold_slack_ns=0.003174 ...
+   SIGNOFF FAIL slc (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Every failing pin is a load of ``place11814``, a BUFx10_ASAP7_75t_L that drives
+89 AO21 inputs. The flow's final report finds no slew violation on its own
+extraction, and the ECO's slew pass works at the limit with no margin, while
+the global-route stage repairs 20% inside it. The miss is listed in
+``signoff/pending``. A Vt swap of the driver (same footprint) or a split of its
+loads, and a slew margin in the ECO, are the next work; neither was run in
+this session. The project's layout checks all passed but the Liberty check
+(*Netlist checks*, section Results), with insertion at 347.8 ps and skew at
+60.9 ps at SS. IR drop is 2.49% on VDD and 2.30% on VSS, and power 130.9 mW at
+TT on the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run H (release 1.0)
+     - run J
+   * - setup WNS at SS (sign-off)
+     - +18.8 ps
+     - +13.0 ps
+   * - hold WNS at FF, both modes (sign-off)
+     - +1.5 ps
+     - +3.2 ps
+   * - slew (sign-off)
+     - 0 pins over, worst 0.3148 ns at SS
+     - 9 pins over at TT, 21 at FF, worst 0.339 ns
+   * - clock insertion and skew at SS (project check)
+     - 341.3 ps, 63.7 ps
+     - 347.8 ps, 60.9 ps
+   * - hold buffers, SLVT (project check)
+     - 6.97%, 6.99%
+     - 7.63%, 6.53%
+   * - cells in synthesis
+     - 73,095
+     - 73,383
+   * - cell area (sign-off)
+     - 12,346 um2
+     - 12,535 um2
+   * - IR drop VDD, VSS
+     - 2.22%, 2.30%
+     - 2.49%, 2.30%
+   * - power at TT
+     - 130.6 mW
+     - 130.9 mW
+
+What is thin or unchecked
+-------------------------
+
+* Run J is not signed off (slew above). It was not rebuilt from a clean
+  checkout, and its synthesis to global placement databases in the build
+  folder were rebuilt by a check target during its detailed route, so the
+  sign-off's ``synth`` netlist is that rebuild, not compared with the first.
+  The equivalence and RTL groups passed against it.
+* Clock insertion is 2.2 ps inside its limit and hold at FF 3.2 ps.
+* The Vt swap stage and the ECO steps changed in this run have run on run J
+  only.

@@ -69,3 +69,5 @@ route-j-extracted,commit 4d4fd34 flow (read by the ECO repair from the route's S
 eco-repair-j,commit 1fcac3b (pads sized up before they are taken out; delay cells on setup paths below 20 ps sized down),ECO repair (estimates on the rerouted nets),2.8,0.00,7.4,,,,79906,77433
 eco-j,commit 1fcac3b (ECO route of every signal net),ECO detailed route (12 threads: 2 h 25 min; 0 violations in 7 iterations),,,,0,0,,79906,77433
 eco-j-extracted,commit 1fcac3b flow (ECO route extracted by the Vt swap stage),extracted ECO route,-11.9,-0.04,5.9,,,,79906,77433
+final-j,commit 5a45467 (118 Vt swaps applied to the ECO route),final (flow extraction),5.4,0.00,,,0,12535,79906,77433
+signoff-j,commit 5a45467 (sign-off command on the build folder; fails on slew at TT and FF),sign-off (own extraction; all corners and modes),13.0,0.00,3.2,,0,12535,79906,77433

@@ -9,9 +9,9 @@ returns emptied slabs to the free pool. The block is `slc`, flat in ASAP7 at
 demand link for frees, a commit link for moves, and a register port on its own
 clock.
 
-<img src="doc/images/place.png" alt="slc placed, run H" width="49%"> <img src="doc/images/route.png" alt="slc after the ECO route, run H: macros named, power grid on M7 to M9, signal routing in grey" width="49%">
+<img src="doc/images/place.png" alt="slc placed, run J" width="49%"> <img src="doc/images/route.png" alt="slc after the ECO route, run J: macros named, power grid on M7 to M9, signal routing in grey" width="49%">
 
-Placement (left) and the routed block after the ECO (right) of run H. The
+Placement (left) and the routed block after the ECO (right) of run J. The
 routed picture names the 17 SRAM macros and draws the M7 to M9 power grid over
 the signal routing on M2 to M7.
 
@@ -31,57 +31,65 @@ database of the release rebuild, from the floorplan to the ECO route, and the
 final netlist are the same files byte for byte as in run H's first build
 (`runs/signoff-h.rst`).
 
-The RTL at the head of `main` is **not** release 1.0 and is **not yet signed
-off**. Six defects were found at release 1.0's ports and are mended in the RTL
-(the changes after the freeze in the specification): a job ended, and cleared
-its source slots, when its MOVEs were issued rather than accepted; list edits
-and zero counts of the record manager acted on stale decisions, so that slabs
-were released twice or with a live object and released slabs were taken
-again; a map load or RELEASE could pass a byte write that had no response yet;
-a source set aside after a map error was given back at once; the record rate
-fell to 2.01 cycles an update at natural crossings; and a reset of one
-register-port domain changed the other domain's synchronizer outputs between
-its clock edges. Each has a bench part that fails on release 1.0 and passes now,
-or, for the reset crossings, the reset path check (`make reset-paths`). Run J
-lays the mended RTL out from synthesis with the flow and ECO stages of run H
-(`runs/run-j.rst`); it has not reached sign-off yet, so the layout figures
-below are still those of run H and release 1.0.
+The RTL at the head of `main` is not release 1.0. Six defects were found at
+release 1.0's ports and are mended in the RTL (the changes after the freeze in
+the specification): a job ended, and cleared its source slots, when its MOVEs
+were issued rather than accepted; list edits and zero counts of the record
+manager acted on stale decisions, so that slabs were released twice or with a
+live object and released slabs were taken again; a map load or RELEASE could
+pass a byte write that had no response yet; a source set aside after a map
+error was given back at once; the record rate fell to 2.01 cycles an update at
+natural crossings; and a reset of one register-port domain changed the other
+domain's synchronizer outputs between its clock edges. Each has a bench part
+that fails on release 1.0 and passes now, or, for the reset crossings, the
+reset path check (`make reset-paths`). Run J lays the mended RTL out from
+synthesis with the flow of run H, an ECO whose clock and delay-cell steps were
+reworked on its route, and a Vt swap stage on the ECO route (`runs/run-j.rst`).
+The sign-off command on run J (commit `5a45467`, on the run's own build
+folder) ended in `SIGNOFF FAIL slc (not signed off): 28 passed; failed:
+electrical`. Setup is met by +13.0 ps and hold by +3.2 ps, and DRC, LVS, IR
+drop, clocks, crossings, equivalence and the gate-level runs pass, but 9 pins
+at TT and 21 at FF are over the 0.32 ns slew limit (worst 0.339 ns at FF), all
+on one BUFx10 net of 89 loads that the flow's own extraction read under the
+limit. Run J is therefore **not signed off**, and release 1.0, which has the
+six defects, stays the last signed-off block. The layout figures below are run
+J's.
 
 ## Targets
 
 Figures name the run that made them (`runs/runs.csv` and the records in
-`runs/`). The layout rows are those of release 1.0 (`20fad2d`), whose
-sign-off figures come from the sign-off command on run H after its
-ECO (`runs/signoff-h.rst`, with its figures in `runs/signoff.csv`), on the SPEF
-that the command extracted itself. The project's own layout checks ran on run H
-after the ECO as well, on the flow's extraction. All SRAM timing rests on the
-typical-only fakeram views, derated by 10%, so every slack is an estimate.
+`runs/`). The layout rows are those of run J after its ECO and Vt swaps:
+the sign-off figures come from the sign-off command on commit `5a45467`, on the
+SPEF that the command extracted itself (`runs/run-j.rst`, with its figures in
+`runs/signoff.csv`), and the project's own layout checks ran on the same
+database with the flow's extraction. All SRAM timing rests on the typical-only
+fakeram views, derated by 10%, so every slack is an estimate.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock | 1.0 GHz, setup WNS >= 0 at SS, 5% OCV, 30 ps uncertainty | +18.8 ps | sign-off, run H after the ECO | met |
-| hold | >= 0 at SS, TT and FF, 10 ps uncertainty | +1.5 ps at FF in both modes, and +1.5 ps at FF with a 10 ps and a 60 ps `clk` edge | sign-off and `make clock-edge-hold`, run H after the ECO | met, thin |
+| core clock | 1.0 GHz, setup WNS >= 0 at SS, 5% OCV, 30 ps uncertainty | +13.0 ps | sign-off, run J | met |
+| hold | >= 0 at SS, TT and FF, 10 ps uncertainty | +3.2 ps at FF, the worst of both modes, and +3.2 ps and +3.1 ps at FF in function with a 10 ps and a 60 ps `clk` edge | sign-off and `make clock-edge-hold`, run J | met, thin |
 | size | about 67,000 logic cells planned (first planned 50,000), at most 100,050 | 67,198 logic cells (73,383 in all) at `PMT_ENTRIES` 16, by unit in the specification (run H: 66,887) | synthesis and `make unit-sizes`, run J | met |
-| outline | rectangle 1.5:1, east-west, 53%, frozen at RTL freeze: die at most 79,906 um2 | die 345.33 x 231.39 um (79,906 um2), core 341.01 x 227.07 um, 53.0% at set-up, 55.4% after the ECO (cells and macros) | sign-off `goals` and `make check-floorplan`, run H | met |
-| pin edges | AXI south, links north, register and scan west | placed so, each channel's pins grouped | run H | met, checked in CI |
-| clock insertion | at most 350 ps to every flop and SRAM pin, SS | 341.3 ps SS, 288.9 ps TT, 267.2 ps FF over 13,575 sinks (flow extraction) | `make layout-checks`, run H after the ECO | met |
-| clock skew | at most 80 ps | 63.7 ps SS, 57.5 ps TT, 56.2 ps FF | `make layout-checks`, run H after the ECO | met |
-| hold buffers | under 10% of cell area | 6.97% (8,574 cells inserted for hold, the ECO's 307 delay cells included) | `make cell-shares`, run H after the ECO | met |
-| SLVT cells | at most 28% | 6.99% of 85,045 cells | `make layout-checks`, run H after the ECO | met |
-| clock slew | 60 ps (sign-off) | 56.1 ps at TT | sign-off `clocks`, run H after the ECO | met |
-| slew | Liberty and constraint limits | 0 pins over, worst 0.3148 ns against 0.32 ns at SS | sign-off, run H after the ECO | met |
-| netlist against RTL | final netlist's registers follow the RTL | passes | sign-off `rtl` and `equiv`, run H after the ECO | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 router violations, drc and lvs pass | sign-off, run H after the ECO | met |
-| hand-off views | committed views equal the rebuilt ones | 8 of 8 (LEF, three Liberty models, two constraint files, scan chains, latency table) | sign-off `rebuilt`, release run of `20fad2d` | met |
-| Liberty views against flat timing | within 5 ps at every port (project check) | 1,008 of 1,766 figures over at SS against nominal flat timing, largest +277.8 ps (scan setup), +66.7 ps (clock-to-output min) | `make liberty-check` after the release, run H | open |
-| static IR drop | at most 3% per rail | 2.22% VDD, 2.30% VSS | sign-off `ir`, run H after the ECO | met |
-| scan | chains of at most 1,000 flops | 16 chains, at most 904 flops, shift simulation of the final netlist passes on every chain | `make layout-checks`, run H after the ECO | met |
-| AXI port clock latency | measured for the controller owner | 260.0 to 298.1 ps at SS (mean 279.2), 216.3 ps mean at FF, over 1,633 registers | `make layout-checks`, run H after the ECO | delivered |
-| object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off function checks on `0ec024e` | met |
-| record throughput | 2 cycles per update | 2.0 in a sustained burst, 2.000 at natural crossings over 600 random FREEs | bench `workload` and `groups`, sign-off function checks on `0ec024e` | met |
-| register-port resets | a reset reaches the other clock domain only through a synchronizer | each reset reaches one reset synchronizer input of the other domain and nothing else | `make reset-paths`, run J's global placement | met |
-| coverage | 90% of lines and branches | 99.07% of lines, 98.45% of branches, with no exclusion in the mover | sign-off function checks on `0ec024e` | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off function checks on `0ec024e` | met |
+| outline | rectangle 1.5:1, east-west, 53%, frozen at RTL freeze: die at most 79,906 um2 | die 345.33 x 231.39 um (79,906 um2), core 341.01 x 227.07 um, 53.0% at set-up, 55.7% after the ECO (cells and macros) | sign-off `goals` and `make cell-shares`, run J | met |
+| pin edges | AXI south, links north, register and scan west | placed so, each channel's pins grouped | run J | met, checked in CI |
+| clock insertion | at most 350 ps to every flop and SRAM pin, SS | 347.8 ps SS, 298.6 ps TT, 277.8 ps FF over 13,701 sinks (flow extraction) | `make layout-checks`, run J | met, thin |
+| clock skew | at most 80 ps | 60.9 ps SS, 55.5 ps TT, 56.6 ps FF | `make layout-checks`, run J | met |
+| hold buffers | under 10% of cell area | 7.63% (9,574 cells inserted for hold) | `make cell-shares`, run J | met |
+| SLVT cells | at most 28% | 6.53% of 86,455 cells | `make cell-shares`, run J | met |
+| clock slew | 60 ps (sign-off) | 16 of 16 clock items pass | sign-off `clocks`, run J | met |
+| slew | Liberty and constraint limits | 0 pins over at SS; 9 pins over at TT and 21 at FF in both modes, worst 0.339 ns at FF against 0.32 ns, all on net `net11814` (BUFx10, 89 loads) | sign-off, run J | **missed** |
+| netlist against RTL | final netlist's registers follow the RTL | passes | sign-off `rtl` and `equiv`, run J | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations, drc and lvs pass | sign-off, run J | met |
+| hand-off views | committed views equal the rebuilt ones | 8 of 8 (LEF, three Liberty models, two constraint files, scan chains, latency table) | sign-off `rebuilt`, run J | met |
+| Liberty views against flat timing | within 5 ps at every port (project check) | 1,006 of 1,766 figures over at SS against nominal flat timing, largest +282.2 ps (scan setup), +67.2 ps (clock-to-output min) | `make liberty-check`, run J | open |
+| static IR drop | at most 3% per rail | 2.49% VDD, 2.30% VSS | sign-off `ir`, run J | met |
+| scan | chains of at most 1,000 flops | 16 chains, at most 912 flops, shift simulation of the final netlist passes on every chain | `make layout-checks`, run J | met |
+| AXI port clock latency | measured for the controller owner | 272.6 to 309.8 ps at SS (mean 287.7), 219.9 ps mean at FF, over 1,635 registers | `make layout-checks`, run J | delivered |
+| object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off on run J | met |
+| record throughput | 2 cycles per update | 2.0 in a sustained burst, 2.000 at natural crossings over 600 random FREEs | bench `workload` and `groups`, sign-off on run J | met |
+| register-port resets | a reset reaches the other clock domain only through a synchronizer | each reset reaches one reset synchronizer input of the other domain and nothing else | `make reset-paths`, run J's final database | met |
+| coverage | 90% of lines and branches | 99.07% of lines, 98.45% of branches (function checks on `0ec024e`, the same RTL); the coverage group passes on run J | sign-off on run J | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (function checks on `0ec024e`); the mutants group passes on run J with the same six survivors | sign-off on run J | met |
 
 ## What is closed and what is open
 
@@ -90,17 +98,14 @@ Closed:
 - The specification (`doc/spec.rst`, `doc/interface.rst`), the review table
   (`doc/design_review.rst`) and the two protocol models (`make model`).
 - The RTL at full size and the self-checking testbench: all twelve runs pass
-  on the RTL of the head, with line and branch coverage and mutants above the
-  bars. Five runs carry parts that fail on release 1.0, one for each RTL
-  defect mended since (*Verification of slc*, Parts of a run). The runs took
-  34.1 s of processor time together in the sign-off function checks on
-  `0ec024e`, beside the layout flow at eight threads, under the 40 s that the
-  sign-off command advises, and each has a watchdog at about two and a half
-  times its length. The gate-level runs on run J's netlists belong to its
-  sign-off, which has not run.
+  on the RTL of the head and on run J's netlists, with line and branch
+  coverage and mutants above the bars. Five runs carry parts that fail on
+  release 1.0, one for each RTL defect mended since (*Verification of slc*,
+  Parts of a run). Each run has a watchdog at about two and a half times its
+  length.
 - Constraints for both modes, the flow from synthesis to GDS with the ECO
-  stages and the hand-off views, and the CI checks of floorplan, constraints
-  and placement.
+  stages, the Vt swap stage and the hand-off views, and the CI checks of
+  floorplan, constraints and placement.
 - RTL freeze at `08cf085`, with the changes after it listed with their
   reasons in the specification (`2124ee5` for run H's timing, and the four
   commits that mend the defects found at release 1.0's ports). The die (79,906
@@ -110,43 +115,48 @@ Closed:
   handshake at once and reaches the other domain through a synchronizer, held
   by the reset path check in CI and in the layout checks.
 - Release 1.0 (`20fad2d`): SIGNOFF PASS with the release bars on a clean
-  rebuild, and every project check but the Liberty check passes.
+  rebuild, and every project check but the Liberty check passes. It has the
+  six defects above.
 
 Open and thin:
 
-- Run J, the layout of the mended RTL, has not been signed off
-  (`runs/run-j.rst`). Until it is, the signed-off block is release 1.0, which
-  has the six defects above. Run J is routed with no violations and no
-  overflow, and its extracted route reads -13.7 ps of setup and -11.3 ps of
-  hold before the ECO (run H: +21.2 and -11.4 ps); its ECO, final views and
-  sign-off have not run. Global route left
-  -18.4 ps of setup at SS on the `commit_ready`
-  paths, where a hold delay cell of the same stage sits on a shared net. The
-  tap lines came out 15 ps later than run H's at the clock stage, and on the
-  global route's estimated wires the clock reaches 395 ps at SS in the record
-  manager, against the 350 ps limit that run H met by 8.7 ps on extracted
-  wires. The items below are figures of run H.
+- Run J, the layout of the mended RTL, fails sign-off on slew alone (above
+  and below), so the signed-off block is still release 1.0 with its six
+  defects. Run J is routed with no violations after its ECO route, and passes
+  28 of the 29 sign-off groups and every project check but the Liberty check
+  (`runs/run-j.rst`).
+- Run J has not been rebuilt from a clean checkout, and no release run
+  (`SIGNOFF_FLAGS=--release`, with the planted faults) has been made of it.
+  Its synthesis, floorplan, power grid and global placement databases in the
+  build folder were rebuilt by a check target while its detailed route ran;
+  the stages from placement on come from the first build (`runs/run-j.rst`).
 - The hand-off Liberty models miss flat timing by more than the Liberty check's
   5 ps bound (`liberty_check` in `signoff/pending`). `write_timing_model`
   writes them nominal, without the sign-off derates, and with one
   clock-to-output arc an output, so the earliest output change is up to 67 ps
   late (optimistic for hold at the chip) and the reset and scan bounds turn
   into loose setup arcs. Against nominal flat timing, setup and hold at the
-  data inputs agree within 5 ps except at `m_axi_arready`
-  (`runs/liberty-check.rst`). The release run ran the check's first form, with
-  the derates on the flat side only, which fails more widely.
-- Hold at FF is met by 1.5 ps, and stays at 1.5 ps with the `clk` edge at 10
-  ps and at 60 ps. Flat timing at the chip level can read hold inside a block a
-  few ps worse than the block alone, so the chip should time this block flat
-  rather than rely on its Liberty views (*Integration notes*).
-- Worst slew at SS is 0.3148 ns against 0.32 ns.
-- Static IR drop inside the block is 2.22% (VDD) and 2.30% (VSS) against the
-  3% limit, so the chip's grid has 0.78% and 0.70% left to the block's M9
+  data inputs agree within 5 ps except at `m_axi_rdata[207]` (-5.5 ps hold at
+  SS) (`runs/liberty-check.rst` for the check, run J's figures in
+  `signoff/pending`).
+- Hold at FF is met by 3.2 ps at sign-off, and by 3.2 ps and 3.1 ps with the
+  `clk` edge at 10 ps and at 60 ps. Flat timing at the chip level can read
+  hold inside a block a few ps worse than the block alone, so the chip should
+  time this block flat rather than rely on its Liberty views (*Integration
+  notes*).
+- Clock insertion at SS is 347.8 ps against 350 ps on the flow's extraction.
+- Slew: sign-off finds 9 pins at TT and 21 at FF over the 0.32 ns limit
+  (worst 0.339 ns), all loads of `place11814` (BUFx10_ASAP7_75t_L, 89 loads),
+  listed in `signoff/pending`. The flow's extraction reads the net under the
+  limit, and the ECO's slew pass works at the limit with no margin. A Vt swap
+  or a split of that driver, and a slew margin in the ECO, are the next work.
+- Static IR drop inside the block is 2.49% (VDD) and 2.30% (VSS) against the
+  3% limit, so the chip's grid has 0.51% and 0.70% left to the block's M9
   straps, less than the 1.5% that the specification planned for it.
 - The SRAM macros have typical-only timing views (derated by 10%), so
   every slack and the clock latency at the SRAM pins are estimates.
 - The hand-off constraints tie every port budget to one register near the mean
-  clock arrival of all the block's registers, which is 5.1 ps later at SS than
+  clock arrival of all the block's registers, which is 4.6 ps later at SS than
   the mean of the AXI port registers in the latency table.
 
 Known limitations:
@@ -193,7 +203,7 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants, the model self-test, the flow through global placement with its checks, the reset path check and its planted fault, and `signoff run --early` on the placed database |
 | `make bench` | builds and runs every bench run |
 | `make model` | the Murphi models (outside CI, about 7 minutes) |
-| `make synth` ... `make route`, `make eco-repair`, `make eco`, `make final`, `make gds` | flow stages, each saving a database under `build/slc` (`make eco-repair` extracts the route first) |
+| `make synth` ... `make route`, `make eco-repair`, `make eco`, `make eco-swap`, `make final`, `make gds` | flow stages, each saving a database under `build/slc` (`make eco-repair` extracts the route first, `make eco-swap` extracts the ECO route and writes the Vt swaps that the final stage applies) |
 | `make handoff` | the hand-off views under `build/slc/handoff` (see above) |
 | `make signoff` | rebuilds to GDS and the hand-off views, runs `signoff run signoff/slc.toml` in full and the project's own layout, four-state and scan checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make four-state`, `make scan-shift`, `make layout-checks` | the project's own checks (`layout-checks` holds clock, cell shares, port latency, hold at the allowed `clk` edges, the Liberty models against flat timing and the reset paths) |
@@ -204,8 +214,10 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 
 Stages run at eight threads and both detailed routes at twelve (about 37 GB
 at peak), so that a run repeats exactly. `make signoff` from an empty build
-folder took 4 h 03 min on this machine, and 4 h 17 min for the release run
-with the planted faults and the new hand-off checks. `make signoff
+folder took 4 h 03 min on this machine for run H, and 4 h 17 min for the
+release run with the planted faults and the new hand-off checks. Run J's
+detailed route took 2 h 20 min and its ECO route 2 h 25 min, so a rebuild of
+run J should take about six hours. `make signoff
 FINAL_FROM=route` takes the final views from the detailed route and leaves the
 ECO stage out. Every stage depends on `design.json`, the RTL and the flow
 files, so a check target started while the flow runs in the same folder can
