@@ -246,12 +246,12 @@ Record pipeline
 Every count change and every list edit is a micro-operation that reads a record,
 modifies it and writes it back. One micro-operation can be issued in every
 cycle. An operation reads its bank in the cycle after issue and writes it four
-cycles after issue, so no operation is issued three cycles after another of the
-same bank, where its read would meet that write. An operation issued one or two
-cycles after another of the same slab reads the record before that write lands,
-and the modify stage takes the earlier operation's result instead of the macro
-data (forwarding from two registered results). Operations farther apart read the
-written value.
+cycles after issue, so no operation that reads its bank is issued three cycles
+after another of the same bank, where its read would meet that write. An
+operation issued one or two cycles after another of the same slab reads the
+record before that write lands, and the modify stage takes the earlier
+operation's result instead of the macro data (forwarding from two registered
+results). Operations farther apart read the written value.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +269,23 @@ written value.
    * - group 1 to 4
      - four restoring division steps for ``floor(16 n / SLOTS)`` of the old and
        the new count, off the forwarding loop
+
+A record buffer of four entries holds the slab number and the latest word of
+the last four slabs whose records missed it. Every modify stage writes its
+result through to the buffer entry of its slab as well as to the bank. An
+operation whose slab is in the buffer reads no bank. It takes the word from the
+forwarding registers when an operation of the same slab is one or two cycles
+ahead, and from the buffer otherwise, so it is never held by the same-bank
+rule. A miss takes the next entry in turn at issue. Its word is written at its
+modify stage, at least three cycles before any later operation of the entry
+reads it, and an operation issued in between takes the forwarded word.
+
+The buffer serves the count updates of up to four slabs that share a bank, and
+the list operations of their crossings, whose neighbours are mostly the same
+slabs. Each then takes one bank cycle, its write, so the updates of such a bank
+at one per two cycles leave every other cycle free for list work. Without the
+buffer, each operation takes its bank twice, and a run of updates to one bank
+blocks the bank for the list engine until its queue fills.
 
 The arbiter serves count updates first, then the mover's requests, then the list
 engine. Count updates arrive at most every second cycle, so the list engine has
@@ -440,6 +457,16 @@ the held sent count, every write counted before the snapshot has its response;
 starts. With no metadata write in flight ``meta_done`` trails ``meta_issued``
 by two cycles, and a wait ends a cycle or two later than a plain count of
 responses would end it.
+
+The counts are 12 bits wide, and a gate tests the sign of ``meta_done`` minus
+its mark. That test is exact only while ``meta_done`` is less than 2,048 behind
+the mark and never steps 2,048 or more past it, so the AW arbiter sends no
+metadata write while 256 are without a response (object writes still go). A
+snapshot then spans at most 256 writes in flight and the few counted bytes not
+yet sent, and ``meta_done`` lags ``meta_issued``, and steps, by fewer than 600.
+The job tests its gate in every cycle of the wait and leaves at the first pass.
+The release queue keeps the pass once seen, because its head can wait far longer
+for a window line than ``meta_done`` takes to run 2,048 past the mark.
 
 The ready inputs of AW, W and AR load their output registers in the same cycle
 (R11). ``m_axi_rready`` comes from a flop with a two-entry buffer behind the

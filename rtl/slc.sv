@@ -247,8 +247,8 @@ module slc #(
   logic        release_valid;
   logic [12:0] release_slab;
   logic        release_grant;
-  logic [7:0]  meta_issued;
-  logic [7:0]  meta_done;
+  logic [11:0] meta_issued;
+  logic [11:0] meta_done;
 
   slc_seq u_seq (
     .clk             (clk),

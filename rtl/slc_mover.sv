@@ -121,8 +121,8 @@ module slc_mover (
   input  logic         emptied_valid,
   input  logic [12:0]  emptied_slab,
 
-  output logic [7:0]   meta_issued,
-  output logic [7:0]   meta_done,
+  output logic [11:0]  meta_issued,
+  output logic [11:0]  meta_done,
 
   output logic         err_valid,
   output logic [5:0]   err_cause,
@@ -184,8 +184,8 @@ module slc_mover (
   logic        dst_failed;
   logic        dst_full;
   logic        scan_end;
-  logic [7:0]  load_mark;
-  logic [7:0]  load_gap;
+  logic [11:0] load_mark;
+  logic [11:0] load_gap;
   logic [12:0] role_slab;
   logic [3:0]  role_line;
   logic        role_emptied;
@@ -1037,6 +1037,9 @@ module slc_mover (
   logic [2:0]  aw_stage;
   logic        aw_load;
   logic        aw_room;
+  logic        aw_meta_go;
+  logic        aw_byte_go;
+  logic        meta_room;
   logic        aw_meta_pick;
   logic        aw_byte_pick;
   logic        aw_object_pick;
@@ -1052,15 +1055,17 @@ module slc_mover (
   assign aw_byte_req = (byte_tail != byte_head);
   assign aw_load = ~m_axi_awvalid | m_axi_awready;
   assign aw_room = (order_fill < 3'd3);
-  assign aw_meta_pick = aw_load & aw_room & aw_meta_req;
-  assign aw_byte_pick = aw_load & aw_room & ~aw_meta_req & aw_byte_req;
-  assign aw_object_pick = aw_load & aw_room & ~aw_meta_req & ~aw_byte_req & aw_object_req;
+  assign aw_meta_go = aw_meta_req & meta_room;
+  assign aw_byte_go = aw_byte_req & meta_room;
+  assign aw_meta_pick = aw_load & aw_room & aw_meta_go;
+  assign aw_byte_pick = aw_load & aw_room & ~aw_meta_go & aw_byte_go;
+  assign aw_object_pick = aw_load & aw_room & ~aw_meta_go & ~aw_byte_go & aw_object_req;
 
   always_comb begin
-    order_push = aw_load & aw_room & (aw_meta_req | aw_byte_req | aw_object_req);
-    if (aw_meta_req)
+    order_push = aw_load & aw_room & (aw_meta_go | aw_byte_go | aw_object_req);
+    if (aw_meta_go)
       order_entry = {aw_meta_kind, 3'd0, 7'd0, aw_meta_len + 8'd1};
-    else if (aw_byte_req)
+    else if (aw_byte_go)
       order_entry = {WORK_BYTE, 1'b0, byte_head, 7'd0, 8'd1};
     else
       order_entry = {WORK_OBJECT, aw_stage, slot_write_start[aw_stage], slot_write_beats[aw_stage]};
@@ -1073,11 +1078,11 @@ module slc_mover (
       m_axi_awvalid <= aw_meta_pick | aw_byte_pick | aw_object_pick;
     end
     if (order_push) begin
-      if (aw_meta_req) begin
+      if (aw_meta_go) begin
         m_axi_awid <= META_ID;
         m_axi_awaddr <= aw_meta_addr;
         m_axi_awlen <= aw_meta_len;
-      end else if (aw_byte_req) begin
+      end else if (aw_byte_go) begin
         m_axi_awid <= META_ID;
         m_axi_awaddr <= {map_base, byte_queue_slab[byte_head], byte_queue_slot[byte_head]};
         m_axi_awlen <= 8'd0;
@@ -1122,21 +1127,27 @@ module slc_mover (
   // write counted later ahead of bytes still queued. meta_done therefore steps through snapshots of
   // meta_issued: a snapshot ends once the bytes that were waiting at its start have been sent and
   // every ID 8 write sent up to then has its response. Responses of one ID return in AW order.
+  // At most 256 ID 8 writes are in flight, so meta_done lags meta_issued by fewer than 600 counts and
+  // steps by no more, and a gate that tests the sign of meta_done minus its mark in 12 bits is exact.
   logic       byte_held;
   logic       byte_new;
   logic       meta_sent_q;
   logic       byte_sent_q;
   logic [2:0] bytes_waiting;
-  logic [7:0] meta_sent;
-  logic [7:0] meta_sent_next;
-  logic [7:0] meta_answered;
-  logic [7:0] snap_issued;
-  logic [2:0] snap_bytes;
-  logic [7:0] snap_sent;
-  logic       snap_done;
+  logic [11:0] meta_sent;
+  logic [11:0] meta_sent_next;
+  logic [11:0] meta_answered;
+  logic [11:0] snap_issued;
+  logic [2:0]  snap_bytes;
+  logic [11:0] snap_sent;
+  logic        snap_done;
+  logic        meta_answer;
+  logic [8:0]  meta_flight;
 
   assign byte_new = byte_valid & ~byte_held;
-  assign meta_sent_next = meta_sent + {7'd0, meta_sent_q};
+  assign meta_sent_next = meta_sent + {11'd0, meta_sent_q};
+  assign meta_answer = bin_valid_q & (bin_id_q == META_ID);
+  assign meta_room = ~meta_flight[8];
   assign snap_done = (snap_bytes == 3'd0) & (meta_answered == snap_sent);
 
   always_ff @(posedge clk) begin
@@ -1152,15 +1163,17 @@ module slc_mover (
       snap_issued <= '0;
       snap_bytes <= '0;
       snap_sent <= '0;
+      meta_flight <= '0;
     end else begin
       byte_held <= byte_valid & ~byte_ready;
       meta_sent_q <= aw_meta_pick | aw_byte_pick;
       byte_sent_q <= aw_byte_pick;
       bytes_waiting <= bytes_waiting + {2'd0, byte_new} - {2'd0, byte_sent_q};
       meta_sent <= meta_sent_next;
-      meta_issued <= meta_issued + {7'd0, byte_new} + {7'd0, aw_meta_pick};
-      if (bin_valid_q && bin_id_q == META_ID)
-        meta_answered <= meta_answered + 8'd1;
+      meta_issued <= meta_issued + {11'd0, byte_new} + {11'd0, aw_meta_pick};
+      if (meta_answer)
+        meta_answered <= meta_answered + 12'd1;
+      meta_flight <= meta_flight + {8'd0, aw_meta_pick | aw_byte_pick} - {8'd0, meta_answer};
 
       // Sends and responses are compared for equality, since no response precedes its send.
       if (snap_done) begin
@@ -1549,7 +1562,7 @@ module slc_mover (
 
         // Map writes of earlier frees must land before the map is read back.
         JOB_LOAD_WAIT: begin
-          if (load_gap < 8'd128)
+          if (load_gap < 12'd2048)
             job <= JOB_MAP_READ;
         end
 
@@ -1674,7 +1687,7 @@ module slc_mover (
           wb_marked <= 1'b1;
           if (!wb_marked) begin
             load_mark <= meta_issued;
-          end else if (load_gap < 8'd128) begin
+          end else if (load_gap < 12'd2048) begin
             line_release <= 1'b1;
             line_held[role] <= 1'b0;
             job <= JOB_CLOSE_OP;

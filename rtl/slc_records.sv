@@ -39,8 +39,8 @@ module slc_records (
   input  logic         release_grant,
   output logic [12:0]  check_slab,
   input  logic         check_resident,
-  input  logic [7:0]   meta_issued,
-  input  logic [7:0]   meta_done
+  input  logic [11:0]  meta_issued,
+  input  logic [11:0]  meta_done
 );
 
   localparam logic [1:0] REC_INC = 2'd0;
@@ -111,11 +111,37 @@ module slc_records (
   logic        upd_load_tail;
   logic        upd_same_bank;
 
+  // RECORD BUFFER
+  // The last four records that were read hold their latest word here, written through at every
+  // modify stage. An operation on one of them takes the word from the buffer and does not read its
+  // bank, so the count updates of a few slabs that share a bank leave the bank half free for the
+  // list operations of their crossings. Tags change only at the issue of a miss, and the word of
+  // a new entry is written at its modify stage, which any later reader of the entry follows by at
+  // least three cycles or takes from the forwarding registers.
+  logic        buf_valid [4];
+  logic [12:0] buf_slab [4];
+  logic [38:0] buf_word [4];
+  logic [1:0]  buf_next;
+  logic        upd_hit;
+  logic        job_hit;
+  logic        eng_hit;
+  logic        issue_hit;
+  logic [1:0]  issue_entry;
+
+  function automatic logic buffered(logic [12:0] slab);
+    logic hit;
+    hit = 1'b0;
+    for (int e = 0; e < 4; e++)
+      hit = hit | (buf_valid[e] & (buf_slab[e] == slab));
+    return hit;
+  endfunction
+
   // ISSUE ARBITER
   // One micro-operation may issue every cycle. An operation reads its bank in the cycle after
-  // issue and writes it four cycles after issue, so none may issue three cycles after another
-  // of the same bank. Count updates go first: they come at most every second cycle, so the list
-  // engine always has the cycles between them.
+  // issue and writes it four cycles after issue, so none that reads may issue three cycles after
+  // another of the same bank. An operation served by the record buffer reads no bank and is never
+  // held by that rule. Count updates go first: they come at most every second cycle, so the list
+  // engine has the cycles between them.
   logic        eng_req;
   uop_t        eng_kind;
   logic [12:0] eng_slab;
@@ -151,12 +177,36 @@ module slc_records (
                          | (upd_valid_q[1] & (upd_slab_q[1][1:0] == job_slab[1:0]))
                          | (rec_valid & ~rec_ready & (rec_slab[1:0] == job_slab[1:0]));
 
-  assign ext_pick = upd_valid_q[0] & list_room & ~bank_blocked[upd_slab_q[0][1:0]];
+  assign upd_hit = buffered(upd_slab_q[0]);
+  assign job_hit = buffered(job_slab);
+
+  assign ext_pick = upd_valid_q[0] & list_room & (upd_hit | ~bank_blocked[upd_slab_q[0][1:0]]);
   assign job_pick = init_done & ~ext_pick & job_valid & ~job_ready & (job_query | list_room)
-                    & ~bank_blocked[job_slab[1:0]] & ~upd_same_bank;
-  assign eng_grant = init_done & ~ext_pick & ~job_pick & eng_req & ~bank_blocked[eng_slab[1:0]]
+                    & (job_hit | ~bank_blocked[job_slab[1:0]]) & ~upd_same_bank;
+  assign eng_grant = init_done & ~ext_pick & ~job_pick & eng_req & (eng_hit | ~bank_blocked[eng_slab[1:0]])
                      & (~pick_return | list_room);
   assign issue = eng_grant | job_pick | ext_pick;
+  assign issue_hit = ext_pick ? upd_hit : job_pick ? job_hit : eng_hit;
+
+  always_comb begin
+    issue_entry = buf_next;
+    for (int e = 0; e < 4; e++)
+      if (buf_valid[e] && buf_slab[e] == issue_slab)
+        issue_entry = 2'(e);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < 4; e++)
+        buf_valid[e] <= 1'b0;
+      buf_next <= '0;
+    end else if (issue && !issue_hit) begin
+      buf_valid[buf_next] <= 1'b1;
+      buf_next <= buf_next + 2'd1;
+    end
+    if (issue && !issue_hit)
+      buf_slab[buf_next] <= issue_slab;
+  end
 
   always_comb begin
     issue_kind = eng_kind;
@@ -236,6 +286,8 @@ module slc_records (
   logic [10:0] s1_occ_q;
   logic        s1_near_q;
   logic        s1_far_q;
+  logic        s1_hit_q;
+  logic [1:0]  s1_entry_q;
 
   logic        s2_valid_q;
   uop_t        s2_kind_q;
@@ -245,6 +297,8 @@ module slc_records (
   logic [10:0] s2_occ_q;
   logic        s2_near_q;
   logic        s2_far_q;
+  logic        s2_hit_q;
+  logic [1:0]  s2_entry_q;
 
   logic        m_valid_q;
   uop_t        m_kind_q;
@@ -256,6 +310,9 @@ module slc_records (
   logic        m_far_pick_q;                 // far word and no near word
   logic [3:0]  m_bank_q;                     // bank of m_slab_q, one-hot
   logic [3:0]  m_bank_pick_q;                // bank word and neither bypass
+  logic        m_buf_pick_q;                 // buffer word and neither bypass
+  logic [38:0] m_buf_word_q;
+  logic [1:0]  m_entry_q;
 
   logic [38:0] near_word_q;                  // result of the operation one cycle ahead
   logic [38:0] far_word_q;                   // result of the operation two cycles ahead
@@ -323,6 +380,8 @@ module slc_records (
       s1_occ_q <= issue_occ;
       s1_near_q <= issued_q[0] & issue_near;
       s1_far_q <= issued_q[1] & issue_far;
+      s1_hit_q <= issue_hit;
+      s1_entry_q <= issue_entry;
     end
     s2_kind_q <= s1_kind_q;
     s2_slab_q <= s1_slab_q;
@@ -331,6 +390,8 @@ module slc_records (
     s2_occ_q <= s1_occ_q;
     s2_near_q <= s1_near_q;
     s2_far_q <= s1_far_q;
+    s2_hit_q <= s1_hit_q;
+    s2_entry_q <= s1_entry_q;
     m_kind_q <= s2_kind_q;
     m_slab_q <= s2_slab_q;
     m_value_q <= s2_value_q;
@@ -338,9 +399,12 @@ module slc_records (
     m_occ_q <= s2_occ_q;
     m_near_q <= s2_near_q;
     m_far_pick_q <= ~s2_near_q & s2_far_q;
+    m_buf_pick_q <= ~s2_near_q & ~s2_far_q & s2_hit_q;
+    m_buf_word_q <= buf_word[s2_entry_q];
+    m_entry_q <= s2_entry_q;
     for (int b = 0; b < 4; b++) begin
       m_bank_q[b] <= (s2_slab_q[1:0] == 2'(b));
-      m_bank_pick_q[b] <= ~s2_near_q & ~s2_far_q & (s2_slab_q[1:0] == 2'(b));
+      m_bank_pick_q[b] <= ~s2_near_q & ~s2_far_q & ~s2_hit_q & (s2_slab_q[1:0] == 2'(b));
     end
   end
 
@@ -367,7 +431,7 @@ module slc_records (
 
   // Word select from one-hot flags decoded a stage early
   always_comb begin
-    m_word = ({39{m_near_q}} & near_word_q) | ({39{m_far_pick_q}} & far_word_q);
+    m_word = ({39{m_near_q}} & near_word_q) | ({39{m_far_pick_q}} & far_word_q) | ({39{m_buf_pick_q}} & m_buf_word_q);
     for (int b = 0; b < 4; b++)
       m_word = m_word | ({39{m_bank_pick_q[b]}} & bank_q[b]);
   end
@@ -452,7 +516,7 @@ module slc_records (
         bank_ce_q[b] <= 1'b0;
         bank_we_q[b] <= 1'b0;
       end
-      if (issue)
+      if (issue && !issue_hit)
         bank_ce_q[issue_slab[1:0]] <= 1'b1;
       if (m_valid_q) begin
         bank_ce_q[m_slab_q[1:0]] <= 1'b1;
@@ -466,6 +530,8 @@ module slc_records (
       if (m_bank_q[b])
         bank_wdata_q[b] <= m_new;
     end
+    if (m_valid_q)
+      buf_word[m_entry_q] <= m_new;
     near_word_q <= m_new;
     far_word_q <= near_word_q;
   end
@@ -1056,28 +1122,35 @@ module slc_records (
     end
   end
 
-  // Same-slab tests of the engine request
+  // Same-slab and buffer tests of the engine request
   always_comb begin
     eng_near = (s1_slab_q == w_slab);
     eng_far = (s2_slab_q == w_slab);
+    eng_hit = buffered(w_slab);
     if (take_read_request) begin
       eng_near = (s1_slab_q == take_word[12:0]);
       eng_far = (s2_slab_q == take_word[12:0]);
+      eng_hit = buffered(take_word[12:0]);
     end else if (pick_slab) begin
       eng_near = (s1_slab_q == read_slab);
       eng_far = (s2_slab_q == read_slab);
+      eng_hit = buffered(read_slab);
     end else if (pick_prev_next) begin
       eng_near = (s1_slab_q == w_prev);
       eng_far = (s2_slab_q == w_prev);
+      eng_hit = buffered(w_prev);
     end else if (pick_next_prev) begin
       eng_near = (s1_slab_q == w_next);
       eng_far = (s2_slab_q == w_next);
+      eng_hit = buffered(w_next);
     end else if (pick_tail_next) begin
       eng_near = (s1_slab_q == w_tail);
       eng_far = (s2_slab_q == w_tail);
+      eng_hit = buffered(w_tail);
     end else if (pick_return) begin
       eng_near = (s1_slab_q == return_slab_q);
       eng_far = (s2_slab_q == return_slab_q);
+      eng_hit = buffered(return_slab_q);
     end
   end
 
@@ -1359,19 +1432,23 @@ module slc_records (
 
   // RELEASE GATE
   // A release waits until the window holds no line of the slab and every metadata write
-  // counted up to the moment the slab reached the head of this queue has its response.
+  // counted up to the moment the slab reached the head of this queue has its response. The
+  // write test is kept once met, since meta_done can run far past the mark while a line stays.
   logic [12:0] release_fifo [4];
   logic [2:0]  release_fill;
   logic [1:0]  release_head;
   logic [1:0]  release_tail;
-  logic [7:0]  release_mark;
+  logic [11:0] release_mark;
   logic [1:0]  release_age;
   logic        release_pop;
-  logic [7:0]  meta_gap;
+  logic [11:0] meta_gap;
+  logic        meta_reached;
+  logic        meta_reached_q;
 
   assign release_room = (release_fill != 3'd4);
   assign check_slab = release_fifo[release_head];
   assign meta_gap = meta_done - release_mark;
+  assign meta_reached = meta_reached_q | (release_age[1] & (meta_gap < 12'd2048));
   assign release_pop = release_valid & release_grant;
 
   always_ff @(posedge clk) begin
@@ -1381,6 +1458,7 @@ module slc_records (
       release_tail <= '0;
       release_age <= '0;
       release_valid <= 1'b0;
+      meta_reached_q <= 1'b0;
     end else begin
       if (release_push)
         release_tail <= release_tail + 2'd1;
@@ -1392,10 +1470,11 @@ module slc_records (
       end else if (release_age != 2'd3) begin
         release_age <= release_age + 2'd1;
       end
+      meta_reached_q <= meta_reached & (release_fill != 3'd0) & ~release_pop;
       if (release_fill == 3'd0 || release_pop || release_valid)
         release_valid <= release_valid & ~release_pop;
       else
-        release_valid <= (release_age == 2'd3) & ~check_resident & (meta_gap < 8'd128);
+        release_valid <= (release_age == 2'd3) & ~check_resident & meta_reached;
     end
     if (release_age == 2'd1)
       release_mark <= meta_issued;
