@@ -236,14 +236,18 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
 # SLEW
 # The routed wires of run G put 41 pins over the slew limit, behind weak drivers of long nets and on scan-enable
 # leaves. Each such driver is sized up, or buffered where it is the largest of its kind, before the hold repair.
+# Run J's flow extraction read 319.6 ps on the loads of one BUFx10 net where sign-off's own read 339 ps at FF, so
+# the passes work to a design limit 10% inside the cells' 320 ps, which the limit is set back to after them.
 set slew_buffer BUFx4_ASAP7_75t_R
 set ::slew_buffer_index 0
 set ::slew_buffered {}
+set_max_transition [expr {$slew_limit * 0.9}] [current_design]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set changed_drivers [upsize_slew_drivers $slew_buffer eco_slew]
   utl::info FLW 50 "slew pass $pass: $changed_drivers drivers sized up or buffered, [sta::max_slew_violation_count] pins over"
   if {$changed_drivers == 0} break
 }
+set_max_transition $slew_limit [current_design]
 
 # HOLD
 # On run G's route, repair_timing -hold resized 53 cells and took the worst endpoint from -22.4 to -31.0 ps

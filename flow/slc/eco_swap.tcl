@@ -62,6 +62,44 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
   if {$changed == 0} break
 }
+
+# SLEW SWAPS
+# The drivers of pins within 5% of the cells' slew limit go one Vt faster, with the same hold test, since sign-off's
+# extraction read run J's slews up to 6% above this one's.
+set_max_transition [expr {$slew_limit * 0.95}] [current_design]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    if {[string match clock_* $name] || [regexp {[][$\\]} $name]} continue
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+    set target ${base}_ASAP7_75t_[dict get $faster $vt]
+    if {![llength [get_lib_cells -quiet */$target]]} continue
+    replace_cell $name $target
+    if {[hold_at_outputs $name] < $eco_hold_margin} {
+      replace_cell $name $master
+      continue
+    }
+    dict set swaps $name $target
+    incr changed
+  }
+  sta::delays_invalid
+  utl::info FLW 64 "slew swap pass $pass: $changed drivers, [sta::max_slew_violation_count] pins within 5% of the limit"
+  if {$changed == 0} break
+}
+set_max_transition $slew_limit [current_design]
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 
 set handle [open $build_dir/eco_swaps.txt w]

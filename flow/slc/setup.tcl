@@ -87,6 +87,7 @@ foreach vt $vt_tags {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set eco_hold_margin 10
+set slew_limit 320                     ;# ps, max_transition of every cell view
 set eco_setup_moves 1000
 set eco_setup_sequence "vt_swap,sizeup,swap"
 set eco_hold_cell HB1xp67_ASAP7_75t_R
