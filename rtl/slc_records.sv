@@ -117,7 +117,9 @@ module slc_records (
   // bank, so the count updates of a few slabs that share a bank leave the bank half free for the
   // list operations of their crossings. Tags change only at the issue of a miss, and the word of
   // a new entry is written at its modify stage, which any later reader of the entry follows by at
-  // least three cycles or takes from the forwarding registers.
+  // least three cycles or takes from the forwarding registers. An operation finds its entry a cycle
+  // after issue, off the arbiter's path: its slab is then in the buffer exactly once, since an entry
+  // is taken again only four misses later.
   logic        buf_valid [4];
   logic [12:0] buf_slab [4];
   logic [38:0] buf_word [4];
@@ -126,7 +128,7 @@ module slc_records (
   logic        job_hit;
   logic        eng_hit;
   logic        issue_hit;
-  logic [1:0]  issue_entry;
+  logic [1:0]  s1_entry;
 
   function automatic logic buffered(logic [12:0] slab);
     logic hit;
@@ -187,13 +189,6 @@ module slc_records (
                      & (~pick_return | list_room);
   assign issue = eng_grant | job_pick | ext_pick;
   assign issue_hit = ext_pick ? upd_hit : job_pick ? job_hit : eng_hit;
-
-  always_comb begin
-    issue_entry = buf_next;
-    for (int e = 0; e < 4; e++)
-      if (buf_valid[e] && buf_slab[e] == issue_slab)
-        issue_entry = 2'(e);
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -287,7 +282,6 @@ module slc_records (
   logic        s1_near_q;
   logic        s1_far_q;
   logic        s1_hit_q;
-  logic [1:0]  s1_entry_q;
 
   logic        s2_valid_q;
   uop_t        s2_kind_q;
@@ -316,6 +310,13 @@ module slc_records (
 
   logic [38:0] near_word_q;                  // result of the operation one cycle ahead
   logic [38:0] far_word_q;                   // result of the operation two cycles ahead
+
+  always_comb begin
+    s1_entry = '0;
+    for (int e = 0; e < 4; e++)
+      if (buf_valid[e] && buf_slab[e] == s1_slab_q)
+        s1_entry = 2'(e);
+  end
 
   // Same-slab tests against the two operations ahead are made for each requester and then
   // selected, so the compare does not wait for the engine's slab select.
@@ -381,7 +382,6 @@ module slc_records (
       s1_near_q <= issued_q[0] & issue_near;
       s1_far_q <= issued_q[1] & issue_far;
       s1_hit_q <= issue_hit;
-      s1_entry_q <= issue_entry;
     end
     s2_kind_q <= s1_kind_q;
     s2_slab_q <= s1_slab_q;
@@ -391,7 +391,7 @@ module slc_records (
     s2_near_q <= s1_near_q;
     s2_far_q <= s1_far_q;
     s2_hit_q <= s1_hit_q;
-    s2_entry_q <= s1_entry_q;
+    s2_entry_q <= s1_entry;
     m_kind_q <= s2_kind_q;
     m_slab_q <= s2_slab_q;
     m_value_q <= s2_value_q;
