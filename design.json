@@ -73,7 +73,9 @@
       "+test=models",
       "+test=edges",
       "+test=select",
-      "+test=drain"
+      "+test=drain",
+      "+test=releases",
+      "+test=loads"
     ]
   },
   "spec": "doc/spec.rst",

@@ -468,7 +468,9 @@ An object read and its write use the ID of the staging slot that holds it (0 to
 7). Map and back-pointer reads and writes, and the one-byte map writes of frees,
 use ID 8. Read beats of different IDs may interleave, and write responses of
 different IDs may come in any order. An object burst never crosses a 4 KB
-boundary, so an object takes one or two bursts.
+boundary, so an object takes one or two bursts. At most 256 writes of ID 8 are
+without a response at any time. While 256 are, FREEs of slabs outside the window
+wait once the byte queue is full.
 
 Registers
 ---------

@@ -260,7 +260,11 @@ and back-to-back updates to one record are forwarded, not stalled. A crossing
 needs two reads and two writes of the single-port group table and updates of up
 to three neighbour records, so its group-table work overlaps the plain updates
 that follow it. One update per two cycles holds when crossings come at their
-natural rate (about one update in ``SLOTS / 16``). The rate of a burst in which
+natural rate (about one update in ``SLOTS / 16``). A record buffer holds the
+latest records of four slabs, and an update of one of them reads no bank, so
+the rate also holds when the updated slabs share a bank. With more than four
+slabs of one bank in turn, the bank is read again, and a burst on eight such
+slabs ran at 2.005 to 2.013 cycles an update. The rate of a burst in which
 every update crosses is given in *Interface of slc*, Throughput.
 
 Throughput
@@ -505,6 +509,14 @@ Changes after the freeze:
        (bench ``churn``, ``crossings``, ``emptied``, ``reserve``), 2.01 cycles
        per update at natural crossings (``recordrate``), a set-aside source
        given back at once (``aside``)
+   * - ``2b2589e``, ``ce6dc2c``
+     - metadata write counts of 12 bits with at most 256 writes of ID 8 in
+       flight, a release gate that keeps its pass, and a four-entry record
+       buffer whose slabs read no bank
+     - with write responses after 400 cycles, a RELEASE or a map read passed
+       byte writes of its slab that had no response, and a job waited for ever
+       for its load (bench ``releases``, ``loads``); 2.045 to 2.100 cycles per
+       update with every freed slab in one bank (``recordrate``)
 
 Verification
 ------------

@@ -182,7 +182,10 @@ Runs
        * ``recordrate``: class 0 with 1,024 slots, four slabs of 1,000 objects,
          600 FREEs of random objects at the link's full rate in each of three
          fixed orders; the cycles from FREE_ACK 100 to FREE_ACK 500 must be
-         800 (``record_cycles_natural``, the worst order)
+         800 (``record_cycles_natural``, the worst order); then the same on
+         four slabs whose numbers are equal modulo 4, so that every record
+         lies in one bank (``record_cycles_one_bank``), and, printed only, on
+         eight such slabs
        * ``crossings``: class 5 with 16 slots, a source of 5 objects and a
          destination of 8, FREEs of one destination object, three objects of
          a slab of class 1 and two source objects, 0 to 12 cycles after the
@@ -262,6 +265,20 @@ Runs
        for each later MOVE a stale FREE behind 40 others or more, presented at
        least 80 cycles after the MOVE and retargeted
      - R3, drain window
+   * - ``+test=releases``
+     - class 0 with 1,024 slots and ``SRC_MAX_GROUP`` 15, 48 slabs of 20 to 60
+       objects, all in group 0, ``ENABLE`` clear; every object freed at the
+       link's full rate in three fixed orders with write responses 400 cycles
+       after the last W beat; then every object but one of each slab freed
+       with responses after 1,000 cycles, which must bring the writes of ID 8
+       in flight to within 16 of 256
+     - metadata write gates (*Interface of slc*, Window and frees outside it,
+       and AXI IDs)
+   * - ``+test=loads``
+     - the same slabs and 400-cycle responses in three orders, with
+       ``ENABLE`` set for class 0 once 600 FREEs are answered; then
+       ``ENABLE`` cleared and the engine idle within 20,000 cycles
+     - metadata write gates
 
 We checked that the checks can fail. With one expected MOVE of ``one_group``
 changed, ``+test=groups`` printed BENCH FAIL and ``gen_cases.py --check``
@@ -323,6 +340,37 @@ with the check it was written for:
 a one-byte write response to their slab. No run on release 1.0 showed a map
 load with a byte write of the slab outstanding, so that case of the write
 order is not shown to be reached.
+
+Late write responses
+~~~~~~~~~~~~~~~~~~~~
+
+``releases`` and ``loads`` keep about 200 one-byte map writes in flight. A port
+monitor holds every write from its AW to its B and fails on a RELEASE of a slab
+while a write to that slab has no response or waits on AW, on a map read of a
+slab while a map write of it has no response, and on more than 256 writes of ID
+8 without a response. Each order also fails when no FREE_ACK comes for 5,000
+cycles while FREEs wait. Each order starts from a core reset, and the runs
+judge only their own orders. Two runs, not one with parts, keep the first 40
+failures of each input in its own log.
+
+On the RTL before commit ``2b2589e`` both runs fail, and ``groups`` fails in
+``recordrate``:
+
+* ``releases``: RELEASEs of slabs whose map writes had no response yet in
+  orders 5 and 17 (the first with 8 unanswered), and in order 23 no FREE_ACK
+  after cycle 15,544 with 47 FREEs waiting.
+* ``loads``: map reads of slabs with 8 map writes unanswered in every order,
+  and a job that never leaves its load wait (1,129 FREEs unanswered in
+  order 1).
+* ``recordrate``: 2.045, 2.080 and 2.100 cycles a FREE_ACK with all four
+  slabs in one bank, and 2.095 to 2.115 on eight.
+
+With ``ENABLE`` set before the burst, the jobs loaded their maps before any
+byte write was sent, and no order of ``loads`` failed on that RTL, so
+``ENABLE`` is set once 600 FREEs are answered. ``loads`` exercises the first
+loads of one job in each order. Write-back reloads and moves under late
+responses are not covered, and map reads are judged against map writes only,
+as the interface asks.
 
 Drain timing
 ~~~~~~~~~~~~
@@ -439,17 +487,25 @@ as Verilator prints them in whole microseconds. No run varied by more than
      - 71
      - 180
      - 2.5
-   * - ``groups``
-     - 80
-     - 200
+   * - ``loads``
+     - 40
+     - 100
      - 2.5
+   * - ``releases``
+     - 46
+     - 110
+     - 2.4
+   * - ``groups``
+     - 87
+     - 200
+     - 2.3
    * - ``select``
      - 387
      - 800
      - 2.1
 
-The lengths of the five runs with parts were taken with seed 1 only, on the RTL
-of this tree. On release 1.0 the same runs end at 46 to 78 us, inside their
+The lengths of the five runs with parts and of ``loads`` and ``releases`` were
+taken with seed 1 only, on the RTL of this tree. On release 1.0 the same runs end at 46 to 78 us, inside their
 limits. A part run alone under its own name has the default limit of 400 us.
 ``select`` keeps the 800 us that its plusargs gave it before. The limits hold
 for the RTL at the first clock's period of 1 ns. The gate simulations of the

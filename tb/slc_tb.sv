@@ -714,6 +714,7 @@ module slc_tb;
   `include "slc_tb_tests.svh"
   `include "slc_tb_lists.svh"
   `include "slc_tb_ordering.svh"
+  `include "slc_tb_metadata.svh"
 
   // RESTART BETWEEN PARTS
   // Both clocks repeat after the least common multiple of their periods. A part that starts on a multiple
@@ -789,13 +790,15 @@ module slc_tb;
       "drain":        return 40;   // 13 us
       "edges":        return 90;   // 29 us
       "workload":     return 90;   // 29 to 31 us
+      "releases":     return 110;  // 46 us
+      "loads":        return 100;  // 40 us
       "active":       return 110;  // 42 us
       "resets":       return 110;  // 37 to 38 us
       "review":       return 110;  // 38 us
       "errors":       return 120;  // 47 us
       "races":        return 120;  // 47 us
       "backpressure": return 180;  // 71 us
-      "groups":       return 200;  // 80 us
+      "groups":       return 200;  // 87 us
       "select":       return 800;  // 387 us
       default:        return 400;
     endcase

@@ -245,14 +245,16 @@
   // RECORD RATE AT NATURAL CROSSINGS
   // The order of the FREEs comes from a generator of its own, so that each seed names one order.
   task automatic rate_order(int seed, int count, ref int chosen [$]);
-    int slabs [4];
+    int slabs [$];
+    for (int index = 0; index < 4; index++) slabs.push_back(new_slab());
+    rate_order_on(seed, count, slabs, chosen);
+  endtask
+
+  task automatic rate_order_on(int seed, int count, int slabs [$], ref int chosen [$]);
     int handles [$];
     logic [31:0] state;
 
-    foreach (slabs[index]) begin
-      slabs[index] = new_slab();
-      close_new(slabs[index], 0, 1000, 0);
-    end
+    foreach (slabs[index]) close_new(slabs[index], 0, 1000, 0);
     foreach (slabs[index]) begin
       for (int slot = 0; slot < 1024; slot++) begin
         if (front.slot_owner.exists(slabs[index] * 1024 + slot)) handles.push_back(front.slot_owner[slabs[index] * 1024 + slot]);
@@ -272,55 +274,98 @@
     end
   endtask
 
+  // Slabs whose records share one bank (slab mod 4), drawn from those that the bench has never placed
+  function automatic void bank_slabs(int bank, int count, int seed, ref int slabs [$]);
+    logic [31:0] state;
+    state = 32'(seed) * 32'h85EBCA6B + 32'h1;
+    slabs.delete();
+    while (slabs.size() < count) begin
+      int slab;
+      int found [$];
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      slab = int'(state % 32'd2048) * 4 + bank;
+      found = slabs.find_first_index(taken) with (taken == slab);
+      if (!front.slab_class.exists(slab) && found.size() == 0) slabs.push_back(slab);
+    end
+  endfunction
+
+  // Cycles from FREE_ACK 100 to FREE_ACK 500 of a burst of 600 FREEs at the link's full rate, -1 if short
+  task automatic rate_span(string what, int seed, int chosen [$], output longint span);
+    longint ack_cycles [$];
+    int acks_before;
+    int seen;
+
+    wait_quiet(5000);
+    front.link_depth = 16;
+    acks_before = front.acks;
+    seen = acks_before;
+    foreach (chosen[index]) front.request_free(chosen[index]);
+
+    for (int waited = 0; waited < 6000 && front.acks < acks_before + 600; waited++) begin
+      @(posedge clk);
+      while (seen < front.acks) begin
+        ack_cycles.push_back(front.cycle);
+        seen++;
+      end
+    end
+    front.link_depth = 4;
+
+    span = -1;
+    if (ack_cycles.size() < 600) begin
+      fail($sformatf("%s, order %0d: %0d of 600 FREEs answered", what, seed, ack_cycles.size()));
+      return;
+    end
+    // FREE_ACKs 100 to 500, counted from 1
+    span = ack_cycles[499] - ack_cycles[99];
+    $display("%s, order %0d: %0d cycles for FREE_ACKs 100 to 500, %0.3f a FREE_ACK", what, seed, span, real'(span) / 400.0);
+    wait_quiet(5000);
+  endtask
+
   task automatic test_recordrate();
     int seeds [$];
+    int slabs [$];
     int chosen [$];
-    longint ack_cycles [$];
+    longint span;
     real worst;
 
     bring_up();
     set_axi(100, 8);
     set_class(0, 1, 1024);
     seeds = '{11, 23, 37};
+
     worst = 0.0;
-
     foreach (seeds[run]) begin
-      int acks_before;
-      int seen;
-      longint span;
-      real mean;
-
       rate_order(seeds[run], 600, chosen);
-      wait_quiet(5000);
-      front.link_depth = 16;
-      acks_before = front.acks;
-      seen = acks_before;
-      ack_cycles.delete();
-      foreach (chosen[index]) front.request_free(chosen[index]);
-
-      for (int waited = 0; waited < 6000 && front.acks < acks_before + 600; waited++) begin
-        @(posedge clk);
-        while (seen < front.acks) begin
-          ack_cycles.push_back(front.cycle);
-          seen++;
-        end
-      end
-      front.link_depth = 4;
-
-      if (ack_cycles.size() < 600) begin
-        fail($sformatf("record rate, order %0d: %0d of 600 FREEs answered", seeds[run], ack_cycles.size()));
-        continue;
-      end
-      // FREE_ACKs 100 to 500, counted from 1
-      span = ack_cycles[499] - ack_cycles[99];
-      mean = real'(span) / 400.0;
-      if (mean > worst) worst = mean;
-      $display("record rate, order %0d: %0d cycles for FREE_ACKs 100 to 500, %0.3f a FREE_ACK", seeds[run], span, mean);
-      if (span != 800) fail($sformatf("record rate, order %0d: %0.3f cycles between FREE_ACKs 100 to 500, expected 2.0", seeds[run], mean));
-      wait_quiet(5000);
+      rate_span("record rate", seeds[run], chosen, span);
+      if (span < 0) continue;
+      if (real'(span) / 400.0 > worst) worst = real'(span) / 400.0;
+      if (span != 800) fail($sformatf("record rate, order %0d: %0.3f cycles between FREE_ACKs 100 to 500, expected 2.0", seeds[run], real'(span) / 400.0));
     end
-
     $display("FIGURE record_cycles_natural %0.3f", worst);
+
+    // Four slabs in one record bank
+    worst = 0.0;
+    foreach (seeds[run]) begin
+      bank_slabs(3, 4, seeds[run], slabs);
+      rate_order_on(seeds[run], 600, slabs, chosen);
+      rate_span("record rate in one bank", seeds[run], chosen, span);
+      if (span < 0) continue;
+      if (real'(span) / 400.0 > worst) worst = real'(span) / 400.0;
+      if (span != 800) fail($sformatf("record rate in one bank, order %0d: %0.3f cycles between FREE_ACKs 100 to 500, expected 2.0", seeds[run], real'(span) / 400.0));
+    end
+    $display("FIGURE record_cycles_one_bank %0.3f", worst);
+
+    // Eight slabs in one bank, shown but not judged
+    worst = 0.0;
+    foreach (seeds[run]) begin
+      bank_slabs(3, 8, seeds[run] + 1000, slabs);
+      rate_order_on(seeds[run], 600, slabs, chosen);
+      rate_span("record rate of eight slabs in one bank", seeds[run], chosen, span);
+      if (span >= 0 && real'(span) / 400.0 > worst) worst = real'(span) / 400.0;
+    end
+    $display("record rate of eight slabs in one bank: %0.3f cycles a FREE_ACK in the worst order", worst);
     check_counters();
   endtask
 

@@ -1745,7 +1745,7 @@
   initial begin
     wait (test_chosen);
     if (!(test inside {"workload", "races", "active", "groups", "errors", "backpressure", "resets", "review", "models", "edges", "select", "drain",
-                    "churn", "crossings", "emptied", "reserve", "recordrate", "jobend", "writeorder", "aside"})) begin
+                    "churn", "crossings", "emptied", "reserve", "recordrate", "jobend", "writeorder", "aside", "releases", "loads"})) begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
