@@ -437,6 +437,9 @@ The following requests meet on one slab and are ordered so:
      - the load waits for their write responses
    * - a FREE of a slab that is being written back
      - the FREE waits until the last write response of the write-back
+   * - a FREE retargeted to the moved copy in a slab whose map is being loaded
+     - acknowledged at once. The load may read the slot live, and the clear
+       reaches the window when the load ends
    * - a FREE retargeted to the moved copy in a slab whose write-back has started
      - acknowledged at once. The write-back still shows the slot live, and the
        clear follows it as a one-byte write
@@ -457,9 +460,10 @@ channel ready, the engine moves one 4 KB object per 128 cycles (one beat per
 cycle each way). A burst of FREEs runs at one record update per two cycles when
 group crossings come at their natural rate. When every update crosses a group
 boundary, a burst runs at about one update per five cycles if each crossing
-moves the head of its group (four record operations), and about one per six and
-a half if it unlinks a slab from the middle of its list (six operations, with
-the two neighbour writes).
+moves the head of its group (four record operations), and about one per seven
+if it unlinks a slab from the middle of its list (six operations, with the two
+neighbour writes). A mix of both, as random FREEs give, runs at about one per
+six and a quarter.
 
 AXI IDs
 ~~~~~~~

@@ -533,8 +533,10 @@ These follow from reasoning and were not all exercised in simulation.
   slot, and a class rewritten while its slabs are in lists would unlink them
   from rows computed with the old SLOTS.
 * A burst in which every update crosses runs at the rates given in *Interface
-  of slc*, Throughput. The bench run ``groups`` measures 4.8
-  (``FIGURE record_cycles_crossing``) on crossings that move group heads.
+  of slc*, Throughput. The bench run ``groups`` measures 4.7
+  (``FIGURE record_cycles_crossing``) from the first to the last FREE_ACK of
+  200 FREEs in turn over 16 slabs of 16 slots, so that every crossing moves the
+  head of its group.
 * A class that is left with a failed source and one other slab retries the
   failed object in every job. A map error on the destination sets the
   source aside, since the record manager cannot tell which map was rejected.
