@@ -73,9 +73,7 @@
       "+test=models",
       "+test=edges",
       "+test=select",
-      "+test=drain",
-      "+test=releases",
-      "+test=loads"
+      "+test=drain"
     ]
   },
   "spec": "doc/spec.rst",

@@ -243,8 +243,16 @@ Runs
    * - ``+test=models``
      - a stale FREE put behind a full free queue, the last MOVE of a job held
        3,000 cycles on the commit link, a job whose source has map write
-       responses held
-     - model cases 1 to 4
+       responses held; then the part
+
+       * ``loads``: class 0 with 1,024 slots and ``SRC_MAX_GROUP`` 15, 48
+         slabs of 20 to 60 objects, all in group 0, every object freed at the
+         link's full rate with write responses 400 cycles after the last W
+         beat, in three fixed orders; ``ENABLE`` set for class 0 once 600
+         FREEs are answered, then cleared, and the engine idle within 20,000
+         cycles
+     - model cases 1 to 4; metadata write gates (*Interface of slc*, Window
+       and frees outside it)
    * - ``+test=edges``
      - slabs 0x0000 and 0x1FFF outside the window (FREE_ACK within 5 cycles),
        as source and destination of a job and released; jobs on eight slabs
@@ -263,22 +271,15 @@ Runs
      - drain timing (below), then ``DRAIN_CYCLES`` at 20,000, seven MOVEs left
        to drain so that the later ones take the high entries of the table, then
        for each later MOVE a stale FREE behind 40 others or more, presented at
-       least 80 cycles after the MOVE and retargeted
-     - R3, drain window
-   * - ``+test=releases``
-     - class 0 with 1,024 slots and ``SRC_MAX_GROUP`` 15, 48 slabs of 20 to 60
-       objects, all in group 0, ``ENABLE`` clear; every object freed at the
-       link's full rate in three fixed orders with write responses 400 cycles
-       after the last W beat; then every object but one of each slab freed
-       with responses after 1,000 cycles, which must bring the writes of ID 8
-       in flight to within 16 of 256
-     - metadata write gates (*Interface of slc*, Window and frees outside it,
-       and AXI IDs)
-   * - ``+test=loads``
-     - the same slabs and 400-cycle responses in three orders, with
-       ``ENABLE`` set for class 0 once 600 FREEs are answered; then
-       ``ENABLE`` cleared and the engine idle within 20,000 cycles
-     - metadata write gates
+       least 80 cycles after the MOVE and retargeted; then the part
+
+       * ``releases``: the slabs of ``loads`` with ``ENABLE`` clear, every
+         object but one of each slab freed with responses after 1,000
+         cycles, which must bring the writes of ID 8 in flight to within 16 of
+         256; then every object freed with responses after 400 cycles, in
+         three fixed orders
+     - R3, drain window; metadata write gates and the bound on writes in
+       flight (*Interface of slc*, AXI IDs)
 
 We checked that the checks can fail. With one expected MOVE of ``one_group``
 changed, ``+test=groups`` printed BENCH FAIL and ``gen_cases.py --check``
@@ -297,8 +298,8 @@ case was judged by the mutant run on ``7b535f5`` itself (see Mutants).
 Parts of a run
 ~~~~~~~~~~~~~~
 
-Five runs go on with further parts, each a scenario written to show one
-defect of release 1.0 at the ports. Between two parts the bench runs the
+Seven runs go on with further parts, each a scenario written to show one
+defect of release 1.0, or of the RTL after it, at the ports. Between two parts the bench runs the
 end-of-run checks of the front end on the part just done, pulses both resets,
 empties the front end and the channel controller model (handles, slabs,
 memory, logs and counters) and puts every setting back to its value at time 0:
@@ -349,16 +350,17 @@ monitor holds every write from its AW to its B and fails on a RELEASE of a slab
 while a write to that slab has no response or waits on AW, on a map read of a
 slab while a map write of it has no response, and on more than 256 writes of ID
 8 without a response. Each order also fails when no FREE_ACK comes for 5,000
-cycles while FREEs wait. Each order starts from a core reset, and the runs
-judge only their own orders. Two runs, not one with parts, keep the first 40
-failures of each input in its own log.
+cycles while FREEs wait. Each order starts from a core reset. The two parts go
+in different runs, ``models`` and ``drain``, which pass on the earlier RTL, so
+that the first 40 failures that a log keeps are the part's own.
 
-On the RTL before commit ``2b2589e`` both runs fail, and ``groups`` fails in
+On the RTL before commit ``2b2589e`` both parts fail, and ``groups`` fails in
 ``recordrate``:
 
-* ``releases``: RELEASEs of slabs whose map writes had no response yet in
-  orders 5 and 17 (the first with 8 unanswered), and in order 23 no FREE_ACK
-  after cycle 15,544 with 47 FREEs waiting.
+* ``releases``: 257 writes of ID 8 without a response in the first order,
+  RELEASEs of slabs whose map writes had no response yet in orders 5 and 17
+  (the first with 8 unanswered), and in order 23 no FREE_ACK after cycle
+  15,544 with 47 FREEs waiting.
 * ``loads``: map reads of slabs with 8 map writes unanswered in every order,
   and a job that never leaves its load wait (1,129 FREEs unanswered in
   order 1).
@@ -447,14 +449,6 @@ as Verilator prints them in whole microseconds. No run varied by more than
      - length (us)
      - limit (us)
      - ratio
-   * - ``models``
-     - 13
-     - 40
-     - 3.1
-   * - ``drain``
-     - 13
-     - 40
-     - 3.1
    * - ``edges``
      - 28 to 29
      - 90
@@ -487,14 +481,14 @@ as Verilator prints them in whole microseconds. No run varied by more than
      - 71
      - 180
      - 2.5
-   * - ``loads``
-     - 40
-     - 100
+   * - ``models``
+     - 55
+     - 140
      - 2.5
-   * - ``releases``
-     - 46
-     - 110
-     - 2.4
+   * - ``drain``
+     - 60
+     - 150
+     - 2.5
    * - ``groups``
      - 87
      - 200
@@ -504,8 +498,8 @@ as Verilator prints them in whole microseconds. No run varied by more than
      - 800
      - 2.1
 
-The lengths of the five runs with parts and of ``loads`` and ``releases`` were
-taken with seed 1 only, on the RTL of this tree. On release 1.0 the same runs end at 46 to 78 us, inside their
+The lengths of the seven runs with parts were taken with seed 1 only, on the
+RTL of this tree. On release 1.0 the same runs end at 46 to 78 us, inside their
 limits. A part run alone under its own name has the default limit of 400 us.
 ``select`` keeps the 800 us that its plusargs gave it before. The limits hold
 for the RTL at the first clock's period of 1 ns. The gate simulations of the

@@ -687,6 +687,8 @@ module slc_tb;
   localparam int PART_JOBEND = 6;
   localparam int PART_WRITEORDER = 7;
   localparam int PART_ASIDE = 8;
+  localparam int PART_RELEASES = 9;
+  localparam int PART_LOADS = 10;
   int part = 0;
   int parts_done = 0;
 
@@ -700,6 +702,8 @@ module slc_tb;
       "jobend":     return PART_JOBEND;
       "writeorder": return PART_WRITEORDER;
       "aside":      return PART_ASIDE;
+      "releases":   return PART_RELEASES;
+      "loads":      return PART_LOADS;
       default:      return 0;
     endcase
   endfunction
@@ -786,12 +790,10 @@ module slc_tb;
 
   function automatic int watchdog_limit(string name);
     case (name)
-      "models":       return 40;   // 13 us on the RTL
-      "drain":        return 40;   // 13 us
+      "models":       return 140;  // 55 us on the RTL
+      "drain":        return 150;  // 60 us
       "edges":        return 90;   // 29 us
       "workload":     return 90;   // 29 to 31 us
-      "releases":     return 110;  // 46 us
-      "loads":        return 100;  // 40 us
       "active":       return 110;  // 42 us
       "resets":       return 110;  // 37 to 38 us
       "review":       return 110;  // 38 us

@@ -303,19 +303,15 @@
     end
   endtask
 
-  // RUNS
+  // PARTS
   initial begin
-    wait (test_chosen);
-    if (test == "releases") begin
-      test_release_gate();
-      finish_run();
-    end
+    wait (part == PART_RELEASES);
+    test_release_gate();
+    parts_done++;
   end
 
   initial begin
-    wait (test_chosen);
-    if (test == "loads") begin
-      test_load_gate();
-      finish_run();
-    end
+    wait (part == PART_LOADS);
+    test_load_gate();
+    parts_done++;
   end

@@ -1705,6 +1705,7 @@
     wait (test_chosen);
     if (test == "models") begin
       test_models();
+      next_part("loads");
       finish_run();
     end
   end
@@ -1729,6 +1730,7 @@
     wait (test_chosen);
     if (test == "drain") begin
       test_drain();
+      next_part("releases");
       finish_run();
     end
   end
