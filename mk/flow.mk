@@ -37,7 +37,7 @@ $(SLC_BUILD)/place.odb: $(SLC_BUILD)/global_place.odb flow/slc/place.tcl
 $(SLC_BUILD)/clock.odb: $(SLC_BUILD)/place.odb flow/slc/clock.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/clock.log flow/slc/clock.tcl
 
-$(SLC_BUILD)/global_route.odb: $(SLC_BUILD)/clock.odb flow/slc/global_route.tcl flow/slc/scan.tcl
+$(SLC_BUILD)/global_route.odb: $(SLC_BUILD)/clock.odb flow/slc/global_route.tcl flow/slc/scan.tcl flow/lib/eco.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/global_route.log flow/slc/global_route.tcl
 
 $(SLC_BUILD)/route.odb: $(SLC_BUILD)/global_route.odb flow/slc/route.tcl

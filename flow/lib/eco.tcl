@@ -96,6 +96,76 @@ proc add_hold_cells {cell margin setup_reserve prefix} {
   return $count
 }
 
+# DELAY CELLS ON SETUP PATHS
+# Each delay cell on a path with less setup slack than the margin goes one size down, as long as every hold path
+# through it keeps the hold margin. With exact on, delays are computed afresh after each change, since incremental
+# timing on read parasitics after replace_cell once read -1198 ps, and a cell below the smallest size is taken out
+# under the same test. Without it, on estimated parasitics, delays are computed afresh after each pass and no cell
+# is taken out. Returns the numbers of cells sized down and taken out.
+proc size_down_delay_cells {sizes setup_margin hold_margin exact} {
+  set block [ord::get_db_block]
+  set resized 0
+  set removed 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                   -slack_max $setup_margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[lsearch $sizes [get_property $cell ref_name]] >= 0} {
+          dict set candidates [get_full_name $cell] 1
+        }
+      }
+    }
+    set changed 0
+    foreach name [dict keys $candidates] {
+      set master [get_property [get_cells $name] ref_name]
+      set size [lsearch $sizes $master]
+      if {$size > 0} {
+        replace_cell $name [lindex $sizes [expr {$size - 1}]]
+        if {$exact} {
+          sta::delays_invalid
+        }
+        if {[get_property [get_pins $name/Y] slack_min] < $hold_margin} {
+          replace_cell $name $master
+          if {$exact} {
+            sta::delays_invalid
+          }
+          continue
+        }
+        incr resized
+        incr changed
+        continue
+      }
+      if {!$exact} continue
+      set cell_delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+      if {[get_property [get_pins $name/Y] slack_min] - $cell_delay < $hold_margin} continue
+      set inst [$block findInst $name]
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      if {[llength [$output_net getBTerms]]} continue
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      sta::delays_invalid
+      incr removed
+      incr changed
+    }
+    sta::delays_invalid
+    utl::info FLW 53 "delay cells on setup paths, pass $pass: $changed changed, setup\
+      [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    if {$changed == 0} break
+  }
+  return [list $resized $removed]
+}
+
 # SLEW DRIVERS
 # The driver of each pin over its slew limit goes one size up within its function and Vt, by area. A driver with no
 # larger size gets a buffer beside it that takes over its loads, once. Slew on ports is reported and left. Returns

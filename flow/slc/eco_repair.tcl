@@ -171,59 +171,7 @@ report_checks -path_delay max -format full_clock_expanded -digits 1
 # the extraction before them on run J.
 set delay_setup_margin 20.0            ;# ps
 set delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set delay_cells_resized 0
-set delay_cells_removed 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set candidates {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-                 -slack_max $delay_setup_margin] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      set cell [get_cells -of_objects $pin]
-      if {[lsearch $delay_sizes [get_property $cell ref_name]] >= 0} {
-        dict set candidates [get_full_name $cell] 1
-      }
-    }
-  }
-  set changed 0
-  foreach name [dict keys $candidates] {
-    set master [get_property [get_cells $name] ref_name]
-    set size [lsearch $delay_sizes $master]
-    if {$size > 0} {
-      replace_cell $name [lindex $delay_sizes [expr {$size - 1}]]
-      sta::delays_invalid
-      if {[get_property [get_pins $name/Y] slack_min] < $eco_hold_margin} {
-        replace_cell $name $master
-        sta::delays_invalid
-        continue
-      }
-      incr delay_cells_resized
-      incr changed
-      continue
-    }
-    set cell_delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
-    if {[get_property [get_pins $name/Y] slack_min] - $cell_delay < $eco_hold_margin} continue
-    set inst [$block findInst $name]
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    if {[llength [$output_net getBTerms]]} continue
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    sta::delays_invalid
-    incr delay_cells_removed
-    incr changed
-  }
-  utl::info FLW 53 "delay cells on setup paths, pass $pass: $changed changed, setup\
-    [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
-  if {$changed == 0} break
-}
+lassign [size_down_delay_cells $delay_sizes $delay_setup_margin $eco_hold_margin 1] delay_cells_resized delay_cells_removed
 utl::info FLW 54 "$delay_cells_resized delay cells sized down, $delay_cells_removed taken out"
 
 # SETUP

@@ -1,5 +1,6 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
 source $flow_dir/slc/scan.tcl
+source $flow_dir/lib/eco.tcl
 open_stage clock
 unset_dont_use $hold_cells
 set ::env(MIN_ROUTING_LAYER) $min_routing_layer
@@ -72,6 +73,7 @@ repair_design -slew_margin $design_margin -cap_margin $design_margin
 # reached -66.8 ps here and -100.7 ps on extracted wires.
 repair_timing -setup -setup_margin $route_setup_margin -sequence "unbuffer,vt_swap,sizeup,swap" -skip_last_gasp \
   -skip_gate_cloning -max_iterations $setup_repair_moves
+
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   utl::warn FLW 32 "hold repair stopped: $message"
 }
@@ -84,6 +86,17 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
   utl::warn FLW 33 "scan hold repair stopped: $message"
 }
 read_constraints
+
+# DELAY CELLS ON SETUP PATHS
+# Registers at the AXI W and commit ports can sit on a clock line that is early at SS and late at FF against the
+# reference register that their port budgets count from (run K: commit_data clocked at 316.9 ps at SS and 300.9 ps
+# at FF, the reference at 390.6 and 216.1). Their input paths then need delay for hold at FF, and the hold repairs
+# above put in HB4xp67 cells of 165 to 181 ps at SS, which left the paths from m_axi_wready and commit_ready
+# 98 to 107 ps short of setup with up to 67.7 ps of hold slack at FF. Each delay cell on a path inside the setup
+# margin is sized down one step a pass where hold keeps its margin, in the functional mode, before legalization.
+set delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+lassign [size_down_delay_cells $delay_sizes $route_setup_margin $hold_margin 0] delay_cells_resized
+utl::info FLW 54 "$delay_cells_resized delay cells sized down"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
