@@ -510,8 +510,10 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/slc.toml --only
-lock,design,bench,coverage,mutants`` on commit ``0ec024e``, which holds the RTL
-of run J and the twelve runs with their parts. All twelve runs pass.
+lock,design,bench,coverage,mutants`` on commit ``5cdfd69``, which holds the RTL
+of ``ce6dc2c`` and the twelve runs with their parts. All twelve runs pass, in
+27.3 s of simulation (``rtl_simulation_s``) with run K's global route running
+beside them at eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -530,13 +532,17 @@ of run J and the twelve runs with their parts. All twelve runs pass.
      - at most 2
    * - ``record_cycles_crossing``
      - ``+test=groups``
-     - 4.8
+     - 4.7
      - about 4 (not a bar of the run)
    * - ``object_cycles_after_hold``
      - ``+test=backpressure``
      - 128.0
      - at most 128 (checked in the run)
    * - ``record_cycles_natural``
+     - ``+test=groups`` (part ``recordrate``)
+     - 2.000
+     - 2.0 (checked in the run)
+   * - ``record_cycles_one_bank``
      - ``+test=groups`` (part ``recordrate``)
      - 2.000
      - 2.0 (checked in the run)
@@ -588,7 +594,7 @@ of processor time, ``select`` 12.7 s of it, and the eight parts run alone took
 Coverage
 ~~~~~~~~
 
-Line and branch coverage over all twelve runs, from the run on ``0ec024e``:
+Line and branch coverage over all twelve runs, from the run on ``5cdfd69``:
 
 .. list-table::
    :header-rows: 1
@@ -597,10 +603,10 @@ Line and branch coverage over all twelve runs, from the run on ``0ec024e``:
      - measured
      - bar
    * - lines
-     - 99.073 % (2,350 of 2,372)
+     - 99.337 % (2,397 of 2,413)
      - 90 %
    * - branches
-     - 98.446 % (1,077 of 1,094)
+     - 98.735 % (1,093 of 1,107)
      - 90 %
 
 One exclusion in ``signoff/slc.toml`` covers code that no input reaches: the
@@ -611,23 +617,26 @@ back-pointer write-back of the W producer, and the address decode of AR and
 AW), so the mover has no exclusion, and the ``default`` items of its job,
 candidate and staging-slot state registers count as uncovered.
 
-The remaining 22 lines and 17 branches are listed in ``coverage/uncovered.txt``
-of the run. Besides those three items and the ``default`` item of the record
-manager's TAKE state, they sit in the bitmap's scan task, in the mover's
-metadata steps when AR or AW is not granted at once, in a staging slot aborted
-while its MOVE waits, in a scan that finds no live slot, in the drain and close
-steps of a job whose destination or source is no longer active, in the list
-engine and return of ``slc_records``, in the rewriter's insert compare, and in
-one carry arm of the sequencer. We have not shown which of them can be reached,
-so none is excluded, and no run aims at them yet.
+The remaining 16 lines and 14 branches lie at the 14 places that
+``coverage/uncovered.txt`` of the run lists (22 lines and 17 branches on
+``0ec024e``). Besides those three items and the
+``default`` item of the record manager's TAKE state, they sit in the mover's
+metadata steps when AR is not granted at once, in a staging slot aborted while
+its MOVE waits, in the drain and close steps of a job whose destination or
+source is no longer active, in the list engine and return of ``slc_records``,
+in the rewriter's insert compare, and in one carry arm of the sequencer. The
+bitmap's scan task and the metadata steps when AW is not granted at once are
+now covered. We have not shown which of the rest can be reached, so none is
+excluded, and no run aims at them yet.
 
 Mutants
 ~~~~~~~
 
-The run on ``0ec024e`` caught 28 of 30 mutants of the whole design (1 set
-aside) and 16 of 20 of the control logic, against bars of 26 and 14. Its
-survivors are 11, 13, 93, 95, 96 and 99, the same changes as in the draws
-below and listed at the end of this section. Mutant 14 of the earlier draws,
+The run on ``5cdfd69`` caught 28 of 30 mutants of the whole design (1 set
+aside, 1 proved equivalent) and 16 of 20 of the control logic, against bars
+of 26 and 14, as the run on ``0ec024e`` did. The survivors of both are 11, 13,
+93, 95, 96 and 99, the same changes as in the draws below and listed at the
+end of this section. Mutant 14 of the earlier draws,
 the register-side reset synchronizer's first stage stuck at 1, is now caught
 by ``resets``: that synchronizer now takes ``rst_n`` as its data, so with the
 stage stuck a core reset no longer reaches the register side, and ``reg_ack``

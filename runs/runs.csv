@@ -71,3 +71,8 @@ eco-j,commit 1fcac3b (ECO route of every signal net),ECO detailed route (12 thre
 eco-j-extracted,commit 1fcac3b flow (ECO route extracted by the Vt swap stage),extracted ECO route,-11.9,-0.04,5.9,,,,79906,77433
 final-j,commit 5a45467 (118 Vt swaps applied to the ECO route),final (flow extraction),5.4,0.00,,,0,12535,79906,77433
 signoff-j,commit 5a45467 (sign-off command on the build folder; fails on slew at TT and FF),sign-off (own extraction; all corners and modes),13.0,0.00,3.2,,0,12535,79906,77433
+place-k,commit ce6dc2c (metadata gates and record buffer; flow of 9e67c8d),place,-5.7,-0.03,,,,11855,79906,77433
+clock-k,commit ce6dc2c (tap target 383.8 ps at SS estimated),clock,-97.1,-66.81,,,,13016,79906,77433
+global-route-k1,commit ce6dc2c (flow of 9e67c8d; detailed route stopped),global route,-98.3,-13.04,,0,,13323,79906,77433
+global-route-k2,uncommitted flow (delay cells sized down before the hold repair; stopped on this result),global route,-107.4,-11.74,,0,,13324,79906,77433
+global-route-k,commit bb89dc7 (189 delay cells sized down after the hold repairs),global route,-68.2,-4.31,11.1,0,,13320,79906,77433
