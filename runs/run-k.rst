@@ -96,13 +96,21 @@ since they are buffers, and no setup repair runs after the hold repairs. The
 same inversion of the clock across corners is behind them: the W registers
 need delay at FF and have none to spare at SS.
 
-The detailed route was started on this database, so that the ECO, whose
-setup repair sizes such buffers up on extracted wires under its hold test, has
-a route to work on in the next session. That is against our rule of routing
-only with timing nearly met, and it is a bet on the ECO: if the ECO cannot
-close these paths, the next try is at the clock stage, where the port
-registers' clock line should scale with the corner as the reference register
-does, followed by a setup repair after the global-route hold repairs.
+A detailed route was started on this database and stopped after a minute,
+because it could not end before this session's runs do. An STA session on the
+database then tried the next step here: a fresh global route read -65.7 ps
+(TNS -4.5 ns) and hold -18.0 ps, and ``repair_timing -setup`` with sizing, pin
+swaps and Vt swaps (2,000 moves, the stage's 30 ps margin) after the hold
+repairs took it to -43.7 ps (TNS -0.59 ns). The port paths were then met, and
+the worst path was ``job_slots[10]`` to ``u_mover.u_count.group_count_q[34]``,
+about 25 cells of SLVT logic in the mover's group count, captured at
+299.5 ps, about 90 ps before the reference register's clock. The hold repair
+after it had not ended when the session closed, so its effect on the port
+paths is not known.
+
+Next for run K: a setup repair after the hold repairs of the global-route
+stage, with a hold repair after it, and a look at the group count path
+(useful skew or a register stage) before the detailed route.
 
 The second try at the global-route stage was started with ``make
 global-route``, and make rebuilt synthesis, the floorplan and the power grid

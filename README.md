@@ -66,10 +66,9 @@ the slabs updated last without a bank read. The bench's `releases` and `loads`
 parts and the one-bank case of `recordrate` fail on the RTL before and pass
 now, and the sign-off command's function checks (bench, coverage, mutants)
 pass on the head (`5cdfd69`). Run K lays this RTL out from synthesis
-(`runs/run-k.rst`). Its global route reads -68.2 ps at SS, on input paths
-from `m_axi_wready` through hold buffers, and its detailed route was started
-for the ECO to close, so the head's RTL has no finished layout and no
-sign-off yet.
+(`runs/run-k.rst`). It has reached the global route, at -68.2 ps at SS on
+input paths from `m_axi_wready` through hold buffers, and is not routed, so
+the head's RTL has no finished layout and no sign-off yet.
 
 ## Targets
 
@@ -141,10 +140,10 @@ Open and thin:
   global route reads -68.2 ps (TNS -4.3 ns) at SS, on paths from
   `m_axi_wready` and `commit_ready` whose registers are clocked early at SS
   and late at FF against the reference register, so that hold repair at FF
-  costs them setup at SS. The detailed route was started on it, against our
-  rule of routing only with timing nearly met, for the ECO to close. The
-  head's RTL has no routed layout, sign-off or hand-off views yet, and the
-  views in `handoff/` are run J's.
+  costs them setup at SS. A setup repair after the hold repairs, tried in an
+  STA session, took it to -43.7 ps, with the mover's group count path worst.
+  Run K is not routed. The head's RTL has no routed layout, sign-off or
+  hand-off views yet, and the views in `handoff/` are run J's.
 - Run J, the layout of the RTL before `2b2589e`, fails sign-off on slew alone
   (above and below), so the signed-off block is still release 1.0 with its six
   defects. Run J is routed with no violations after its ECO route, and passes
