@@ -104,13 +104,18 @@ swaps and Vt swaps (2,000 moves, the stage's 30 ps margin) after the hold
 repairs took it to -43.7 ps (TNS -0.59 ns). The port paths were then met, and
 the worst path was ``job_slots[10]`` to ``u_mover.u_count.group_count_q[34]``,
 about 25 cells of SLVT logic in the mover's group count, captured at
-299.5 ps, about 90 ps before the reference register's clock. The hold repair
-after it had not ended when the session closed, so its effect on the port
-paths is not known.
+299.5 ps, about 90 ps before the reference register's clock. A hold repair
+after it found 410 endpoints under the 15 ps margin, put in 2 buffers and
+stopped (RSZ-0064), leaving setup at -41.8 ps (TNS -0.79 ns), still on the
+group count, and hold at -9.0 ps. So the setup repair gives the port paths
+back their setup, but hold at FF then needs delay that the repair will not
+add against their setup.
 
-Next for run K: a setup repair after the hold repairs of the global-route
-stage, with a hold repair after it, and a look at the group count path
-(useful skew or a register stage) before the detailed route.
+Next for run K: the port registers that are early at SS and late at FF want
+a clock that scales with the corner as the reference register's does, so the
+clock stage is where to look first; then a setup repair after the
+global-route hold repairs, and the group count path (useful skew, or a
+register stage with its reason) before the detailed route.
 
 The second try at the global-route stage was started with ``make
 global-route``, and make rebuilt synthesis, the floorplan and the power grid

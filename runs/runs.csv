@@ -76,4 +76,4 @@ clock-k,commit ce6dc2c (tap target 383.8 ps at SS estimated),clock,-97.1,-66.81,
 global-route-k1,commit ce6dc2c (flow of 9e67c8d; detailed route stopped),global route,-98.3,-13.04,,0,,13323,79906,77433
 global-route-k2,uncommitted flow (delay cells sized down before the hold repair; stopped on this result),global route,-107.4,-11.74,,0,,13324,79906,77433
 global-route-k,commit bb89dc7 (189 delay cells sized down after the hold repairs),global route,-68.2,-4.31,11.1,0,,13320,79906,77433
-global-route-k-trial,STA session on global-route-k (setup repair after the hold repairs; script not in the tree),global route,-43.7,-0.59,-18.0,,,,79906,77433
+global-route-k-trial,STA session on global-route-k (setup repair then hold repair after the hold repairs; script not in the tree),global route,-41.8,-0.79,-9.0,,,,79906,77433

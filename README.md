@@ -141,7 +141,8 @@ Open and thin:
   `m_axi_wready` and `commit_ready` whose registers are clocked early at SS
   and late at FF against the reference register, so that hold repair at FF
   costs them setup at SS. A setup repair after the hold repairs, tried in an
-  STA session, took it to -43.7 ps, with the mover's group count path worst.
+  STA session, took it to -43.7 ps with the mover's group count path worst,
+  and the hold repair after that left hold at -9.0 ps.
   Run K is not routed. The head's RTL has no routed layout, sign-off or
   hand-off views yet, and the views in `handoff/` are run J's.
 - Run J, the layout of the RTL before `2b2589e`, fails sign-off on slew alone
