@@ -99,10 +99,9 @@ need delay at FF and have none to spare at SS.
 A detailed route was started on this database and stopped after a minute,
 because it could not end before the machine's runs were to stop. An STA
 session on the database then tried the next step here: a fresh global route
-read -65.7 ps
-(TNS -4.5 ns) and hold -18.0 ps, and ``repair_timing -setup`` with sizing, pin
-swaps and Vt swaps (2,000 moves, the stage's 30 ps margin) after the hold
-repairs took it to -43.7 ps (TNS -0.59 ns). The port paths were then met, and
+read -65.7 ps (TNS -4.5 ns) and hold -18.0 ps, and ``repair_timing -setup``
+with sizing, pin swaps and Vt swaps (2,000 moves, the stage's 30 ps margin)
+after the hold repairs took it to -43.7 ps (TNS -0.59 ns). The port paths were then met, and
 the worst path was ``job_slots[10]`` to ``u_mover.u_count.group_count_q[34]``,
 about 25 cells of SLVT logic in the mover's group count, captured at
 299.5 ps, about 90 ps before the reference register's clock. A hold repair
