@@ -90,7 +90,12 @@ synthesis (run H) gave a core of 341.01 x 227.07 um and a die of 345.33 x
 floorplan stage no longer derives them, so a later RTL or synthesis change
 cannot move the die, the pins or the LEF. Such a change must fit inside the
 frozen outline. The floorplan check holds the database to the frozen core and
-die and fails on any other outline.
+die and fails on any other outline. It also checks that the frozen RTL's
+10,827 um2 of cells and the macros fill 53% of that core, and that the placed
+cells, with taps, buffers and scan, fill no more of the placement rows than
+the placement density of 60%. The check reports the utilization of the current
+synthesis at set-up beside these (53.51% for the RTL of ``ce6dc2c``, whose
+cells are 11,222 um2).
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +198,10 @@ Channels and keep-outs
 
 ``scripts/check_floorplan.tcl`` holds a placed database to these rules, to the
 outline, to the pin edges, to the routing layers and to the scan chains.
-``make check-floorplan-fault`` moves ``stage1_lo`` 6 um into its own channel in
-a copy of the database and expects the check to fail.
+``make check-floorplan-fault`` plants three faults in copies of the database
+and expects the check to fail on each: ``stage1_lo`` moved 6 um into its own
+channel, the die grown by one row to the north, and four of every five
+placement rows taken out.
 
 Pins
 ----

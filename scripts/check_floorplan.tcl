@@ -43,14 +43,35 @@ set outline [read $handle]
 close $handle
 regexp {cell_area_um2 (\S+)} $outline -> setup_cell_area
 regexp {macro_area_um2 (\S+)} $outline -> setup_macro_area
-set setup_utilization [expr {($setup_cell_area + $setup_macro_area) / ($core_width * $core_height)}]
-expect {$setup_utilization < 0.535} "utilization at set-up [format %.2f [expr {100 * $setup_utilization}]]%, inside the outline frozen at 53%"
-set area 0.0
+set frozen_cell_area 10827.0  ;# um2 of cells at set-up in the frozen RTL's synthesis (run H)
+set frozen_utilization [expr {($frozen_cell_area + $setup_macro_area) / ($core_width * $core_height)}]
+expect {abs($frozen_utilization - 0.53) < 0.0005} "outline at [format %.2f [expr {100 * $frozen_utilization}]]% utilization\
+ of the frozen RTL ($frozen_cell_area um2 of cells, [format %.1f $setup_macro_area] um2 of macros)"
+puts "note: utilization at set-up [format %.2f [expr {100 * ($setup_cell_area + $setup_macro_area) / ($core_width * $core_height)}]]%\
+ with [format %.1f $setup_cell_area] um2 of cells"
+
+# A later RTL must fit inside the frozen outline: its cells, with taps, buffers and scan, within the placement
+# density of the rows.
+set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set inst_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $inst_area}]
+  } else {
+    set cell_area [expr {$cell_area + $inst_area}]
+  }
 }
-puts "note: utilization now [format %.2f [expr {100 * $area / ($core_width * $core_height)}]]% with taps, buffers and scan"
+set row_area 0.0
+foreach row [$block getRows] {
+  set site [$row getSite]
+  set row_area [expr {$row_area + [$row getSiteCount] * [$site getWidth] * [$site getHeight] / double($dbu * $dbu)}]
+}
+set row_fill [expr {$cell_area / $row_area}]
+expect {$row_fill <= $place_density} "cells fill [format %.1f [expr {100 * $row_fill}]]% of the rows\
+ ([format %.0f $cell_area] of [format %.0f $row_area] um2), within the placement density of [expr {round(100 * $place_density)}]%"
+puts "note: utilization now [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]% with taps, buffers and scan"
 
 # MACROS, CHANNELS AND KEEP-OUTS
 expect {[llength [macro_insts]] == 17} "17 macros ([llength [macro_insts]])"

@@ -1,6 +1,6 @@
 #!/bin/sh
-# The floorplan check must fail on a placed design with one macro moved into its pin channel, and on one whose die
-# is not the frozen outline.
+# The floorplan check must fail on a placed design with one macro moved into its pin channel, on one whose die is
+# not the frozen outline, and on one whose cells overfill the rows.
 set -u
 failures=0
 
@@ -29,4 +29,5 @@ plant() {
 
 plant moved_macro tests/cases/move_macro.tcl "u_stage1_lo.u_ram has its pins on the west side"
 plant grown_die tests/cases/grow_die.tcl "die .* is the frozen"
+plant shrunk_rows tests/cases/shrink_rows.tcl "cells fill .* within the placement density"
 exit $failures
