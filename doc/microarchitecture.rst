@@ -276,9 +276,12 @@ result through to the buffer entry of its slab as well as to the bank. An
 operation whose slab is in the buffer reads no bank. It takes the word from the
 forwarding registers when an operation of the same slab is one or two cycles
 ahead, and from the buffer otherwise, so it is never held by the same-bank
-rule. A miss takes the next entry in turn at issue. Its word is written at its
-modify stage, at least three cycles before any later operation of the entry
-reads it, and an operation issued in between takes the forwarded word.
+rule. A miss takes the next entry in turn in the cycle after issue, from the
+first stage's registers, so that no tag write waits for the arbiter. The test at
+issue counts that entry as taken already, so the hits and misses are those of a
+tag written at issue. The word of a new entry is written at its modify stage, at
+least three cycles before any later operation of the entry reads it, and an
+operation issued in between takes the forwarded word.
 
 The buffer serves the count updates of up to four slabs that share a bank, and
 the list operations of their crossings, whose neighbours are mostly the same

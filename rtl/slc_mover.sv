@@ -838,10 +838,12 @@ module slc_mover (
       below[i] = limit[8] | high[i / 16] | ((4'(i / 16) == limit[7:4]) & low[i % 16]);
   endfunction
 
-  // Rows are 256 slots, so the limit compares only the row index with job_slots[10:8]. This keeps the 11-bit
-  // subtract out of the path into the population count.
-  assign count_limit = (job_slots[10:8] > {1'b0, map_row_q_index}) ? 9'd256
-                       : (job_slots[10:8] == {1'b0, map_row_q_index}) ? {1'b0, job_slots[7:0]} : 9'd0;
+  // Rows are 256 slots, so the limit compares only the row index with job_slots[10:8]. The limit is registered
+  // a cycle ahead of the count. That is safe because the row index is set before the row's first beat is taken
+  // and holds until the row's write is granted, after the count.
+  always_ff @(posedge clk)
+    count_limit <= (job_slots[10:8] > {1'b0, map_row_q_index}) ? 9'd256
+                   : (job_slots[10:8] == {1'b0, map_row_q_index}) ? {1'b0, job_slots[7:0]} : 9'd0;
 
   slc_popcount #(
     .WIDTH (256)

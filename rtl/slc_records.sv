@@ -115,15 +115,18 @@ module slc_records (
   // The last four records that were read hold their latest word here, written through at every
   // modify stage. An operation on one of them takes the word from the buffer and does not read its
   // bank, so the count updates of a few slabs that share a bank leave the bank half free for the
-  // list operations of their crossings. Tags change only at the issue of a miss, and the word of
-  // a new entry is written at its modify stage, which any later reader of the entry follows by at
-  // least three cycles or takes from the forwarding registers. An operation finds its entry a cycle
-  // after issue, off the arbiter's path: its slab is then in the buffer exactly once, since an entry
-  // is taken again only four misses later.
+  // list operations of their crossings. A miss takes its entry in the cycle after issue, from the
+  // s1 registers, so that no tag write waits for the arbiter. The test at issue counts that entry as
+  // already taken: the slab in s1 hits, and the entry's old slab misses. The word of a new entry is
+  // written at its modify stage, which any later reader of the entry follows by at least three
+  // cycles or takes from the forwarding registers. An operation finds its entry a cycle after issue:
+  // its slab is then in the buffer exactly once, since an entry is taken again only four misses later.
   logic        buf_valid [4];
   logic [12:0] buf_slab [4];
   logic [38:0] buf_word [4];
   logic [1:0]  buf_next;
+  logic        buf_take;                     // the miss in s1 takes entry buf_next
+  logic [12:0] buf_take_slab;
   logic        upd_hit;
   logic        job_hit;
   logic        eng_hit;
@@ -132,9 +135,9 @@ module slc_records (
 
   function automatic logic buffered(logic [12:0] slab);
     logic hit;
-    hit = 1'b0;
+    hit = buf_take & (buf_take_slab == slab);
     for (int e = 0; e < 4; e++)
-      hit = hit | (buf_valid[e] & (buf_slab[e] == slab));
+      hit = hit | (buf_valid[e] & ~(buf_take & (buf_next == 2'(e))) & (buf_slab[e] == slab));
     return hit;
   endfunction
 
@@ -195,12 +198,12 @@ module slc_records (
       for (int e = 0; e < 4; e++)
         buf_valid[e] <= 1'b0;
       buf_next <= '0;
-    end else if (issue && !issue_hit) begin
+    end else if (buf_take) begin
       buf_valid[buf_next] <= 1'b1;
       buf_next <= buf_next + 2'd1;
     end
-    if (issue && !issue_hit)
-      buf_slab[buf_next] <= issue_slab;
+    if (buf_take)
+      buf_slab[buf_next] <= buf_take_slab;
   end
 
   always_comb begin
@@ -311,11 +314,15 @@ module slc_records (
   logic [38:0] near_word_q;                  // result of the operation one cycle ahead
   logic [38:0] far_word_q;                   // result of the operation two cycles ahead
 
+  assign buf_take = s1_valid_q & ~s1_hit_q;
+  assign buf_take_slab = s1_slab_q;
+
   always_comb begin
-    s1_entry = '0;
-    for (int e = 0; e < 4; e++)
-      if (buf_valid[e] && buf_slab[e] == s1_slab_q)
-        s1_entry = 2'(e);
+    s1_entry = buf_next;
+    if (s1_hit_q)
+      for (int e = 0; e < 4; e++)
+        if (buf_valid[e] && buf_slab[e] == s1_slab_q)
+          s1_entry = 2'(e);
   end
 
   // Same-slab tests against the two operations ahead are made for each requester and then
@@ -373,16 +380,16 @@ module slc_records (
     issued_bank_q[0] <= issue_slab[1:0];
     issued_bank_q[1] <= issued_bank_q[0];
     issued_bank_q[2] <= issued_bank_q[1];
-    if (issue) begin
-      s1_kind_q <= issue_kind;
-      s1_slab_q <= issue_slab;
-      s1_value_q <= issue_value;
-      s1_class_q <= issue_class;
-      s1_occ_q <= issue_occ;
-      s1_near_q <= issued_q[0] & issue_near;
-      s1_far_q <= issued_q[1] & issue_far;
-      s1_hit_q <= issue_hit;
-    end
+    // The s1 registers load every cycle, so that the grant does not reach their enables. Every use
+    // of a stage's fields is qualified by its valid bit.
+    s1_kind_q <= issue_kind;
+    s1_slab_q <= issue_slab;
+    s1_value_q <= issue_value;
+    s1_class_q <= issue_class;
+    s1_occ_q <= issue_occ;
+    s1_near_q <= issued_q[0] & issue_near;
+    s1_far_q <= issued_q[1] & issue_far;
+    s1_hit_q <= issue_hit;
     s2_kind_q <= s1_kind_q;
     s2_slab_q <= s1_slab_q;
     s2_value_q <= s1_value_q;
