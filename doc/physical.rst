@@ -281,6 +281,11 @@ cells, with the procedures in ``flow/lib/clock_tree.tcl``:
   gave 222 ps and a 362 ps slew into its flops.
 * The stage times the regions and puts BUFx2 pads in front of the last
   repeater of each early line, measuring what each pad adds.
+* The leaves inside a region still spread, by up to 40 ps on run K (329.7 to
+  386.9 ps at SS over 850 leaves), so every leaf whose flops are earlier than
+  the same target by more than half a pad gets BUFx2 pads in front of its
+  input. A second pass adds or takes out one pad where a leaf still misses the
+  target by more than half a pad. No flop comes out later than before.
 * The lines and the nets out of the regions' BUFx24 carry a non-default rule of
   twice the width and spacing. On the same tree, removing the rule reads
   377 ps instead of 323 ps at SS.

@@ -429,7 +429,8 @@ source, while most flops and macros lie toward the north and east. The flops'
 bounding box is cut into 16 tap regions, and each region gets a line of its
 own: a driver beside the pin buffer and placed repeaters on double-width M4 to
 M7 wires, every line padded to the delay of the longest. Below each tap an
-H-tree of BUFx24 feeds leaf buffers of at most 24 flops. The clock gates of the
+H-tree of BUFx24 feeds leaf buffers of at most 24 flops, and early leaves are
+padded to the same delay. The clock gates of the
 pending-move table hang on two lines of their own. SRAM clock pins are left off
 the tree while it is built and joined to the nearest region's net afterwards,
 because a separate macro tree clocks the SRAMs far earlier than the flops beside

@@ -218,6 +218,69 @@ for {set pass 0} {$pass < $clock_pad_passes} {incr pass} {
     [format %.1f $pad_delay] ps"
 }
 
+# LEAF PADDING
+# Padding the lines balances the latest flops of each region, but the leaves inside a region still came out up to
+# 40 ps apart on run K (329.7 to 386.9 ps at SS over 850 leaves), and a path from a late leaf into an early one
+# loses that much setup. Leaves earlier than the target get BUFx2 pads in front of their input. A pad there takes
+# more than in front of a line repeater (one pad each rounded to the line pads' 20.2 ps brought run K's leaves to
+# 354.8 to 414.9 ps), so the first pass rounds down, and the second pass, with the delay that the first measured,
+# adds or takes out one pad where a leaf still misses the target by more than half a pad.
+proc leaf_latest {leaf} {
+  set latest 0.0
+  foreach sink [clock_loads [[$leaf findITerm Y] getNet]] {
+    set iterm [lindex $sink 0]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(region_\d+_leaf|gated)_\d+$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set leaf_pad_index 0
+estimate_parasitics -placement
+set before [lmap leaf $leaves {leaf_latest $leaf}]
+set counts {}
+foreach leaf $leaves latest $before {
+  set count [expr {int(($target - $latest) / $pad_delay)}]
+  if {$count > 0} {
+    add_padding [$leaf findITerm A] $clock_pad_cell $count clock_skew_pad_[incr leaf_pad_index]
+  }
+  lappend counts [expr {max(0, $count)}]
+}
+estimate_parasitics -placement
+set after [lmap leaf $leaves {leaf_latest $leaf}]
+set added 0.0
+set pads 0
+foreach count $counts old $before new $after {
+  if {$count > 0} {
+    set added [expr {$added + $new - $old}]
+    incr pads $count
+  }
+}
+set leaf_pad_delay [expr {$pads ? max(5.0, $added / $pads) : $pad_delay}]
+utl::info FLW 57 "leaf padding: $pads pads, [format %.1f $leaf_pad_delay] ps each, leaves' latest flops\
+  [format %.1f [tcl::mathfunc::min {*}$after]] to [format %.1f [tcl::mathfunc::max {*}$after]] ps"
+set corrected 0
+foreach leaf $leaves latest $after {
+  set input [$leaf findITerm A]
+  if {$latest < $target - $leaf_pad_delay / 2.0} {
+    add_padding $input $clock_pad_cell 1 clock_skew_pad_[incr leaf_pad_index]
+    incr corrected
+  } elseif {$latest > $target + $leaf_pad_delay / 2.0
+            && [string match clock_skew_pad_* [[net_driver [$input getNet]] getName]]} {
+    remove_padding $input
+    incr corrected
+  }
+}
+estimate_parasitics -placement
+set after [lmap leaf $leaves {leaf_latest $leaf}]
+utl::info FLW 57 "leaf padding corrected on $corrected leaves: leaves' latest flops\
+  [format %.1f [tcl::mathfunc::min {*}$after]] to [format %.1f [tcl::mathfunc::max {*}$after]] ps"
+
 # REGISTER CLOCK
 set_parasitics_model
 clock_tree_synthesis -clk_nets reg_clk -root_buf $clock_root_buffer -buf_list $clock_buffers

@@ -97,6 +97,23 @@ read_constraints
 set delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 lassign [size_down_delay_cells $delay_sizes $route_setup_margin $hold_margin 0] delay_cells_resized
 utl::info FLW 54 "$delay_cells_resized delay cells sized down"
+
+# SETUP AFTER THE HOLD REPAIRS
+# The hold repairs buffer paths between clock lines whose early and late arrivals differ by about 60 ps, and with
+# their cells in, run K ended the stage at -68.2 ps, where a setup repair after them reached -43.7 ps in a trial. That
+# repair, without new buffers, follows them here, and a hold miss that it leaves gets a delay cell in front of the
+# failing pin where setup has the reserve.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $route_setup_margin} {
+  repair_timing -setup -setup_margin $route_setup_margin -sequence "vt_swap,sizeup,swap" -skip_last_gasp \
+    -skip_gate_cloning -max_iterations $setup_repair_moves
+}
+set hold_cell_index 0
+for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
+  set added [add_hold_cells $eco_hold_cell $hold_margin $eco_hold_setup_reserve route_hold]
+  utl::info FLW 56 "hold pass $pass after the setup repair: $added delay cells, setup\
+    [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  if {$added == 0} break
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
