@@ -128,3 +128,11 @@ folder. The floorplan and power-grid databases in the folder are therefore
 the rebuilt ones, and the stages from global placement on come from the first
 build. ``design.json`` holds the bench's settings as well as the RTL file
 list, so any bench edit restarts the layout from synthesis in make's view.
+
+The detailed route was started a second time on this database, with the flow
+of ``bb89dc7``, and stopped after 57 minutes at the end of its first iteration
+(30,748 violations). A global route run again in an STA session read -65.7 ps
+over 183 endpoints, most of them on the record manager's issue path and the
+mover's map row count (*Run L*), which sizing alone had not closed in the
+trial above. Run K was therefore left at the global route, and run L lays out
+the RTL with those two paths shortened and the clock leaves padded.

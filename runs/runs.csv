@@ -77,3 +77,8 @@ global-route-k1,commit ce6dc2c (flow of 9e67c8d; detailed route stopped),global 
 global-route-k2,uncommitted flow (delay cells sized down before the hold repair; stopped on this result),global route,-107.4,-11.74,,0,,13324,79906,77433
 global-route-k,commit bb89dc7 (189 delay cells sized down after the hold repairs),global route,-68.2,-4.31,11.1,0,,13320,79906,77433
 global-route-k-trial,STA session on global-route-k (setup repair then hold repair after the hold repairs; script not in the tree),global route,-41.8,-0.79,-9.0,,,,79906,77433
+route-k-2,commit bb89dc7 flow (second detailed route of run K's global route; stopped after 57 minutes, at the end of the first iteration with 30748 violations, for run L),detailed route (stopped),,,,,,,79906,77433
+clock-k-leaf,uncommitted first version of the leaf padding of 3bef748 (one pass rounded with the line pads' delay) on run K's placement; four threads,clock,-76.0,-53.21,,,,13096,79906,77433
+place-l,commit 9a6b958 (grant off the s1 enables and the buffer tags; map row limit registered),place,-4.0,-0.03,,,,11834,79906,77433
+clock-l,commit 3bef748 (leaves padded to the tap target 378.8 ps at SS estimated),clock,-73.9,-34.24,,,,13003,79906,77433
+global-route-l,commit 3bef748 (setup repair and delay cells after the hold repairs),global route,17.1,0.00,1.5,0,,13182,79906,77433

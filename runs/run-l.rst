@@ -1,0 +1,116 @@
+Run L: the arbiter's grant off the record registers, and padded clock leaves
+============================================================================
+
+Run K's global route ended at -68.2 ps at SS, and an STA session on its
+database, with the global route run again, read -65.7 ps (TNS -4.5 ns) over
+183 endpoints. Grouped by start and end, the misses were the record manager's
+issue path and the mover's map row count, with the AXI W registers behind
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - worst (ps)
+   * - ``u_records.f_valid``
+     - ``s1_occ_q``, ``s1_class_q``, ``s1_value_q``, ``s1_slab_q``
+     - 36
+     - -65.7
+   * - ``u_records.f_valid``
+     - ``buf_slab``, ``buf_next``, ``buf_valid``
+     - 57
+     - -40.4
+   * - ``job_slots``
+     - ``u_mover.u_count.group_count_q``
+     - 25
+     - -55.3
+   * - ``m_axi_wready``
+     - ``m_axi_wstrb``, ``m_axi_wdata``
+     - 31
+     - -34.7
+
+The record path ran 877 ps of logic from the engine's fetch flag through the
+buffer test of the engine's slab and the grant into the enables of the s1
+registers and the buffer tags, from a flop clocked at 422.6 ps into flops on
+other lines. The leaves themselves spread: on run K's tree they came out 329.7 to 386.9 ps at SS (850 leaves),
+because the clock stage padded each line to the latest flops of its region and
+left the leaves inside a region as they were.
+
+Changes
+-------
+
+* RTL (``9a6b958``): the s1 registers load every cycle, a miss takes its
+  buffer entry in the cycle after issue from the s1 registers (the test at
+  issue counts that entry as taken), and the map row count's limit is
+  registered a cycle ahead. The ports behave the same cycle for cycle: a hash
+  of the valid-qualified outputs in every cycle matched the RTL before in the
+  twelve bench runs and in 18 more runs at other seeds. The sign-off command's
+  function checks pass on it (lines 99.34%, branches 98.64%, mutants 28 of 30
+  and 16 of 20, the same six survivors).
+* Clock stage (``3bef748``): early leaves get BUFx2 pads in front of their
+  input. A first version, rounding each leaf's pads with the line pads'
+  20.2 ps, put 1,195 pads on run K's placement and brought the leaves to 354.8
+  to 414.9 ps, and its correcting pass to 372.5 to 399.4 ps. A pad in front of a
+  leaf takes more than in front of a repeater, so the committed version rounds
+  down first and corrects with the delay that its first pass measured. On run
+  K's placement the first version already took the clock stage from -97.1 to
+  -76.0 ps (TNS -66.8 to -53.2 ns).
+* Global-route stage (``3bef748``): after the hold repairs and the delay-cell
+  step, a setup repair without new buffers, then delay cells in front of pins
+  that still miss hold where setup has 50 ps to spare.
+
+Flow
+----
+
+Run L lays ``9a6b958`` out from synthesis in an empty folder with the flow of
+``3bef748``, eight threads a stage and twelve for the detailed route.
+
+.. code-block:: text
+
+   synth_cells 75512
+   logic_cells 69073
+   [INFO FLW-0033] tap padding pass 0: regions' latest flops 360.7 to 378.8 ps, target 378.8 ps, pad delay 21.4 ps
+   [INFO FLW-0057] leaf padding: 320 pads, 12.9 ps each, leaves' latest flops 337.0 to 378.8 ps
+   [INFO FLW-0057] leaf padding corrected on 708 leaves: leaves' latest flops 351.2 to 394.5 ps
+   [INFO FLW-0054] 54 delay cells sized down
+   [INFO RSZ-0094] Found 42 endpoints with setup violations.
+   [INFO FLW-0056] hold pass 1 after the setup repair: 9 delay cells, setup 20.6 ps, hold 15.0 ps
+
+The padded leaves still span 43 ps, but 741 of 791 leaves now lie between
+360 and 390 ps (run K: 579 of 770 between 360 and 380, and 106 below 360).
+The first pass's 12.9 ps is an average over chains of several pads, and a
+single pad added by the second pass took more, so a few leaves overshoot to
+394.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - TNS (ns)
+     - run K (ps)
+   * - place
+     - -4.0
+     - -0.03
+     - -5.7
+   * - clock
+     - -73.9
+     - -34.24
+     - -97.1
+   * - global route, first pass
+     - -112.3
+     - -76.04
+     - -203.5
+   * - global route
+     - +17.1
+     - 0.00
+     - -68.2
+
+The global route has no overflow. The worst setup paths now run from
+``free_data`` into ``u_rewriter.in_data_q`` through two HB4xp67 that hold at
+FF needs (+17.1 ps). Hold at FF on the routed estimate is +1.5 ps, on
+``bptr_high_hold`` to ``dst_bp_wdata_q`` in the mover. Hold buffers take
+6.62% of the cell area (8,340 cells, against the limit of 10%), read by
+``scripts/cell_shares.tcl`` on the global-route database.
