@@ -510,10 +510,10 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/slc.toml --only
-lock,design,bench,coverage,mutants`` on commit ``5cdfd69``, which holds the RTL
-of ``ce6dc2c`` and the twelve runs with their parts. All twelve runs pass, in
-27.3 s of simulation (``rtl_simulation_s``) with run K's global route running
-beside them at eight threads.
+lock,design,bench,coverage,mutants`` on commit ``9a6b958``, which holds the
+RTL of run L and the twelve runs with their parts. All twelve runs pass, in
+24.2 s of simulation (``rtl_simulation_s``) with run L's synthesis and
+placement running beside them at eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +594,7 @@ of processor time, ``select`` 12.7 s of it, and the eight parts run alone took
 Coverage
 ~~~~~~~~
 
-Line and branch coverage over all twelve runs, from the run on ``5cdfd69``:
+Line and branch coverage over all twelve runs, from the run on ``9a6b958``:
 
 .. list-table::
    :header-rows: 1
@@ -603,10 +603,10 @@ Line and branch coverage over all twelve runs, from the run on ``5cdfd69``:
      - measured
      - bar
    * - lines
-     - 99.337 % (2,397 of 2,413)
+     - 99.337 % (2,398 of 2,414)
      - 90 %
    * - branches
-     - 98.735 % (1,093 of 1,107)
+     - 98.645 % (1,092 of 1,107)
      - 90 %
 
 One exclusion in ``signoff/slc.toml`` covers code that no input reaches: the
@@ -617,7 +617,7 @@ back-pointer write-back of the W producer, and the address decode of AR and
 AW), so the mover has no exclusion, and the ``default`` items of its job,
 candidate and staging-slot state registers count as uncovered.
 
-The remaining 16 lines and 14 branches lie at the 14 places that
+The remaining 16 lines and 15 branches lie at the 15 places that
 ``coverage/uncovered.txt`` of the run lists (22 lines and 17 branches on
 ``0ec024e``). Besides those three items and the
 ``default`` item of the record manager's TAKE state, they sit in the mover's
@@ -632,7 +632,7 @@ excluded, and no run aims at them yet.
 Mutants
 ~~~~~~~
 
-The run on ``5cdfd69`` caught 28 of 30 mutants of the whole design (1 set
+The run on ``9a6b958`` caught 28 of 30 mutants of the whole design (1 set
 aside, 1 proved equivalent) and 16 of 20 of the control logic, against bars
 of 26 and 14, as the run on ``0ec024e`` did. The survivors of both are 11, 13,
 93, 95, 96 and 99, the same changes as in the draws below and listed at the

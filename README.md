@@ -55,7 +55,7 @@ limit. Run J is therefore **not signed off**, and release 1.0, which has the
 six defects, stays the last signed-off block. The layout figures below are run
 J's.
 
-Two more rules failed at the ports of run J's RTL, and the head mends both
+Two more rules failed at the ports of run J's RTL, and the RTL mends both
 (`2b2589e`, `ce6dc2c`): the metadata write gates wrapped with many one-byte
 map writes in flight, so that with slow write responses a RELEASE or a map
 load passed writes of its slab that had no response and a job could wait for
@@ -64,11 +64,16 @@ freed slab lay in one record bank. The counts are now 12 bits with at most 256
 writes of ID 8 in flight, and a four-entry record buffer serves the records of
 the slabs updated last without a bank read. The bench's `releases` and `loads`
 parts and the one-bank case of `recordrate` fail on the RTL before and pass
-now, and the sign-off command's function checks (bench, coverage, mutants)
-pass on the head (`5cdfd69`). Run K lays this RTL out from synthesis
-(`runs/run-k.rst`). It has reached the global route, at -68.2 ps at SS on
-input paths from `m_axi_wready` through hold buffers, and is not routed, so
-the head's RTL has no finished layout and no sign-off yet.
+now. Run K laid that RTL out and stopped at the global route at -68.2 ps
+(`runs/run-k.rst`), on the record manager's issue path and the mover's map
+row count. `9a6b958` takes the arbiter's grant off the s1 enables and the
+buffer tags and registers the row count's limit, with the ports unchanged
+cycle for cycle, and the sign-off command's function checks (bench, coverage,
+mutants) pass on it. Run L lays `9a6b958` out with the flow of `3bef748`,
+whose clock stage pads early leaves and whose global-route stage repairs setup
+again after its hold repairs (`runs/run-l.rst`). Its global route reads
++17.1 ps at SS with no overflow, and its detailed route is running, so the
+head's RTL has no routed layout, sign-off or hand-off views yet.
 
 ## Targets
 
@@ -101,10 +106,10 @@ fakeram views, derated by 10%, so every slack is an estimate.
 | scan | chains of at most 1,000 flops | 16 chains, at most 912 flops, shift simulation of the final netlist passes on every chain | `make layout-checks`, run J | met |
 | AXI port clock latency | measured for the controller owner | 272.6 to 309.8 ps at SS (mean 287.7), 219.9 ps mean at FF, over 1,635 registers | `make layout-checks`, run J | delivered |
 | object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off on run J | met |
-| record throughput | 2 cycles per update | 2.0 in a sustained burst, 2.000 at natural crossings over 600 random FREEs, 2.000 with the four freed slabs in one record bank (2.005 to 2.013 with eight, not judged) | bench `workload` and `groups`, function checks on `5cdfd69` | met for up to four slabs of one bank |
+| record throughput | 2 cycles per update | 2.0 in a sustained burst, 2.000 at natural crossings over 600 random FREEs, 2.000 with the four freed slabs in one record bank (2.005 to 2.013 with eight, not judged) | bench `workload` and `groups`, function checks on `9a6b958` | met for up to four slabs of one bank |
 | register-port resets | a reset reaches the other clock domain only through a synchronizer | each reset reaches one reset synchronizer input of the other domain and nothing else | `make reset-paths`, run J's final database | met |
-| coverage | 90% of lines and branches | 99.34% of lines, 98.74% of branches on the head's RTL (run J's RTL: 99.07% and 98.45%) | sign-off function checks on `5cdfd69` | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20, the same six survivors as on run J's RTL | sign-off function checks on `5cdfd69` | met |
+| coverage | 90% of lines and branches | 99.34% of lines, 98.64% of branches on the head's RTL (run J's RTL: 99.07% and 98.45%) | sign-off function checks on `9a6b958` | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20, the same six survivors as on run J's RTL | sign-off function checks on `9a6b958` | met |
 
 ## What is closed and what is open
 
@@ -136,15 +141,11 @@ Closed:
 
 Open and thin:
 
-- Run K, the layout of the head's RTL, is under way (`runs/run-k.rst`): its
-  global route reads -68.2 ps (TNS -4.3 ns) at SS, on paths from
-  `m_axi_wready` and `commit_ready` whose registers are clocked early at SS
-  and late at FF against the reference register, so that hold repair at FF
-  costs them setup at SS. A setup repair after the hold repairs, tried in an
-  STA session, took it to -43.7 ps with the mover's group count path worst,
-  and the hold repair after that left hold at -9.0 ps.
-  Run K is not routed. The head's RTL has no routed layout, sign-off or
-  hand-off views yet, and the views in `handoff/` are run J's.
+- Run L, the layout of the head's RTL, has reached the detailed route
+  (`runs/run-l.rst`): global route +17.1 ps at SS, hold +1.5 ps at FF on the
+  routed estimate, no overflow, hold buffers 6.62% of the cell area. It is
+  not routed, so the head's RTL has no sign-off or hand-off views yet, and the
+  views in `handoff/` are run J's.
 - Run J, the layout of the RTL before `2b2589e`, fails sign-off on slew alone
   (above and below), so the signed-off block is still release 1.0 with its six
   defects. Run J is routed with no violations after its ECO route, and passes
@@ -177,7 +178,7 @@ Open and thin:
   ECO's slew pass now works 10% inside the limit and the Vt swap stage swaps
   the drivers of pins within 5% of it (`9e67c8d`). On run J's route a swap of
   the BUFx10 to SLVT took that pin only to 312.9 ps, so the margin pass before
-  the ECO route is what must mend such a net; run K is its first use.
+  the ECO route is what must mend such a net. It has not yet run on a route.
 - With more than four slabs of one record bank freed in turn, the record
   buffer no longer holds them all, and a burst on eight such slabs ran at
   2.005 to 2.013 cycles an update (bench `recordrate`, printed only).
