@@ -54,6 +54,49 @@ foreach net [$block getNets] {
 }
 utl::info FLW 44 "split $clock_leaf_count clock leaves of over $clock_leaf_split sinks"
 
+# LEAF PAD OVERSHOOT
+# The clock stage pads early leaves up to its target on estimated wires, and a pad added by its second pass can
+# take more than the pass reckoned (run L: leaves up to 394.5 ps against a target of 378.8 ps). A padded leaf that
+# comes out later than the latest unpadded leaf before this step by more than the tolerance loses the pad nearest
+# to it, for up to three passes. A pad that also drives a split leaf stays.
+set leaf_tolerance 5.0                 ;# ps
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(region_\d+_leaf|gated)_\d+$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+proc padded_leaves {leaves} {
+  set padded {}
+  set natural 0.0
+  foreach leaf $leaves {
+    set latest [lindex [late_arrival_range [clock_cone_sinks $leaf]] 0]
+    set input_net [[$leaf findITerm A] getNet]
+    if {[string match clock_skew_pad_* [[net_driver $input_net] getName]] && [$input_net getITermCount] == 2} {
+      lappend padded [list $leaf $latest]
+    } else {
+      set natural [expr {max($natural, $latest)}]
+    }
+  }
+  return [list $natural $padded]
+}
+set natural [lindex [padded_leaves $leaves] 0]
+set leaf_pads_removed 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set removed 0
+  foreach entry [lindex [padded_leaves $leaves] 1] {
+    lassign $entry leaf latest
+    if {$latest > $natural + $leaf_tolerance} {
+      remove_padding [$leaf findITerm A]
+      incr removed
+    }
+  }
+  sta::delays_invalid
+  incr leaf_pads_removed $removed
+  utl::info FLW 58 "leaf pad pass $pass: $removed pads taken out of leaves later than [format %.1f $natural] ps"
+  if {$removed == 0} break
+}
+
 # CLOCK INSERTION
 # The clock stage pads the tap lines on estimated wires, before the SRAM clock pins are hung on the tree, so padded
 # lines can come out latest on the extracted wires (run J: three lines at 353 to 369 ps at SS). A BUFx2 pad in front
@@ -175,10 +218,13 @@ lassign [size_down_delay_cells $delay_sizes $delay_setup_margin $eco_hold_margin
 utl::info FLW 54 "$delay_cells_resized delay cells sized down, $delay_cells_removed taken out"
 
 # SETUP
-# Vt swaps first, which keep every wire.
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-  repair_timing -setup -setup_margin 0 -sequence $eco_setup_sequence -skip_gate_cloning \
-    -max_iterations $eco_setup_moves
+# Vt swaps first, which keep every wire. The margin covers the step from this estimate to the ECO route's
+# extraction, which read 14.7 ps worse on run J, and the moves are three times the setting for a start below the
+# -13.7 ps of run J's route.
+set eco_setup_margin 10.0              ;# ps
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence -skip_gate_cloning \
+    -max_iterations [expr {3 * $eco_setup_moves}]
 }
 
 # SLEW
