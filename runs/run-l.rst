@@ -114,3 +114,41 @@ FF needs (+17.1 ps). Hold at FF on the routed estimate is +1.5 ps, on
 ``bptr_high_hold`` to ``dst_bp_wdata_q`` in the mover. Hold buffers take
 6.62% of the cell area (8,340 cells, against the limit of 10%), read by
 ``scripts/cell_shares.tcl`` on the global-route database.
+
+Detailed route
+--------------
+
+The detailed route took 2 h 19 min at twelve threads and ended with no
+violations after seven iterations (31,040, 4,142, 2,829, 60, 6, 6 and 0), and
+``check_antennas`` found none. The flow's extraction of it reads:
+
+.. code-block:: text
+
+   stage route
+   worst_slack_ps -3.3
+   total_negative_slack_ps -3.3
+
+   Startpoint: u_records.buf_slab[0][5]$_DFFE_PP_
+   Endpoint: u_records.take_state[1]$_SDFFE_PP0P_
+                                -3.3   slack (VIOLATED)
+   Startpoint: u_mover.stage_wdata_q[8]$_DFF_P_
+   Endpoint: u_mover.u_stage0_lo.u_ram
+             0.5   slack (MET)
+
+   FAIL: insertion 374.7 ps at u_mover.wfifo[1][236]$_DFFE_PP_/CLK, over 350.0 ps
+   FAIL: skew 80.1 ps at SS, over 80.0 ps
+   clock SS: insertion 374.7 ps, skew 80.1 ps over 14006 sinks
+
+Setup misses by 3.3 ps on one endpoint, the record manager's buffer test into
+the TAKE state, and hold at FF is met by 0.5 ps. The clock misses both of its
+limits at SS (``scripts/clock_report.tcl`` on the route with its SPEF): the
+leaf padding brought the leaves up to a target of 378.8 ps on estimated wires,
+but on the extracted wires at SS (an STA session with the route's SPEF) the
+746 padded leaves spread from 308.5 to 374.7 ps and the 45 unpadded ones from
+314.6 to 351.8 ps. Most leaves read less than their estimate, as run J's did,
+and a few padded ones read as much or more, so the padding that narrowed the
+estimated spread did not narrow the extracted one. The final views therefore
+cannot come from the route, and the ECO must take the clock in. Its leaf step takes the pads out of leaves
+that overshoot the latest unpadded leaf, and its line step sizes up or takes
+out the pads of the latest lines (``d428abd``). The ECO repair was started on
+this route at the end of the session, and its result is not recorded here.

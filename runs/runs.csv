@@ -82,3 +82,5 @@ clock-k-leaf,uncommitted first version of the leaf padding of 3bef748 (one pass 
 place-l,commit 9a6b958 (grant off the s1 enables and the buffer tags; map row limit registered),place,-4.0,-0.03,,,,11834,79906,77433
 clock-l,commit 3bef748 (leaves padded to the tap target 378.8 ps at SS estimated),clock,-73.9,-34.24,,,,13003,79906,77433
 global-route-l,commit 3bef748 (setup repair and delay cells after the hold repairs),global route,17.1,0.00,1.5,0,,13182,79906,77433
+route-l,commit 3bef748 flow (12 threads: 2 h 19 min; 0 violations in 7 iterations; 0 antenna violations),detailed route,,,,0,0,,79906,77433
+route-l-extracted,commit 3bef748 flow (flow extraction of the route; clock report at SS: insertion 374.7 ps and skew 80.1 ps),extracted route,-3.3,-0.00,0.5,,,,79906,77433

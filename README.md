@@ -9,11 +9,11 @@ returns emptied slabs to the free pool. The block is `slc`, flat in ASAP7 at
 demand link for frees, a commit link for moves, and a register port on its own
 clock.
 
-<img src="doc/images/place.png" alt="slc placed, run J" width="49%"> <img src="doc/images/route.png" alt="slc after the ECO route, run J: macros named, power grid on M7 to M9, signal routing in grey" width="49%">
+<img src="doc/images/place.png" alt="slc placed, run L" width="49%"> <img src="doc/images/route.png" alt="slc after the ECO route, run J: macros named, power grid on M7 to M9, signal routing in grey" width="49%">
 
-Placement (left) and the routed block after the ECO (right) of run J. The
-routed picture names the 17 SRAM macros and draws the M7 to M9 power grid over
-the signal routing on M2 to M7.
+Placement of run L (left) and the routed block after the ECO of run J
+(right). The routed picture names the 17 SRAM macros and draws the M7 to M9
+power grid over the signal routing on M2 to M7.
 
 Release 1.0 is commit `20fad2d`, and it is **signed off**: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty build
@@ -72,8 +72,12 @@ cycle for cycle, and the sign-off command's function checks (bench, coverage,
 mutants) pass on it. Run L lays `9a6b958` out with the flow of `3bef748`,
 whose clock stage pads early leaves and whose global-route stage repairs setup
 again after its hold repairs (`runs/run-l.rst`). Its global route reads
-+17.1 ps at SS with no overflow, and its detailed route is running, so the
-head's RTL has no routed layout, sign-off or hand-off views yet.
++17.1 ps at SS with no overflow, and its detailed route ended with no
+violations. On the flow's extraction of that route, setup misses by 3.3 ps on
+one endpoint, hold is met by 0.5 ps, and the clock misses both limits at SS
+(insertion 374.7 ps against 350 ps, skew 80.1 ps against 80 ps), so the ECO
+must take the clock in before the final views. The head's RTL therefore has
+no sign-off or hand-off views yet.
 
 ## Targets
 
@@ -141,11 +145,16 @@ Closed:
 
 Open and thin:
 
-- Run L, the layout of the head's RTL, has reached the detailed route
-  (`runs/run-l.rst`): global route +17.1 ps at SS, hold +1.5 ps at FF on the
-  routed estimate, no overflow, hold buffers 6.62% of the cell area. It is
-  not routed, so the head's RTL has no sign-off or hand-off views yet, and the
-  views in `handoff/` are run J's.
+- Run L, the layout of the head's RTL, is routed with no violations
+  (`runs/run-l.rst`). On the flow's extraction of the route it reads -3.3 ps
+  of setup at SS (one endpoint, `u_records.buf_slab[0][5]` to
+  `take_state[1]`), +0.5 ps of hold at FF, and 374.7 ps of clock insertion and
+  80.1 ps of skew at SS, over the 350 ps and 80 ps limits. The clock stage's
+  leaf padding was judged on estimated wires, where the extracted wires of
+  most leaves read less, so the padded leaves spread from 308.5 to 374.7 ps.
+  The ECO (its leaf and line pad steps, `d428abd`), the ECO route, the final
+  views and sign-off are still to run, so the head's RTL has no sign-off or
+  hand-off views yet, and the views in `handoff/` are run J's.
 - Run J, the layout of the RTL before `2b2589e`, fails sign-off on slew alone
   (above and below), so the signed-off block is still release 1.0 with its six
   defects. Run J is routed with no violations after its ECO route, and passes
