@@ -518,6 +518,14 @@ Changes after the freeze:
        byte writes of its slab that had no response, and a job waited for ever
        for its load (bench ``releases``, ``loads``); 2.045 to 2.100 cycles per
        update with every freed slab in one bank (``recordrate``)
+   * - ``9a6b958``
+     - the record manager's s1 registers load every cycle, a record buffer
+       miss takes its entry in the cycle after issue, and the map row count's
+       limit is registered a cycle ahead
+     - run K's global route: -65.7 ps at SS from ``u_records.f_valid`` through
+       the grant into the s1 enables and buffer tags, and -55.3 ps from
+       ``job_slots`` into the row count. The ports are the same cycle for
+       cycle.
 
 Verification
 ------------
