@@ -57,9 +57,11 @@ utl::info FLW 44 "split $clock_leaf_count clock leaves of over $clock_leaf_split
 # LEAF PAD OVERSHOOT
 # The clock stage pads early leaves up to its target on estimated wires, and a pad added by its second pass can
 # take more than the pass reckoned (run L: leaves up to 394.5 ps against a target of 378.8 ps). A padded leaf that
-# comes out later than the latest unpadded leaf before this step by more than the tolerance loses the pad nearest
-# to it, for up to three passes. A pad that also drives a split leaf stays.
+# comes out later than the latest unpadded leaf before this step by more than the tolerance, or later than the
+# insertion trim level below, loses the pad nearest to it, for up to three passes. A pad that also drives a split
+# leaf stays. With the tolerance alone, run L kept padded leaves of line 12, which has no line pad, at 356.1 ps.
 set leaf_tolerance 5.0                 ;# ps
+set insertion_trim 345.0               ;# ps at SS, 5 ps inside the limit
 set leaves {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(region_\d+_leaf|gated)_\d+$} [$inst getName]]} {
@@ -81,19 +83,20 @@ proc padded_leaves {leaves} {
   return [list $natural $padded]
 }
 set natural [lindex [padded_leaves $leaves] 0]
+set leaf_limit [expr {min($natural + $leaf_tolerance, $insertion_trim)}]
 set leaf_pads_removed 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set removed 0
   foreach entry [lindex [padded_leaves $leaves] 1] {
     lassign $entry leaf latest
-    if {$latest > $natural + $leaf_tolerance} {
+    if {$latest > $leaf_limit} {
       remove_padding [$leaf findITerm A]
       incr removed
     }
   }
   sta::delays_invalid
   incr leaf_pads_removed $removed
-  utl::info FLW 58 "leaf pad pass $pass: $removed pads taken out of leaves later than [format %.1f $natural] ps"
+  utl::info FLW 58 "leaf pad pass $pass: $removed pads taken out of leaves later than [format %.1f $leaf_limit] ps"
   if {$removed == 0} break
 }
 
@@ -106,7 +109,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # is one. A change stands if the spread of late arrivals over all sinks stays within the skew bound or does not
 # grow. Every pad taken out moves the line's registers earlier against the port budgets, which are tied to the mean
 # clock arrival, so the smaller change comes first.
-set insertion_trim 345.0               ;# ps at SS, 5 ps inside the limit
 set skew_bound 70.0                    ;# ps, 10 ps inside the limit
 set pad_sizes {BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set line_last {}
