@@ -152,3 +152,35 @@ cannot come from the route, and the ECO must take the clock in. Its leaf step ta
 that overshoot the latest unpadded leaf, and its line step sizes up or takes
 out the pads of the latest lines (``d428abd``). The ECO repair was started on
 this route at the end of the session, and its result is not recorded here.
+
+ECO repair
+----------
+
+The first ECO repair (``d428abd``) took 87 leaf pads out of leaves later than
+356.8 ps (the latest unpadded leaf, 351.8 ps, and the 5 ps tolerance) and
+sized up five line pads, but line 12, whose padded leaves stayed within the
+tolerance, reached 356.1 ps and has no line pad, and lines 6, 16 and 17 ended
+at 345 to 347 ps without pads. After its repairs it read +19.0 ps of setup and
++10.0 ps of hold on the ECO's estimate, with the clock still over 350 ps, so
+it was not routed.
+
+The second (``5b3a679``) also takes a pad out of every
+padded leaf later than the insertion trim level of 345 ps. It took out 175 and
+then 41 pads, sized up the pads of lines 1 and 9, and ended the clock step with
+every line at or under 345 ps and a spread of 50.4 ps on the estimate. Its
+hold step then stopped:
+
+.. code-block:: text
+
+   [INFO FLW-0058] leaf pad pass 1: 175 pads taken out of leaves later than 345.0 ps
+   [INFO FLW-0058] leaf pad pass 2: 41 pads taken out of leaves later than 345.0 ps
+   [INFO FLW-0051] line 9 reaches 345.9 ps: pad clock_pad_9_0_0 sized up to BUFx6f_ASAP7_75t_SL, line now 332.5 ps, spread 50.4 ps
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   [WARNING EST-0165] Exception during parasitic update: GRT-0232.
+   [ERROR EST-0104] inconsistent parasitics state
+
+The incremental global route, which estimates the nets that the ECO changed,
+found the congestion too high while the first delay cells went in, after 216
+leaf inputs and their clock nets had changed. The cause was not looked into
+before the session ended. Run L has no ECO database, ECO route, final views or
+sign-off yet.

@@ -84,3 +84,5 @@ clock-l,commit 3bef748 (leaves padded to the tap target 378.8 ps at SS estimated
 global-route-l,commit 3bef748 (setup repair and delay cells after the hold repairs),global route,17.1,0.00,1.5,0,,13182,79906,77433
 route-l,commit 3bef748 flow (12 threads: 2 h 19 min; 0 violations in 7 iterations; 0 antenna violations),detailed route,,,,0,0,,79906,77433
 route-l-extracted,commit 3bef748 flow (flow extraction of the route; clock report at SS: insertion 374.7 ps and skew 80.1 ps),extracted route,-3.3,-0.00,0.5,,,,79906,77433
+eco-repair-l1,commit d428abd (87 leaf pads out; line 12 at 356.1 ps without a pad; not routed),ECO repair (SPEF of the route; changed nets estimated),19.0,0.00,10.0,,,,79906,77433
+eco-repair-l2,commit 5b3a679 (leaf pads out above 345 ps: 216; stopped with GRT-0232 and EST-0104 in the hold step),ECO repair (failed),,,,,,,79906,77433

@@ -76,8 +76,9 @@ again after its hold repairs (`runs/run-l.rst`). Its global route reads
 violations. On the flow's extraction of that route, setup misses by 3.3 ps on
 one endpoint, hold is met by 0.5 ps, and the clock misses both limits at SS
 (insertion 374.7 ps against 350 ps, skew 80.1 ps against 80 ps), so the ECO
-must take the clock in before the final views. The head's RTL therefore has
-no sign-off or hand-off views yet.
+must take the clock in before the final views. The ECO repair does not yet
+finish with the clock inside its limits (below), so the head's RTL has no
+sign-off or hand-off views yet.
 
 ## Targets
 
@@ -152,9 +153,12 @@ Open and thin:
   80.1 ps of skew at SS, over the 350 ps and 80 ps limits. The clock stage's
   leaf padding was judged on estimated wires, where the extracted wires of
   most leaves read less, so the padded leaves spread from 308.5 to 374.7 ps.
-  The ECO (its leaf and line pad steps, `d428abd`), the ECO route, the final
-  views and sign-off are still to run, so the head's RTL has no sign-off or
-  hand-off views yet, and the views in `handoff/` are run J's.
+  The ECO repair of `d428abd` left line 12 at 356.1 ps, and that of
+  `5b3a679`, which also takes pads out of padded leaves above 345 ps, brought
+  every line under 345 ps on its estimate but stopped in its hold step with
+  GRT-0232 (routing congestion too high) in the incremental global route. Run
+  L therefore has no ECO route, final views or sign-off, the head's RTL has no
+  sign-off or hand-off views yet, and the views in `handoff/` are run J's.
 - Run J, the layout of the RTL before `2b2589e`, fails sign-off on slew alone
   (above and below), so the signed-off block is still release 1.0 with its six
   defects. Run J is routed with no violations after its ECO route, and passes
