@@ -29,8 +29,10 @@ set_global_routing_layer_adjustment M6 $m6_adjustment
 # In an incremental global route, repair estimates a changed net from its global route, and any move that needs
 # the routes of a net changed earlier in the session stops (RSZ-0074): buffering, and repair_design on new delay
 # cells. Without the incremental route a pin swap crashes in the router's net bookkeeping. The ECO therefore keeps
-# to Vt swaps, sizing and pin swaps for setup, and delay cells for hold.
-global_route -start_incremental
+# to Vt swaps, sizing and pin swaps for setup, and delay cells for hold. Congestion is allowed: run L's route, with
+# 216 leaf pads taken out, stopped the hold step's parasitic update and the incremental route's end with GRT-0232.
+# The flag is read at each call, so both calls carry it; the detailed router of the ECO clears what overflow is left.
+global_route -start_incremental -allow_congestion
 
 # CLOCK LEAVES
 # A leaf buffer whose sinks exceed the split size is halved at the median sink, and the far half gets a buffer of
@@ -322,7 +324,7 @@ utl::info FLW 40 "rerouting [dict size $changed] nets: [llength $moved] cells ne
 # GUIDES
 # The incremental global route gives the changed nets their guides. Every net that keeps its wires keeps the guides
 # that the detailed router left with it, because the router drops wires that lie outside their guides.
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_eco.rpt
 set guides_after [net_guides $block]
 set kept 0
 set handle [open $build_dir/eco.guide w]
