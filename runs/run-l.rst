@@ -181,6 +181,31 @@ hold step then stopped:
 
 The incremental global route, which estimates the nets that the ECO changed,
 found the congestion too high while the first delay cells went in, after 216
-leaf inputs and their clock nets had changed. The cause was not looked into
-before the session ended. Run L has no ECO database, ECO route, final views or
-sign-off yet.
+leaf inputs and their clock nets had changed.
+
+The third (``0b7d6fd``) passes ``-allow_congestion`` to both calls of the
+incremental global route; the flag is read at each call, and with it on the
+start alone the stage stopped again with GRT-0232 at the route's end. A probe
+on the routed database (a scratch session, not in the tree) showed that the
+incremental route of a fresh session starts from an empty grid: after one
+moved cell its congestion report read a demand of 94 against 7.4 million
+tracks. Its overflow therefore lies among the changed nets themselves, the
+216 clock nets among them, whose router layers begin at M4. The route writes
+no congestion report in incremental mode, so the edges that overflowed were
+not found; the detailed router of the ECO routes every net afresh within the
+guides. The stage made the same clock changes as the second, put 84 delay
+cells in for hold in the functional mode and 6 on shift paths, and ended:
+
+.. code-block:: text
+
+   [INFO FLW-0058] leaf pad pass 1: 175 pads taken out of leaves later than 345.0 ps
+   [INFO FLW-0058] leaf pad pass 2: 41 pads taken out of leaves later than 345.0 ps
+   [INFO FLW-0052] 2 clock pads sized up, 0 taken out
+   [INFO FLW-0055] after the clock changes: setup -3.3 ps, hold -6.9 ps
+   [INFO FLW-0047] func hold pass 2: 1 delay cells, hold 9.8 ps
+   [INFO FLW-0047] shift hold pass 4: 1 delay cells, hold 9.8 ps
+   [INFO FLW-0040] rerouting 405 nets: 96 cells new, moved or resized, 84 beside them
+   worst_slack_ps 13.4
+
+Setup reads +13.4 ps and hold +9.8 ps on the ECO's estimate (the route's SPEF
+for unchanged nets, the incremental route for changed ones).
