@@ -14,7 +14,7 @@ ROUTE_RUN = $(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_spla
 FLOW_LIB = flow/lib/platform.tcl flow/lib/stage.tcl flow/slc/setup.tcl
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLC_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan pdn global-place place clock global-route route eco-repair eco eco-swap final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
+.PHONY: synth floorplan pdn global-place place clock global-route route eco-repair eco eco-swap eco-trim-repair eco-trim final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
 
 # STAGES
 $(SLC_BUILD)/synth.v: $(SLC_DESIGN) $(RTL_FILES) flow/synth.tcl flow/lib/platform.tcl flow/slc/setup.tcl
@@ -58,8 +58,17 @@ $(SLC_BUILD)/eco.odb: $(SLC_BUILD)/eco_repair.odb flow/slc/eco.tcl
 $(SLC_BUILD)/eco_swaps.txt: $(SLC_BUILD)/eco.odb flow/slc/eco_swap.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/eco_swap.log flow/slc/eco_swap.tcl
 
-# The final views come from the ECO's database unless FINAL_FROM names another stage (route, to leave the ECO out).
-FINAL_FROM ?= eco
+# The trim round repairs the ECO route on its extraction with the Vt swaps applied (the clock leaves above the
+# insertion trim level, hold, slew), and routes only the nets that changed.
+$(SLC_BUILD)/eco_trim_repair.odb: $(SLC_BUILD)/eco.odb $(SLC_BUILD)/eco_swaps.txt $(FLOW_LIB) flow/lib/eco.tcl flow/lib/clock_tree.tcl flow/slc/eco_repair.tcl
+	ECO_FROM=eco $(OPENROAD_RUN) -log $(SLC_BUILD)/eco_trim_repair.log flow/slc/eco_repair.tcl
+
+$(SLC_BUILD)/eco_trim.odb: $(SLC_BUILD)/eco_trim_repair.odb flow/slc/eco_trim.tcl
+	$(ROUTE_RUN) -log $(SLC_BUILD)/eco_trim.log flow/slc/eco_trim.tcl
+
+# The final views come from the trim round's database unless FINAL_FROM names another stage (eco, to leave the trim
+# round out and apply the Vt swaps; route, to leave the ECO out).
+FINAL_FROM ?= eco_trim
 
 $(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb $(if $(filter eco,$(FINAL_FROM)),$(SLC_BUILD)/eco_swaps.txt) flow/slc/final.tcl
 	FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl
@@ -117,6 +126,8 @@ route: $(SLC_BUILD)/route.odb
 eco-repair: $(SLC_BUILD)/eco_repair.odb
 eco: $(SLC_BUILD)/eco.odb
 eco-swap: $(SLC_BUILD)/eco_swaps.txt
+eco-trim-repair: $(SLC_BUILD)/eco_trim_repair.odb
+eco-trim: $(SLC_BUILD)/eco_trim.odb
 final: $(SLC_BUILD)/final.odb
 gds: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png
 handoff: $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_TOP)_clock_latency.txt

@@ -209,3 +209,43 @@ cells in for hold in the functional mode and 6 on shift paths, and ended:
 
 Setup reads +13.4 ps and hold +9.8 ps on the ECO's estimate (the route's SPEF
 for unchanged nets, the incremental route for changed ones).
+
+ECO route and its extraction
+----------------------------
+
+The ECO stage routed every signal net again within the guides of the third
+repair (12 threads, 2 h 10 min; violations by iteration 30,745, 4,277, 2,701,
+60, 2, 2, 0; no antenna violation). On its extraction the Vt swap stage read
+-24.2 ps of setup and -10.9 ps of hold, made 285 swaps in its first pass, and
+left the worst setup path as it was, since every cell on it was SLVT already:
+
+.. code-block:: text
+
+   [INFO FLW-0060] ECO route: setup -24.2 ps, hold -10.9 ps
+   [INFO FLW-0061] Vt swap pass 1: 285 cells, setup -24.2 ps, hold -10.9 ps
+   [INFO FLW-0062] 287 Vt swaps written
+
+The final stage applied the swaps. The clock report on its extraction
+(``make clock-report CHECK_CORNERS=SS``) read:
+
+.. code-block:: text
+
+   FAIL: insertion 368.0 ps at u_mover.snap_issued[5]$_SDFFE_PP0P_/CLK, over 350.0 ps
+   clock SS: insertion 368.0 ps, skew 73.5 ps over 14006 sinks
+
+The full reroute changed the clock nets too, so the leaves that the repair had
+brought under 345 ps on its estimate came out later again. The latest sink
+hangs on ``clock_region_12_leaf_631``, whose skew pad ``clock_skew_pad_955_0``
+(BUFx2) takes 46.9 ps.
+
+Scratch STA sessions on the final database (not in the tree) split the setup
+figure. With both corners loaded, as every flow stage times, the 113 setup
+misses under 0 ps were nearly all port inputs (``m_axi_wready`` into the W
+registers, ``m_axi_awready`` into the mover's slot registers, ``free_data``
+into the rewriter), launched at 365.5 ps, the latency that the port budgets'
+reference register takes in that session. With SS alone, as the sign-off
+command times, the same reference register is at 330.7 ps, the worst setup
+slack of the block is +10.5 ps, and no endpoint misses. Hold at FF alone is
+-8.0 ps on 12 endpoints, 11 of them scan inputs of the mover and the
+rewriter and one functional (``u_seq.source[7]`` to ``start_src[7]``, -2.8
+ps).

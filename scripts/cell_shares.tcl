@@ -18,8 +18,9 @@ proc fail {message} {
 # Cell area counts standard cells without fill and taps, as sign-off does. A hold buffer is every cell that a hold
 # repair inserted at any stage, whatever its master: repair_timing -hold at the clock and global-route stages names
 # them hold<N>, the global-route stage's delay cells after its setup repair are route_hold_<N>, and the ECO names its
-# delay cells eco_hold_<N>. A delay cell (HB*) under any other name is reported, because the rule would then miss it.
-set hold_prefixes {hold eco_hold_ route_hold_}
+# delay cells eco_hold_<N> in its first round and eco_trim_hold_<N> in its trim round. A delay cell (HB*) under any
+# other name is reported, because the rule would then miss it.
+set hold_prefixes {hold eco_hold_ eco_trim_hold_ route_hold_}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cells 0

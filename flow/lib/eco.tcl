@@ -263,3 +263,19 @@ proc late_arrival_range {pins} {
   }
   return [list $latest $earliest]
 }
+
+# VT SWAPS
+# Each line of the list names a cell and its new master. A swap keeps the cell's footprint and every wire.
+proc apply_vt_swaps {path} {
+  set block [ord::get_db_block]
+  set handle [open $path]
+  foreach line [split [read -nonewline $handle] \n] {
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 63 "Vt swap of $name: no such cell"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  close $handle
+}

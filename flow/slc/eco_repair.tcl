@@ -1,14 +1,30 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
 source $flow_dir/lib/clock_tree.tcl
 source $flow_dir/lib/eco.tcl
-open_stage route
+# ROUNDS
+# The first round repairs the detailed route, and the ECO stage then routes every signal net again. The trim round
+# (ECO_FROM=eco) repairs that ECO route with its Vt swaps applied, and its route keeps the wires of unchanged nets.
+# On run L the full ECO route moved the clock: the leaves that the first round had brought under 345 ps on its
+# estimate came out up to 368.0 ps at SS on the ECO route's extraction, and hold at FF read -8.0 ps on 12 endpoints.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+if {$eco_from eq "route"} {
+  set eco_stage eco_repair
+  set eco_prefix eco
+} else {
+  set eco_stage eco_trim_repair
+  set eco_prefix eco_trim
+}
+open_stage $eco_from
 unset_dont_use $hold_cells
+if {$eco_from eq "eco"} {
+  apply_vt_swaps $build_dir/eco_swaps.txt
+}
 
 # EXTRACTED PARASITICS
-# The routed wires are read for both corners from the extraction stage's SPEF.
+# The routed wires are read for both corners from the extraction's SPEF (a Vt swap keeps every wire).
 source $setrc_tcl
 set_wire_rc -clock -layer M5
-read_spef $build_dir/route.spef
+read_spef $build_dir/$eco_from.spef
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 41 "routed: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
@@ -216,17 +232,22 @@ report_checks -path_delay max -format full_clock_expanded -digits 1
 # sized down one step, or taken out below the smallest size, as long as every hold path through it keeps the ECO's
 # hold margin. The setup margin covers the nets that the ECO reroutes, whose estimates read up to 17 ps worse than
 # the extraction before them on run J.
+# The trim round leaves delay cells and setup as they are: with both corners loaded, the port budgets' reference
+# register takes a latency that mixes them, and run L's ECO route read -24.2 ps there on AXI and demand-link inputs
+# where a session with SS alone read +10.5 ps as the worst setup slack of the block.
 set delay_setup_margin 20.0            ;# ps
 set delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-lassign [size_down_delay_cells $delay_sizes $delay_setup_margin $eco_hold_margin 1] delay_cells_resized delay_cells_removed
-utl::info FLW 54 "$delay_cells_resized delay cells sized down, $delay_cells_removed taken out"
+if {$eco_from eq "route"} {
+  lassign [size_down_delay_cells $delay_sizes $delay_setup_margin $eco_hold_margin 1] delay_cells_resized delay_cells_removed
+  utl::info FLW 54 "$delay_cells_resized delay cells sized down, $delay_cells_removed taken out"
+}
 
 # SETUP
 # Vt swaps first, which keep every wire. The margin covers the step from this estimate to the ECO route's
 # extraction, which read 14.7 ps worse on run J, and the moves are three times the setting for a start below the
 # -13.7 ps of run J's route.
 set eco_setup_margin 10.0              ;# ps
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
+if {$eco_from eq "route" && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence -skip_gate_cloning \
     -max_iterations [expr {3 * $eco_setup_moves}]
 }
@@ -241,7 +262,7 @@ set ::slew_buffer_index 0
 set ::slew_buffered {}
 set_max_transition [expr {$slew_limit * 0.9}] [current_design]
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set changed_drivers [upsize_slew_drivers $slew_buffer eco_slew]
+  set changed_drivers [upsize_slew_drivers $slew_buffer ${eco_prefix}_slew]
   utl::info FLW 50 "slew pass $pass: $changed_drivers drivers sized up or buffered, [sta::max_slew_violation_count] pins over"
   if {$changed_drivers == 0} break
 }
@@ -257,7 +278,7 @@ foreach mode {func shift} {
     open_scan_paths
   }
   for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
-    set added [add_hold_cells $eco_hold_cell $eco_hold_margin $eco_hold_setup_reserve eco_hold]
+    set added [add_hold_cells $eco_hold_cell $eco_hold_margin $eco_hold_setup_reserve ${eco_prefix}_hold]
     utl::info FLW 47 "$mode hold pass $pass: $added delay cells, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
     if {$added == 0} break
   }
@@ -324,10 +345,10 @@ utl::info FLW 40 "rerouting [dict size $changed] nets: [llength $moved] cells ne
 # GUIDES
 # The incremental global route gives the changed nets their guides. Every net that keeps its wires keeps the guides
 # that the detailed router left with it, because the router drops wires that lie outside their guides.
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_$eco_stage.rpt
 set guides_after [net_guides $block]
 set kept 0
-set handle [open $build_dir/eco.guide w]
+set handle [open $build_dir/$eco_stage.guide w]
 dict for {name lines} $guides_after {
   if {![dict exists $changed $name] && [dict exists $guides_before $name]} {
     if {[dict get $guides_before $name] ne $lines} {
@@ -344,5 +365,5 @@ dict for {name lines} $guides_after {
 close $handle
 utl::info FLW 45 "guides of $kept unchanged nets restored after the incremental global route"
 
-save_stage eco_repair
-report_stage eco_repair
+save_stage $eco_stage
+report_stage $eco_stage

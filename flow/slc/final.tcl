@@ -1,20 +1,12 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
+source $flow_dir/lib/eco.tcl
 open_stage $::env(FINAL_FROM)
 
 # VT SWAPS
 # The ECO's Vt step chose them on the extracted ECO route. A swap keeps the cell's footprint and every wire.
+# The trim round applied them before its repair.
 if {$::env(FINAL_FROM) eq "eco"} {
-  set block [ord::get_db_block]
-  set handle [open $build_dir/eco_swaps.txt]
-  foreach line [split [read -nonewline $handle] \n] {
-    lassign $line name master
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 63 "Vt swap of $name: no such cell"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  }
-  close $handle
+  apply_vt_swaps $build_dir/eco_swaps.txt
 }
 
 # VIEWS

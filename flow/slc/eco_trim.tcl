@@ -1,0 +1,48 @@
+source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
+open_stage eco_trim_repair
+
+# DETAILED ROUTE FROM KEPT WIRES
+# The trim round changes a few hundred nets, and every other net keeps its wires, so that the clock and the paths
+# that the first ECO route timed stay as extracted. The router computes pin access for the nets without wires only,
+# and on run G it then ripped up an untouched scan-enable net and stopped with DRT-1231 (a pin without an access
+# point). Each such stop takes the wires off the net of the named pin too, and the route starts again, at most
+# four times; a stop of another kind, or a fifth, ends the stage.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set block [ord::get_db_block]
+set routed 0
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  read_guides $build_dir/eco_trim_repair.guide
+  if {![catch {detailed_route -output_drc $build_dir/eco_trim_drc.rpt -save_guide_updates -verbose 1} message]} {
+    set routed 1
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt == 5} {
+    utl::error FLW 65 "ECO trim route, attempt $attempt: $message"
+  }
+  set nets {}
+  foreach word [regexp -all -inline {\S+} $message] {
+    set iterm [$block findITerm [string trim $word ".,;:()"]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {![llength $nets]} {
+    utl::error FLW 65 "ECO trim route, attempt $attempt: no pin named in: $message"
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 66 "attempt $attempt stopped at a pin of [$net getName]: its wires are taken off"
+  }
+}
+save_stage eco_trim_unfilled
+
+# ANTENNAS
+check_antennas -report_file $build_dir/eco_trim_antenna.rpt
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+save_stage eco_trim
