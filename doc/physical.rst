@@ -409,6 +409,20 @@ the ECO's database. A swap keeps the footprint, so no wire changes. On run J
 it swapped 118 cells, 56 of them hold delay cells on input port paths, and
 took setup from -11.9 to +5.4 ps on the flow's extraction.
 
+A route of every net moves the clock nets too, so the ECO ends with a trim
+round on the ECO route. ``flow/slc/eco_repair.tcl`` with ``ECO_FROM=eco``
+(``make eco-trim-repair``) applies the Vt swaps, reads the ECO route's
+extraction, and makes the clock, slew and hold steps again, under the names
+``eco_trim_slew_<N>`` and ``eco_trim_hold_<N>``. It leaves delay cells and
+setup alone: with both corners loaded, the port budgets' reference register
+takes a latency that mixes them, and on run L the port inputs read about 35
+ps worse there than with SS alone. ``flow/slc/eco_trim.tcl`` (``make
+eco-trim``) routes from the kept wires, so that only the changed nets and
+their neighbours are routed again. A stop with DRT-1231 takes the wires off
+the net of the pin that it names, and the route starts again, up to four
+times. The final stage takes the trim round's database; ``FINAL_FROM=eco``
+takes the ECO route with its swaps instead.
+
 ``flow/slc/final.tcl`` writes ``final.odb``, the DEF and the netlists before
 extraction, because extraction drops the router's patches, then extracts with
 the platform's rules and writes ``final.spef``. ``flow/lib/stream.py`` streams

@@ -249,3 +249,53 @@ slack of the block is +10.5 ps, and no endpoint misses. Hold at FF alone is
 -8.0 ps on 12 endpoints, 11 of them scan inputs of the mover and the
 rewriter and one functional (``u_seq.source[7]`` to ``start_src[7]``, -2.8
 ps).
+
+The sign-off command was started on this final database (with its hand-off
+views) and passed lock, rebuilt, size, structure, design, equiv, bench,
+coverage, crossings, placement, lvs, grid, gatesim and power in its first 26
+minutes. It was then stopped, with its timing, drc, ir, clocks and electrical
+groups still running, to give its memory to the trim round's route below, so
+it has no verdict and no row in ``runs/signoff.csv``.
+
+Trim round
+----------
+
+A second full ECO route would move the clock again, so the trim round
+(``dcf0bf5``) repairs the ECO route on its own extraction, with the Vt swaps
+applied, and routes only the nets that it changes. It leaves delay cells and
+setup alone, because two loaded corners read the port inputs about 35 ps
+worse than SS alone. On run L it took 50 leaf pads out (38, 10 and 2 in its
+three passes) and the pads of two lines, put 295 delay cells in front of the
+endpoints with less than 10 ps of hold, and left 975 nets to route:
+
+.. code-block:: text
+
+   [INFO FLW-0041] routed: setup -24.2 ps, hold -10.9 ps
+   [INFO FLW-0058] leaf pad pass 1: 38 pads taken out of leaves later than 345.0 ps
+   [INFO FLW-0052] 0 clock pads sized up, 2 taken out
+   [INFO FLW-0055] after the clock changes: setup -5.9 ps, hold -10.9 ps
+   [INFO FLW-0047] func hold pass 1: 288 delay cells, hold 1.5 ps
+   [INFO FLW-0047] func hold pass 2: 7 delay cells, hold 1.5 ps
+   [INFO FLW-0040] rerouting 975 nets: 298 cells new, moved or resized, 323 beside them
+
+Its route from the kept wires (``flow/slc/eco_trim.tcl``, 12 threads) found
+3,315 violations in its first iteration (33 min), against 30,745 in the full
+ECO route's, and did not stop with DRT-1231 there.
+Its second iteration ended with 1,035 violations (34 min). In the third, 1 h 40
+min in, the router stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_seq.class_size\[3\]\[0\]$_SDFFCE_PN0P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_mover.wfifo\[3\]\[70\]$_DFFE_PP_/SE does not have access point
+   [ERROR FLW-0065] ECO trim route, attempt 1: no pin named in: DRT-1231
+
+The stop's message carries the code alone, so the stage found no pin to free
+and ended after its first attempt. Both pins are scan pins of flops whose nets
+kept their wires, a scan-chain net and the leaf net ``scan_en_leaf_net_143``,
+as in run G. The stage now keeps the router's lines with ``tee`` and reads the
+pins from them; a scratch session found both pins by those names in the trim
+repair's database, and a test of ``tee`` on a thrown DRT-1231 kept the line.
+The route has not been run again: an attempt takes about 1 h 40 min to reach
+that point, and each retry starts the route from the beginning. Run L has
+therefore no trim-round route, final views or sign-off yet.

@@ -39,7 +39,7 @@ place-f,commit 2a11b23,place,-32.2,-0.06,,,,11292,,
 clock-f,commit 2a11b23,clock (tap lines; insertion 375.7 ps at SS estimated),-86.5,-27.08,,,,12270,,
 global-route-f,commit f0f3709 (chain removal added to the global-route stage of 2a11b23),global route,-67.5,-34.79,8.4,0,,12453,,
 route-f,commit f0f3709 flow (RTL of fa2e8ae),detailed route,,,,0,0,,,
-signoff-f,commit 2ce6a40 (flow of f0f3709; views from the route; no ECO),sign-off (not signed off: slack, electrical, clocks, rtl, mutants),-100.7,-18.38,-9.1,0,0,12453,,
+signoff-f,commit 2ce6a40 (flow of f0f3709; views from the route; no ECO),"sign-off (not signed off: slack, electrical, clocks, rtl, mutants)",-100.7,-18.38,-9.1,0,0,12453,,
 eco-f,commit e675942 on the route of run F (detailed route stopped; not extracted),ECO repair before routing,0.1,0.00,,,,,,
 place-g,commit ecbb14d (RTL frozen at 08cf085),place,-4.9,-0.05,,,,11193,79445,76979
 clock-g,commit ecbb14d (RTL frozen at 08cf085),clock (tap lines; insertion 374.6 ps at SS estimated),-74.5,-34.49,,,,12278,79445,76979
@@ -77,7 +77,7 @@ global-route-k1,commit ce6dc2c (flow of 9e67c8d; detailed route stopped),global 
 global-route-k2,uncommitted flow (delay cells sized down before the hold repair; stopped on this result),global route,-107.4,-11.74,,0,,13324,79906,77433
 global-route-k,commit bb89dc7 (189 delay cells sized down after the hold repairs),global route,-68.2,-4.31,11.1,0,,13320,79906,77433
 global-route-k-trial,STA session on global-route-k (setup repair then hold repair after the hold repairs; script not in the tree),global route,-41.8,-0.79,-9.0,,,,79906,77433
-route-k-2,commit bb89dc7 flow (second detailed route of run K's global route; stopped after 57 minutes, at the end of the first iteration with 30748 violations, for run L),detailed route (stopped),,,,,,,79906,77433
+route-k-2,"commit bb89dc7 flow (second detailed route of run K's global route; stopped after 57 minutes, at the end of the first iteration with 30748 violations, for run L)",detailed route (stopped),,,,,,,79906,77433
 clock-k-leaf,uncommitted first version of the leaf padding of 3bef748 (one pass rounded with the line pads' delay) on run K's placement; four threads,clock,-76.0,-53.21,,,,13096,79906,77433
 place-l,commit 9a6b958 (grant off the s1 enables and the buffer tags; map row limit registered),place,-4.0,-0.03,,,,11834,79906,77433
 clock-l,commit 3bef748 (leaves padded to the tap target 378.8 ps at SS estimated),clock,-73.9,-34.24,,,,13003,79906,77433
@@ -86,3 +86,8 @@ route-l,commit 3bef748 flow (12 threads: 2 h 19 min; 0 violations in 7 iteration
 route-l-extracted,commit 3bef748 flow (flow extraction of the route; clock report at SS: insertion 374.7 ps and skew 80.1 ps),extracted route,-3.3,-0.00,0.5,,,,79906,77433
 eco-repair-l1,commit d428abd (87 leaf pads out; line 12 at 356.1 ps without a pad; not routed),ECO repair (SPEF of the route; changed nets estimated),19.0,0.00,10.0,,,,79906,77433
 eco-repair-l2,commit 5b3a679 (leaf pads out above 345 ps: 216; stopped with GRT-0232 and EST-0104 in the hold step),ECO repair (failed),,,,,,,79906,77433
+eco-repair-l3,commit 0b7d6fd (congestion allowed in the incremental route; 216 leaf pads out; 90 delay cells),ECO repair (SPEF of the route; changed nets estimated),13.4,0.00,9.8,,,,79906,77433
+eco-l,commit 0b7d6fd (ECO route of every signal net),ECO detailed route (12 threads: 2 h 10 min; 0 violations in 7 iterations; 0 antenna),,,,0,0,,79906,77433
+eco-l-extracted,commit 0b7d6fd flow (ECO route extracted by the Vt swap stage; both corners loaded),extracted ECO route,-24.2,,-10.9,,,,79906,77433
+final-l,commit 0b7d6fd flow (287 Vt swaps applied; scratch STA one corner a session: setup +10.5 ps at SS; hold -8.0 ps at FF on 12 endpoints; clock report at SS: insertion 368.0 ps and skew 73.5 ps),final (flow extraction),10.5,,-8.0,,0,,79906,77433
+eco-trim-repair-l,commit dcf0bf5 (trim round on the ECO route: 50 leaf pads and 2 line pads out; 295 delay cells; 975 nets to reroute),ECO trim repair (SPEF of the ECO route; changed nets estimated; both corners loaded),-5.9,,1.5,,,,79906,77433

@@ -5,31 +5,38 @@ open_stage eco_trim_repair
 # The trim round changes a few hundred nets, and every other net keeps its wires, so that the clock and the paths
 # that the first ECO route timed stay as extracted. The router computes pin access for the nets without wires only,
 # and on run G it then ripped up an untouched scan-enable net and stopped with DRT-1231 (a pin without an access
-# point). Each such stop takes the wires off the net of the named pin too, and the route starts again, at most
-# four times; a stop of another kind, or a fifth, ends the stage.
+# point). Each such stop takes the wires off the nets of the pins that the router names, and the route starts
+# again, at most four times; a stop of another kind, or a fifth, ends the stage. On run L the first attempt stopped
+# so in its third iteration, 1 h 40 min in, at the SI pin of u_seq.class_size[3][0] and the SE pin of
+# u_mover.wfifo[3][70].
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set block [ord::get_db_block]
-set routed 0
 for {set attempt 1} {$attempt <= 5} {incr attempt} {
   read_guides $build_dir/eco_trim_repair.guide
-  if {![catch {detailed_route -output_drc $build_dir/eco_trim_drc.rpt -save_guide_updates -verbose 1} message]} {
-    set routed 1
+  # The stop's message is the code alone; the pins are named in the router's own lines, which tee keeps.
+  set route_log ""
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $build_dir/eco_trim_drc.rpt \
+                                          -save_guide_updates -verbose 1]} message]} {
     break
   }
   if {![string match *DRT-1231* $message] || $attempt == 5} {
     utl::error FLW 65 "ECO trim route, attempt $attempt: $message"
   }
   set nets {}
-  foreach word [regexp -all -inline {\S+} $message] {
-    set iterm [$block findITerm [string trim $word ".,;:()"]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ ""} $pin]]
     }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 65 "ECO trim route, attempt $attempt: pin $pin of DRT-1231 not found"
+    }
+    lappend nets [$iterm getNet]
   }
   if {![llength $nets]} {
-    utl::error FLW 65 "ECO trim route, attempt $attempt: no pin named in: $message"
+    utl::error FLW 65 "ECO trim route, attempt $attempt: no pin named in the router's DRT-1231 lines"
   }
-  foreach net $nets {
+  foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

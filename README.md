@@ -76,9 +76,13 @@ again after its hold repairs (`runs/run-l.rst`). Its global route reads
 violations. On the flow's extraction of that route, setup misses by 3.3 ps on
 one endpoint, hold is met by 0.5 ps, and the clock misses both limits at SS
 (insertion 374.7 ps against 350 ps, skew 80.1 ps against 80 ps), so the ECO
-must take the clock in before the final views. The ECO repair does not yet
-finish with the clock inside its limits (below), so the head's RTL has no
-sign-off or hand-off views yet.
+must take the clock in before the final views. The ECO of `0b7d6fd` took 216
+leaf pads out and routed every net again (0 violations), but on that route's
+extraction the clock came out at 368.0 ps of insertion at SS (skew 73.5 ps)
+and hold at FF at -8.0 ps on 12 endpoints, while setup at SS alone is met by
+10.5 ps. The ECO therefore has a trim round (`dcf0bf5`) that repairs the ECO
+route on its own extraction and routes only the nets that it changes (below),
+and the head's RTL has no sign-off or hand-off views yet.
 
 ## Targets
 
@@ -146,19 +150,24 @@ Closed:
 
 Open and thin:
 
-- Run L, the layout of the head's RTL, is routed with no violations
-  (`runs/run-l.rst`). On the flow's extraction of the route it reads -3.3 ps
-  of setup at SS (one endpoint, `u_records.buf_slab[0][5]` to
-  `take_state[1]`), +0.5 ps of hold at FF, and 374.7 ps of clock insertion and
-  80.1 ps of skew at SS, over the 350 ps and 80 ps limits. The clock stage's
-  leaf padding was judged on estimated wires, where the extracted wires of
-  most leaves read less, so the padded leaves spread from 308.5 to 374.7 ps.
-  The ECO repair of `d428abd` left line 12 at 356.1 ps, and that of
-  `5b3a679`, which also takes pads out of padded leaves above 345 ps, brought
-  every line under 345 ps on its estimate but stopped in its hold step with
-  GRT-0232 (routing congestion too high) in the incremental global route. Run
-  L therefore has no ECO route, final views or sign-off, the head's RTL has no
-  sign-off or hand-off views yet, and the views in `handoff/` are run J's.
+- Run L, the layout of the head's RTL (`runs/run-l.rst`). Its detailed route
+  read 374.7 ps of clock insertion and 80.1 ps of skew at SS on the flow's
+  extraction, because the clock stage's leaf padding was judged on estimated
+  wires. The ECO repair of `0b7d6fd` took 216 leaf pads out, and its ECO route
+  of every net ended with 0 violations (2 h 10 min). On that route's
+  extraction, with the 287 Vt swaps of the swap stage applied: clock insertion
+  368.0 ps and skew 73.5 ps at SS, setup +10.5 ps at SS, and hold -8.0 ps at FF
+  on 12 endpoints (11 scan inputs, one functional at -2.8 ps), from STA
+  sessions one corner a session (not in the tree). The flow's own sessions,
+  with both corners loaded, read setup at -24.2 ps on port inputs, because the
+  port budgets' reference register then takes a latency that mixes the
+  corners. The trim round of `dcf0bf5` repairs that route on its extraction
+  (50 leaf pads and 2 line pads out, 295 delay cells) and routes only the 975
+  nets that it changed; its route was still running when this was written,
+  so run L has no final views of the trim round, no sign-off and no hand-off
+  views. The sign-off command on the final database before the trim round
+  passed 14 groups and was stopped before its timing, drc, ir, clocks and
+  electrical groups ended. The views in `handoff/` are run J's.
 - Run J, the layout of the RTL before `2b2589e`, fails sign-off on slew alone
   (above and below), so the signed-off block is still release 1.0 with its six
   defects. Run J is routed with no violations after its ECO route, and passes
@@ -248,7 +257,7 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants, the model self-test, the flow through global placement with its checks, the reset path check and its planted fault, and `signoff run --early` on the placed database |
 | `make bench` | builds and runs every bench run |
 | `make model` | the Murphi models (outside CI, about 7 minutes) |
-| `make synth` ... `make route`, `make eco-repair`, `make eco`, `make eco-swap`, `make final`, `make gds` | flow stages, each saving a database under `build/slc` (`make eco-repair` extracts the route first, `make eco-swap` extracts the ECO route and writes the Vt swaps that the final stage applies) |
+| `make synth` ... `make route`, `make eco-repair`, `make eco`, `make eco-swap`, `make eco-trim-repair`, `make eco-trim`, `make final`, `make gds` | flow stages, each saving a database under `build/slc` (`make eco-repair` extracts the route first, `make eco-swap` extracts the ECO route and writes its Vt swaps, and the trim round applies them, repairs that route on its extraction and routes only the nets that it changed; `FINAL_FROM=eco` leaves the trim round out) |
 | `make handoff` | the hand-off views under `build/slc/handoff` (see above) |
 | `make signoff` | rebuilds to GDS and the hand-off views, runs `signoff run signoff/slc.toml` in full and the project's own layout, four-state and scan checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make four-state`, `make scan-shift`, `make layout-checks` | the project's own checks (`layout-checks` holds clock, cell shares, port latency, hold at the allowed `clk` edges, the Liberty models against flat timing and the reset paths) |
