@@ -200,9 +200,11 @@ measure, each on the final database with the flow's own extraction:
   at SS, TT and FF, against 350 ps and 80 ps.
 - ``cell-shares`` counts standard cells without fill and taps. A hold buffer is
   every cell that a hold repair inserted at any stage. ``repair_timing -hold``
-  at the clock and global-route stages names its buffers ``hold<N>``, and the
-  ECO names its delay cells ``eco_hold_<N>``. Both prefixes are counted against
-  the 10% of cell area. A delay cell (``HB*``) under any other name fails the
+  at the clock and global-route stages names its buffers ``hold<N>``, the
+  global-route stage's delay cells after its setup repair are
+  ``route_hold_<N>``, and the ECO names its delay cells ``eco_hold_<N>`` and,
+  in its trim round, ``eco_trim_hold_<N>``. All four prefixes are counted
+  against the 10% of cell area. A delay cell (``HB*``) under any other name fails the
   check, because the rule would miss it.
 - ``port-latency`` writes the clock latency at every register behind an AXI
   port, at each corner. The table goes into the hand-off views.

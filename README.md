@@ -163,9 +163,11 @@ Open and thin:
   port budgets' reference register then takes a latency that mixes the
   corners. The trim round of `dcf0bf5` repairs that route on its extraction
   (50 leaf pads and 2 line pads out, 295 delay cells) and routes only the 975
-  nets that it changed; its route was still running when this was written,
-  so run L has no final views of the trim round, no sign-off and no hand-off
-  views. The sign-off command on the final database before the trim round
+  nets that it changed. Its route stopped in the third iteration (1 h 40 min
+  in) with DRT-1231 at two scan pins whose nets had kept their wires, and the
+  stage, which now reads those pins from the router's lines and frees their
+  nets before another attempt, has not been run again. Run L therefore has no
+  final views of the trim round, no sign-off and no hand-off views. The sign-off command on the final database before the trim round
   passed 14 groups and was stopped before its timing, drc, ir, clocks and
   electrical groups ended. The views in `handoff/` are run J's.
 - Run J, the layout of the RTL before `2b2589e`, fails sign-off on slew alone
