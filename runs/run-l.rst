@@ -296,6 +296,11 @@ kept their wires, a scan-chain net and the leaf net ``scan_en_leaf_net_143``,
 as in run G. The stage now keeps the router's lines with ``tee`` and reads the
 pins from them; a scratch session found both pins by those names in the trim
 repair's database, and a test of ``tee`` on a thrown DRT-1231 kept the line.
-The route has not been run again: an attempt takes about 1 h 40 min to reach
-that point, and each retry starts the route from the beginning. Run L has
+The flop of the SI pin lies 5.2 um from the nearest new cell of the trim
+round, but the flop of the SE pin lies 80.4 um from any (a scratch session on
+the trim repair's database), so a wider rule for the neighbours whose nets
+lose their wires would not have freed that net: the router ripped up the kept
+scan-enable net far from any change. The route has not been run again: an
+attempt takes about 1 h 40 min to reach that point, and each retry starts the
+route from the beginning. Run L has
 therefore no trim-round route, final views or sign-off yet.
