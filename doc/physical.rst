@@ -420,8 +420,9 @@ ps worse there than with SS alone. ``flow/slc/eco_trim.tcl`` (``make
 eco-trim``) routes from the kept wires, so that only the changed nets and
 their neighbours are routed again. A stop with DRT-1231 takes the wires off
 the net of the pin that it names, and the route starts again, up to four
-times. The final stage takes the trim round's database; ``FINAL_FROM=eco``
-takes the ECO route with its swaps instead.
+times. The final stage takes the ECO route with its swaps; ``FINAL_FROM=eco_trim``
+takes the trim round's database instead, whose route has not yet ended on
+any run (run L's stopped with DRT-1231).
 
 ``flow/slc/final.tcl`` writes ``final.odb``, the DEF and the netlists before
 extraction, because extraction drops the router's patches, then extracts with

@@ -66,9 +66,9 @@ $(SLC_BUILD)/eco_trim_repair.odb: $(SLC_BUILD)/eco.odb $(SLC_BUILD)/eco_swaps.tx
 $(SLC_BUILD)/eco_trim.odb: $(SLC_BUILD)/eco_trim_repair.odb flow/slc/eco_trim.tcl
 	$(ROUTE_RUN) -log $(SLC_BUILD)/eco_trim.log flow/slc/eco_trim.tcl
 
-# The final views come from the trim round's database unless FINAL_FROM names another stage (eco, to leave the trim
-# round out and apply the Vt swaps; route, to leave the ECO out).
-FINAL_FROM ?= eco_trim
+# The final views come from the ECO route with its Vt swaps applied unless FINAL_FROM names another stage (eco_trim,
+# the trim round's database; route, to leave the ECO out).
+FINAL_FROM ?= eco
 
 $(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb $(if $(filter eco,$(FINAL_FROM)),$(SLC_BUILD)/eco_swaps.txt) flow/slc/final.tcl
 	FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl

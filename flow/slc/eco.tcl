@@ -7,7 +7,7 @@ open_stage eco_repair
 # 5,139 pins of changed nets and then ripped up an untouched scan-enable net. Every signal net is therefore routed
 # again, within the guides that the detailed route of the route stage left for unchanged nets.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-read_guides $build_dir/eco.guide
+read_guides $build_dir/eco_repair.guide
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -259,7 +259,7 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants, the model self-test, the flow through global placement with its checks, the reset path check and its planted fault, and `signoff run --early` on the placed database |
 | `make bench` | builds and runs every bench run |
 | `make model` | the Murphi models (outside CI, about 7 minutes) |
-| `make synth` ... `make route`, `make eco-repair`, `make eco`, `make eco-swap`, `make eco-trim-repair`, `make eco-trim`, `make final`, `make gds` | flow stages, each saving a database under `build/slc` (`make eco-repair` extracts the route first, `make eco-swap` extracts the ECO route and writes its Vt swaps, and the trim round applies them, repairs that route on its extraction and routes only the nets that it changed; `FINAL_FROM=eco` leaves the trim round out) |
+| `make synth` ... `make route`, `make eco-repair`, `make eco`, `make eco-swap`, `make eco-trim-repair`, `make eco-trim`, `make final`, `make gds` | flow stages, each saving a database under `build/slc` (`make eco-repair` extracts the route first, `make eco-swap` extracts the ECO route and writes its Vt swaps, and the trim round applies them, repairs that route on its extraction and routes only the nets that it changed; `make final` takes the ECO route with its Vt swaps, and `FINAL_FROM=eco_trim` the trim round) |
 | `make handoff` | the hand-off views under `build/slc/handoff` (see above) |
 | `make signoff` | rebuilds to GDS and the hand-off views, runs `signoff run signoff/slc.toml` in full and the project's own layout, four-state and scan checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make four-state`, `make scan-shift`, `make layout-checks` | the project's own checks (`layout-checks` holds clock, cell shares, port latency, hold at the allowed `clk` edges, the Liberty models against flat timing and the reset paths) |
