@@ -304,3 +304,44 @@ scan-enable net far from any change. The route has not been run again: an
 attempt takes about 1 h 40 min to reach that point, and each retry starts the
 route from the beginning. Run L has
 therefore no trim-round route, final views or sign-off yet.
+
+Rebuild from an empty build folder
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``a36805f``,
+with an empty build folder, rebuilt run L from synthesis. Until ``a36805f``
+the ECO route read ``eco.guide``, a name that the ECO repair no longer wrote
+after ``dcf0bf5``, so that from an empty folder the target stopped in the ECO
+route with GRT-0233; ``a36805f`` reads ``eco_repair.guide`` and takes the
+final views from the ECO route with its Vt swaps (``FINAL_FROM=eco``).
+
+Each stage gave run L's figures: placement -4.0 ps, clock -73.9 ps, global
+route +17.1 ps with no overflow, a detailed route with no violations, -3.3 ps
+of setup and +0.5 ps of hold on its extraction, and an ECO repair that took
+216 leaf pads out, put in 90 delay cells and left 405 nets to route, with
++13.4 ps of setup and +9.8 ps of hold on its estimate. The ECO route then
+read ``eco_repair.guide``, computed pin access and began to process the
+guides:
+
+.. code-block:: text
+
+   [INFO FLW-0040] rerouting 405 nets: 96 cells new, moved or resized, 84 beside them
+   [INFO FLW-0045] guides of 0 unchanged nets restored after the incremental global route
+   [WARNING GRT-0008] The read_guides command does not allow parasitics estimation from the guides file.
+   [INFO DRT-0149] Reading tech and libs.
+   ...
+   [INFO DRT-0165] Start pin access.
+   [INFO DRT-0166] Complete pin access.
+   ...
+   [INFO DRT-0169] Post process guides.
+
+Stage times at eight threads and twelve for the detailed route: synthesis 4
+min, floorplan and grid 6 min, global placement 34 min, placement 10 min,
+clock 35 min, global route 54 min, detailed route 2 h 41 min (violations by
+iteration 31,040, 4,142, 2,829, 60, 6, 6, 0; run L's took 2 h 19 min), route
+extraction 5 min and ECO repair 9 min: 5 h 18 min to the ECO route. The
+rebuild was stopped there, before the ECO route's first iteration, so it has no final
+views, hand-off views or sign-off. With the ECO route at run L's 2 h 10 min
+or longer, and the sign-off command at about 50 minutes, ``make signoff``
+from an empty build folder is estimated at nine hours or more on this
+machine.

@@ -91,3 +91,6 @@ eco-l,commit 0b7d6fd (ECO route of every signal net),ECO detailed route (12 thre
 eco-l-extracted,commit 0b7d6fd flow (ECO route extracted by the Vt swap stage; both corners loaded),extracted ECO route,-24.2,,-10.9,,,,79906,77433
 final-l,commit 0b7d6fd flow (287 Vt swaps applied; scratch STA one corner a session: setup +10.5 ps at SS; hold -8.0 ps at FF on 12 endpoints; clock report at SS: insertion 368.0 ps and skew 73.5 ps),final (flow extraction),10.5,,-8.0,,0,,79906,77433
 eco-trim-repair-l,commit dcf0bf5 (trim round on the ECO route: 50 leaf pads and 2 line pads out; 295 delay cells; 975 nets to reroute),ECO trim repair (SPEF of the ECO route; changed nets estimated; both corners loaded),-5.9,,1.5,,,,79906,77433
+route-l-rebuild,"commit a36805f from an empty build folder (make signoff SIGNOFF_FLAGS=--record); place -4.0 ps, clock -73.9 ps and global route +17.1 ps as in run L",detailed route (12 threads: 2 h 41 min; violations by iteration 31040 4142 2829 60 6 6 0),,,,0,0,,79906,77433
+route-l-rebuild-extracted,commit a36805f flow (flow extraction of the rebuilt route; as route-l-extracted),extracted route,-3.3,-0.00,0.5,,,,79906,77433
+eco-repair-l-rebuild,"commit a36805f from an empty build folder (216 leaf pads out, 90 delay cells, 405 nets, as eco-repair-l3; the ECO route then read eco_repair.guide and was stopped before its first iteration)",ECO repair (SPEF of the route; changed nets estimated),13.4,0.00,9.8,,,,79906,77433

@@ -82,7 +82,12 @@ extraction the clock came out at 368.0 ps of insertion at SS (skew 73.5 ps)
 and hold at FF at -8.0 ps on 12 endpoints, while setup at SS alone is met by
 10.5 ps. The ECO therefore has a trim round (`dcf0bf5`) that repairs the ECO
 route on its own extraction and routes only the nets that it changes (below),
-and the head's RTL has no sign-off or hand-off views yet.
+and the head's RTL has no sign-off or hand-off views yet. `make final` takes
+the ECO route with its Vt swaps (`FINAL_FROM=eco`), since the trim round's
+route has not ended on any run. A rebuild of run L from an empty build folder
+at `a36805f` gave run L's recorded figures at placement, clock, global
+route, route extraction and ECO repair, and was stopped in the ECO route (`runs/run-l.rst`, Rebuild from an
+empty build folder).
 
 ## Targets
 
@@ -167,9 +172,16 @@ Open and thin:
   in) with DRT-1231 at two scan pins whose nets had kept their wires, and the
   stage, which now reads those pins from the router's lines and frees their
   nets before another attempt, has not been run again. Run L therefore has no
-  final views of the trim round, no sign-off and no hand-off views. The sign-off command on the final database before the trim round
-  passed 14 groups and was stopped before its timing, drc, ir, clocks and
-  electrical groups ended. The views in `handoff/` are run J's.
+  final views of the trim round, no sign-off and no hand-off views. The
+  sign-off command on the final database before the trim round passed 14
+  groups and was stopped before its timing, drc, ir, clocks and electrical
+  groups ended. The views in `handoff/` are run J's. `make final` now takes
+  that database (the ECO route with its Vt swaps) by default. `make signoff`
+  from an empty build folder stopped in the ECO route with GRT-0233 until
+  `a36805f`, which reads the guide file that the ECO repair writes; a rebuild
+  at `a36805f` passed that point and was stopped in the ECO route, so no
+  rebuild of run L has reached the sign-off command or renewed
+  `runs/signoff.csv`, whose figures are run J's.
 - Run J, the layout of the RTL before `2b2589e`, fails sign-off on slew alone
   (above and below), so the signed-off block is still release 1.0 with its six
   defects. Run J is routed with no violations after its ECO route, and passes
@@ -270,10 +282,12 @@ missing). It uses the ASAP7 platform of OpenROAD-flow-scripts in place
 
 Stages run at eight threads and both detailed routes at twelve (about 37 GB
 at peak), so that a run repeats exactly. `make signoff` from an empty build
-folder took 4 h 03 min on this machine for run H, and 4 h 17 min for the
-release run with the planted faults and the new hand-off checks. Run J's
-detailed route took 2 h 20 min and its ECO route 2 h 25 min, so a rebuild of
-run J should take about six hours. `make signoff
+folder took 4 h 03 min for run H, and 4 h 17 min for the release run with
+the planted faults and the new hand-off checks. The rebuild of run L at
+`a36805f` took 5 h 18 min from synthesis to the start of the ECO route (its
+detailed route 2 h 41 min), and run L's ECO route took 2 h 10 min, so `make
+signoff` from an empty build folder is estimated at nine hours or more; no
+rebuild of run L has yet reached the sign-off command. `make signoff
 FINAL_FROM=route` takes the final views from the detailed route and leaves the
 ECO stage out. Every stage depends on `design.json`, the RTL and the flow
 files, so a check target started while the flow runs in the same folder can
