@@ -457,9 +457,9 @@ Throughput
 
 With the source and destination maps and back-pointers resident and every
 channel ready, the engine moves one 4 KB object per 128 cycles (one beat per
-cycle each way). A burst of FREEs runs at one record update per two cycles when
-group crossings come at their natural rate. When every update crosses a group
-boundary, a burst runs at about one update per five cycles if each crossing
+cycle each way). A burst of FREEs runs at one record update per two cycles
+under the conditions that *Navanax-SLC specification*, Records, states. When
+every update crosses a group boundary, a burst runs at about one update per five cycles if each crossing
 moves the head of its group (four record operations), and about one per seven
 if it unlinks a slab from the middle of its list (six operations, with the two
 neighbour writes). A mix of both, as random FREEs give, runs at about one per

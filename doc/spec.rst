@@ -260,11 +260,23 @@ and back-to-back updates to one record are forwarded, not stalled. A crossing
 needs two reads and two writes of the single-port group table and updates of up
 to three neighbour records, so its group-table work overlaps the plain updates
 that follow it. One update per two cycles holds when crossings come at their
-natural rate (about one update in ``SLOTS / 16``). A record buffer holds the
-latest records of four slabs, and an update of one of them reads no bank, so
-the rate also holds when the updated slabs share a bank. With more than four
-slabs of one bank in turn, the bank is read again, and a burst on eight such
-slabs ran at 2.005 to 2.013 cycles an update. The rate of a burst in which
+natural rate (about one update in ``SLOTS / 16``), ``SLOTS`` is 128 or more,
+and the updated slabs spread over the record banks or are at most four slabs of
+one bank with no other slab of that bank in their lists. A record buffer holds
+the latest records of four slabs, and an update of one of them reads no bank.
+An operation on a record outside the buffer reads its bank one cycle after issue
+and writes it four cycles after, so while count updates go to that bank every
+second cycle, each such list operation costs the updates a cycle. Bursts on more
+slabs of one bank, or beside other slabs of it, ran at up to 2.065 cycles an
+update at ``SLOTS`` 1,024 (16 or 32 slabs of one bank) and 2.36 at ``SLOTS``
+256 (16 slabs of one bank). At ``SLOTS`` 64 a crossing every four updates
+brings more micro-operations than one issue per cycle carries, and natural
+crossings over 48 slabs spread over the banks ran at 2.41 to 2.64. These
+figures were measured at the ports of the RTL of ``9a6b958`` (class 0 with
+``SIZE`` 1, 600 FREEs of random objects at the link's full rate, cycles from
+FREE_ACK 100 to FREE_ACK 500 over 400), outside the bench; the bench's
+``recordrate`` checks the four-slab cases at 2.000 and prints the eight-slab
+one. The rate of a burst in which
 every update crosses is given in *Interface of slc*, Throughput.
 
 Throughput
