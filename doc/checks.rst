@@ -240,9 +240,10 @@ unreset reset synchronizer of the four-state check, are listed as faults in the
 sign-off configuration, so that a release run of the sign-off command plants
 each in a copy of the project and sees the check fail.
 
-On the final database of run J after its ECO and Vt swaps (commit
-``5a45467``), the layout checks of ``make signoff`` ran by hand with ``make -k
-layout-checks``, beside the sign-off command, with these results:
+On the final database of run L's rebuild at ``a36805f`` (the ECO route with
+its Vt swaps), the layout checks ran with ``make -k layout-checks`` and ``-o``
+on the final views, after the sign-off command of ``make signoff``
+(*Run L*, section Rebuild from an empty build folder), with these results:
 
 .. list-table::
    :header-rows: 1
@@ -250,25 +251,25 @@ layout-checks``, beside the sign-off command, with these results:
    * - check
      - result
    * - ``clock-report``
-     - pass: insertion 347.8 ps at SS, 298.6 ps at TT and 277.8 ps at FF, skew
-       60.9, 55.5 and 56.6 ps, over 13,701 sinks
+     - fail: insertion 368.0 ps at SS (350 ps allowed), 312.9 ps at TT and
+       289.4 ps at FF, skew 73.5, 65.8 and 65.2 ps, over 14,006 sinks
    * - ``cell-shares``
-     - pass: hold buffers 7.63% of cell area (9,574 cells), SLVT 6.53% of 86,455
-       cells, utilization 55.66%
+     - pass: hold buffers 6.66% of cell area, SLVT 7.93% of 88,298 cells,
+       utilization 56.02%
    * - ``port-latency``
-     - 1,635 AXI port registers, none missing: 272.6 to 309.8 ps at SS (mean
-       287.7 ps), mean 240.8 ps at TT and 219.9 ps at FF
+     - 1,648 AXI port registers, none missing: 280.2 to 318.2 ps at SS (mean
+       298.8 ps), mean 249.4 ps at TT and 226.6 ps at FF
    * - ``clock-edge-hold``
-     - pass: hold +3.2 ps with a 10 ps ``clk`` edge and +3.1 ps with a 60 ps
-       edge at FF in function
+     - fail: hold -8.0 ps with a 10 ps and with a 60 ps ``clk`` edge at FF in
+       function
    * - ``liberty-check``
-     - fail, listed in ``signoff/pending``: 1,006 of 1,766 figures over 5 ps at
+     - fail, listed in ``signoff/pending``: 1,005 of 1,766 figures over 5 ps at
        SS, 1,004 at TT and at FF
    * - ``four-state``
      - pass on ``synth.v`` and ``final.v``
    * - ``scan-shift``
-     - pass on all 16 chains of the final netlist, at most 912 flops a chain,
-       13,751 scan flops and 12 synchronizer flops in no chain
+     - pass on all 16 chains of the final netlist, at most 933 flops a chain,
+       14,056 scan flops and 12 synchronizer flops in no chain
    * - ``reset-paths``
      - pass on ``final.odb``: each reset reaches only the first stage of the
        other domain's reset synchronizer

@@ -60,7 +60,7 @@ numbers, so later changes must fit inside it.
    :header-rows: 1
 
    * - figure
-     - run J
+     - run L
    * - die
      - 345.33 x 231.39 um (79,906 um2), origin at its south-west corner
    * - core
@@ -68,7 +68,7 @@ numbers, so later changes must fit inside it.
    * - placement grid
      - 0.054 x 0.27 um sites, 6,395 sites wide and 857 rows high over the die
    * - utilization after the ECO
-     - 55.7% of the core (cells and macros)
+     - 56.0% of the core (cells and macros)
 
 We allow R0 and MY. Both keep the AXI pins on the south edge, facing the
 channel controller, and ``clk`` at the south end of its edge, beside the
@@ -114,20 +114,20 @@ edge, layer    group                                              pins (in,     
 south, M5      W channel, ``m_axi_w*``                            291 (1, 290)  x 158.652 to 186.492    27.84
 south, M5      R channel, ``m_axi_r*``                            265 (264, 1)  x 186.588 to 211.932    25.34
 south, M5      AW channel, ``m_axi_aw*``                          54 (1, 53)    x 212.028 to 217.116    5.09
-south, M5      B channel, ``m_axi_b*``                            8 (7, 1)      x 217.980 to 218.652    0.67
-south, M5      AR channel, ``m_axi_ar*``                          54 (1, 53)    x 236.412 to 241.500    5.09
+south, M5      AR channel, ``m_axi_ar*``                          54 (1, 53)    x 217.212 to 222.300    5.09
+south, M5      B channel, ``m_axi_b*``                            8 (7, 1)      x 227.580 to 228.252    0.67
 north, M5      demand link, ``free_*``                            66 (65, 1)    x 153.852 to 160.092    6.24
-north, M5      commit link, ``commit_*``                          66 (1, 65)    x 192.252 to 198.492    6.24
+north, M5      commit link, ``commit_*``                          66 (1, 65)    x 205.116 to 211.356    6.24
 west, M4       ``clk``                                            1 (1, 0)      y 6.156
-west, M4       ``scan_out[15:0]``                                 16 (0, 16)    y 18.012 to 20.892      2.88
-west, M4       register port, with ``reg_clk``, ``rst_n``,        76 (43, 33)   y 169.404 to 187.356    17.95
+west, M4       ``scan_out[15:0]``                                 16 (0, 16)    y 18.300 to 20.988      2.69
+west, M4       register port, with ``reg_clk``, ``rst_n``,        76 (43, 33)   y 168.636 to 184.860    16.22
                ``reg_rst_n`` and ``scan_mode`` among its pins
 west, M4       ``scan_in[15:0]``, ``scan_en``                     17 (17, 0)    y 223.164 to 224.700    1.54
 west, M4       ``reg_addr[1:0]``, ``reg_wdata[31:27]``, which     7 (7, 0)      y 224.796 to 225.372    0.58
                the block does not read
 =============  =================================================  ============  ======================  ===========
 
-The south edge carries 672 pins over 82.85 um, the north edge 132 and the
+The south edge carries 672 pins over 69.60 um, the north edge 132 and the
 west edge 117. Inside the block the output registers of each AXI channel and
 link sit near their group, because the ready inputs must reach their enables
 within the cycle. The chip's drivers and loads for a group should therefore
@@ -190,38 +190,40 @@ Clock
 
 ``clk`` enters on the west edge at its south end, on M4, with its pin at x 0
 to 0.084 um and y 6.144 to 6.168 um (4.0 um above the core's south edge). A
-port buffer (``clk_port_buffer16212``, BUFx24_ASAP7_75t_SL) stands about 3 um
+port buffer (``clk_port_buffer17106``, BUFx24_ASAP7_75t_SL) stands about 3 um
 from the pin and drives the 16 tap lines of the tree (*Physical design
-notes*, section Clock). ``reg_clk`` enters at y 186.492 um on the same edge
-and drives a BUFx16f_ASAP7_75t_SL at (26.3, 173.6) um, the root of a tree from
+notes*, section Clock). ``reg_clk`` enters at y 177.744 um on the same edge
+and drives a BUFx16f_ASAP7_75t_SL at (12.6, 167.9) um, the root of a tree from
 the stock builder.
 
-The clock check (``make layout-checks``) measured ``clk`` over 13,701 sinks
-(13,684 flops and 17 SRAM clock pins), one corner a session. The means and
-the ``reg_clk`` figures were read in a timing session of each corner on the
-same final database and SPEF of run J, over its 13,684 ``clk`` and 79
-``reg_clk`` registers. Latest and earliest are late arrivals, skew is their
-spread, and the mean is the mean arrival (midway between early and late) that
-the port budgets count from.
+The clock check (``make layout-checks``) measured ``clk`` over 14,006 sinks
+(13,989 flops and 17 SRAM clock pins), one corner a session, on the final
+database and SPEF of run L (the rebuild at ``a36805f``). Latest and earliest
+are late arrivals, and skew is their spread. The mean is the mean arrival
+(midway between early and late) over the clock's registers that the port
+budgets count from, as the Liberty check's timing session of each corner
+printed it. The latest and earliest ``reg_clk`` arrivals were not measured on
+run L.
 
 ==================  ============  =============  =========  ==========
 clock and corner    latest (ps)   earliest (ps)  skew (ps)  mean (ps)
 ==================  ============  =============  =========  ==========
-``clk`` SS          347.8         286.9          60.9       292.3
-``clk`` TT          298.6         243.1          55.5       244.8
-``clk`` FF          277.8         221.3          56.6       223.5
-``reg_clk`` SS      63.7          58.8           4.9        55.9
-``reg_clk`` TT      49.0          43.9           5.1        42.4
-``reg_clk`` FF      41.8          36.4           5.4        35.8
+``clk`` SS          368.0         294.5          73.5       298.8
+``clk`` TT          312.9         247.1          65.8       249.4
+``clk`` FF          289.4         224.2          65.2       226.6
+``reg_clk`` SS      \-            \-             \-         61.2
+``reg_clk`` TT      \-            \-             \-         47.0
+``reg_clk`` FF      \-            \-             \-         40.1
 ==================  ============  =============  =========  ==========
 
-The latest ``clk`` sink is a flop of the mover's write FIFO at every corner.
-The SRAM clock pins see 301.1 to 344.1 ps at SS, 255.3 to 290.4 ps at TT and
-235.1 to 268.4 ps at FF, all estimates.
+The latest ``clk`` sink is a flop of the mover's snapshot register at every
+corner, 18 ps over the specification's 350 ps at SS. The earliest are SRAM
+clock pins, which see 294.5 to 354.0 ps at SS, 247.1 to 298.8 ps at TT and
+224.2 to 275.2 ps at FF, all estimates.
 
 The chip must drive ``clk`` with a transition between 10 ps and 60 ps at the
 pin. Sign-off drove it from the constraints' BUFx4, which gives 9.7 ps at FF.
-``make clock-edge-hold`` (``scripts/clock_edge_hold.tcl``) times run J at FF
+``make clock-edge-hold`` (``scripts/clock_edge_hold.tcl``) times run L at FF
 in the functional mode with the clock edge set in place of the driver. The
 port budgets still count from the mean arrival, so they move with the edge as
 the chip's own flops would. The results are:
@@ -229,33 +231,33 @@ the chip's own flops would. The results are:
 ===========  ============  ====================  =====================
 mode at FF   ``clk`` edge  hold (ps, estimate)   setup (ps, estimate)
 ===========  ============  ====================  =====================
-function     10 ps         +3.2                  188.9
-function     60 ps         +3.1                  188.3
+function     10 ps         -8.0                  175.9
+function     60 ps         -8.0                  175.4
 ===========  ============  ====================  =====================
 
 Clock latency at the AXI ports
 ------------------------------
 
 ``scripts/port_latency.tcl`` finds the registers behind every AXI port and
-takes the mean of early and late clock arrival at each. There are 1,635
+takes the mean of early and late clock arrival at each. There are 1,648
 entries, and a register that serves several ports counts once for each.
 ``slc_clock_latency.txt`` lists them port by port, and the summary is:
 
 ======  ========  =========  ========
 corner  min (ps)  mean (ps)  max (ps)
 ======  ========  =========  ========
-SS      272.6     287.7      309.8
-TT      226.7     240.8      259.0
-FF      203.8     219.9      239.2
+SS      280.2     298.8      318.2
+TT      233.7     249.4      272.2
+FF      212.1     226.6      254.6
 ======  ========  =========  ========
 
 The chip should balance its clock to the block's mean AXI-port-register
 arrival. The controller's flops on the AXI channels should then see ``clk`` at
-the block's pin plus the mean latency of the corner, 287.7 ps at SS. The
+the block's pin plus the mean latency of the corner, 298.8 ps at SS. The
 spread around that mean lies inside the block and was timed at sign-off.
 Note that the port budgets count from the mean over all the block's ``clk``
-registers (292.3 ps at SS, 244.8 ps at TT, 223.5 ps at FF), which is
-4.6, 4.0 and 3.6 ps later than the AXI registers' mean. The chip's own timing
+registers (298.8 ps at SS, 249.4 ps at TT, 226.6 ps at FF), which on run L
+equals the AXI registers' mean to 0.1 ps at each corner. The chip's own timing
 of the controller side must use the arrival that it balances to.
 
 Port budgets
@@ -266,8 +268,8 @@ each counted from the mean clock arrival at the block's registers of its
 clock. The block's constraints source a helper that anchors them to the
 register nearest that mean at every corner. The hand-off constraints are
 written from that session, so each port delay appears with that register's
-clock pin as its ``-reference_pin``, chosen at SS (``u_rewriter.entry_handle[157]``
-in run J).
+clock pin as its ``-reference_pin``, chosen at SS (``u_mover.u_count.group_count_q[31]``
+in run L).
 
 ====================================================  ===========  =========  ======  ===
 ports                                                 clock        direction  max     min
@@ -296,9 +298,11 @@ assume of the chip:
   the block bounded at 1 ns and no hold check
 - ``scan_mode`` and ``scan_en`` held at 0 in function
 
-On run J the sign-off command met setup by +13.0 ps at SS and hold by +3.2 ps
-at FF in both modes (estimates). Its electrical group failed on slew on one
-net (*Run J*), so run J is not signed off.
+On run L the sign-off command met setup by +10.5 ps at SS and missed hold by
+8.0 ps at FF on 12 endpoints in both modes (estimates): 11 scan inputs of
+flops and one functional input at -2.8 ps. Its electrical group also found 30
+pins over the slew limit at FF on one net, so run L is not signed off
+(*Run L*).
 
 Resets
 ------
@@ -342,17 +346,17 @@ Scan
 
 The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds
 the registers of ``reg_clk`` and shifts on that clock, and chains 1 to 15 hold
-those of ``clk``. The 13,751 scan flops are all in a chain, and the 12
+those of ``clk``. The 14,056 scan flops are all in a chain, and the 12
 synchronizer flops, which have asynchronous resets, are in none. Every flop
 inverts, because SDFH has only a QN output, so a chain of odd length inverts
-from ``scan_in`` to ``scan_out``. Chain 15 is the only one.
+from ``scan_in`` to ``scan_out``. Chains 1 to 14 are the only ones.
 
 =======  ===========  ==========  ======
 chains   clock        flops each  parity
 =======  ===========  ==========  ======
 0        ``reg_clk``  74          even
-1 to 14  ``clk``      912         even
-15       ``clk``      909         odd
+1 to 14  ``clk``      933         odd
+15       ``clk``      920         even
 =======  ===========  ==========  ======
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
@@ -361,7 +365,8 @@ released inside the block. The shift constraints give ``scan_in``,
 ``scan_out``, ``scan_en`` and ``scan_mode`` budgets of 4 ns in and out, to
 ``clk`` for chains 1 to 15 and to ``reg_clk`` for chain 0, with the other
 port budgets as in function. Sign-off of the shift mode met setup by
-+605.6 ps at SS and hold by +3.2 ps at FF on run J (estimates). The shift simulation
++598.0 ps at SS and missed hold by 8.0 ps at FF on run L (estimates), on the
+same endpoints as in function. The shift simulation
 of the final netlist passes on all 16 chains (*Netlist checks*, section
 Results). Capture, at-speed test and fault coverage have not been analysed.
 
@@ -380,9 +385,9 @@ treat the 17 macros as black boxes, as the block's own sign-off did.
 What the chip must time flat
 ----------------------------
 
-Hold at FF is met by 3.2 ps in the block's own context, which is thin. Flat
+Hold at FF misses by 8.0 ps on 12 endpoints in the block's own context. Flat
 timing at the chip level can read hold inside a block a few ps worse than the
-block timed alone, which may be more than that margin. The Liberty models also
+block timed alone. The Liberty models also
 leave out every path inside the block, and their setup and hold arcs at the
 ports are single values that do not follow the ``clk`` edge. The chip should therefore time
 every instance flat with ``slc.v`` and ``slc.spef``, at FF at least for hold
@@ -390,13 +395,13 @@ and at SS for setup. One SPEF serves all four instances, since R0 and MY
 leave the wires unchanged. The Liberty models are for floorplanning and
 budgets.
 
-The project's Liberty check times each model against flat timing of run J in
+The project's Liberty check times each model against flat timing of run L in
 the same constraints. ``write_timing_model`` writes the models nominal, without
 the 5% OCV and the SRAM derates of sign-off, so the check compares them with
 flat timing without derates. Setup and hold at the data inputs then agree
-within 5 ps, except at ``m_axi_rdata[207]`` (5.5 ps at SS). Each output has one
+within 5 ps, except at ``m_axi_rdata[177]`` (5.0 ps at SS). Each output has one
 clock-to-output arc, the late one, so the model's earliest output change is up
-to 67 ps later than flat timing gives, which is optimistic for hold on the
+to 62 ps later than flat timing gives, which is optimistic for hold on the
 chip's side, and its latest is up to 24 ps later, which is pessimistic. The
 chip must add its own OCV margin to any timing that uses the models. The
 largest differences by interface and corner are in the run record of the

@@ -339,9 +339,85 @@ Stage times at eight threads and twelve for the detailed route: synthesis 4
 min, floorplan and grid 6 min, global placement 34 min, placement 10 min,
 clock 35 min, global route 54 min, detailed route 2 h 41 min (violations by
 iteration 31,040, 4,142, 2,829, 60, 6, 6, 0; run L's took 2 h 19 min), route
-extraction 5 min and ECO repair 9 min: 5 h 18 min to the ECO route. The
-rebuild was stopped there, before the ECO route's first iteration, so it has no final
-views, hand-off views or sign-off. With the ECO route at run L's 2 h 10 min
-or longer, and the sign-off command at about 50 minutes, ``make signoff``
-from an empty build folder is estimated at nine hours or more on this
-machine.
+extraction 5 min and ECO repair 9 min: 5 h 18 min to the ECO route. The first
+session ended there, before the ECO route's first iteration.
+
+In a second session, with the same build folder in a new checkout of
+``f417771`` (the flow files as at ``a36805f``), ``make signoff
+SIGNOFF_FLAGS=--record -o build/slc/eco_repair.odb`` resumed at the ECO route.
+That ``make`` was stopped once the ECO route was under way and its route left
+to end, so that the hand-off views could be copied into ``handoff/`` before
+the sign-off command compared them: ``make handoff`` and then ``make signoff
+SIGNOFF_FLAGS=--record``, both with the same ``-o``, built the rest. The ECO
+route took 1 h 52 min at twelve threads and ended with 0 violations
+(30,745, 4,277, 2,701, 60, 2, 2, 0 by iteration) and no antenna violation. The
+Vt swap stage read setup -24.2 ps and hold -10.9 ps with both corners loaded,
+as in run L, and wrote the same 287 swaps; the final views took 4 min, the
+GDS and the hand-off views 13 min, and the sign-off command 55 min:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 1188 s
+           fail slew/func/FF: 30 pins over; worst _093701_/B 0.3305 ns (at most 0.32), _093702_/A1 0.3304 ns (at most 0.32)
+           fail slew/shift/FF: 30 pins over; worst _093701_/B 0.3305 ns (at most 0.32), _093702_/A1 0.3304 ns (at most 0.32)
+   FAIL  slack        40 of 42 items passed, 1192 s
+           fail hold/func/FF: -0.008012 ns (at least 0), u_mover.slot_burst_end[1][4]$_DFFE_PP_/QN to cand_stage[0]$_SDFFCE_PP0P_/SI; 12 of 30094 endpoints miss, by 0.051 ns in all
+           fail hold/shift/FF: -0.008012 ns (at least 0), u_mover.slot_burst_end[1][4]$_DFFE_PP_/QN to cand_stage[0]$_SDFFCE_PP0P_/SI; 12 of 30109 endpoints miss, by 0.051 ns in all
+   PASS  clocks       16 of 16 items passed, 1936 s
+   PASS  drc          3 of 3 items passed, 1136 s
+   PASS  lvs          7 of 7 items passed, 830 s
+   PASS  ir           2 of 2 items passed, 2651 s
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   figures: ... synth_cells=75512 cell_area_um2=12817 wire_length_um=7.7531e+05 power_mw=131.26 setup_slack_ns=0.01054 hold_slack_ns=-0.008012 ...
+   SIGNOFF FAIL slc (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+The electrical group is marked open because ``signoff/pending`` lists slew
+(that row then gave run J's figures, and now gives these). Setup at SS is met
+by +10.5 ps, as the one-corner STA sessions of the first build of run L read,
+and hold at FF misses by 8.0 ps on the same 12 endpoints: 11 scan inputs of
+flops, six of them fed from the mover's ``slot_burst_end`` and
+``slot_second_len`` registers, and ``start_src[7]`` at -2.8 ps. Hold is +7.1 ps at TT and +24.8 ps at SS. The
+30 slew pins are all loads of ``net16415``, driven by ``place16415``
+(BUFx16f_ASAP7_75t_SL, 101 loads); none is over at SS or TT.
+
+The ``make -k layout-checks`` inside ``make signoff`` does not inherit ``-o``,
+and in the new checkout every source file was newer than the build folder, so
+it began to rebuild the flow: it wrote ``synth.v``, ``floorplan.odb`` and
+``pdn.odb`` again (the same sizes as before; synthesis had given the same
+netlist in every rebuild) and was stopped in global placement, after the
+sign-off command had ended. ``make -k layout-checks`` then ran on its own with
+``-o`` on the final database, SPEF, netlists and GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``clock-report``
+     - fail: insertion 368.0 ps at SS (``u_mover.snap_issued[5]``), 312.9 ps
+       at TT and 289.4 ps at FF; skew 73.5, 65.8 and 65.2 ps over 14,006 sinks
+   * - ``cell-shares``
+     - pass: hold buffers 6.66% of cell area, SLVT 7.93% of 88,298 cells,
+       utilization 56.02%
+   * - ``port-latency``
+     - 1,648 AXI port registers, none missing: 280.2 to 318.2 ps at SS (mean
+       298.8 ps), mean 249.4 ps at TT and 226.6 ps at FF
+   * - ``clock-edge-hold``
+     - fail: hold -8.0 ps with a 10 ps and with a 60 ps ``clk`` edge at FF in
+       function (setup 175.9 and 175.4 ps)
+   * - ``liberty-check``
+     - fail, listed in ``signoff/pending``: 1,005 of 1,766 figures over 5 ps at
+       SS, 1,004 at TT and at FF
+   * - ``four-state``
+     - pass on ``synth.v`` and ``final.v``
+   * - ``scan-shift``
+     - pass on all 16 chains of the final netlist, at most 933 flops a chain,
+       14,056 scan flops and 12 synchronizer flops in no chain
+   * - ``reset-paths``
+     - pass on ``final.odb``: each reset reaches only the first stage of the
+       other domain's reset synchronizer
+
+The hand-off views in ``handoff/`` are this build's, and ``runs/signoff.csv``
+holds the figures that ``--record`` wrote. From an empty build folder, ``make
+signoff`` took about 8 h 26 min to the end of the sign-off command on this
+machine, in two sessions.

@@ -94,3 +94,6 @@ eco-trim-repair-l,commit dcf0bf5 (trim round on the ECO route: 50 leaf pads and 
 route-l-rebuild,"commit a36805f from an empty build folder (make signoff SIGNOFF_FLAGS=--record); place -4.0 ps, clock -73.9 ps and global route +17.1 ps as in run L",detailed route (12 threads: 2 h 41 min; violations by iteration 31040 4142 2829 60 6 6 0),,,,0,0,,79906,77433
 route-l-rebuild-extracted,commit a36805f flow (flow extraction of the rebuilt route; as route-l-extracted),extracted route,-3.3,-0.00,0.5,,,,79906,77433
 eco-repair-l-rebuild,"commit a36805f from an empty build folder (216 leaf pads out, 90 delay cells, 405 nets, as eco-repair-l3; the ECO route then read eco_repair.guide and was stopped before its first iteration)",ECO repair (SPEF of the route; changed nets estimated),13.4,0.00,9.8,,,,79906,77433
+eco-l-rebuild,"commit a36805f flow, resumed from the ECO repair database in a second session (checkout f417771)",ECO detailed route (12 threads: 1 h 52 min; violations by iteration 30745 4277 2701 60 2 2 0; 0 antenna),,,,0,0,,79906,77433
+final-l-rebuild,commit a36805f flow (287 Vt swaps applied to the ECO route; flow sessions with both corners loaded),final (flow extraction),-24.2,-0.02,-10.9,,0,,79906,77433
+signoff-l-rebuild,"commit a36805f flow (make signoff SIGNOFF_FLAGS=--record on the rebuild; fails on hold at FF, 12 endpoints; slew at FF on 30 pins open)",sign-off (own extraction; all corners and modes),10.5,0.00,-8.0,,0,12817,79906,77433

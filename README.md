@@ -9,10 +9,11 @@ returns emptied slabs to the free pool. The block is `slc`, flat in ASAP7 at
 demand link for frees, a commit link for moves, and a register port on its own
 clock.
 
-<img src="doc/images/place.png" alt="slc placed, run L" width="49%"> <img src="doc/images/route.png" alt="slc after the ECO route, run J: macros named, power grid on M7 to M9, signal routing in grey" width="49%">
+<img src="doc/images/place.png" alt="slc placed, run L" width="49%"> <img src="doc/images/route.png" alt="slc after the ECO route, run L: macros named, power grid on M7 to M9, signal routing in grey" width="49%">
 
-Placement of run L (left) and the routed block after the ECO of run J
-(right). The routed picture names the 17 SRAM macros and draws the M7 to M9
+Placement of run L (left) and the routed block after the ECO of run L's
+rebuild at `a36805f` (right, `build/slc/final.png`, drawn by
+`flow/lib/layout_image.py` from the final GDS). The routed picture names the 17 SRAM macros and draws the M7 to M9
 power grid over the signal routing on M2 to M7.
 
 Release 1.0 is commit `20fad2d`, and it is **signed off**: `make signoff
@@ -52,8 +53,7 @@ drop, clocks, crossings, equivalence and the gate-level runs pass, but 9 pins
 at TT and 21 at FF are over the 0.32 ns slew limit (worst 0.339 ns at FF), all
 on one BUFx10 net of 89 loads that the flow's own extraction read under the
 limit. Run J is therefore **not signed off**, and release 1.0, which has the
-six defects, stays the last signed-off block. The layout figures below are run
-J's.
+six defects, stays the last signed-off block.
 
 Two more rules failed at the ports of run J's RTL, and the RTL mends both
 (`2b2589e`, `ce6dc2c`): the metadata write gates wrapped with many one-byte
@@ -80,48 +80,56 @@ must take the clock in before the final views. The ECO of `0b7d6fd` took 216
 leaf pads out and routed every net again (0 violations), but on that route's
 extraction the clock came out at 368.0 ps of insertion at SS (skew 73.5 ps)
 and hold at FF at -8.0 ps on 12 endpoints, while setup at SS alone is met by
-10.5 ps. The ECO therefore has a trim round (`dcf0bf5`) that repairs the ECO
-route on its own extraction and routes only the nets that it changes (below),
-and the head's RTL has no sign-off or hand-off views yet. `make final` takes
-the ECO route with its Vt swaps (`FINAL_FROM=eco`), since the trim round's
-route has not ended on any run. A rebuild of run L from an empty build folder
-at `a36805f` gave run L's recorded figures at placement, clock, global
-route, route extraction and ECO repair, and was stopped in the ECO route (`runs/run-l.rst`, Rebuild from an
-empty build folder).
+10.5 ps. The ECO has a trim round (`dcf0bf5`) that repairs the ECO route on
+its own extraction and routes only the nets that it changes, but its route has
+not ended on any run, so `make final` takes the ECO route with its Vt swaps
+(`FINAL_FROM=eco`). `make signoff SIGNOFF_FLAGS=--record` from an empty build
+folder at `a36805f` rebuilt run L with its recorded figures at every stage
+through the ECO repair; resumed from the ECO repair's database in a second
+session, it ran the ECO route (0 violations), the Vt swaps, the final views,
+the GDS and the hand-off views, and the sign-off command ended in `SIGNOFF FAIL
+slc (not signed off): 27 passed; failed: slack; open: electrical`
+(`runs/run-l.rst`, Rebuild from an empty build folder). Setup is met by +10.5
+ps at SS, but hold at FF misses by 8.0 ps on 12 endpoints, 30 pins at FF are
+over the 0.32 ns slew limit (worst 0.3305 ns) on one net, and the clock check
+reads 368.0 ps of insertion at SS against 350 ps. Run L is therefore **not
+signed off**. The layout figures below, the hand-off views in `handoff/` and
+`runs/signoff.csv` are this rebuild's.
 
 ## Targets
 
 Figures name the run that made them (`runs/runs.csv` and the records in
-`runs/`). The layout rows are those of run J after its ECO and Vt swaps:
-the sign-off figures come from the sign-off command on commit `5a45467`, on the
-SPEF that the command extracted itself (`runs/run-j.rst`, with its figures in
+`runs/`). The layout rows are those of the rebuild of run L at `a36805f`,
+whose final views are the ECO route with its Vt swaps: the sign-off figures
+come from the sign-off command in `make signoff` on that build folder, on the
+SPEF that the command extracted itself (`runs/run-l.rst`, with its figures in
 `runs/signoff.csv`), and the project's own layout checks ran on the same
 database with the flow's extraction. All SRAM timing rests on the typical-only
 fakeram views, derated by 10%, so every slack is an estimate.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock | 1.0 GHz, setup WNS >= 0 at SS, 5% OCV, 30 ps uncertainty | +13.0 ps | sign-off, run J | met |
-| hold | >= 0 at SS, TT and FF, 10 ps uncertainty | +3.2 ps at FF, the worst of both modes, and +3.2 ps and +3.1 ps at FF in function with a 10 ps and a 60 ps `clk` edge | sign-off and `make clock-edge-hold`, run J | met, thin |
-| size | about 67,000 logic cells planned (first planned 50,000), at most 100,050 | 67,198 logic cells (73,383 in all) at `PMT_ENTRIES` 16, by unit in the specification (run H: 66,887) | synthesis and `make unit-sizes`, run J | met |
-| outline | rectangle 1.5:1, east-west, 53%, frozen at RTL freeze: die at most 79,906 um2 | die 345.33 x 231.39 um (79,906 um2), core 341.01 x 227.07 um, 53.0% at set-up, 55.7% after the ECO (cells and macros) | sign-off `goals` and `make cell-shares`, run J | met |
-| pin edges | AXI south, links north, register and scan west | placed so, each channel's pins grouped | run J | met, checked in CI |
-| clock insertion | at most 350 ps to every flop and SRAM pin, SS | 347.8 ps SS, 298.6 ps TT, 277.8 ps FF over 13,701 sinks (flow extraction) | `make layout-checks`, run J | met, thin |
-| clock skew | at most 80 ps | 60.9 ps SS, 55.5 ps TT, 56.6 ps FF | `make layout-checks`, run J | met |
-| hold buffers | under 10% of cell area | 7.63% (9,574 cells inserted for hold) | `make cell-shares`, run J | met |
-| SLVT cells | at most 28% | 6.53% of 86,455 cells | `make cell-shares`, run J | met |
-| clock slew | 60 ps (sign-off) | 16 of 16 clock items pass | sign-off `clocks`, run J | met |
-| slew | Liberty and constraint limits | 0 pins over at SS; 9 pins over at TT and 21 at FF in both modes, worst 0.339 ns at FF against 0.32 ns, all on net `net11814` (BUFx10, 89 loads) | sign-off, run J | **missed** |
-| netlist against RTL | final netlist's registers follow the RTL | passes | sign-off `rtl` and `equiv`, run J | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 router violations, drc and lvs pass | sign-off, run J | met |
-| hand-off views | committed views equal the rebuilt ones | 8 of 8 (LEF, three Liberty models, two constraint files, scan chains, latency table) | sign-off `rebuilt`, run J | met |
-| Liberty views against flat timing | within 5 ps at every port (project check) | 1,006 of 1,766 figures over at SS against nominal flat timing, largest +282.2 ps (scan setup), +67.2 ps (clock-to-output min) | `make liberty-check`, run J | open |
-| static IR drop | at most 3% per rail | 2.49% VDD, 2.30% VSS | sign-off `ir`, run J | met |
-| scan | chains of at most 1,000 flops | 16 chains, at most 912 flops, shift simulation of the final netlist passes on every chain | `make layout-checks`, run J | met |
-| AXI port clock latency | measured for the controller owner | 272.6 to 309.8 ps at SS (mean 287.7), 219.9 ps mean at FF, over 1,635 registers | `make layout-checks`, run J | delivered |
-| object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off on run J | met |
+| core clock | 1.0 GHz, setup WNS >= 0 at SS, 5% OCV, 30 ps uncertainty | +10.5 ps | sign-off, run L | met |
+| hold | >= 0 at SS, TT and FF, 10 ps uncertainty | -8.0 ps at FF in both modes, 12 endpoints (11 scan inputs, one functional at -2.8 ps), 0.051 ns in all; +7.1 ps at TT, +24.8 ps at SS; -8.0 ps at FF in function with a 10 ps and a 60 ps `clk` edge | sign-off and `make clock-edge-hold`, run L | **missed** |
+| size | about 67,000 logic cells planned (first planned 50,000), at most 100,050 | 69,073 logic cells (75,512 in all) at `PMT_ENTRIES` 16 (run J's RTL: 67,198, by unit in the specification) | synthesis, run L | met |
+| outline | rectangle 1.5:1, east-west, 53%, frozen at RTL freeze: die at most 79,906 um2 | die 345.33 x 231.39 um (79,906 um2), core 341.01 x 227.07 um, 53.0% at set-up, 56.0% after the ECO (cells and macros) | sign-off `goals` and `make cell-shares`, run L | met |
+| pin edges | AXI south, links north, register and scan west | placed so, each channel's pins grouped | run L | met, checked in CI |
+| clock insertion | at most 350 ps to every flop and SRAM pin, SS | 368.0 ps SS, 312.9 ps TT, 289.4 ps FF over 14,006 sinks (flow extraction) | `make layout-checks`, run L | **missed** |
+| clock skew | at most 80 ps | 73.5 ps SS, 65.8 ps TT, 65.2 ps FF | `make layout-checks`, run L | met |
+| hold buffers | under 10% of cell area | 6.66% | `make cell-shares`, run L | met |
+| SLVT cells | at most 28% | 7.93% of 88,298 cells | `make cell-shares`, run L | met |
+| clock slew | 60 ps (sign-off) | 16 of 16 clock items pass | sign-off `clocks`, run L | met |
+| slew | Liberty and constraint limits | 0 pins over at SS and TT; 30 pins over at FF in both modes, worst 0.3305 ns against 0.32 ns, all on net `net16415` (BUFx16f, 101 loads) | sign-off, run L | **missed** |
+| netlist against RTL | final netlist's registers follow the RTL | passes | sign-off `rtl` and `equiv`, run L | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations, drc and lvs pass | sign-off, run L | met |
+| hand-off views | committed views equal the rebuilt ones | 8 of 8 (LEF, three Liberty models, two constraint files, scan chains, latency table), with the views copied from the build folder before the sign-off command ran | sign-off `rebuilt`, run L | met |
+| Liberty views against flat timing | within 5 ps at every port (project check) | 1,005 of 1,766 figures over at SS against nominal flat timing, largest +293.2 ps (scan setup), +62.0 ps (clock-to-output min) | `make liberty-check`, run L | open |
+| static IR drop | at most 3% per rail | 2.40% VDD, 2.28% VSS | sign-off `ir`, run L | met |
+| scan | chains of at most 1,000 flops | 16 chains, at most 933 flops, shift simulation of the final netlist passes on every chain | `make layout-checks`, run L | met |
+| AXI port clock latency | measured for the controller owner | 280.2 to 318.2 ps at SS (mean 298.8), 226.6 ps mean at FF, over 1,648 registers | `make layout-checks`, run L | delivered |
+| object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off on run L | met |
 | record throughput | 2 cycles per update | 2.0 in a sustained burst, 2.000 at natural crossings over 600 random FREEs, 2.000 with the four freed slabs in one record bank | bench `workload` and `groups`, function checks on `9a6b958` | met where the specification's Records says it holds (natural crossings, `SLOTS` 128 or more, slabs spread over the banks or at most four of one bank alone in their lists); up to 2.065 at `SLOTS` 1,024 and 2.36 at 256 on more slabs of one bank, 2.41 to 2.64 at `SLOTS` 64 (measured at the ports of the RTL of `9a6b958`, outside the bench) |
-| register-port resets | a reset reaches the other clock domain only through a synchronizer | each reset reaches one reset synchronizer input of the other domain and nothing else | `make reset-paths`, run J's final database | met |
+| register-port resets | a reset reaches the other clock domain only through a synchronizer | each reset reaches one reset synchronizer input of the other domain and nothing else | `make reset-paths`, run L's final database | met |
 | coverage | 90% of lines and branches | 99.34% of lines, 98.64% of branches on the head's RTL (run J's RTL: 99.07% and 98.45%) | sign-off function checks on `9a6b958` | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20, the same six survivors as on run J's RTL | sign-off function checks on `9a6b958` | met |
 
@@ -155,35 +163,39 @@ Closed:
 
 Open and thin:
 
-- Run L, the layout of the head's RTL (`runs/run-l.rst`). Its detailed route
+- Run L, the layout of the head's RTL (`runs/run-l.rst`), is not signed off:
+  `make signoff` on its rebuild at `a36805f` ended in `SIGNOFF FAIL slc (not
+  signed off): 27 passed; failed: slack; open: electrical`. Its detailed route
   read 374.7 ps of clock insertion and 80.1 ps of skew at SS on the flow's
   extraction, because the clock stage's leaf padding was judged on estimated
-  wires. The ECO repair of `0b7d6fd` took 216 leaf pads out, and its ECO route
-  of every net ended with 0 violations (2 h 10 min). On that route's
-  extraction, with the 287 Vt swaps of the swap stage applied: clock insertion
-  368.0 ps and skew 73.5 ps at SS, setup +10.5 ps at SS, and hold -8.0 ps at FF
-  on 12 endpoints (11 scan inputs, one functional at -2.8 ps), from STA
-  sessions one corner a session (not in the tree). The flow's own sessions,
-  with both corners loaded, read setup at -24.2 ps on port inputs, because the
-  port budgets' reference register then takes a latency that mixes the
-  corners. The trim round of `dcf0bf5` repairs that route on its extraction
-  (50 leaf pads and 2 line pads out, 295 delay cells) and routes only the 975
-  nets that it changed. Its route stopped in the third iteration (1 h 40 min
-  in) with DRT-1231 at two scan pins whose nets had kept their wires, and the
-  stage, which now reads those pins from the router's lines and frees their
-  nets before another attempt, has not been run again. Run L therefore has no
-  final views of the trim round, no sign-off and no hand-off views. The
-  sign-off command on the final database before the trim round passed 14
-  groups and was stopped before its timing, drc, ir, clocks and electrical
-  groups ended. The views in `handoff/` are run J's. `make final` now takes
-  that database (the ECO route with its Vt swaps) by default. `make signoff`
-  from an empty build folder stopped in the ECO route with GRT-0233 until
-  `a36805f`, which reads the guide file that the ECO repair writes; a rebuild
-  at `a36805f` passed that point and was stopped in the ECO route, so no
-  rebuild of run L has reached the sign-off command or renewed
-  `runs/signoff.csv`, whose figures are run J's.
+  wires. The ECO repair took 216 leaf pads out and routed every net again
+  (0 violations), which brought insertion to 368.0 ps, still 18 ps over the
+  limit, and left hold at FF 8.0 ps short on 12 endpoints. The trim round of
+  `dcf0bf5`, which repairs the ECO route on its own extraction (50 leaf pads
+  and 2 line pads out, 295 delay cells, 975 nets to route), stopped in its
+  route with DRT-1231 at two scan pins whose nets had kept their wires; the
+  stage now frees those nets before another attempt, and has not been run
+  again. The flow's own sessions, with both corners loaded, read setup at
+  -24.2 ps on port inputs, where sign-off, one corner at a time, reads +10.5
+  ps: the port budgets' reference register then takes a latency that mixes the
+  corners.
+- Hold at FF misses by 8.0 ps on 12 endpoints at sign-off, in both modes (11
+  scan inputs of flops, one functional input at -2.8 ps), and by 8.0 ps with
+  the `clk` edge at 10 ps and at 60 ps. Flat timing at the chip level can read
+  hold inside a block a few ps worse than the block alone, so the chip should
+  time this block flat rather than rely on its Liberty views (*Integration
+  notes*).
+- Clock insertion at SS is 368.0 ps against 350 ps on the flow's extraction
+  (`make layout-checks`); the latest sinks are `u_mover.snap_issued[5]` and
+  `[6]` and the `rec_*` registers, at 367.9 to 368.0 ps.
+- Slew: sign-off finds 30 pins at FF over the 0.32 ns limit in both modes
+  (worst 0.3305 ns), all loads of `place16415` (BUFx16f_ASAP7_75t_SL, 101
+  loads), and none at SS or TT; listed in `signoff/pending`. The ECO repair's
+  slew pass, 10% inside the limit, ran on run L's route and left one pin over,
+  a port that it leaves as it is; the net was rerouted by the ECO route, whose
+  extraction by sign-off reads its loads over the limit at FF.
 - Run J, the layout of the RTL before `2b2589e`, fails sign-off on slew alone
-  (above and below), so the signed-off block is still release 1.0 with its six
+  (9 pins at TT and 21 at FF, worst 0.339 ns), so the signed-off block is still release 1.0 with its six
   defects. Run J is routed with no violations after its ECO route, and passes
   28 of the 29 sign-off groups and every project check but the Liberty check
   (`runs/run-j.rst`).
@@ -195,26 +207,12 @@ Open and thin:
 - The hand-off Liberty models miss flat timing by more than the Liberty check's
   5 ps bound (`liberty_check` in `signoff/pending`). `write_timing_model`
   writes them nominal, without the sign-off derates, and with one
-  clock-to-output arc an output, so the earliest output change is up to 67 ps
+  clock-to-output arc an output, so the earliest output change is up to 62 ps
   late (optimistic for hold at the chip) and the reset and scan bounds turn
   into loose setup arcs. Against nominal flat timing, setup and hold at the
-  data inputs agree within 5 ps except at `m_axi_rdata[207]` (-5.5 ps hold at
-  SS) (`runs/liberty-check.rst` for the check, run J's figures in
+  data inputs agree within 5 ps except at `m_axi_rdata[177]` (-5.0 ps hold at
+  SS) (`runs/liberty-check.rst` for the check, run L's figures in
   `signoff/pending`).
-- Hold at FF is met by 3.2 ps at sign-off, and by 3.2 ps and 3.1 ps with the
-  `clk` edge at 10 ps and at 60 ps. Flat timing at the chip level can read
-  hold inside a block a few ps worse than the block alone, so the chip should
-  time this block flat rather than rely on its Liberty views (*Integration
-  notes*).
-- Clock insertion at SS is 347.8 ps against 350 ps on the flow's extraction.
-- Slew: sign-off finds 9 pins at TT and 21 at FF over the 0.32 ns limit
-  (worst 0.339 ns), all loads of `place11814` (BUFx10_ASAP7_75t_L, 89 loads),
-  listed in `signoff/pending`. The flow's extraction read 319.6 ps on the
-  worst of those pins, and the ECO's slew pass worked at the limit itself. The
-  ECO's slew pass now works 10% inside the limit and the Vt swap stage swaps
-  the drivers of pins within 5% of it (`9e67c8d`). On run J's route a swap of
-  the BUFx10 to SLVT took that pin only to 312.9 ps, so the margin pass before
-  the ECO route is what must mend such a net. It has not yet run on a route.
 - One record update per two cycles holds only where the specification's
   Records says: natural crossings, `SLOTS` 128 or more, and slabs spread over
   the record banks or at most four of one bank with no other slab of that bank
@@ -222,14 +220,11 @@ Open and thin:
   it, ran at up to 2.065 cycles an update at `SLOTS` 1,024 and 2.36 at 256, and
   natural crossings at `SLOTS` 64 at 2.41 to 2.64 (measured at the ports of the
   RTL of `9a6b958`, outside the bench).
-- Static IR drop inside the block is 2.49% (VDD) and 2.30% (VSS) against the
-  3% limit, so the chip's grid has 0.51% and 0.70% left to the block's M9
+- Static IR drop inside the block is 2.40% (VDD) and 2.28% (VSS) against the
+  3% limit, so the chip's grid has 0.60% and 0.72% left to the block's M9
   straps, less than the 1.5% that the specification planned for it.
 - The SRAM macros have typical-only timing views (derated by 10%), so
   every slack and the clock latency at the SRAM pins are estimates.
-- The hand-off constraints tie every port budget to one register near the mean
-  clock arrival of all the block's registers, which is 4.6 ps later at SS than
-  the mean of the AXI port registers in the latency table.
 
 Known limitations:
 
@@ -289,9 +284,15 @@ at peak), so that a run repeats exactly. `make signoff` from an empty build
 folder took 4 h 03 min for run H, and 4 h 17 min for the release run with
 the planted faults and the new hand-off checks. The rebuild of run L at
 `a36805f` took 5 h 18 min from synthesis to the start of the ECO route (its
-detailed route 2 h 41 min), and run L's ECO route took 2 h 10 min, so `make
-signoff` from an empty build folder is estimated at nine hours or more; no
-rebuild of run L has yet reached the sign-off command. `make signoff
+detailed route 2 h 41 min), then, resumed in a second session, 1 h 52 min for
+the ECO route, 8 min for the Vt swaps and the final views, 13 min for the GDS
+and the hand-off views, and 55 min for the sign-off command: about eight and a
+half hours before the layout checks, more than one eight-hour session. `make
+signoff` runs the layout checks through a `make` of their own, which does not
+inherit `-o`: a `make signoff -o ...` resumed in a new checkout, whose files
+are newer than the build folder's, must stop before them and run `make -k
+layout-checks` with the same `-o` on the final views, or they rebuild the flow
+from synthesis. `make signoff
 FINAL_FROM=route` takes the final views from the detailed route and leaves the
 ECO stage out. Every stage depends on `design.json`, the RTL and the flow
 files, so a check target started while the flow runs in the same folder can
