@@ -267,17 +267,19 @@ the latest records of four slabs, and an update of one of them reads no bank.
 An operation on a record outside the buffer reads its bank one cycle after issue
 and writes it four cycles after, so while count updates go to that bank every
 second cycle, each such list operation costs the updates a cycle. Bursts on more
-slabs of one bank, or beside other slabs of it, ran at up to 2.065 cycles an
-update at ``SLOTS`` 1,024 (16 or 32 slabs of one bank) and 2.36 at ``SLOTS``
-256 (16 slabs of one bank). At ``SLOTS`` 64 a crossing every four updates
-brings more micro-operations than one issue per cycle carries, and natural
-crossings over 48 slabs spread over the banks ran at 2.41 to 2.64. These
-figures were measured at the ports of the RTL of ``9a6b958`` (class 0 with
-``SIZE`` 1, 600 FREEs of random objects at the link's full rate, cycles from
-FREE_ACK 100 to FREE_ACK 500 over 400), outside the bench; the bench's
-``recordrate`` checks the four-slab cases at 2.000 and prints the eight-slab
-one. The rate of a burst in which
-every update crosses is given in *Interface of slc*, Throughput.
+slabs of one bank, or beside other slabs of it, read the bank again and run at
+up to about 2.15 cycles an update at ``SLOTS`` 1,024 (worst 2.127, 32 slabs of
+one bank) and 2.45 at ``SLOTS`` 256 (worst 2.397, 16 slabs of one bank). At
+``SLOTS`` 64 a crossing every four updates brings more micro-operations than
+one issue per cycle carries, and natural crossings over 48 slabs spread over
+the banks run at about 2.3 to 2.75 (measured 2.353 to 2.680). The rate of such
+a burst varies with the order of its FREEs. These figures were measured at the
+ports of the RTL of ``9a6b958`` over 120 to 400 random bursts of each case
+(class 0 with ``SIZE`` 1, 600 FREEs of random objects at the link's full rate,
+cycles from FREE_ACK 100 to FREE_ACK 500 over 400), outside the bench; the
+bench's ``recordrate`` checks the four-slab cases at 2.000 and prints the
+eight-slab one. The rate of a burst in which every update crosses is given in
+*Interface of slc*, Throughput.
 
 Throughput
 ~~~~~~~~~~

@@ -128,7 +128,7 @@ fakeram views, derated by 10%, so every slack is an estimate.
 | scan | chains of at most 1,000 flops | 16 chains, at most 933 flops, shift simulation of the final netlist passes on every chain | `make layout-checks`, run L | met |
 | AXI port clock latency | measured for the controller owner | 280.2 to 318.2 ps at SS (mean 298.8), 226.6 ps mean at FF, over 1,648 registers | `make layout-checks`, run L | delivered |
 | object throughput | 128 cycles per 4 KB object | 128.0 | bench `workload`, sign-off on run L | met |
-| record throughput | 2 cycles per update | 2.0 in a sustained burst, 2.000 at natural crossings over 600 random FREEs, 2.000 with the four freed slabs in one record bank | bench `workload` and `groups`, function checks on `9a6b958` | met where the specification's Records says it holds (natural crossings, `SLOTS` 128 or more, slabs spread over the banks or at most four of one bank alone in their lists); up to 2.065 at `SLOTS` 1,024 and 2.36 at 256 on more slabs of one bank, 2.41 to 2.64 at `SLOTS` 64 (measured at the ports of the RTL of `9a6b958`, outside the bench) |
+| record throughput | 2 cycles per update | 2.0 in a sustained burst, 2.000 at natural crossings over 600 random FREEs, 2.000 with the four freed slabs in one record bank | bench `workload` and `groups`, function checks on `9a6b958` | met where the specification's Records says it holds (natural crossings, `SLOTS` 128 or more, slabs spread over the banks or at most four of one bank alone in their lists); up to about 2.15 at `SLOTS` 1,024 and 2.45 at 256 on more slabs of one bank, about 2.3 to 2.75 at `SLOTS` 64 (120 to 400 random bursts a case at the ports of the RTL of `9a6b958`, outside the bench) |
 | register-port resets | a reset reaches the other clock domain only through a synchronizer | each reset reaches one reset synchronizer input of the other domain and nothing else | `make reset-paths`, run L's final database | met |
 | coverage | 90% of lines and branches | 99.34% of lines, 98.64% of branches on the head's RTL (run J's RTL: 99.07% and 98.45%) | sign-off function checks on `9a6b958` | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20, the same six survivors as on run J's RTL | sign-off function checks on `9a6b958` | met |
@@ -217,9 +217,10 @@ Open and thin:
   Records says: natural crossings, `SLOTS` 128 or more, and slabs spread over
   the record banks or at most four of one bank with no other slab of that bank
   in their lists. Bursts on more slabs of one bank, or beside other slabs of
-  it, ran at up to 2.065 cycles an update at `SLOTS` 1,024 and 2.36 at 256, and
-  natural crossings at `SLOTS` 64 at 2.41 to 2.64 (measured at the ports of the
-  RTL of `9a6b958`, outside the bench).
+  it, run at up to about 2.15 cycles an update at `SLOTS` 1,024 and 2.45 at
+  256, and natural crossings at `SLOTS` 64 at about 2.3 to 2.75 (120 to 400
+  random bursts a case at the ports of the RTL of `9a6b958`, outside the
+  bench).
 - Static IR drop inside the block is 2.40% (VDD) and 2.28% (VSS) against the
   3% limit, so the chip's grid has 0.60% and 0.72% left to the block's M9
   straps, less than the 1.5% that the specification planned for it.
