@@ -14,7 +14,7 @@ ROUTE_RUN = $(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_spla
 FLOW_LIB = flow/lib/platform.tcl flow/lib/stage.tcl flow/slc/setup.tcl
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLC_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan pdn global-place place clock global-route route eco-repair eco eco-swap eco-trim-repair eco-trim final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
+.PHONY: synth floorplan pdn global-place place clock global-route route eco-repair eco eco-swap route-swap eco-trim-repair eco-trim final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
 
 # STAGES
 $(SLC_BUILD)/synth.v: $(SLC_DESIGN) $(RTL_FILES) flow/synth.tcl flow/lib/platform.tcl flow/slc/setup.tcl
@@ -56,7 +56,11 @@ $(SLC_BUILD)/eco.odb: $(SLC_BUILD)/eco_repair.odb flow/slc/eco.tcl
 # The last setup misses of the ECO route are mended by Vt swaps, chosen on its extraction and applied by the final
 # stage, so that no wire changes.
 $(SLC_BUILD)/eco_swaps.txt: $(SLC_BUILD)/eco.odb flow/slc/eco_swap.tcl
-	$(OPENROAD_RUN) -log $(SLC_BUILD)/eco_swap.log flow/slc/eco_swap.tcl
+	SWAP_FROM=eco $(OPENROAD_RUN) -log $(SLC_BUILD)/eco_swap.log flow/slc/eco_swap.tcl
+
+# The same swaps, chosen on the detailed route's extraction, for final views taken from the route.
+$(SLC_BUILD)/route_swaps.txt: $(SLC_BUILD)/route.odb $(SLC_BUILD)/route.spef flow/slc/eco_swap.tcl
+	SWAP_FROM=route $(OPENROAD_RUN) -log $(SLC_BUILD)/route_swap.log flow/slc/eco_swap.tcl
 
 # The trim round repairs the ECO route on its extraction with the Vt swaps applied (the clock leaves above the
 # insertion trim level, hold, slew), and routes only the nets that changed.
@@ -70,7 +74,7 @@ $(SLC_BUILD)/eco_trim.odb: $(SLC_BUILD)/eco_trim_repair.odb flow/slc/eco_trim.tc
 # the trim round's database; route, to leave the ECO out).
 FINAL_FROM ?= eco
 
-$(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb $(if $(filter eco,$(FINAL_FROM)),$(SLC_BUILD)/eco_swaps.txt) flow/slc/final.tcl
+$(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb $(if $(filter eco route,$(FINAL_FROM)),$(SLC_BUILD)/$(FINAL_FROM)_swaps.txt) flow/slc/final.tcl
 	FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl
 
 $(SLC_BUILD)/final.gds: $(SLC_BUILD)/final.odb flow/lib/stream.py
@@ -126,6 +130,7 @@ route: $(SLC_BUILD)/route.odb
 eco-repair: $(SLC_BUILD)/eco_repair.odb
 eco: $(SLC_BUILD)/eco.odb
 eco-swap: $(SLC_BUILD)/eco_swaps.txt
+route-swap: $(SLC_BUILD)/route_swaps.txt
 eco-trim-repair: $(SLC_BUILD)/eco_trim_repair.odb
 eco-trim: $(SLC_BUILD)/eco_trim.odb
 final: $(SLC_BUILD)/final.odb

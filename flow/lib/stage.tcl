@@ -76,11 +76,12 @@ proc check_constraints {} {
   }
 }
 
-# Clock wires are estimated on M5 rather than at the platform's average, which is over twice as resistive.
+# Clock wires are estimated on the clock tree's layer rather than at the platform's average, which is over four
+# times as resistive as M6.
 proc set_parasitics_model {} {
-  global setrc_tcl
+  global setrc_tcl clock_estimate_layer
   source $setrc_tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $clock_estimate_layer
   estimate_parasitics -placement
 }
 

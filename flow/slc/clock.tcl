@@ -175,11 +175,15 @@ set_parasitics_model
 set_propagated_clock [all_clocks]
 
 # TAP PADDING
-# The regions' latest flops are brought within one pad buffer's delay of the latest before padding, by buffers in
-# front of the last repeater of each line. Each pass measures the delay that the buffers of the pass before added,
-# and takes a buffer out where a region has come out later than the target by more than half of it.
+# The regions' latest flops are brought within one pad buffer's delay of the latest before padding, or of the pad
+# ceiling where that is earlier, by buffers in front of the last repeater of each line. Each pass measures the delay
+# that the buffers of the pass before added, and takes a buffer out where a region has come out later than the
+# target by more than half of it. Run L padded to its latest region, 378.8 ps on the estimate, and its padded leaves
+# came out at up to 374.7 ps on the route's extraction, over the 350 ps limit.
 set latest [latest_arrivals $regions]
-set target [tcl::mathfunc::max {*}$latest]
+set target [expr {min([tcl::mathfunc::max {*}$latest], $clock_pad_ceiling)}]
+utl::info FLW 34 "tap padding: regions' latest flops [format %.1f [tcl::mathfunc::min {*}$latest]] to\
+  [format %.1f [tcl::mathfunc::max {*}$latest]] ps before padding, target [format %.1f $target] ps"
 set pad_delay $clock_pad_delay
 for {set pass 0} {$pass < $clock_pad_passes} {incr pass} {
   set changed 0

@@ -23,7 +23,7 @@ if {$eco_from eq "eco"} {
 # EXTRACTED PARASITICS
 # The routed wires are read for both corners from the extraction's SPEF (a Vt swap keeps every wire).
 source $setrc_tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_estimate_layer
 read_spef $build_dir/$eco_from.spef
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]

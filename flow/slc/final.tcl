@@ -3,10 +3,10 @@ source $flow_dir/lib/eco.tcl
 open_stage $::env(FINAL_FROM)
 
 # VT SWAPS
-# The ECO's Vt step chose them on the extracted ECO route. A swap keeps the cell's footprint and every wire.
-# The trim round applied them before its repair.
-if {$::env(FINAL_FROM) eq "eco"} {
-  apply_vt_swaps $build_dir/eco_swaps.txt
+# The swap stage chose them on the extraction of the routed stage that the views come from (the detailed route or
+# the ECO route). A swap keeps the cell's footprint and every wire. The trim round applied them before its repair.
+if {$::env(FINAL_FROM) in {route eco}} {
+  apply_vt_swaps $build_dir/$::env(FINAL_FROM)_swaps.txt
 }
 
 # VIEWS

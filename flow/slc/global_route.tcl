@@ -8,7 +8,7 @@ set ::env(MAX_ROUTING_LAYER) $max_routing_layer
 set ::env(MIN_CLK_ROUTING_LAYER) $clock_min_layer
 source $platform_dir/fastroute.tcl
 source $setrc_tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_estimate_layer
 
 # LAYER ADJUSTMENTS
 # Over the staging columns M6 is the only horizontal layer left, so east-west traffic from the AXI pins overflowed
@@ -56,8 +56,11 @@ buffer_scan_inputs $scan_input_buffer
 detailed_placement
 
 # GLOBAL ROUTE
-# M8 and M9 carry the supply mesh only, so signals and clocks end at M7.
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
+# M8 and M9 carry the supply mesh only, so signals and clocks end at M7. The non-leaf clock nets keep to M6 and M7,
+# and where their double spacing overflows a round of extra iterations ends by taking the rule off the nets that
+# still overflow (GRT-0273). On run L's placement with the tree before padding, rounds of 30 iterations took the
+# overflow to 0 in 18 minutes with the rule taken off 7 of the 989 clock nets.
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route_first
 

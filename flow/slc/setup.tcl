@@ -50,7 +50,12 @@ set place_density 0.60
 set setup_margin 0.0
 set min_routing_layer M2
 set max_routing_layer M7
-set clock_min_layer M4
+# Non-leaf clock nets (lines, H-trees, pads and the SRAM buffers' inputs) route on M6 and M7, whose wires have 40%
+# less resistance than M4 and M5. Leaf nets, which drive flops, take the signal layers. The placement estimate of
+# clock wires uses M6. On run L's placement the tree before padding read 416.0 ps at SS with these nets on M4 to M7
+# and 357.1 ps on M6 and M7 (estimates after a global route).
+set clock_min_layer M6
+set clock_estimate_layer M6
 
 # CLOCK TREE
 # Clock cells are SLVT, because each stage is about 20% faster than in LVT and they are under 1% of the cells.
@@ -70,6 +75,7 @@ set clock_sram_depth 6                 ;# depth of the tree nets that the SRAM b
 set clock_pad_cell BUFx2_ASAP7_75t_SL
 set clock_pad_delay 20                 ;# ps, first guess of one pad buffer before a line repeater
 set clock_pad_passes 5
+set clock_pad_ceiling 335              ;# ps at SS estimated: no line or leaf is padded beyond it, 15 ps inside the limit
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL       ;# reg_clk tree, built by the stock builder
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
