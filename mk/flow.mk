@@ -17,6 +17,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SL
 .PHONY: synth floorplan pdn global-place place clock global-route route eco-repair eco eco-swap route-swap eco-trim-repair eco-trim final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
 
 # STAGES
+# Every stage depends on the flow's common files (FLOW_LIB), which hold the settings that all stages read.
 $(SLC_BUILD)/synth.v: $(SLC_DESIGN) $(RTL_FILES) flow/synth.tcl flow/lib/platform.tcl flow/slc/setup.tcl
 	mkdir -p $(SLC_BUILD)
 	$(FLOW_ENV) yosys -q -c flow/synth.tcl -l $(SLC_BUILD)/synth.log
@@ -25,41 +26,41 @@ $(SLC_BUILD)/synth.v: $(SLC_DESIGN) $(RTL_FILES) flow/synth.tcl flow/lib/platfor
 $(SLC_BUILD)/floorplan.odb: $(SLC_BUILD)/synth.v $(SLC_SDC) $(FLOW_LIB) flow/lib/macro_rules.tcl flow/slc/floorplan.tcl flow/slc/pins.tcl flow/slc/scan.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/floorplan.log flow/slc/floorplan.tcl
 
-$(SLC_BUILD)/pdn.odb: $(SLC_BUILD)/floorplan.odb flow/slc/pdn.tcl
+$(SLC_BUILD)/pdn.odb: $(SLC_BUILD)/floorplan.odb $(FLOW_LIB) flow/slc/pdn.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/pdn.log flow/slc/pdn.tcl
 
-$(SLC_BUILD)/global_place.odb: $(SLC_BUILD)/pdn.odb flow/slc/global_place.tcl flow/slc/pins.tcl flow/slc/scan.tcl
+$(SLC_BUILD)/global_place.odb: $(SLC_BUILD)/pdn.odb $(FLOW_LIB) flow/slc/global_place.tcl flow/slc/pins.tcl flow/slc/scan.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/global_place.log flow/slc/global_place.tcl
 
-$(SLC_BUILD)/place.odb: $(SLC_BUILD)/global_place.odb flow/slc/place.tcl
+$(SLC_BUILD)/place.odb: $(SLC_BUILD)/global_place.odb $(FLOW_LIB) flow/slc/place.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/place.log flow/slc/place.tcl
 
-$(SLC_BUILD)/clock.odb: $(SLC_BUILD)/place.odb flow/slc/clock.tcl
+$(SLC_BUILD)/clock.odb: $(SLC_BUILD)/place.odb $(FLOW_LIB) flow/lib/macro_rules.tcl flow/lib/clock_tree.tcl flow/slc/clock.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/clock.log flow/slc/clock.tcl
 
-$(SLC_BUILD)/global_route.odb: $(SLC_BUILD)/clock.odb flow/slc/global_route.tcl flow/slc/scan.tcl flow/lib/eco.tcl
+$(SLC_BUILD)/global_route.odb: $(SLC_BUILD)/clock.odb $(FLOW_LIB) flow/slc/global_route.tcl flow/slc/scan.tcl flow/lib/eco.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/global_route.log flow/slc/global_route.tcl
 
-$(SLC_BUILD)/route.odb: $(SLC_BUILD)/global_route.odb flow/slc/route.tcl
+$(SLC_BUILD)/route.odb: $(SLC_BUILD)/global_route.odb $(FLOW_LIB) flow/slc/route.tcl
 	$(ROUTE_RUN) -log $(SLC_BUILD)/route.log flow/slc/route.tcl
 
 # The ECO repairs on the extracted wires of the route, saves a legal database with guides, and routes what changed.
-$(SLC_BUILD)/route.spef: $(SLC_BUILD)/route.odb flow/slc/extract.tcl
+$(SLC_BUILD)/route.spef: $(SLC_BUILD)/route.odb $(FLOW_LIB) flow/slc/extract.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/extract.log flow/slc/extract.tcl
 
 $(SLC_BUILD)/eco_repair.odb: $(SLC_BUILD)/route.odb $(SLC_BUILD)/route.spef $(FLOW_LIB) flow/lib/eco.tcl flow/lib/clock_tree.tcl flow/slc/eco_repair.tcl
 	$(OPENROAD_RUN) -log $(SLC_BUILD)/eco_repair.log flow/slc/eco_repair.tcl
 
-$(SLC_BUILD)/eco.odb: $(SLC_BUILD)/eco_repair.odb flow/slc/eco.tcl
+$(SLC_BUILD)/eco.odb: $(SLC_BUILD)/eco_repair.odb $(FLOW_LIB) flow/slc/eco.tcl
 	$(ROUTE_RUN) -log $(SLC_BUILD)/eco.log flow/slc/eco.tcl
 
 # The last setup misses of the ECO route are mended by Vt swaps, chosen on its extraction and applied by the final
 # stage, so that no wire changes.
-$(SLC_BUILD)/eco_swaps.txt: $(SLC_BUILD)/eco.odb flow/slc/eco_swap.tcl
+$(SLC_BUILD)/eco_swaps.txt: $(SLC_BUILD)/eco.odb $(FLOW_LIB) flow/slc/eco_swap.tcl
 	SWAP_FROM=eco $(OPENROAD_RUN) -log $(SLC_BUILD)/eco_swap.log flow/slc/eco_swap.tcl
 
 # The same swaps, chosen on the detailed route's extraction, for final views taken from the route.
-$(SLC_BUILD)/route_swaps.txt: $(SLC_BUILD)/route.odb $(SLC_BUILD)/route.spef flow/slc/eco_swap.tcl
+$(SLC_BUILD)/route_swaps.txt: $(SLC_BUILD)/route.odb $(SLC_BUILD)/route.spef $(FLOW_LIB) flow/slc/eco_swap.tcl
 	SWAP_FROM=route $(OPENROAD_RUN) -log $(SLC_BUILD)/route_swap.log flow/slc/eco_swap.tcl
 
 # The trim round repairs the ECO route on its extraction with the Vt swaps applied (the clock leaves above the
@@ -67,14 +68,14 @@ $(SLC_BUILD)/route_swaps.txt: $(SLC_BUILD)/route.odb $(SLC_BUILD)/route.spef flo
 $(SLC_BUILD)/eco_trim_repair.odb: $(SLC_BUILD)/eco.odb $(SLC_BUILD)/eco_swaps.txt $(FLOW_LIB) flow/lib/eco.tcl flow/lib/clock_tree.tcl flow/slc/eco_repair.tcl
 	ECO_FROM=eco $(OPENROAD_RUN) -log $(SLC_BUILD)/eco_trim_repair.log flow/slc/eco_repair.tcl
 
-$(SLC_BUILD)/eco_trim.odb: $(SLC_BUILD)/eco_trim_repair.odb flow/slc/eco_trim.tcl
+$(SLC_BUILD)/eco_trim.odb: $(SLC_BUILD)/eco_trim_repair.odb $(FLOW_LIB) flow/slc/eco_trim.tcl
 	$(ROUTE_RUN) -log $(SLC_BUILD)/eco_trim.log flow/slc/eco_trim.tcl
 
 # The final views come from the ECO route with its Vt swaps applied unless FINAL_FROM names another stage (eco_trim,
 # the trim round's database; route, to leave the ECO out).
 FINAL_FROM ?= eco
 
-$(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb $(if $(filter eco route,$(FINAL_FROM)),$(SLC_BUILD)/$(FINAL_FROM)_swaps.txt) flow/slc/final.tcl
+$(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb $(if $(filter eco route,$(FINAL_FROM)),$(SLC_BUILD)/$(FINAL_FROM)_swaps.txt) $(FLOW_LIB) flow/lib/eco.tcl flow/slc/final.tcl
 	FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl
 
 $(SLC_BUILD)/final.gds: $(SLC_BUILD)/final.odb flow/lib/stream.py

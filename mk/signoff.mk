@@ -6,11 +6,15 @@ CHECK_ENV = $(FLOW_ENV) CHECK_DB=$(SLC_BUILD)/final.odb CHECK_SPEF=$(SLC_BUILD)/
 
 .PHONY: signoff layout-checks clock-report cell-shares port-latency clock-edge-hold check-layout-faults
 
-# The sign-off command and the project's own layout checks both run, and either one failing fails the target.
+# The sign-off command and the project's own layout checks both run, and either one failing fails the target. The
+# checks run in a make of their own, which does not inherit -o, so it is told to keep the views that this make has
+# just built or was told to keep: without that, in a new checkout it rebuilt the flow from synthesis.
+LAYOUT_KEEP = $(addprefix -o ,$(SLC_BUILD)/synth.v $(SLC_BUILD)/final.odb $(SLC_BUILD)/final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).lef)
+
 signoff: $(SLC_BUILD)/final.gds $(SLC_BUILD)/final.png handoff
 	status=0; \
 	signoff run signoff/slc.toml -D build=$(SLC_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k layout-checks || status=1; \
+	$(MAKE) -k layout-checks $(LAYOUT_KEEP) || status=1; \
 	exit $$status
 
 layout-checks: clock-report cell-shares port-latency clock-edge-hold liberty-check four-state scan-shift reset-paths
