@@ -71,9 +71,10 @@ $(SLC_BUILD)/eco_trim_repair.odb: $(SLC_BUILD)/eco.odb $(SLC_BUILD)/eco_swaps.tx
 $(SLC_BUILD)/eco_trim.odb: $(SLC_BUILD)/eco_trim_repair.odb $(FLOW_LIB) flow/slc/eco_trim.tcl
 	$(ROUTE_RUN) -log $(SLC_BUILD)/eco_trim.log flow/slc/eco_trim.tcl
 
-# The final views come from the ECO route with its Vt swaps applied unless FINAL_FROM names another stage (eco_trim,
-# the trim round's database; route, to leave the ECO out).
-FINAL_FROM ?= eco
+# The final views come from the detailed route with its Vt swaps applied unless FINAL_FROM names another stage (eco,
+# the ECO route with its own swaps; eco_trim, the trim round's database). Run M's route met the clock limits, so its
+# final views leave the ECO stages out.
+FINAL_FROM ?= route
 
 $(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb $(if $(filter eco route,$(FINAL_FROM)),$(SLC_BUILD)/$(FINAL_FROM)_swaps.txt) $(FLOW_LIB) flow/lib/eco.tcl flow/slc/final.tcl
 	FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl

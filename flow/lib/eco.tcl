@@ -270,7 +270,10 @@ proc apply_vt_swaps {path} {
   set block [ord::get_db_block]
   set handle [open $path]
   foreach line [split [read -nonewline $handle] \n] {
-    lassign $line name master
+    # Read as text, not as a list, which would drop the backslashes that escape brackets in database names.
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> name master]} {
+      utl::error FLW 63 "Vt swap line not read: $line"
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       utl::error FLW 63 "Vt swap of $name: no such cell"

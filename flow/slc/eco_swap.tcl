@@ -97,6 +97,9 @@ foreach mode {func shift} {
   }
   for {set pass 1} {$pass <= 4} {incr pass} {
     set changed 0
+    # The paths are read out before the first swap, since a swap leaves the path objects stale (reading one then
+    # stopped the session with a vector range error).
+    set work {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                    -slack_max $hold_target] {
       set endpoint [get_property $path endpoint]
@@ -111,6 +114,10 @@ foreach mode {func shift} {
         dict set seen $name 1
         lappend cells $cell
       }
+      lappend work [list $endpoint $cells]
+    }
+    foreach entry $work {
+      lassign $entry endpoint cells
       foreach cell $cells {
         set slack [pin_hold $endpoint]
         if {$slack >= $hold_target} break
@@ -123,7 +130,8 @@ foreach mode {func shift} {
           replace_cell $cell $master
           continue
         }
-        dict set swaps [get_full_name $cell] $target
+        # The list names the database's cell, whose name escapes the brackets that the timer's name shows bare.
+        dict set swaps [[sta::sta_to_db_inst $cell] getName] $target
         incr changed
       }
     }
