@@ -14,7 +14,7 @@ ROUTE_RUN = $(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_spla
 FLOW_LIB = flow/lib/platform.tcl flow/lib/stage.tcl flow/slc/setup.tcl
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLC_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan pdn global-place place clock global-route route eco-repair eco eco-swap route-swap eco-trim-repair eco-trim final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
+.PHONY: synth floorplan pdn global-place place clock global-route route eco-repair eco eco-swap route-swap eco-slew-repair eco-slew eco-slew-swap eco-trim-repair eco-trim final gds handoff flow-ci check-floorplan check-floorplan-fault check-flow-faults
 
 # STAGES
 # Every stage depends on the flow's common files (FLOW_LIB), which hold the settings that all stages read.
@@ -63,6 +63,21 @@ $(SLC_BUILD)/eco_swaps.txt: $(SLC_BUILD)/eco.odb $(FLOW_LIB) flow/slc/eco_swap.t
 $(SLC_BUILD)/route_swaps.txt: $(SLC_BUILD)/route.odb $(SLC_BUILD)/route.spef $(FLOW_LIB) flow/slc/eco_swap.tcl
 	SWAP_FROM=route $(OPENROAD_RUN) -log $(SLC_BUILD)/route_swap.log flow/slc/eco_swap.tcl
 
+# The slew round splits or resizes the drivers of nets over the slew limit on the detailed route with its Vt swaps,
+# routes only the nets that changed, and gets Vt swaps of its own on its extraction (FINAL_FROM=eco_slew).
+$(SLC_BUILD)/eco_slew_repair.odb: $(SLC_BUILD)/route.odb $(SLC_BUILD)/route.spef $(SLC_BUILD)/route_swaps.txt $(FLOW_LIB) flow/lib/eco.tcl flow/lib/clock_tree.tcl flow/slc/eco_repair.tcl
+	ECO_FROM=route ECO_STAGE=eco_slew_repair ECO_STEPS=slew ECO_SWAPS=$(SLC_BUILD)/route_swaps.txt \
+	  $(OPENROAD_RUN) -log $(SLC_BUILD)/eco_slew_repair.log flow/slc/eco_repair.tcl
+
+$(SLC_BUILD)/eco_slew.odb: $(SLC_BUILD)/eco_slew_repair.odb $(FLOW_LIB) flow/slc/eco_trim.tcl
+	ECO_STAGE=eco_slew_repair ECO_ROUTED=eco_slew $(ROUTE_RUN) -log $(SLC_BUILD)/eco_slew.log flow/slc/eco_trim.tcl
+
+$(SLC_BUILD)/eco_slew.spef: $(SLC_BUILD)/eco_slew.odb $(FLOW_LIB) flow/slc/extract.tcl
+	EXTRACT_FROM=eco_slew $(OPENROAD_RUN) -log $(SLC_BUILD)/eco_slew_extract.log flow/slc/extract.tcl
+
+$(SLC_BUILD)/eco_slew_swaps.txt: $(SLC_BUILD)/eco_slew.odb $(SLC_BUILD)/eco_slew.spef $(FLOW_LIB) flow/slc/eco_swap.tcl
+	SWAP_FROM=eco_slew $(OPENROAD_RUN) -log $(SLC_BUILD)/eco_slew_swap.log flow/slc/eco_swap.tcl
+
 # The trim round repairs the ECO route on its extraction with the Vt swaps applied (the clock leaves above the
 # insertion trim level, hold, slew), and routes only the nets that changed.
 $(SLC_BUILD)/eco_trim_repair.odb: $(SLC_BUILD)/eco.odb $(SLC_BUILD)/eco_swaps.txt $(FLOW_LIB) flow/lib/eco.tcl flow/lib/clock_tree.tcl flow/slc/eco_repair.tcl
@@ -76,7 +91,7 @@ $(SLC_BUILD)/eco_trim.odb: $(SLC_BUILD)/eco_trim_repair.odb $(FLOW_LIB) flow/slc
 # final views leave the ECO stages out.
 FINAL_FROM ?= route
 
-$(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb $(if $(filter eco route,$(FINAL_FROM)),$(SLC_BUILD)/$(FINAL_FROM)_swaps.txt) $(FLOW_LIB) flow/lib/eco.tcl flow/slc/final.tcl
+$(SLC_BUILD)/final.odb: $(SLC_BUILD)/$(FINAL_FROM).odb $(if $(filter eco route eco_slew,$(FINAL_FROM)),$(SLC_BUILD)/$(FINAL_FROM)_swaps.txt) $(FLOW_LIB) flow/lib/eco.tcl flow/slc/final.tcl
 	FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) -log $(SLC_BUILD)/final.log flow/slc/final.tcl
 
 $(SLC_BUILD)/final.gds: $(SLC_BUILD)/final.odb flow/lib/stream.py
@@ -133,6 +148,9 @@ eco-repair: $(SLC_BUILD)/eco_repair.odb
 eco: $(SLC_BUILD)/eco.odb
 eco-swap: $(SLC_BUILD)/eco_swaps.txt
 route-swap: $(SLC_BUILD)/route_swaps.txt
+eco-slew-repair: $(SLC_BUILD)/eco_slew_repair.odb
+eco-slew: $(SLC_BUILD)/eco_slew.odb
+eco-slew-swap: $(SLC_BUILD)/eco_slew_swaps.txt
 eco-trim-repair: $(SLC_BUILD)/eco_trim_repair.odb
 eco-trim: $(SLC_BUILD)/eco_trim.odb
 final: $(SLC_BUILD)/final.odb

@@ -170,7 +170,50 @@ proc size_down_delay_cells {sizes setup_margin hold_margin exact} {
 # The driver of each pin over its slew limit goes one size up within its function and Vt, by area. A driver with no
 # larger size gets a buffer beside it that takes over its loads, once. Slew on ports is reported and left. Returns
 # the number of cells resized or added.
-proc upsize_slew_drivers {buffer_cell prefix} {
+# Splits the loads of a net by place, halving at the median load until each group holds at most max_loads, and puts
+# each group behind a buffer at its centre, driven from the net. Returns the number of buffers.
+proc split_net_loads {net_name buffer_cell max_loads prefix} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set groups [list $loads]
+  while {[tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] > $max_loads} {
+    set halves {}
+    foreach group $groups {
+      if {[llength $group] > $max_loads} {
+        lappend halves {*}[bisect_sinks $group]
+      } else {
+        lappend halves $group
+      }
+    }
+    set groups $halves
+  }
+  foreach group $groups {
+    set index [incr ::slew_buffer_index]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set group_net [odb::dbNet_create $block ${prefix}_net_$index]
+    lassign [sink_center $group] x y
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  return [llength $groups]
+}
+
+proc upsize_slew_drivers {buffer_cell prefix {split_cell ""} {split_loads 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
@@ -195,6 +238,14 @@ proc upsize_slew_drivers {buffer_cell prefix} {
   dict for {name net_name} $drivers {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
+    set net [$block findNet $net_name]
+    set load_count [expr {[$net getITermCount] - 1}]
+    if {$split_loads > 0 && $load_count > $split_loads} {
+      set buffers [split_net_loads $net_name $split_cell $split_loads ${prefix}_split]
+      utl::info FLW 49 "$name ($master): $load_count loads of $net_name split under $buffers buffers"
+      incr count
+      continue
+    }
     set best ""
     if {[regexp {^([A-Za-z0-9]+?)x[p0-9]+f?_(ASAP7_75t_[A-Z]+)$} $master -> function vt] && ![string match HB* $function]} {
       set area [get_property [lindex [get_lib_cells */$master] 0] area]

@@ -99,7 +99,7 @@ proc open_stage {previous} {
   global build_dir
   read_views
   read_db $build_dir/$previous.odb
-  if {$previous in {clock global_route route eco_repair eco final}} {
+  if {$previous ni {floorplan pdn global_place place}} {
     set ::clock_tree_built 1
   }
   read_constraints

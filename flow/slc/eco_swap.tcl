@@ -1,6 +1,6 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
-# SWAP_FROM names the routed stage: route, the detailed route with the extraction of the extract stage, or eco, the
-# ECO route, which is extracted here. The swaps go to SWAP_FROM_swaps.txt.
+# SWAP_FROM names the routed stage: route or eco_slew (the slew round's route), each with the extraction of the
+# extract stage, or eco, the ECO route, which is extracted here. The swaps go to SWAP_FROM_swaps.txt.
 set swap_from [expr {[info exists ::env(SWAP_FROM)] ? $::env(SWAP_FROM) : "eco"}]
 open_stage $swap_from
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}

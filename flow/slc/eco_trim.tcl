@@ -1,5 +1,9 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/stage.tcl
-open_stage eco_trim_repair
+# ECO_STAGE names the repaired database and its guides (eco_trim_repair, or eco_slew_repair for the slew round),
+# and ECO_ROUTED the routed one.
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco_trim_repair"}]
+set eco_routed [expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "eco_trim"}]
+open_stage $eco_stage
 
 # DETAILED ROUTE FROM KEPT WIRES
 # The trim round changes a few hundred nets, and every other net keeps its wires, so that the clock and the paths
@@ -12,15 +16,15 @@ open_stage eco_trim_repair
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set block [ord::get_db_block]
 for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  read_guides $build_dir/eco_trim_repair.guide
+  read_guides $build_dir/$eco_stage.guide
   # The stop's message is the code alone; the pins are named in the router's own lines, which tee keeps.
   set route_log ""
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $build_dir/eco_trim_drc.rpt \
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $build_dir/${eco_routed}_drc.rpt \
                                           -save_guide_updates -verbose 1]} message]} {
     break
   }
   if {![string match *DRT-1231* $message] || $attempt == 5} {
-    utl::error FLW 65 "ECO trim route, attempt $attempt: $message"
+    utl::error FLW 65 "$eco_routed route, attempt $attempt: $message"
   }
   set nets {}
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
@@ -29,12 +33,12 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
       set iterm [$block findITerm [string map {\\ ""} $pin]]
     }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 65 "ECO trim route, attempt $attempt: pin $pin of DRT-1231 not found"
+      utl::error FLW 65 "$eco_routed route, attempt $attempt: pin $pin of DRT-1231 not found"
     }
     lappend nets [$iterm getNet]
   }
   if {![llength $nets]} {
-    utl::error FLW 65 "ECO trim route, attempt $attempt: no pin named in the router's DRT-1231 lines"
+    utl::error FLW 65 "$eco_routed route, attempt $attempt: no pin named in the router's DRT-1231 lines"
   }
   foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
@@ -43,13 +47,13 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::info FLW 66 "attempt $attempt stopped at a pin of [$net getName]: its wires are taken off"
   }
 }
-save_stage eco_trim_unfilled
+save_stage ${eco_routed}_unfilled
 
 # ANTENNAS
-check_antennas -report_file $build_dir/eco_trim_antenna.rpt
+check_antennas -report_file $build_dir/${eco_routed}_antenna.rpt
 
 # FILL
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-save_stage eco_trim
+save_stage $eco_routed

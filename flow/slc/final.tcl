@@ -5,7 +5,7 @@ open_stage $::env(FINAL_FROM)
 # VT SWAPS
 # The swap stage chose them on the extraction of the routed stage that the views come from (the detailed route or
 # the ECO route). A swap keeps the cell's footprint and every wire. The trim round applied them before its repair.
-if {$::env(FINAL_FROM) in {route eco}} {
+if {$::env(FINAL_FROM) in {route eco eco_slew}} {
   apply_vt_swaps $build_dir/$::env(FINAL_FROM)_swaps.txt
 }
 
