@@ -240,10 +240,9 @@ unreset reset synchronizer of the four-state check, are listed as faults in the
 sign-off configuration, so that a release run of the sign-off command plants
 each in a copy of the project and sees the check fail.
 
-On the final database of run L's rebuild at ``a36805f`` (the ECO route with
-its Vt swaps), the layout checks ran with ``make -k layout-checks`` and ``-o``
-on the final views, after the sign-off command of ``make signoff``
-(*Run L*, section Rebuild from an empty build folder), with these results:
+On the final database of run M (``9e3485c``, the detailed route with its Vt
+swaps), the layout checks ran in ``make signoff``, after the sign-off command,
+with these results (*Run M*):
 
 .. list-table::
    :header-rows: 1
@@ -251,20 +250,20 @@ on the final views, after the sign-off command of ``make signoff``
    * - check
      - result
    * - ``clock-report``
-     - fail: insertion 368.0 ps at SS (350 ps allowed), 312.9 ps at TT and
-       289.4 ps at FF, skew 73.5, 65.8 and 65.2 ps, over 14,006 sinks
+     - pass: insertion 328.0 ps at SS (350 ps allowed), 268.9 ps at TT and
+       244.0 ps at FF, skew 56.1, 43.9 and 40.5 ps, over 14,006 sinks
    * - ``cell-shares``
-     - pass: hold buffers 6.66% of cell area, SLVT 7.93% of 88,298 cells,
-       utilization 56.02%
+     - pass: hold buffers 6.31% of cell area, SLVT 7.96% of 87,750 cells,
+       utilization 55.97%
    * - ``port-latency``
-     - 1,648 AXI port registers, none missing: 280.2 to 318.2 ps at SS (mean
-       298.8 ps), mean 249.4 ps at TT and 226.6 ps at FF
+     - 1,648 AXI port registers, none missing: 259.5 to 289.6 ps at SS (mean
+       273.3 ps), mean 223.9 ps at TT and 200.2 ps at FF
    * - ``clock-edge-hold``
-     - fail: hold -8.0 ps with a 10 ps and with a 60 ps ``clk`` edge at FF in
-       function
+     - pass: hold +1.2 ps with a 10 ps and +1.1 ps with a 60 ps ``clk`` edge at
+       FF in function
    * - ``liberty-check``
      - fail, listed in ``signoff/pending``: 1,005 of 1,766 figures over 5 ps at
-       SS, 1,004 at TT and at FF
+       SS and TT, 1,004 at FF
    * - ``four-state``
      - pass on ``synth.v`` and ``final.v``
    * - ``scan-shift``

@@ -60,15 +60,15 @@ numbers, so later changes must fit inside it.
    :header-rows: 1
 
    * - figure
-     - run L
+     - run M
    * - die
      - 345.33 x 231.39 um (79,906 um2), origin at its south-west corner
    * - core
      - 341.01 x 227.07 um (77,433 um2), from (2.16, 2.16) um
    * - placement grid
      - 0.054 x 0.27 um sites, 6,395 sites wide and 857 rows high over the die
-   * - utilization after the ECO
-     - 56.0% of the core (cells and macros)
+   * - utilization after the route
+     - 55.97% of the core (cells and macros)
 
 We allow R0 and MY. Both keep the AXI pins on the south edge, facing the
 channel controller, and ``clk`` at the south end of its edge, beside the
@@ -145,8 +145,9 @@ pair. In MY the pair turns round, with VDD centred at 11.97 um and VSS at
 
 Below the pins, the block's own M8 straps (not pins) run horizontally at the
 same width and pitch, VSS centred at y = 6.16 um and VDD at 9.36 um plus
-multiples of 32.4 um, seven of each. Signals are routed on M2 to M7 and clock
-nets on M4 to M7, and M8 and M9 carry the supply mesh alone.
+multiples of 32.4 um, seven of each. Signals and the clock's leaf nets are
+routed on M2 to M7 and the other clock nets on M6 and M7, and M8 and M9 carry
+the supply mesh alone.
 
 The chip's grid meets the block on M9. The chip either lays its M9 straps
 exactly on the block's straps (same x and width) or drops V9 vias onto them
@@ -198,32 +199,31 @@ the stock builder.
 
 The clock check (``make layout-checks``) measured ``clk`` over 14,006 sinks
 (13,989 flops and 17 SRAM clock pins), one corner a session, on the final
-database and SPEF of run L (the rebuild at ``a36805f``). Latest and earliest
-are late arrivals, and skew is their spread. The mean is the mean arrival
-(midway between early and late) over the clock's registers that the port
-budgets count from, as the Liberty check's timing session of each corner
-printed it. The latest and earliest ``reg_clk`` arrivals were not measured on
-run L.
+database and SPEF of run M. Latest and earliest are late arrivals, and skew is
+their spread. The mean is the mean arrival (midway between early and late)
+over the clock's registers that the port budgets count from, as the sign-off
+command's clock group gave it. The latest and earliest ``reg_clk`` arrivals
+were not measured on run M.
 
 ==================  ============  =============  =========  ==========
 clock and corner    latest (ps)   earliest (ps)  skew (ps)  mean (ps)
 ==================  ============  =============  =========  ==========
-``clk`` SS          368.0         294.5          73.5       298.8
-``clk`` TT          312.9         247.1          65.8       249.4
-``clk`` FF          289.4         224.2          65.2       226.6
-``reg_clk`` SS      \-            \-             \-         61.2
-``reg_clk`` TT      \-            \-             \-         47.0
-``reg_clk`` FF      \-            \-             \-         40.1
+``clk`` SS          328.0         271.9          56.1       275.0
+``clk`` TT          268.9         225.0          43.9       225.6
+``clk`` FF          244.0         203.6          40.5       202.3
+``reg_clk`` SS      \-            \-             \-         60.5
+``reg_clk`` TT      \-            \-             \-         46.1
+``reg_clk`` FF      \-            \-             \-         39.0
 ==================  ============  =============  =========  ==========
 
-The latest ``clk`` sink is a flop of the mover's snapshot register at every
-corner, 18 ps over the specification's 350 ps at SS. The earliest are SRAM
-clock pins, which see 294.5 to 354.0 ps at SS, 247.1 to 298.8 ps at TT and
-224.2 to 275.2 ps at FF, all estimates.
+The latest ``clk`` sinks are flops of the rewriter's entry table at SS and of
+the record manager's update stage at TT and FF. The earliest are SRAM clock
+pins, which see 271.9 to 313.5 ps at SS, 225.0 to 258.1 ps at TT and 203.6 to
+233.5 ps at FF, all estimates.
 
 The chip must drive ``clk`` with a transition between 10 ps and 60 ps at the
 pin. Sign-off drove it from the constraints' BUFx4, which gives 9.7 ps at FF.
-``make clock-edge-hold`` (``scripts/clock_edge_hold.tcl``) times run L at FF
+``make clock-edge-hold`` (``scripts/clock_edge_hold.tcl``) times run M at FF
 in the functional mode with the clock edge set in place of the driver. The
 port budgets still count from the mean arrival, so they move with the edge as
 the chip's own flops would. The results are:
@@ -231,8 +231,8 @@ the chip's own flops would. The results are:
 ===========  ============  ====================  =====================
 mode at FF   ``clk`` edge  hold (ps, estimate)   setup (ps, estimate)
 ===========  ============  ====================  =====================
-function     10 ps         -8.0                  175.9
-function     60 ps         -8.0                  175.4
+function     10 ps         +1.2                  121.0
+function     60 ps         +1.1                  120.4
 ===========  ============  ====================  =====================
 
 Clock latency at the AXI ports
@@ -246,19 +246,19 @@ entries, and a register that serves several ports counts once for each.
 ======  ========  =========  ========
 corner  min (ps)  mean (ps)  max (ps)
 ======  ========  =========  ========
-SS      280.2     298.8      318.2
-TT      233.7     249.4      272.2
-FF      212.1     226.6      254.6
+SS      259.5     273.3      289.6
+TT      212.1     223.9      237.8
+FF      189.3     200.2      215.8
 ======  ========  =========  ========
 
 The chip should balance its clock to the block's mean AXI-port-register
 arrival. The controller's flops on the AXI channels should then see ``clk`` at
-the block's pin plus the mean latency of the corner, 298.8 ps at SS. The
+the block's pin plus the mean latency of the corner, 273.3 ps at SS. The
 spread around that mean lies inside the block and was timed at sign-off.
 Note that the port budgets count from the mean over all the block's ``clk``
-registers (298.8 ps at SS, 249.4 ps at TT, 226.6 ps at FF), which on run L
-equals the AXI registers' mean to 0.1 ps at each corner. The chip's own timing
-of the controller side must use the arrival that it balances to.
+registers (275.0 ps at SS, 225.6 ps at TT, 202.3 ps at FF on run M), 1.7 to
+2.1 ps later than the AXI registers' mean. The chip's own timing of the
+controller side must use the arrival that it balances to.
 
 Port budgets
 ------------
@@ -268,8 +268,8 @@ each counted from the mean clock arrival at the block's registers of its
 clock. The block's constraints source a helper that anchors them to the
 register nearest that mean at every corner. The hand-off constraints are
 written from that session, so each port delay appears with that register's
-clock pin as its ``-reference_pin``, chosen at SS (``u_mover.u_count.group_count_q[31]``
-in run L).
+clock pin as its ``-reference_pin``, chosen at SS (``u_mover.dst_bp_wdata_q[31]``
+in run M).
 
 ====================================================  ===========  =========  ======  ===
 ports                                                 clock        direction  max     min
@@ -298,11 +298,10 @@ assume of the chip:
   the block bounded at 1 ns and no hold check
 - ``scan_mode`` and ``scan_en`` held at 0 in function
 
-On run L the sign-off command met setup by +10.5 ps at SS and missed hold by
-8.0 ps at FF on 12 endpoints in both modes (estimates): 11 scan inputs of
-flops and one functional input at -2.8 ps. Its electrical group also found 30
-pins over the slew limit at FF on one net, so run L is not signed off
-(*Run L*).
+On run M the sign-off command met setup by +14.0 ps at SS and hold by +1.2 ps
+at FF in both modes (estimates). Its electrical group found the loads of two
+nets over the slew limit at every corner (worst 0.3851 ns at FF), so run M is
+not signed off (*Run M*).
 
 Resets
 ------
@@ -365,8 +364,8 @@ released inside the block. The shift constraints give ``scan_in``,
 ``scan_out``, ``scan_en`` and ``scan_mode`` budgets of 4 ns in and out, to
 ``clk`` for chains 1 to 15 and to ``reg_clk`` for chain 0, with the other
 port budgets as in function. Sign-off of the shift mode met setup by
-+598.0 ps at SS and missed hold by 8.0 ps at FF on run L (estimates), on the
-same endpoints as in function. The shift simulation
++626.0 ps at SS and hold by +1.2 ps at FF on run M (estimates), at the same
+endpoint as in function. The shift simulation
 of the final netlist passes on all 16 chains (*Netlist checks*, section
 Results). Capture, at-speed test and fault coverage have not been analysed.
 
@@ -385,9 +384,9 @@ treat the 17 macros as black boxes, as the block's own sign-off did.
 What the chip must time flat
 ----------------------------
 
-Hold at FF misses by 8.0 ps on 12 endpoints in the block's own context. Flat
-timing at the chip level can read hold inside a block a few ps worse than the
-block timed alone. The Liberty models also
+Hold at FF is met by 1.2 ps only in the block's own context. Flat timing at
+the chip level can read hold inside a block a few ps worse than the block timed
+alone. The Liberty models also
 leave out every path inside the block, and their setup and hold arcs at the
 ports are single values that do not follow the ``clk`` edge. The chip should therefore time
 every instance flat with ``slc.v`` and ``slc.spef``, at FF at least for hold
@@ -395,14 +394,15 @@ and at SS for setup. One SPEF serves all four instances, since R0 and MY
 leave the wires unchanged. The Liberty models are for floorplanning and
 budgets.
 
-The project's Liberty check times each model against flat timing of run L in
+The project's Liberty check times each model against flat timing of run M in
 the same constraints. ``write_timing_model`` writes the models nominal, without
 the 5% OCV and the SRAM derates of sign-off, so the check compares them with
 flat timing without derates. Setup and hold at the data inputs then agree
-within 5 ps, except at ``m_axi_rdata[177]`` (5.0 ps at SS). Each output has one
-clock-to-output arc, the late one, so the model's earliest output change is up
-to 62 ps later than flat timing gives, which is optimistic for hold on the
-chip's side, and its latest is up to 24 ps later, which is pessimistic. The
+within 5 ps, except at ``m_axi_arready`` (5.5 ps of hold at SS). Each output
+has one clock-to-output arc, the late one, so the model's earliest output
+change is up to 56 ps later than flat timing gives on the functional outputs,
+which is optimistic for hold on the chip's side, and its latest is up to 23 ps
+later, which is pessimistic. The
 chip must add its own OCV margin to any timing that uses the models. The
 largest differences by interface and corner are in the run record of the
 Liberty check.

@@ -280,15 +280,24 @@ cells, with the procedures in ``flow/lib/clock_tree.tcl``:
   Each gate is upsized to ICGx4 and drives four leaf buffers, because an ICGx1
   gave 222 ps and a 362 ps slew into its flops.
 * The stage times the regions and puts BUFx2 pads in front of the last
-  repeater of each early line, measuring what each pad adds.
+  repeater of each early line, measuring what each pad adds. The target is the
+  latest region, or the pad ceiling of 335 ps at SS on the estimate (15 ps
+  inside the limit) where that is earlier.
 * The leaves inside a region still spread, by up to 40 ps on run K (329.7 to
   386.9 ps at SS over 850 leaves), so every leaf whose flops are earlier than
   the same target by more than half a pad gets BUFx2 pads in front of its
   input. A second pass adds or takes out one pad where a leaf still misses the
-  target by more than half a pad. No flop comes out later than before.
+  target by more than half a pad; a single pad takes more than the first
+  pass's average, so this pass overshoots the target by up to 14 ps on the
+  estimate (run M).
 * The lines and the nets out of the regions' BUFx24 carry a non-default rule of
-  twice the width and spacing. On the same tree, removing the rule reads
-  377 ps instead of 323 ps at SS.
+  twice the spacing. Twice the width as well left rect-only markers on M4 and
+  M5 that the detailed router never cleared.
+* Non-leaf clock nets (lines, H-trees, pads and the SRAM buffers' inputs) route
+  on M6 and M7, whose wires have about 40% less resistance than M4 and M5, and
+  clock wires are estimated on M6. Leaf nets take the signal layers. On run L's
+  placement the tree before padding read 416.0 ps at SS on the global-route
+  estimate with these nets on M4 to M7 and 357.1 ps on M6 and M7 (*Run M*).
 * Each SRAM clock pin gets a BUFx12f beside it, hung on the nearest region's
   BUFx24 net. ``reg_clk`` keeps the stock builder.
 
@@ -344,8 +353,10 @@ The figures on routed and extracted wires are those of the sign-off run in
 Routing and views
 -----------------
 
-Signals use M2 to M7 and clock nets M4 to M7, with M8 and M9 left to the supply
-mesh. The global route keeps the platform's 25% derating on every layer but
+Signals and leaf clock nets use M2 to M7 and the other clock nets M6 and M7,
+with M8 and M9 left to the supply mesh. Where the clock nets' double spacing
+overflows, the global router's rounds of 30 extra iterations end by taking the
+rule off the nets that still overflow (two region nets on run M). The global route keeps the platform's 25% derating on every layer but
 M6, which is derated by 5%. Over the staging columns the macros block M1 to
 M4, so M6 is the only horizontal layer for the east-west traffic between the
 AXI pins, the staging banks and the mover's control. At 25% it overflowed by
@@ -371,7 +382,10 @@ clear, where ``rd_out[0]`` of the upper macro sits on its bottom edge. With the
 gap the detailed route of run A converged to none (*First route to GDS and
 sign-off, run A*).
 
-The ECO runs in three sessions on the routed database. ``flow/slc/extract.tcl``
+A layout whose detailed route meets the clock limits, as run M's does, needs
+no ECO route: its final views come from the route with Vt swaps (below). The
+ECO, for a layout that needs it, runs in three sessions on the routed
+database. ``flow/slc/extract.tcl``
 extracts the routed wires into ``route.spef`` in a session that saves no
 database, because extraction drops the router's patches from the database in
 memory. ``flow/slc/eco_repair.tcl`` reads that SPEF for both corners, halves
@@ -401,13 +415,19 @@ incremental global route they stop on nets changed earlier in the session
 detailed routing and buffers each scan input that the chain stitching left
 driving a flop directly.
 
-``flow/slc/eco_swap.tcl`` (``make eco-swap``) extracts the ECO route and
-moves each cell on a path with less than 5 ps of setup slack at SS one Vt
-faster, R to L to SL, while every hold path through its outputs keeps the 10
-ps hold margin. It writes the list of swaps, and the final stage applies it to
-the ECO's database. A swap keeps the footprint, so no wire changes. On run J
-it swapped 118 cells, 56 of them hold delay cells on input port paths, and
-took setup from -11.9 to +5.4 ps on the flow's extraction.
+``flow/slc/eco_swap.tcl`` runs on the detailed route with its extraction
+(``make route-swap``, ``SWAP_FROM=route``) or on the ECO route, which it
+extracts (``make eco-swap``). It moves each cell on a path with less than 5 ps
+of setup slack at SS one Vt faster, R to L to SL, while every hold path through
+its outputs keeps the 10 ps hold margin; then each cell on a hold path with
+less than 5 ps, launching register included, one Vt slower, SL to L to R,
+where every setup path through its outputs keeps 20 ps and the endpoint gains;
+then the drivers of pins within 5% of the slew limit one Vt faster. It writes
+the list of swaps with the database's cell names, and the final stage applies
+it to the routed database. A swap keeps the footprint, so no wire changes. On
+run J's ECO route it swapped 118 cells and took setup from -11.9 to +5.4 ps; on
+run M's detailed route, 100 for setup, 29 for hold and 1 for slew, which took
+setup at SS from -24.3 to +14.0 ps, one corner a session (*Run M*).
 
 A route of every net moves the clock nets too, so the ECO ends with a trim
 round on the ECO route. ``flow/slc/eco_repair.tcl`` with ``ECO_FROM=eco``
@@ -420,9 +440,21 @@ ps worse there than with SS alone. ``flow/slc/eco_trim.tcl`` (``make
 eco-trim``) routes from the kept wires, so that only the changed nets and
 their neighbours are routed again. A stop with DRT-1231 takes the wires off
 the net of the pin that it names, and the route starts again, up to four
-times. The final stage takes the ECO route with its swaps; ``FINAL_FROM=eco_trim``
-takes the trim round's database instead, whose route has not yet ended on
-any run (run L's stopped with DRT-1231).
+times. The slew round (``make eco-slew-repair``, ``make eco-slew``) runs the ECO
+repair's slew step alone on the detailed route with its Vt swaps. A net of more
+than 32 loads over the slew limit has its loads split by place under BUFx6f
+buffers at their centres, because on run M's route the far loads of two
+placement buffers' nets (101 and 127 loads over 80 um or more of M2 and M3)
+stayed over the limit with a faster driver; other drivers are sized up or
+buffered as before. Its route keeps the wires of unchanged nets, as the trim
+round's does, and its extraction gets Vt swaps of its own
+(``make eco-slew-swap``, ``FINAL_FROM=eco_slew``). Its route has not ended on
+any run (run M's was stopped in its first iteration).
+
+The final stage takes the detailed route with its swaps (``FINAL_FROM=route``,
+run M); ``FINAL_FROM=eco`` takes the ECO route with its own swaps (run L), and
+``FINAL_FROM=eco_trim`` the trim round's database, whose route has not yet
+ended on any run (run L's stopped with DRT-1231).
 
 ``flow/slc/final.tcl`` writes ``final.odb``, the DEF and the netlists before
 extraction, because extraction drops the router's patches, then extracts with

@@ -97,3 +97,12 @@ eco-repair-l-rebuild,"commit a36805f from an empty build folder (216 leaf pads o
 eco-l-rebuild,"commit a36805f flow, resumed from the ECO repair database in a second session (checkout f417771)",ECO detailed route (12 threads: 1 h 52 min; violations by iteration 30745 4277 2701 60 2 2 0; 0 antenna),,,,0,0,,79906,77433
 final-l-rebuild,commit a36805f flow (287 Vt swaps applied to the ECO route; flow sessions with both corners loaded),final (flow extraction),-24.2,-0.02,-10.9,,0,,79906,77433
 signoff-l-rebuild,"commit a36805f flow (make signoff SIGNOFF_FLAGS=--record on the rebuild; fails on hold at FF, 12 endpoints; slew at FF on 30 pins open)",sign-off (own extraction; all corners and modes),10.5,0.00,-8.0,,0,12817,79906,77433
+probe-m-clock-layers,"commit f7b924c placement with the tree of flow/slc/clock.tcl before padding (scratch session); non-leaf clock nets on M4-M7, M5-M7, M6-M7: latest flop clock 416.0, 392.6, 357.1 ps at SS on the global-route estimate",probe (global route estimate),,,,0,,,79906,77433
+clock-m,commit c1ab7e1 (non-leaf clock nets on M6 and M7; pads capped at 335 ps; regions 272.7 to 337.1 ps before padding; leaves 315.5 to 349.2 ps after),clock,-68.4,-26.11,,,,,79906,77433
+global-route-m,commit c1ab7e1 (11 min 22 s of global route; double spacing taken off 2 clock nets; hold buffers 6.31% of cell area),global route,3.5,0.00,15.0,0,,,79906,77433
+route-m,commit c1ab7e1 flow (12 threads: 1 h 16 min; violations by iteration 30579 4302 2832 63 14 14 0; 0 antenna violations),detailed route,,,,0,0,,79906,77433
+route-m-extracted,"commit c1ab7e1 flow (flow extraction, one corner a session: setup -24.3 ps at SS on 46 endpoints, hold +1.2 ps at FF; clock at SS 328.0 ps insertion, 56.1 ps skew; net16415 loads 370.9 ps at SS, 388.2 ps at FF)",extracted route,-24.3,-0.57,1.2,,,,79906,77433
+route-swap-m,"commit 9e3485c (Vt swaps on the route's extraction with both corners loaded: 100 for setup, 29 for hold, 1 for slew; 130 in all)",Vt swap stage,14.8,,1.7,,,,79906,77433
+final-m,"commit 9e3485c (130 Vt swaps on the route; flow extraction, one corner a session: setup +14.0 ps at SS, hold +1.2 ps at FF; 66 pins over the slew limit at SS, 77 at TT, 132 at FF, all loads of net16415, worst 360.9 ps at SS)",final (flow extraction),14.0,0.00,1.2,,0,,79906,77433
+signoff-m,"commit 9e3485c flow (make signoff SIGNOFF_FLAGS=--record FINAL_FROM=route; SIGNOFF OPEN, slew on the loads of net16415 and net13712 listed in signoff/pending; clock report 328.0 ps and 56.1 ps at SS)",sign-off (own extraction; all corners and modes),14.0,0.00,1.2,,0,12773,79906,77433
+eco-slew-repair-m,"commit 890c8d3 (slew round on run M's route with its Vt swaps, four threads beside the sign-off command: net16415 and net13712 split under four BUFx6f each, one delay cell buffered; 43 nets to route)",slew round repair (SPEF of the route; changed nets estimated; both corners loaded),15.5,0.00,,,,,79906,77433
